@@ -1,0 +1,230 @@
+// Descriptor intake and sample decision
+
+module ccs_intake (
+  input  logic           clk,
+  input  logic           reset_n,
+  input  logic           scan_en,
+  input  logic           intake_open,
+
+  input  logic           desc_valid,
+  input  logic [103:0]   desc_key,
+  input  logic [13:0]    desc_length,
+  input  logic [19:0]   desc_depth,
+  input  logic [6:0]     desc_queue,
+  input  logic [9:0]     timestamp,
+
+  input  logic           threshold_write,
+  input  logic [6:0]     threshold_write_index,
+  input  logic [19:0]    threshold_write_data,
+  input  logic           threshold_read,
+  input  logic [6:0]     threshold_read_index,
+  output logic [19:0]    threshold_read_data,
+
+  input  logic [7*20-1:0] band_bounds,
+  input  logic [8*16-1:0] band_rates,
+
+  input  logic           seed_load,
+  input  logic [63:0]    seed,
+
+  output logic           decision_valid,
+  output logic           decision_sample,
+  output logic [134:0]   decision_entry,
+  output logic           descriptor_taken
+);
+
+  // Register the descriptor at the pins
+  logic           valid0;
+  logic [103:0]   key0;
+  logic [13:0]    length0;
+  logic [19:0]    depth0;
+  logic [6:0]     queue0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) valid0 <= 1'b0;
+    else valid0 <= desc_valid & intake_open;
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid) begin
+      key0    <= desc_key;
+      length0 <= desc_length;
+      depth0  <= desc_depth;
+      queue0  <= desc_queue;
+    end
+  end
+
+  assign descriptor_taken = valid0;
+
+  // Gate the threshold array, written only by configuration
+  logic threshold_clk;
+
+  ccs_clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (threshold_write | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  // Hold the queue thresholds
+  logic [19:0] threshold [128];
+  logic [19:0] threshold_next;
+
+  // Each entry has its own gate in place of a load enable, which saves a
+  // multiplexer on every one of the 2,560 flops. Reset opens every gate.
+  assign threshold_next = reset_n ? threshold_write_data : 20'hFFFFF;
+
+  for (genvar q = 0; q < 128; q++) begin : g_threshold
+    logic        entry_clk;
+    logic [19:0] value;
+
+    ccs_clock_gate u_entry_gate (
+      .clk       (threshold_clk),
+      .enable    ((threshold_write && threshold_write_index == 7'(q)) || !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= threshold_next;
+    end
+
+    assign threshold[q] = value;
+  end
+
+  // Register the configuration read port
+  always_ff @(posedge clk) begin
+    if (threshold_read) threshold_read_data <= threshold[threshold_read_index];
+  end
+
+  // Compare depth with the queue threshold
+  logic        congested;
+  logic [19:0] queue_threshold;
+
+  assign queue_threshold = threshold[queue0];
+  assign congested = valid0 & (depth0 > queue_threshold);
+
+  // Count the bands at or below depth, beside the threshold compare, so
+  // that I2 holds only the rate select.
+  logic [2:0] band;
+
+  always_comb begin
+    band = '0;
+    for (int i = 0; i < 7; i++) begin
+      band = band + 3'(depth0 >= band_bounds[20*i +: 20]);
+    end
+  end
+
+  // Gate the sampler stages
+  logic valid1;
+  logic valid2;
+  logic valid3;
+  logic sampler_enable;
+  logic sampler_clk;
+
+  // The congested flag opens the gate in the cycle that loads stage 1, so the
+  // key moves on from I0 only for a congested descriptor.
+  assign sampler_enable = congested | valid1 | valid2 | valid3 | seed_load | !reset_n;
+
+  ccs_clock_gate u_sampler_gate (
+    .clk       (clk),
+    .enable    (sampler_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sampler_clk)
+  );
+
+  // Track valid stages on the free clock
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      valid1 <= congested;
+      valid2 <= valid1;
+      valid3 <= valid2;
+    end
+  end
+
+  // Stage 1 loads whenever the gate is open; valid1 qualifies it, which keeps
+  // the congested flag off the enables of 128 flops.
+  logic [103:0] key1;
+  logic [13:0]  length1;
+  logic [6:0]   queue1;
+  logic [2:0]   band1;
+
+  always_ff @(posedge sampler_clk) begin
+    key1    <= key0;
+    length1 <= length0;
+    queue1  <= queue0;
+    band1   <= band;
+  end
+
+  // Select the band's rate
+  logic [15:0] rate;
+
+  assign rate = band_rates[16*band1 +: 16];
+
+  logic [103:0] key2;
+  logic [13:0]  length2;
+  logic [6:0]   queue2;
+  logic [15:0]  rate2;
+
+  always_ff @(posedge sampler_clk) begin
+    key2    <= key1;
+    length2 <= length1;
+    queue2  <= queue1;
+    rate2   <= rate;
+  end
+
+  // Multiply length by rate
+  logic [30:0] product_sum;
+  logic [30:0] product_carry;
+
+  ccs_pipe_multiply u_multiply (
+    .length (length2),
+    .rate   (rate2),
+    .sum    (product_sum),
+    .carry  (product_carry)
+  );
+
+  logic [103:0] key3;
+  logic [13:0]  length3;
+  logic [6:0]   queue3;
+  logic [30:0]  sum3;
+  logic [30:0]  carry3;
+  logic         rate_full3;
+
+  always_ff @(posedge sampler_clk) begin
+    key3       <= key2;
+    length3    <= length2;
+    queue3     <= queue2;
+    sum3       <= product_sum;
+    carry3     <= product_carry;
+    rate_full3 <= &rate2;
+  end
+
+  // Draw once per decision
+  logic [29:0] draw;
+
+  ccs_draw_lfsr u_lfsr (
+    .clk       (sampler_clk),
+    .reset_n   (reset_n),
+    .seed_load (seed_load),
+    .seed      (seed),
+    .advance   (valid3),
+    .draw      (draw)
+  );
+
+  // Product and draw are below 2^30, so bit 30 of sum + carry - draw - 1 is
+  // set exactly when the draw is not below the product.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [30:0] margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign margin = sum3 + carry3 + ~{1'b0, draw};
+
+  assign decision_valid  = valid3;
+  assign decision_sample = rate_full3 | ~margin[30];
+  assign decision_entry  = {queue3, key3, length3, timestamp};
+
+endmodule
