@@ -113,8 +113,12 @@ module ccs_pipe_regs (
       if (write_seed_low)    seed[31:0]   <= cfg_wdata;
       if (write_seed_high)   seed[63:32]  <= cfg_wdata;
       if (write_sweep)       sweep_period <= cfg_wdata[23:0];
-      if (write_bound)       band_bounds[20*word[2:0] +: 20] <= cfg_wdata[19:0];
-      if (write_rate)        band_rates[16*word[2:0] +: 16]  <= cfg_wdata[15:0];
+      for (int band = 0; band < 7; band++) begin
+        if (write_bound && word[2:0] == 3'(band)) band_bounds[20*band +: 20] <= cfg_wdata[19:0];
+      end
+      for (int band = 0; band < 8; band++) begin
+        if (write_rate && word[2:0] == 3'(band)) band_rates[16*band +: 16] <= cfg_wdata[15:0];
+      end
       if (write_ring_select) ring_select  <= cfg_wdata[8:0];
       if (write_vote_select) vote_select  <= cfg_wdata[8:0];
     end
@@ -235,9 +239,13 @@ module ccs_pipe_regs (
     end else if (answer_word == 10'h004) begin
       read_word = {8'd0, sweep_period};
     end else if (answer_word[9:3] == 7'h01 && answer_word[2:0] != 3'd7) begin
-      read_word = {12'd0, band_bounds[20*answer_word[2:0] +: 20]};
+      for (int band = 0; band < 7; band++) begin
+        if (answer_word[2:0] == 3'(band)) read_word = {12'd0, band_bounds[20*band +: 20]};
+      end
     end else if (answer_word[9:3] == 7'h02) begin
-      read_word = {16'd0, band_rates[16*answer_word[2:0] +: 16]};
+      for (int band = 0; band < 8; band++) begin
+        if (answer_word[2:0] == 3'(band)) read_word = {16'd0, band_rates[16*band +: 16]};
+      end
     end else if (answer_word == 10'h020) begin
       read_word = {23'd0, ring_select};
     end else if (answer_word == 10'h021) begin
