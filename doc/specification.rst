@@ -1,0 +1,763 @@
+Vyatka-CCS specification
+========================
+
+Vyatka-CCS is the congestion-culprit sampler of a 12.8 Tb/s switch. It
+watches the dequeue descriptors of the switch's four egress pipes and finds
+the flows that fill congested queues. Each pipe samples congested traffic in
+proportion to bytes, keeps the last four samples of every queue, and votes
+byte counts into a hashed table. Counts that pass the top-k floor go up to the
+top band, which keeps a sorted list of the K heaviest flows, copies it into a
+history memory at the end of every epoch, and serves software over AXI4-Lite.
+
+The block is built in ASAP7 at 1.06 GHz as two levels. The pipe partition
+(``ccs_pipe``) is hardened once and placed four times, and the top level
+(``ccs_top``) holds the top band and the four pipes. The ports, registers and
+data formats are given in Vyatka-CCS interface, and the chip-level view in
+Vyatka-CCS integration notes.
+
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Macros
+     - Signal layers
+   * - ``ccs_pipe``
+     - ``u_pipe0`` to ``u_pipe3``
+     - 22,000 each
+     - 4 fakeram_256x64 (rings), 4 fakeregfile_128x64 (vote table)
+     - M1 to M6
+   * - ``ccs_top``
+     - 1
+     - 16,000 of its own
+     - 2 fakeram_256x128 (history), 4 ``ccs_pipe``
+     - M1 to M7
+
+M8 and M9 carry only power. The pipe is instantiated with no parameter
+override, so the four copies are one layout. The list depth K is a parameter
+of ``ccs_top`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Logic
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 30 ps, 8 ps
+     - pipes, merge, snapshot, register file
+   * - ``axi_clk``
+     - 1.886 ns (530 MHz)
+     - 57 ps, 8 ps
+     - AXI4-Lite slave and ``irq``
+
+The chip's clock controller divides ``clk`` by two to make ``axi_clk``, with
+rising edges aligned at the block's pins. Both are primary clocks in the SDC
+with aligned waveforms, so every transfer between them is timed as a
+synchronous single-period path. Nothing in the block is asynchronous and no
+synchronizer is used.
+
+Every request and response between the two domains is a toggle, a level
+change that is held until the next transaction. A one-cycle ``clk`` pulse can
+fall between two ``axi_clk`` edges and be lost, and a one-cycle ``axi_clk``
+pulse is seen in two ``clk`` cycles and acted on twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - ``scan_en`` = 0
+     - ``clk`` 0.943 ns, ``axi_clk`` 1.886 ns
+   * - shift
+     - ``scan_en`` = 1
+     - both at 10 ns
+
+
+Pipe partition
+--------------
+
+The pipe takes one descriptor per cycle with no backpressure, makes a sample
+decision for every congested descriptor, and sustains one vote update per
+cycle.
+
+Intake and sample decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I0
+     - Register the descriptor (valid, key, length, depth, queue) at the south pins.
+   * - I1
+     - Read the queue's 20-bit threshold from a 128-entry flop array and form
+       the congested flag (depth above threshold).
+   * - I2
+     - Compare the depth with seven band boundaries and pick one of eight bands.
+   * - I3
+     - Select the band's 16-bit rate and form length times rate (30 bits, kept
+       in carry-save form).
+   * - I4
+     - Compare the product with a 30-bit draw, and push a sample into the sample FIFO.
+
+Only a congested descriptor moves past I1, so in idle the key waits in I0
+alone. The band is the number of boundaries that the depth reaches or passes.
+A descriptor is sampled when its band's rate is all ones, or when the draw is
+below the product. The all-ones rule is needed because even the largest
+product, (2^14 - 1)(2^16 - 1), is below 2^30 and would miss some draws. A draw is taken for every congested descriptor and the
+LFSR holds still otherwise.
+
+Draw LFSR
+~~~~~~~~~
+
+The draw comes from a 64-bit Fibonacci LFSR with a dense primitive
+polynomial. A draw is the low 30 bits of the state, after which the state
+advances by 64 steps through one fixed XOR network, so that every draw comes
+from a fully renewed state. The polynomial and its tap constant are chosen and
+proved primitive by the LFSR script of the reference model, which also checks
+the stepped register against the polynomial.
+
+A 30-bit LFSR does not serve, even when it is stepped 30 times per draw.
+Its state is the whole draw, so the next draw is a fixed linear function of
+the last one, and samples cluster. With x^30 + x^6 + x^4 + x + 1, 16,383 of
+the 1,048,575 draws below 2^20 are followed by another draw below 2^20, so at
+a product of 2^20 the descriptor after a sample is sampled with probability
+1/64, 16 times too often. With the 64-bit register, 34 state bits that the
+draw does not show feed the next draw, and the same rate is
+(2^44 - 1)/(2^54 - 1), which is 1/1024. Both figures are exact counts printed
+by the LFSR script of the reference model (``model/lfsr_poly.py``).
+
+Sample FIFO and rings
+~~~~~~~~~~~~~~~~~~~~~
+
+A sample (key, length, queue and the 10-bit time stamp of its decision cycle)
+is pushed into an 8-entry FIFO. The FIFO has two read pointers, one for the
+ring writer and one for the vote pipeline, and an entry is freed when both
+have taken it. The vote pipeline takes one sample per cycle and never waits.
+A sample that finds the FIFO full is dropped and counted.
+
+Each queue keeps its last four samples in a ring of four slots. A 128-bit ring
+sample is split across a low and a high fakeram_256x64. Queues 0 to 63 use one
+pair and queues 64 to 127 the other. Write pointers and fill counts are flops.
+A ring read, started by a write to ``RING_SELECT``, takes its pair's single
+port for one cycle, and the ring writer waits for that cycle while the FIFO
+absorbs the delay.
+
+The FIFO depth is set by ring reads. At full sampling one entry is pushed and
+one is freed in every cycle, so the FIFO holds one entry at the start of each
+cycle. A ring read holds the ring writer for one cycle while pushes go on,
+which adds one entry, and the entry is repaid only in a cycle with no push. A
+push is refused when the FIFO is full at the start of its cycle, before that
+cycle's reads. Eight entries therefore give six ring reads of headroom at full
+sampling, one whole queue (four slots) with two to spare. The rule you work to
+is that at full sampling every ring read costs one entry until sampling
+slows, and a seventh ring read without a sampling gap drops a sample.
+
+Vote table
+~~~~~~~~~~
+
+The key is hashed to a 41-bit signature. Its low 9 bits are the table index
+and its upper 32 bits the tag. Index bits [8:7] select one of four
+fakeregfile_128x64 banks. Each entry holds a 32-bit tag, a 28-bit byte count
+and a 4-bit age, and a count of zero marks an empty entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - V0
+     - Register key, length and queue from the FIFO.
+   * - V1
+     - Hash, and register the bank address.
+   * - V2
+     - The bank captures the read address.
+   * - V3
+     - Register the bank's read data at its pins.
+   * - V4
+     - Forward select, tag compare, add or subtract, saturate, and register the result.
+   * - V5
+     - Write back. The bank captures the write.
+
+An update reads at the end of V2 and writes at the end of V5, three cycles
+later. The operations that write at the end of those three cycles are missing
+from its read data, because the bank returns the old word when a read and a
+write meet on one address. At most one update and one sweep write in each
+cycle, so the results of up to six operations are forwarded by full 9-bit
+index, newest first. An update to the same entry in the next cycle then sees
+the previous sum. A window of three results loses an update once the sweep
+runs, because a sweep that reads an entry in the cycle in which an update
+writes it lies four operations behind that update.
+
+The update policy is the customer's (revision A):
+
+* A hit (count not zero and tags equal) adds the length, saturating at
+  2^28 - 1, and returns the age to 0.
+* A miss whose length is at least the count (an empty entry included) replaces
+  the entry with the sample's tag, the length as its count, and age 0.
+* Any other miss subtracts the length and keeps the tag and age.
+
+A stale miss is a miss on a resident entry whose forwarded age is 15. The
+stale term (net ``vote_stale``) is formed in V4 from the forwarded tag and age,
+beside the replace select (net ``vote_replace``), and both nets keep their
+names through synthesis. In revision A the stale term drives only the
+``STALE_MISSES`` counter, which tells software how often revision B's
+replacement would act.
+
+Sweep and clear
+~~~~~~~~~~~~~~~
+
+Every ``SWEEP_PERIOD`` cycles a sweep pass starts, and if one is still
+running the next starts as soon as it ends. A pass visits all 512 entries once
+and adds one to each age, saturating at 15. In each cycle the sweep works on
+one entry of a bank that the update of that cycle does not use, with a pointer
+per bank and round robin over the free banks, so it never delays an update.
+It has the same read to write-back distance as an update and shares the
+forwarding. A ``VOTE_SELECT`` read uses the same free-bank slot, ahead of the
+sweep.
+
+The sweep progresses in a bank only in cycles in which that bank is free of
+updates. While one flow is sampled in every cycle its bank is never free, so
+the pass stalls there and ages in that bank stop until sampling pauses.
+
+After ``rst_n`` the clear engine writes zeros to all four banks in parallel in
+128 cycles. Descriptors are ignored, and not counted, during the reset and the
+clear.
+
+Candidates
+~~~~~~~~~~
+
+When a hit or a replacement leaves a count above the floor broadcast by the
+top, the pipe offers the key, count, index, tag and queue as a candidate. A
+miss that only subtracts offers nothing, because the entry still belongs to
+another flow and the pipe has only the sample's key. The floor compare runs on
+the registered V4 result, off the forwarding loop.
+
+A buffer of four candidates coalesces by index, so a newer candidate for an
+index that is already waiting replaces it in place. A candidate for the index
+that leaves in the grant cycle takes a new entry. A candidate that finds the
+buffer full with other indexes is dropped and counted, and its flow is offered
+again at its next sample because its count still passes the floor. The top
+grants each pipe one slot in four cycles on ``cand_grant``, and the pipe sends
+its oldest candidate, or nothing, for each grant.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+Thresholds, band boundaries, rates, the LFSR seed and the sweep period are
+written over the configuration bus. The pipe counts descriptors, sample
+decisions, samples, sample drops, candidates, candidate drops, hits, misses,
+replacements and stale misses, beside a free-running cycle counter. One
+control write copies every counter into its readable copy in the same cycle,
+so rates are measured exactly.
+
+
+Top band
+--------
+
+Merge and list
+~~~~~~~~~~~~~~
+
+The top takes at most one candidate per cycle, from the pipe that holds the
+slot, and registers it where it enters the band. The list holds K entries
+sorted by count, highest first, each with its pipe, index, tag, queue, key and
+count. An entry is matched on pipe, index and tag.
+
+* A candidate that matches an entry replaces that entry's count, key and
+  queue, and the entry moves up or down to its sorted place.
+* Any other candidate is inserted if the list has room, or if its count is
+  above the last entry's, which then leaves.
+* An entry, updated or new, goes after every other entry whose count is equal
+  or higher, so equal counts keep their order of arrival.
+
+A listed count can fall, for example when another flow has taken the entry
+and the listed flow later replaces it with the length of one sample. An
+updated entry is therefore moved down as well as up, or the list loses its
+order.
+
+The floor is the last entry's count when the list is full and 0 otherwise. It
+is registered before it is broadcast to the pipes.
+
+Epochs and history
+~~~~~~~~~~~~~~~~~~
+
+An epoch ends when ``time_base`` has advanced by ``EPOCH_LENGTH`` ticks since
+the epoch began, and a length of 0 stops epochs. At the end of an epoch the
+list is copied into a shadow in one cycle and cleared, and a candidate in that
+cycle joins the new list. The shadow is written into the history as K rows of
+256 bits, one row per rank and one row per cycle, across both fakeram_256x128
+at the same address. Each row carries the time base stamp of the epoch end and
+a 16-bit epoch sequence number. The history holds floor(256 / K) epochs in a
+ring. When the last row is written, ``EPOCH_DONE`` is set and ``irq`` rises if
+it is enabled.
+
+An epoch end that comes while the shadow is still being written waits until
+its last row is written, so the shortest epoch is K + 2 cycles. The sequence
+number tells software whether a stamp that repeats after a lap of the 16-bit
+time base belongs to a new epoch.
+
+Register file, AXI and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave (32-bit data, 16-bit address) runs on ``axi_clk`` and
+passes each access to the register file on ``clk`` by toggle. Ring and history
+reads are indirect: you write a select register and then read the staged row
+as 32-bit words. A history read that meets a snapshot write waits for the
+port, and the write response to ``HIST_SELECT`` is held until the row is
+staged. Pipe registers are reached over each pipe's configuration bus. The
+interrupt is driven from an ``axi_clk`` flop.
+
+
+Throughput
+----------
+
+Every pipe takes one descriptor per cycle and sustains one vote update per
+cycle, and samples are lost only at a full FIFO. The testbench's sustained
+workload drives every pipe at one descriptor per cycle with every queue
+congested and every rate all ones, makes no AXI access in a measured window of
+at least 2,000 cycles, and measures with the counter copies. It prints
+``intake_permille`` (sample decisions per cycle at I4, times 1000, lowest
+pipe), ``update_permille`` (vote updates per cycle, times 1000, lowest pipe)
+and ``sample_drops`` (all pipes), whose targets are 1000, 1000 and 0. The same
+run gives the activity for the full-load power figure.
+
+
+Vote policy in use
+------------------
+
+The policy is the customer's and is kept as written. Its effects below decide
+how you program rates and epochs.
+
+Counts weight packets by the square of their length. The draw samples a
+packet with probability length times rate over 2^30, and a hit adds the length
+again, so a flow's expected count is the rate over 2^30 times the sum of its
+squared lengths. At a rate of 16,384:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - Bytes
+     - Packets
+     - Expected samples
+     - Expected count
+   * - A
+     - 1 MB in 1,500-byte packets
+     - 667
+     - 15.3
+     - 22,900
+   * - B
+     - 10 MB in 64-byte packets
+     - 156,250
+     - 153
+     - 9,770
+
+Flow A outranks flow B by 2.3 to 1 although it sent a tenth of the bytes. The
+list therefore ranks flows by bytes times packet length, and you compare only
+flows of like packet sizes by their counts.
+
+Counts do not decay in revision A. A count falls only through misses, so a
+heavy flow that owns its entry grows until it saturates at 2^28 - 1, and the
+count covers the whole time since the flow took the entry, not one epoch. Once
+K list entries are saturated no candidate passes the floor until the epoch
+ends. A flow of B bytes per second in packets of L bytes, sampled at rate R,
+saturates after about 2^58 / (B x L x R) seconds. You choose each band's rate
+so that this time is several epochs for the heaviest flow you expect in that
+band. For example a 400 GB/s flow of 1,500-byte packets at a rate of 4,096
+saturates after about 0.12 s. You choose the epoch length shorter than that
+time so that a saturated list is frozen for at most part of one epoch.
+``STALE_MISSES`` shows how often an old resident holds an index that new flows
+are missing on.
+
+The sweep ages entries only in banks that updates leave free (see Sweep and
+clear). An age counts sweep passes that reached the entry, not time.
+
+
+Resets
+------
+
+Resets are synchronous and active low. ``rst_n`` belongs to ``clk`` and
+``axi_rst_n`` to ``axi_clk``. Each is registered where it enters, because the
+kit's scan flops have no asynchronous reset. ``rst_n`` must be held low for at
+least 8 ``clk`` cycles. No port accepts a transfer while the logic behind it
+is in reset.
+
+``rst_n`` alone:
+
+* It is registered into both domains. The AXI slave drops ``AWREADY``,
+  ``WREADY`` and ``ARREADY`` at the first ``axi_clk`` edge at which it sees
+  ``rst_n`` low, and the ``clk`` domain enters reset at least two ``clk``
+  cycles after ``rst_n`` is registered, so no access is accepted into logic in
+  reset.
+* Every accepted access is answered. An access whose ``clk`` work is cut by
+  the reset is answered with SLVERR (read data 0), and a response already
+  waiting on B or R stays until it is taken.
+* Once the cut accesses are answered, and before the register file leaves
+  reset, the slave's request and response toggles return to their reset
+  values. Without this, after an odd number of accesses the slave's request
+  toggle stays 1 while the register file's copy returns to 0, and the last
+  write is performed again when the reset ends.
+* Everything on ``clk`` returns to its reset value: every pipe register and
+  counter, the LFSR (state 1), the FIFO, ring pointers and fill counts, the
+  candidate buffer, the list and floor, the epoch timer, ``STATUS``,
+  ``IRQ_ENABLE``, ``EPOCH_LENGTH`` and ``EPOCH_INFO``. The vote table is
+  cleared by the clear engine. The ring and history macros keep their contents
+  but fill counts and ``EPOCH_INFO`` show nothing written.
+* During the reset and the clear every pipe ignores descriptors, and the slave
+  keeps its READY outputs low until 160 ``clk`` cycles after the top's reset
+  ends. The first access after that is accepted as usual.
+
+The pipes' ``rst_n`` comes from a top flop and is registered again at the
+pipe's input, so a pipe alone behaves as the ``clk`` domain above.
+
+``axi_rst_n`` alone:
+
+* The AXI slave resets. Its READY and VALID outputs and ``irq`` go low, and an
+  access held in the slave is dropped without a response.
+* ``axi_rst_n``, registered into ``clk``, clears the register file's side of
+  the handshake so that no stale response survives. An access already passed
+  to ``clk`` still completes there (a write takes effect), and its response is
+  discarded.
+* Sampling goes on, and every core register keeps its value. ``irq`` returns
+  at the first ``axi_clk`` edge after the reset ends if ``EPOCH_DONE`` and
+  ``IRQ_ENABLE`` are still set.
+
+
+Clock gating and idle
+---------------------
+
+Gating has two tiers. Root gates cover whole units, and each root gate's
+enable is computed from flops in its own level, with nothing crossing the row
+unregistered. Synthesis then adds gates on register enables. Every gate is an
+ICG behind the ``ccs_clock_gate`` wrapper, with its test enable on
+``scan_en``. Valid bits and reset registers run on ungated clocks. A root
+gate's enable covers every valid stage of its unit, a non-empty FIFO or
+candidate buffer, a running sweep or clear, and the registered reset, so that
+no work is stranded and a synchronous reset always reaches its flops.
+
+Idle means descriptors at full rate with no queue congested. In idle these are
+clocked, and everything else is stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clocked in idle
+     - Reason
+   * - I0 and the threshold read and compare
+     - a descriptor must be seen to find that it is not congested
+   * - counters (descriptors and cycles count, the rest hold)
+     - rates measured with the copies need both counters running
+   * - sweep timer, and the sweep once per period
+     - entries must age through a quiet spell
+   * - epoch timer and snapshot control
+     - epochs end on time whether or not traffic is congested
+   * - register file and AXI slave
+     - software access in idle
+
+The key moves past I0 only for a congested descriptor. Clocking I1 with the
+key in every cycle cost about 400 clocked flops per pipe and put idle
+standard-cell power at about 15.7% of full load (an estimate from flop clock
+pins), over the 15% target. The idle figure is measured by the project's power
+script on an idle run of at least one sweep period.
+
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+Areas assume 0.36 um2 per scan flop and 0.07 um2 per other cell. The pipe's
+storage, counted group by group, is as follows (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Content
+     - Flops
+   * - Threshold array
+     - 128 x 20
+     - 2,560
+   * - Intake I0 to I3
+     - descriptor, band rate, product
+     - 620
+   * - Sampler registers and LFSR
+     - boundaries 7 x 20, rates 8 x 16, seed 64, state 64
+     - 400
+   * - Sample FIFO
+     - 8 x 135, pointers
+     - 1,090
+   * - Ring pointers
+     - 128 x (2 + 3)
+     - 640
+   * - Ring and vote staging
+     - selects, info, 128-bit sample, 64-bit entry
+     - 220
+   * - Vote pipeline V0 to V4
+     - key, length, queue, index, tag, read data, result
+     - 880
+   * - Forwarding
+     - two older results of update and sweep, 4 x 74
+     - 300
+   * - Sweep and clear
+     - period, timer, bank pointers, clear address
+     - 90
+   * - Candidate buffer and port
+     - 4 x 180, output 181, floor 28, grant
+     - 930
+   * - Counters and copies
+     - 11 x 32 x 2
+     - 700
+   * - Configuration bus
+     - 46 in, 33 out
+     - 80
+   * - Total
+     -
+     - about 8,500
+
+The plan sized the outline for about 7,500 flops, which with 22,000 cells is
+2,700 um2 of flops and 1,000 um2 of other cells, about 3,800 um2 in all. The
+eight macros take 4 x 16.72 x 42.0 plus 4 x 8.36 x 33.6, which is 3,932 um2.
+At the required starting utilization of 54% the pipe needs
+(3,800 + 3,932) / 0.54 = 14,300 um2, and the outline is 82 um by 175 um
+(53.9%). At the 8,500 flops counted above, the cells take about 4,000 um2, the
+same outline would start at 55.3%, and 54% needs about 84 um by 175 um. The
+first synthesis sets the width, and the die grows by 8 um if the pipe does.
+The height follows from the ring column, 4 x 42.0 = 168 um, with its margins.
+The vote column is 4 x 33.6 = 134.4 um tall.
+
+The top band is 40 um tall. Its own 16,000 cells hold about 7,700 flops at
+K = 16 (list and shadow 2 x 16 x 183, candidate inputs 4 x 181, register file,
+history staging and configuration bus), about 3,400 um2 in all (estimate).
+They fill a fifth of the band, whose height is set by the candidate and floor
+buses that run along it. The two history macros (16.72 um by 84.0 um each)
+stand at the west end of the die. Placing them in the band would make it
+92 um tall, and even without the west column the die would grow by about 15%.
+
+The die is about 395 um by 220 um. The row of pipes is 4 x 82 + 3 x 10 =
+358 um wide, and the history column (16.72 um), its channel and the edge
+margins take the other 37 um. The height is the pipes' 175 um, the strip of
+about 5 um below them and the 40 um band.
+
+Pipe floorplan
+~~~~~~~~~~~~~~
+
+The four ring macros stand in a column on the pipe's west edge, flipped so
+that their pins face east. The four vote banks stand in a column on the east
+edge, unflipped, with their pins facing west, and the vote pipeline sits
+directly west of them. Intake, the threshold array and the sampler sit at the
+south under the descriptor pins. The FIFO and hash sit mid-height, and the
+candidate buffer and boundary flops sit at the north edge. Descriptor pins are
+on the south edge and every other pin is on the north edge, on M5.
+
+Macros are never rotated, because their pins and power stripes are on M4,
+which is horizontal. Every macro input has a 50 ps hold requirement, so the
+cell area next to each macro's pin edge is kept below about 60% to leave room
+for hold buffers. The vote banks' write mask is tied high.
+
+Die floorplan
+~~~~~~~~~~~~~
+
+The sketch below is not to scale. Heights are in um from the south edge.
+
+::
+
+         west                                                      east
+   220  +---------------------------------------------------------------+
+        | AXI pins, irq     time_base, clocks, resets       scan ports  |
+        | register file     merge, list, floor, snapshot                |
+   180  +------+-----------+--+-----------+--+-----------+--+-----------+
+        | hist |  u_pipe0  |  |  u_pipe1  |  |  u_pipe2  |  |  u_pipe3  |
+        | low  |           |  |           |  |           |  |           |
+        |------|  82 x 175 |  |           |  |           |  |           |
+        | hist |           |  |           |  |           |  |           |
+        | high |           |  |           |  |           |  |           |
+     5  +------+-----------+--+-----------+--+-----------+--+-----------+
+        |  descriptor port buffers, desc0_ to desc3_ pins on the edge   |
+     0  +---------------------------------------------------------------+
+
+The pipes stand in a row along the south edge, pipe 0 in the west, each under
+its own descriptor pins. The merge unit and the list sit in the band above the
+boundary between pipes 1 and 2. The history macros are written once per epoch
+and read only by software, so theirs is the path that is made long. The AXI
+pins and ``irq`` are on the north edge at the west, near the register file and
+the history. ``time_base``, the clocks and the resets are at the north centre,
+and the scan ports at the north east. Channels between partitions are at most
+12 um.
+
+
+Timing budgets
+--------------
+
+Pipe port budgets
+~~~~~~~~~~~~~~~~~
+
+Every pipe port except the descriptors is driven by a flop and captured by a
+flop on both sides of the boundary, so a path crosses the row in one full
+cycle. The pipe's budgets are derived from the top's and are not locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``desc_*`` inputs
+     - 0.450 ns
+     - the top's 0.400 ns plus about 50 ps in the top's port buffer in the strip
+   * - other inputs
+     - 0.500 ns
+     - top flop clock-to-output plus up to 140 um of buffered wire
+   * - all outputs
+     - 0.500 ns
+     - up to 140 um of wire plus the top flop's setup
+   * - shift mode
+     - 3.0 ns in and out
+     - as the top
+   * - driver, load
+     - BUFx4_ASAP7_75t_R, 5 fF
+     -
+
+``clk`` is 0.943 ns with 30 ps setup and 8 ps hold uncertainty, and the
+derates are 5%, early and late, on cells and nets. All delays count from the
+mean clock arrival at the registers. The pipe keeps 0.463 ns from a
+descriptor pin to I0 and 0.413 ns on every other port path.
+
+Candidate buses
+~~~~~~~~~~~~~~~
+
+The candidate buses and the floor broadcast are not of equal length. With the
+merge unit above the boundary between pipes 1 and 2, the buses from pipes 1
+and 2 run about 50 um and those from pipes 0 and 3 about 140 um. A flop at
+each end keeps every bus within one cycle, and the 0.5 ns budgets above cover
+the longest. The placed timing of the candidate paths shows the margin.
+
+V4 result register
+~~~~~~~~~~~~~~~~~~
+
+Revision A closes the V4 result register with at least 80 ps of setup slack
+at SS. Revision B's replacement adds one spare OR2 on ``vote_replace``, and
+one spare gate with its detour costs about 55 ps with LVT cells and more with
+RVT (estimate), which leaves about 25 ps for the change in extraction after the
+edit.
+
+
+Power grid and IR drop
+----------------------
+
+Within a pipe, M1 and M2 follow the rows, and M5 and M6 straps cross every
+macro at least twice. The pipe's supply pins are its M6 straps. The top adds
+M7 straps over the pipes and an M8 and M9 mesh fed from the chip's bump
+array.
+
+The 3% static drop is shared between the levels, because their drops add:
+1.0% inside a pipe and 2.0% in the top. Macro power is taken as 4 mW per
+fakeram_256x64, 3 mW per fakeregfile_128x64 and 6 mW per fakeram_256x128,
+which is 28 mW of macros per pipe and 12 mW in the top.
+
+At the top each pipe is one hardened macro. Each ``ccs_pipe`` instance is
+counted there at 28 mW of macros plus the pipe's standard-cell power under
+full sampling load, drawn at its M6 supply pins, and the top mesh is sized for
+that load, 12 mW plus 4 x (28 mW + pipe cell power) plus the top's own cells.
+A top check that sees only its 12 mW of history macros and its own cells
+leaves out at least 4 x (4 x 4 + 4 x 3) = 112 mW of the pipes' macros. Note
+that the top's locked limits list only fakeram_256x128 under macro power and
+omit ``ccs_pipe``. The pipe's load in the top's IR-drop check therefore comes
+from the top's own sign-off configuration, where the power of a hardened block
+defaults to its own run's figure. That run must take the pipe's power under
+the sustained workload with its 28 mW of macros, and the top's configuration
+must not set a lower figure.
+
+
+Scan
+----
+
+The design has full scan, with every flop on a chain, and chains never mix
+clocks. Each pipe has eight chains of at most 1,000 flops, on ``scan_in`` and
+``scan_out`` [7:0]. The top carries 44 chains that are not joined across
+partitions: chains 8p to 8p + 7 go straight to pipe p, chains 32 to 42 are the
+top's own ``clk`` chains and chain 43 its ``axi_clk`` chain. The RTL ties the
+scan outputs to 0 and the flow stitches the chains. In shift mode
+``scan_en`` is 1, both clocks run at 10 ns, and every ICG is held open by its
+test enable.
+
+Eight chains of 1,000 flops hold 8,000 flops, spare flops included. The count
+in the Sizes table is above that, so the first synthesis decides whether the
+pipe's flops come down or the pipe needs more chains, which changes the scan
+ports of both levels.
+
+
+Spare cells and revision B
+--------------------------
+
+Spare cells take at least 3% of the cell area at each level, spread on a
+regular grid. They include flops on the existing clock leaves and in the scan
+chains, with inputs tied and outputs free. In the pipe at least 30 spare OR2,
+AO22, NAND2 and NOR2 cells stand within 10 um of the V4 logic. In the top,
+spares stand near the status register and the interrupt logic.
+
+``STATUS`` bit 1 is reserved in revision A and reads 0. The nets that
+revision B connects to keep their names through synthesis: ``vote_stale`` and
+``vote_replace`` in the pipe, and ``snapshot_taken``, the ``EPOCH_DONE`` flop
+output and the ``STATUS`` write strobe in the top.
+
+Revision B makes two changes, which await the customer's approval of the
+culprit policy. Both revisions ship.
+
+* Replacement of an old resident: a miss on a resident of age 15 replaces it
+  at once, otherwise it subtracts as before. The edit is one spare OR2 of
+  ``vote_stale`` into ``vote_replace``. A replacement already writes the
+  length as the new count, so nothing else changes.
+* History overrun: ``STATUS`` bit 1 is a sticky flag, set in an epoch-end
+  cycle in which ``EPOCH_DONE`` from the previous epoch is still set, and
+  cleared by a write of 1 to bit 1. Where a set and a clear meet, the set wins.
+  The edit uses a spare flop on a ``clk`` leaf near the status register and
+  spare gates for its set, clear and read path.
+
+Only metal and via masks change. No instance is added, moved or resized, the
+clock tree stays as in revision A, and the front-end layers match. Each change
+is a script on revision A's routed database, equivalent to the changed RTL,
+and is signed off again with the same limits.
+
+
+List depth K and cell count
+---------------------------
+
+K moves the size of the design more than anything else, and the throughput
+does not depend on it. Each list entry costs its list and shadow flops
+(2 x 183) with its compare and shift logic, about 700 cells (estimate), so
+the accepted range of 8 to 24 moves the total by about 5% each way. K is 16
+as planned and is set after the first synthesis to the value that brings the
+total nearest 104,000 cells. The history holds floor(256 / K) epochs, 16 at
+K = 16.
+
+The table below holds the planned counts at K = 16. Its measured column is
+filled from the first synthesis run, which it names.
+
+.. list-table:: Cell counts at first synthesis
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Measured
+   * - ``ccs_pipe`` (each)
+     - 22,000
+     -
+   * - ``ccs_top`` (own)
+     - 16,000
+     -
+   * - total (4 pipes and top)
+     - 104,000
+     -
