@@ -7,9 +7,9 @@ module ccs_pipe (
   input  logic          scan_en,
   // Scan inputs are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]    scan_in,
+  input  logic [9:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]    scan_out,
+  output logic [9:0]    scan_out,
 
   input  logic          desc_valid,
   input  logic [103:0]  desc_key,

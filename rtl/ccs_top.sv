@@ -1,7 +1,7 @@
 // Sampler top level
 
 module ccs_top #(
-  parameter int K = 16
+  parameter int K = 8
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -54,11 +54,11 @@ module ccs_top #(
   output logic         irq,
 
   input  logic         scan_en,
-  // The flow stitches the top's own chains onto scan_in[43:32], so RTL leaves them unread.
+  // The flow stitches the top's own chains onto scan_in[48:40], so RTL leaves them unread.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [43:0]  scan_in,
+  input  logic [48:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [43:0]  scan_out
+  output logic [48:0]  scan_out
 );
 
   logic                 core_rst_n;
@@ -264,8 +264,8 @@ module ccs_top #(
     .clk          (clk),
     .rst_n        (pipe_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:0]),
-    .scan_out     (scan_out[7:0]),
+    .scan_in      (scan_in[9:0]),
+    .scan_out     (scan_out[9:0]),
     .desc_valid   (desc0_valid),
     .desc_key     (desc0_key),
     .desc_length  (desc0_length),
@@ -293,8 +293,8 @@ module ccs_top #(
     .clk          (clk),
     .rst_n        (pipe_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:8]),
-    .scan_out     (scan_out[15:8]),
+    .scan_in      (scan_in[19:10]),
+    .scan_out     (scan_out[19:10]),
     .desc_valid   (desc1_valid),
     .desc_key     (desc1_key),
     .desc_length  (desc1_length),
@@ -322,8 +322,8 @@ module ccs_top #(
     .clk          (clk),
     .rst_n        (pipe_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[23:16]),
-    .scan_out     (scan_out[23:16]),
+    .scan_in      (scan_in[29:20]),
+    .scan_out     (scan_out[29:20]),
     .desc_valid   (desc2_valid),
     .desc_key     (desc2_key),
     .desc_length  (desc2_length),
@@ -351,8 +351,8 @@ module ccs_top #(
     .clk          (clk),
     .rst_n        (pipe_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[31:24]),
-    .scan_out     (scan_out[31:24]),
+    .scan_in      (scan_in[39:30]),
+    .scan_out     (scan_out[39:30]),
     .desc_valid   (desc3_valid),
     .desc_key     (desc3_key),
     .desc_length  (desc3_length),
@@ -376,6 +376,6 @@ module ccs_top #(
   );
 
   // tie the top's own chains, which the flow stitches
-  assign scan_out[43:32] = '0;
+  assign scan_out[48:40] = '0;
 
 endmodule

@@ -82,7 +82,7 @@ module ccs_tb;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
   logic        irq;
-  logic [43:0] scan_out;
+  logic [48:0] scan_out;
 
   ccs_top dut (
     .clk           (clk),
@@ -129,7 +129,7 @@ module ccs_tb;
     .s_axi_rresp   (s_axi_rresp),
     .irq           (irq),
     .scan_en       (1'b0),
-    .scan_in       (44'h0),
+    .scan_in       (49'h0),
     .scan_out      (scan_out)
   );
 
