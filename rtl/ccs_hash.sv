@@ -20,24 +20,22 @@ module ccs_hash (
   endfunction
 
   // The CRC is linear with a zero start, so each signature bit is the
-  // parity of a fixed set of key bits. Build those sets at elaboration
-  // to get balanced XOR trees instead of a 104-deep chain.
-  function automatic logic [40:0][103:0] key_masks();
-    logic [40:0][103:0] masks;
-    logic [40:0]        column;
+  // parity of a fixed set of key bits. Build each set at elaboration to
+  // get balanced XOR trees instead of a 104-deep chain.
+  function automatic logic [103:0] key_mask(input logic [5:0] bit_index);
+    logic [103:0] mask;
+    logic [40:0]  column;
     for (int j = 0; j < 104; j++) begin
-      column = serial_crc(104'(1) << j);
-      for (int i = 0; i < 41; i++) masks[i][j] = column[i];
+      column  = serial_crc(104'(1) << j);
+      mask[j] = column[bit_index];
     end
-    return masks;
+    return mask;
   endfunction
 
-  localparam logic [40:0][103:0] MASKS = key_masks();
+  for (genvar i = 0; i < 41; i++) begin : g_bit
+    localparam logic [103:0] MASK = key_mask(6'(i));
 
-  always_comb begin
-    for (int i = 0; i < 41; i++) begin
-      signature[i] = ^(key & MASKS[i]);
-    end
+    assign signature[i] = ^(key & MASK);
   end
 
 endmodule
