@@ -31,6 +31,7 @@
   "bench": {
     "top": "ccs_tb",
     "files": [
+      "rtl/macros/fakeram_256x128.sv",
       "rtl/ccs_hist_ram.sv",
       "rtl/ccs_reset_ctrl.sv",
       "rtl/ccs_axi_slave.sv",

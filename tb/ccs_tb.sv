@@ -659,6 +659,9 @@ module ccs_tb;
   logic [31:0] answer_data;
   logic [1:0]  answer_resp;
   longint      aw_cycle = 0;
+  longint      ar_edge = 0;
+  longint      aw_edge = 0;
+  longint      b_edge = 0;
   int          axi_timeout = 6000;
   bit          axi_aborted = 1'b0;
 
@@ -708,6 +711,7 @@ module ccs_tb;
       @(axi_pre);
       aw_taken = s_axi_awvalid && s_axi_awready;
       w_taken = s_axi_wvalid && s_axi_wready;
+      if (aw_taken) aw_edge = cycle + 1;
       @(axi_post);
       if (!axi_rst_n) begin
         axi_aborted = 1;
@@ -732,6 +736,7 @@ module ccs_tb;
       @(axi_pre);
       aw_taken = s_axi_bvalid && s_axi_bready;
       answer_resp = s_axi_bresp;
+      if (aw_taken) b_edge = cycle + 1;
       @(axi_post);
       if (!axi_rst_n) begin
         axi_aborted = 1;
@@ -755,6 +760,7 @@ module ccs_tb;
     forever begin
       @(axi_pre);
       taken = s_axi_arvalid && s_axi_arready;
+      if (taken) ar_edge = cycle + 1;
       @(axi_post);
       if (!axi_rst_n) begin
         axi_aborted = 1;
@@ -1137,12 +1143,38 @@ module ccs_tb;
   end
 
 
+  // READY after rst_n. The core leaves reset at least two clk cycles after rst_n is registered
+  // high, and READY stays low for 160 cycles more, so the earliest handshake edge is 163 edges
+  // after the first edge that samples rst_n high. The upper bound is the bench's own allowance
+  // for the staging of rst_n and the axi_clk READY flop, which the specification leaves open.
+  localparam int OPEN_MIN = 163;
+  localparam int OPEN_MAX = 170;
+
+  longint rst_release_edge = 0;
+
+  always @(axi_pre) begin
+    if (rst_n && axi_rst_n && (s_axi_awready || s_axi_wready || s_axi_arready) &&
+        cycle + 1 - rst_release_edge < OPEN_MIN)
+      mismatch($sformatf("READY high %0d clk edges after rst_n rose, the earliest is %0d", cycle + 1 - rst_release_edge,
+                         OPEN_MIN));
+  end
+
+  // Check the first read after a reset, presented while READY was still low
+  task automatic check_open_time(input string label);
+    longint opened;
+    opened = ar_edge - rst_release_edge;
+    $display("%s: %s accepted %0d clk edges after rst_n rose", test_name, label, opened);
+    if (opened < OPEN_MIN || opened > OPEN_MAX)
+      mismatch($sformatf("%s accepted %0d clk edges after rst_n rose, expected %0d..%0d", label, opened, OPEN_MIN, OPEN_MAX));
+  endtask
+
   // Resets
   task automatic core_reset(input int length);
     @(clk_post);
     rst_n = 0;
     repeat (length) @(clk_post);
     rst_n = 1;
+    rst_release_edge = cycle + 1;
     reset_release_cycle = cycle + 1;
     last_copy_cycle = -1;
     sb_reset();
@@ -1173,9 +1205,11 @@ module ccs_tb;
     repeat (8) @(axi_post);
     rst_n = 1;
     axi_rst_n = 1;
+    rst_release_edge = cycle + 1;
     @(clk_post);
     reset_release_cycle = cycle;
     wait_ready();
+    check_open_time("first read after the power-up reset");
     reg_read(A_TOP_PARAMS, params);
     top_k = params[7:0];
     if (top_k < 8 || top_k > KMAX) begin
@@ -1229,7 +1263,7 @@ module ccs_tb;
     $readmemh("tests/cases/sparse.hex", sparse_table);
     $readmemh("tests/cases/mix.hex", mix_table);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    watchdog_cycles = (test_name == "saturation") ? 120000 : 60000;
+    watchdog_cycles = (test_name == "saturation" || test_name == "ringload") ? 150000 : 60000;
     span_offset = 0;
     $display("%s: starting, clk period %0d ps", test_name, period_ps);
     check_cases();

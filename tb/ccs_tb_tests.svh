@@ -270,6 +270,7 @@
     for (int p = 0; p < span(4); p++) sb_exact[p] = 0;
     irq_check = 0;
     check_read(pipe_addr(0, P_THRESHOLD), 32'hFFFFF, "THRESHOLD0 after the reset in idle");
+    check_open_time("THRESHOLD0 read after rst_n in idle");
     wait_ready();
     irq_settle();
     steps(300);
@@ -328,8 +329,10 @@
     logic [31:0] data;
     logic [1:0]  resp;
     longint      ar_before;
-    int          cut;
+    int          cut_parity [2];
     int          whole;
+    int          offset;
+    int          parity;
     logic [31:0] old_value;
 
     // Load state that a reset must clear
@@ -359,6 +362,7 @@
     for (int p = 0; p < span(4); p++) sb_exact[p] = 0;
     tb_time = 0;
     check_read(A_TOP_ID, TOP_ID, "first access after rst_n");
+    check_open_time("first access after rst_n in traffic");
     for (int p = 0; p < span(4); p++) desc_since_ready[p] = 0;
     irq_settle();
     if (irq !== 1'b0) mismatch("irq high after rst_n");
@@ -378,6 +382,7 @@
       reg_write(pipe_addr(1, P_THRESHOLD + 12'h1C), 32'h12345);
       core_reset(10);
       check_read(pipe_addr(1, P_THRESHOLD + 12'h1C), 32'hFFFFF, $sformatf("THRESHOLD7 after %0d accesses and rst_n", accesses));
+      check_open_time($sformatf("THRESHOLD7 read after %0d accesses and rst_n", accesses));
       for (int i = 1; i < accesses; i++) check_read(A_TOP_ID, TOP_ID, "access before the write");
       reg_write(A_IRQ_ENABLE, 32'h1);
       core_reset(10);
@@ -386,10 +391,15 @@
     checkpoint("no replay after rst_n");
 
     // rst_n in every cycle of a pipe register read held by RREADY
-    cut = 0;
+    cut_parity = '{0, 0};
     whole = 0;
-    for (int offset = 0; offset < span(44); offset += (offset < 32) ? 1 : 4) begin
+    for (int trial = 0; trial < span(43); trial++) begin
+      // Step the reset through the read, and repeat the first eight offsets with the other
+      // parity of the request toggle that the cut read carries
+      offset = (trial < 32) ? trial : (trial < 35) ? 32 + 4 * (trial - 32) : trial - 35;
+      parity = (trial < 35) ? offset % 2 : 1 - offset % 2;
       reg_write(pipe_addr(2, P_THRESHOLD + 12'h14), 32'h0ABCD);
+      if (parity == 1) check_read(A_TOP_ID, TOP_ID, "access that turns the toggle parity");
       ar_before = ar_count;
       fork
         axi_read_resp(pipe_addr(2, P_THRESHOLD + 12'h14), data, resp, 40);
@@ -399,13 +409,15 @@
           core_reset(10);
         end
       join
-      if (resp == RESP_SLVERR) cut++;
+      if (resp == RESP_SLVERR) cut_parity[parity]++;
       else if (resp == RESP_OKAY && data == 32'h0ABCD) whole++;
       else mismatch($sformatf("read cut by rst_n at %0d answered %0d data %08h", offset, resp, data));
       check_read(pipe_addr(2, P_THRESHOLD + 12'h14), 32'hFFFFF, $sformatf("THRESHOLD5 after rst_n at %0d", offset));
+      check_open_time($sformatf("THRESHOLD5 read after rst_n at %0d", offset));
     end
-    $display("%s: read under rst_n answered whole %0d times, SLVERR %0d times", test_name, whole, cut);
-    if (cut == 0) mismatch("no read cut by rst_n was answered SLVERR");
+    $display("%s: read under rst_n answered whole %0d times, SLVERR %0d and %0d times with toggle parities 1 and 0",
+             test_name, whole, cut_parity[0], cut_parity[1]);
+    if (cut_parity[0] == 0 || cut_parity[1] == 0) mismatch("a read cut by rst_n was not answered SLVERR with both toggle parities");
 
     // A read presented as rst_n falls is answered before the reset or after the clear
     for (int offset = 0; offset < span(6); offset++) begin
@@ -490,7 +502,8 @@
   task automatic test_registers();
     logic [31:0] data;
     logic [1:0]  resp;
-    logic [11:0] unmapped [10] = '{12'h014, 12'h018, 12'h03C, 12'h060, 12'h07C, 12'h088, 12'h0AC, 12'h0FC, 12'h32C, 12'hFFC};
+    logic [11:0] unmapped [17] = '{12'h014, 12'h018, 12'h03C, 12'h060, 12'h07C, 12'h088, 12'h0AC, 12'h0FC, 12'h32C, 12'hFFC,
+                                   12'h400, 12'h500, 12'h6FC, 12'h900, 12'hA04, 12'hD00, 12'hE7C};
     logic [15:0] top_unmapped [8] = '{16'h001C, 16'h0048, 16'h0100, 16'h0FFC, 16'h6000, 16'h8000, 16'hC010, 16'hFFFC};
     int          latency_odd;
     int          latency_even;
@@ -529,7 +542,7 @@
 
     // Unmapped pipe offsets read 0 and ignore writes
     for (int p = 0; p < span(4); p++)
-      for (int i = 0; i < span(10); i++) begin
+      for (int i = 0; i < span(17); i++) begin
         axi_write_resp(pipe_addr(p, unmapped[i]), 32'hFFFF_FFFF, 4'hF, resp);
         if (resp != RESP_OKAY) mismatch($sformatf("unmapped pipe write %03h answered %0d", unmapped[i], resp));
         check_read(pipe_addr(p, unmapped[i]), 32'h0, "unmapped pipe offset");
@@ -537,6 +550,7 @@
     for (int p = 0; p < span(4); p++) begin
       check_read(pipe_addr(p, P_BOUND + 12'h18), 32'(20'(6 * 32'h1111 + p)), "BAND_BOUND6 after unmapped writes");
       check_read(pipe_addr(p, P_SWEEP), 32'h0, "SWEEP_PERIOD after unmapped writes");
+      check_read(pipe_addr(p, P_THRESHOLD), 32'(p), "THRESHOLD0 after unmapped writes");
     end
     checkpoint("pipe decode");
 
@@ -922,8 +936,10 @@
     check_vote(0, index_of(group_key(5, 2)), "flow in the held bank");
     checkpoint("sweep held by a busy bank");
 
-    // Stale misses need the forwarded age
+    // Stale misses need the forwarded age. End the epoch first, because pipes 0 and 1 offered
+    // candidates that the list model did not follow, and a full list would raise the floor.
     while (cycle < sweep_start + 17 * 530) steps(100);
+    snapshot_unchecked("before the stale misses");
     pipe_write(3, P_SWEEP, 32'h0);
     waited = 0;
     do begin
@@ -976,6 +992,22 @@
       mismatch("list model does not give Y 8000, new 5000, X 4100");
     snapshot("move down");
     checkpoint("listed flow moves down");
+
+    // A listed flow that falls below six others moves down past all of them
+    for (int i = 0; i < span(7); i++) begin
+      do keys[i] = rng_key();
+      while (sb_count[(i == 0) ? 2 : i % 3][index_of(keys[i])] != 0 ||
+             (i >= 4 && index_of(keys[i]) == index_of(keys[i - 3])) ||
+             (i % 3 == 2 && index_of(keys[i]) == index_of(keys[0])));
+    end
+    do keys[7] = rng_key(); while (index_of(keys[7]) != index_of(keys[0]) || tag_of(keys[7]) == tag_of(keys[0]));
+    sparse_send(2, keys[0], 10000, 4);
+    for (int i = 1; i < span(7); i++) sparse_send(i % 3, keys[i], 9200 - 200 * i, 4);
+    sparse_send(2, keys[7], 4000, 4);
+    sparse_send(2, keys[0], 100, 4);
+    if (lm_n != 7 || lm_key[6] != keys[0] || lm_count[6] != 6100) mismatch("list model does not put the fallen flow last");
+    check_list_state("move down past six");
+    snapshot("move down past six");
 
     // An equal count after an update goes behind the entry that had it first
     sparse_send(3, group_key(11, 0), 5000, 1);
@@ -1059,28 +1091,63 @@
     snapshot("dropped candidates offered again");
     checkpoint("candidate drops");
 
-    // A candidate for the index leaving in the grant cycle
+    // Counts that cross while candidates arrive in consecutive cycles. Flow j starts highest for
+    // j = 0 and grows fastest for j = 7, and all meet near 15000 at the end, so the order changes
+    // through many moves up until the last candidates. Every pipe offers in its own grant slot,
+    // and the final counts 15000 + 7 j are all different.
+    for (int i = 0; i < span(512); i++) used[i] = 0;
+    for (int j = 0; j < span(8); j++) begin
+      do keys[j] = rng_key(); while (used[index_of(keys[j])] != 0 || sb_count[j % 4][index_of(keys[j])] != 0);
+      used[index_of(keys[j])] = 1;
+    end
+    clear_touched();
+    for (int p = 0; p < span(4); p++) sb_cand_exact[p] = 0;
+    for (int j = 0; j < span(8); j++) sparse_send(j % 4, keys[j], 12000 - 1493 * j, 1);
+    for (int n = 0; n < span(300); n++) begin
+      for (int p = 0; p < span(4); p++) send(p, keys[p + 4 * (n % 2)], 20 + 10 * (p + 4 * (n % 2)), 20'h100, 1);
+      steps(1);
+    end
+    steps(80);
+    settle_list();
+    copy_counters();
+    for (int p = 0; p < span(4); p++) begin
+      sb_cand_exact[p] = 1;
+      pipe_read(p, P_COUNTERS + 4 * C_CAND, candidates);
+      pipe_read(p, P_COUNTERS + 4 * C_CDROP, drops);
+      sb_counter[p][C_CAND] = candidates;
+      sb_counter[p][C_CDROP] = drops;
+    end
+    for (int j = 0; j < span(8); j++)
+      if (lm_count[j] != 28'(15000 + 7 * (7 - j))) mismatch($sformatf("list model rank %0d count %0d", j, lm_count[j]));
+    check_list_state("crossing counts");
+    snapshot("crossing counts");
+    checkpoint("crossing counts");
+
+    // A candidate for the index leaving in the grant cycle, in every pipe at once. Each pipe has
+    // its own grant phase, and the stop cycle steps through the four-cycle grant period.
     for (int trial = 0; trial < span(8); trial++) begin
       clear_touched();
-      sb_cand_exact[1] = 0;
-      flow_key[1] = group_key(13, 1);
-      flow_length[1] = 100 + trial;
-      flow_queue[1] = 5;
-      flow_every[1] = 1;
-      flow_phase[1] = 0;
-      traffic_pipes = 4'b0010;
+      for (int p = 0; p < span(4); p++) begin
+        sb_cand_exact[p] = 0;
+        flow_key[p] = group_key(13, p);
+        flow_length[p] = 100 + trial + 7 * p;
+        flow_queue[p] = 5 + p;
+        flow_every[p] = 1;
+        flow_phase[p] = 0;
+      end
       traffic_mode = T_FLOW;
       steps(20 + trial);
       traffic_mode = T_OFF;
-      traffic_pipes = 4'hF;
       steps(80);
       settle_list();
-      sb_cand_exact[1] = 1;
-      pipe_write(1, P_CTRL, 32'h1);
-      pipe_read(1, P_COUNTERS + 4 * C_CAND, candidates);
-      pipe_read(1, P_COUNTERS + 4 * C_CDROP, drops);
-      sb_counter[1][C_CAND] = candidates;
-      sb_counter[1][C_CDROP] = drops;
+      copy_counters();
+      for (int p = 0; p < span(4); p++) begin
+        sb_cand_exact[p] = 1;
+        pipe_read(p, P_COUNTERS + 4 * C_CAND, candidates);
+        pipe_read(p, P_COUNTERS + 4 * C_CDROP, drops);
+        sb_counter[p][C_CAND] = candidates;
+        sb_counter[p][C_CDROP] = drops;
+      end
       check_list_state($sformatf("grant trial %0d", trial));
       snapshot($sformatf("grant trial %0d", trial));
     end
@@ -1307,16 +1374,160 @@
     checkpoint("epoch length 1");
   endtask
 
+  // Sample with known contents for every ring slot
+  function automatic logic [103:0] sweep_key(input int p, input int queue, input int n);
+    logic [31:0] id;
+    logic [31:0] word [4];
+    id = 32'(p * 1024 + queue * 8 + n);
+    for (int k = 0; k < span(4); k++) word[k] = (id + 32'(k) * 32'h0001_0000) * 32'h9E37_79B1;
+    return {word[3], word[2], word[1], word[0][7:0]};
+  endfunction
+
+  function automatic int sweep_length(input int p, input int queue, input int n);
+    return 100 + 2048 * p + 8 * queue + n;
+  endfunction
+
+  // Stream one sample into every queue of every pipe, pair 0 first. Ring reads meanwhile go to
+  // the pair being written, so that each read meets a ring write on its pair.
+  bit sweep_streaming = 0;
+  int sweep_position = 0;
+
+  task automatic sweep_stream(input int n, input logic [15:0] stamp);
+    int queue;
+    int reads;
+    tb_time = stamp;
+    steps(8);
+    sweep_streaming = 1;
+    reads = 0;
+    fork
+      begin
+        for (int i = 0; i < span(128); i++) begin
+          sweep_position = i;
+          for (int p = 0; p < span(4); p++) begin
+            queue = (i / 64) * 64 + ((i % 64) * 29 + 16 * p) % 64;
+            send(p, sweep_key(p, queue, n), sweep_length(p, queue, n), 20'h1, queue);
+          end
+          steps(1);
+
+          // Leave a gap now and then, so that the ring reads never fill a FIFO
+          if (i % 16 == 15) steps(1);
+        end
+        sweep_streaming = 0;
+      end
+      begin
+        while (sweep_streaming) begin
+          pipe_write(reads % 4, P_RING_SELECT, 32'(((sweep_position / 64) * 64 + (reads * 37) % 64) * 4 + (reads / 4) % 4));
+          reads++;
+        end
+      end
+    join
+    steps(40);
+    $display("%s: sample %0d streamed into every queue with %0d ring reads", test_name, n, reads);
+  endtask
+
+  // Read RING_INFO of every queue of every pipe, and one data word of one slot in the first two passes
+  longint ring_select_latency [4];
+
+  task automatic sweep_check(input int pass, input string label);
+    logic [31:0] info;
+    logic [31:0] data;
+    logic [31:0] expected;
+    int          slot;
+    int          word;
+    for (int p = 0; p < span(4); p++) begin
+      ring_select_latency[p] = 1000;
+      for (int queue = 0; queue < span(128); queue++) begin
+        slot = (pass == 1) ? (queue + p) % 3 : (pass == 2) ? 3 : 0;
+        word = (pass == 2) ? 1 + (queue + p) % 3 : 0;
+
+        // Leave a decision that is not sampled at the FIFO head, with the queue about to be read.
+        // The ring read must not count it in that queue, which the next pass would show.
+        send(p, rng_key(), 64, 20'hFFFFF, queue);
+        pipe_write(p, P_RING_SELECT, 32'(queue * 4 + slot));
+        if (b_edge - aw_edge < ring_select_latency[p]) ring_select_latency[p] = b_edge - aw_edge;
+        pipe_read(p, P_RING_INFO, info);
+        if (info !== {27'h0, sb_fill[p][queue], sb_pointer[p][queue]})
+          mismatch($sformatf("%s pipe %0d queue %0d RING_INFO %08h, expected fill %0d pointer %0d", label, p, queue, info,
+                             sb_fill[p][queue], sb_pointer[p][queue]));
+        if (pass == 3) continue;
+        pipe_read(p, P_RING_DATA + 12'(4 * word), data);
+        expected = sb_ring[p][queue][slot][32 * word +: 32];
+        if (data !== expected)
+          mismatch($sformatf("%s pipe %0d queue %0d slot %0d RING_DATA%0d %08h, expected %08h", label, p, queue, slot, word,
+                             data, expected));
+      end
+      $display("%s: %s, pipe %0d swept", test_name, label, p);
+    end
+  endtask
+
+  // Compare select write responses with that of a register that answers at once. A select write
+  // is answered only when its data is staged, which needs a macro read or a pass through the vote
+  // pipeline, so it must come later than the register's answer.
+  task automatic check_select_latency(input string label);
+    longint register_latency;
+    longint peek_latency;
+    for (int p = 0; p < span(4); p++) begin
+      pipe_write(p, P_THRESHOLD + 12'h1FC, 32'(sb_threshold[p][127]));
+      register_latency = b_edge - aw_edge;
+      pipe_write(p, P_VOTE_SELECT, 32'h0);
+      peek_latency = b_edge - aw_edge;
+      $display("%s: pipe %0d write responses after %0d clk edges for THRESHOLD127, %0d for RING_SELECT, %0d for VOTE_SELECT",
+               test_name, p, register_latency, ring_select_latency[p], peek_latency);
+      if (ring_select_latency[p] <= register_latency || peek_latency <= register_latency)
+        mismatch($sformatf("%s pipe %0d select write answered as early as a register write", label, p));
+    end
+  endtask
+
   // Ring reads during sustained sampling
   task automatic test_ringload();
     logic [31:0] start [4][COUNTERS];
     logic [31:0] data;
+    logic [31:0] held_info [4];
     longint      delta;
+
+    // Every queue at its reset threshold, which no depth passes
+    for (int queue = 0; queue < span(128); queue++) begin
+      for (int p = 0; p < span(4); p++) send(p, rng_key(), 500, 20'hFFFFF, queue);
+      steps(1);
+    end
+    steps(20);
+    check_counters("reset thresholds");
 
     setup_sampling();
     seed_pipes(64'h0000_0000_0F1F_0001);
     fill_pools();
     for (int p = 0; p < span(4); p++) sb_cand_exact[p] = 0;
+
+    // Every slot of every queue. The passes leave each queue at pointer 3 and fill 3, then at
+    // pointer 0 and fill 4, then at pointer 1 with the fill held at 4, so every bit of both
+    // fields is seen at 0 and at 1. Band 7 has rate 0 here, for the decisions left unsampled.
+    all_write(P_RATE + 12'h1C, 32'h0);
+    for (int n = 0; n < span(3); n++) sweep_stream(n, 16'h02A5);
+    sweep_check(1, "three samples per queue");
+    check_select_latency("ring sweep");
+    checkpoint("ring sweep with three samples");
+    sweep_stream(3, 16'h015A);
+    sweep_check(2, "four samples per queue");
+    checkpoint("ring sweep with four samples");
+    sweep_stream(4, 16'h03C3);
+    sweep_check(3, "five samples per queue");
+    all_write(P_RATE + 12'h1C, 32'hFFFF);
+
+    // RING_INFO keeps the state captured by RING_SELECT while the queue takes two more samples
+    for (int p = 0; p < span(4); p++) pipe_write(p, P_RING_SELECT, 32'((9 + p) * 4));
+    for (int p = 0; p < span(4); p++) held_info[p] = {27'h0, sb_fill[p][9 + p], sb_pointer[p][9 + p]};
+    for (int n = 5; n < span(7); n++) begin
+      for (int p = 0; p < span(4); p++) send(p, sweep_key(p, 9 + p, n), sweep_length(p, 9 + p, n), 20'h1, 9 + p);
+      steps(1);
+    end
+    steps(40);
+    for (int p = 0; p < span(4); p++) begin
+      pipe_read(p, P_RING_INFO, data);
+      if (data !== held_info[p])
+        mismatch($sformatf("pipe %0d RING_INFO %08h after a sample to the selected queue, captured %08h", p, data, held_info[p]));
+    end
+    check_counters("ring sweep");
+    checkpoint("ring sweep with five samples");
 
     // Known samples in queues that the workload leaves alone
     for (int p = 0; p < span(4); p++) begin
@@ -1360,26 +1571,30 @@
     end
     checkpoint("four ring reads");
 
-    // Twelve ring reads on one pipe overflow its FIFO, with every sample bound for the read pair
+    // Twelve ring reads on every pipe overflow each FIFO, with every sample bound for the read pair
     workload_queue_min = 64;
     traffic_mode = T_WORKLOAD;
     steps(100);
-    for (int i = 0; i < span(12); i++) pipe_write(0, P_RING_SELECT, 32'((121 * 4) + i % 4));
+    for (int i = 0; i < span(48); i++) pipe_write(i % 4, P_RING_SELECT, 32'((121 * 4) + (i / 4) % 4));
     steps(20);
     drain();
     copy_counters();
     read_counters(0, COUNTERS - 1);
     for (int p = 0; p < span(4); p++) begin
-      if (seen_counter[p][C_DEC] != seen_counter[p][C_SAMP] + seen_counter[p][C_DROP])
-        mismatch($sformatf("pipe %0d: decisions %0d differ from samples %0d plus drops %0d", p, seen_counter[p][C_DEC],
-                           seen_counter[p][C_SAMP], seen_counter[p][C_DROP]));
+      // The bench counts every decision of this phase as a sample, and earlier ones exactly
+      if (seen_counter[p][C_DEC] - seen_counter[p][C_SAMP] - seen_counter[p][C_DROP] != sb_counter[p][C_DEC] - sb_counter[p][C_SAMP])
+        mismatch($sformatf("pipe %0d: decisions %0d differ from samples %0d, drops %0d and %0d unsampled decisions", p,
+                           seen_counter[p][C_DEC], seen_counter[p][C_SAMP], seen_counter[p][C_DROP],
+                           sb_counter[p][C_DEC] - sb_counter[p][C_SAMP]));
       if (seen_counter[p][C_HIT] + seen_counter[p][C_MISS] != seen_counter[p][C_SAMP])
         mismatch($sformatf("pipe %0d: updates differ from samples", p));
     end
-    delta = longint'(seen_counter[0][C_DROP]);
-    $display("%s: twelve ring reads at full sampling dropped %0d samples", test_name, delta);
-    if (delta < 4 || delta > 12) mismatch($sformatf("twelve ring reads dropped %0d samples, expected 4..12", delta));
-    for (int p = 1; p < span(4); p++) if (seen_counter[p][C_DROP] != 0) mismatch($sformatf("pipe %0d dropped samples", p));
+    // Six reads use up the FIFO's headroom and each later one drops a sample
+    for (int p = 0; p < span(4); p++) begin
+      delta = longint'(seen_counter[p][C_DROP]);
+      $display("%s: pipe %0d, twelve ring reads at full sampling dropped %0d samples", test_name, p, delta);
+      if (delta != 6) mismatch($sformatf("pipe %0d: twelve ring reads dropped %0d samples, expected 6", p, delta));
+    end
     checkpoint("ring reads overflow");
   endtask
 
