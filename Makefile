@@ -1,0 +1,119 @@
+# Vyatka-CCS implementation flow
+
+BUILD ?= build
+THREADS ?= 8
+PIPE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ccs_pipe.json'))['files']))")
+ALL_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TOP_RTL := $(filter-out $(PIPE_RTL),$(ALL_RTL)) rtl/ccs_pipe.sv
+
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
+
+# Floorplan and routing settings by level
+UTILIZATION := 0.54
+PLACE_DENSITY := 0.60
+MAX_LAYER_ccs_pipe := M6
+MAX_LAYER_ccs_top := M7
+IMAGE_LEFS_ccs_top := $(BUILD)/ccs_pipe/abstract/ccs_pipe.lef
+
+export FLOW_HOME THREADS UTILIZATION PLACE_DENSITY
+export BUILD_DIR := $(BUILD)
+
+PIPE := $(BUILD)/ccs_pipe
+TOP := $(BUILD)/ccs_top
+PIPE_VIEWS := $(addprefix $(PIPE)/abstract/ccs_pipe, .lef _slow.lib _typical.lib _fast.lib)
+CORNER_slow := ss
+CORNER_typical := tt
+CORNER_fast := ff
+
+stage = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc
+
+# Content stamps, so that a stage is redone when its inputs change and not when their dates do
+STAMPS := $(BUILD)/stamps
+INPUTS_synth_ccs_pipe := $(PIPE_RTL) flow/synth.tcl flow/clock_gate_map.v
+INPUTS_synth_ccs_top := $(TOP_RTL) flow/synth.tcl flow/clock_gate_map.v
+INPUTS_floorplan := flow/floorplan.py flow/scan.py flow/platform.tcl
+INPUTS_pdn := flow/pdn.tcl flow/platform.tcl
+INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
+INPUTS_gplace_ccs_top := flow/gplace.tcl flow/platform.tcl constraints/ccs_top_func.sdc
+INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_image.py constraints/ccs_pipe_func.sdc
+INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_image.py constraints/ccs_top_func.sdc
+INPUTS_abstract := flow/abstract_lef.tcl flow/timing_model.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
+
+$(STAMPS)/%.sha: FORCE
+	@python3 flow/stamp.py $@ $(or $(INPUTS_$*),$(INPUTS_$(firstword $(subst _ccs, ccs,$*))))
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: synth-pipe floorplan-pipe pdn-pipe gplace-pipe place-pipe abstract-pipe
+.PHONY: synth-top floorplan-top pdn-top gplace-top place-top check-floorplan clean
+
+synth-pipe: $(PIPE)/1_synth.v
+floorplan-pipe: $(PIPE)/2_floorplan.odb
+pdn-pipe: $(PIPE)/3_pdn.odb
+gplace-pipe: $(PIPE)/4_gplace.odb
+place-pipe: $(PIPE)/5_place.odb
+abstract-pipe: $(PIPE_VIEWS)
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+pdn-top: $(TOP)/3_pdn.odb
+gplace-top: $(TOP)/4_gplace.odb
+place-top: $(TOP)/5_place.odb
+
+# Synthesis
+$(BUILD)/%/1_synth.v: $(STAMPS)/synth_%.sha
+	mkdir -p $(@D)
+	$(stage) RTL_DIR=rtl yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	grep -A3 "Number of cells" $(@D)/synth_stat.rpt | head -4
+
+# Floorplan, scan flops and pins
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(STAMPS)/floorplan_%.sha
+	$(stage) $(OPENROAD_PYTHON) flow/floorplan.py > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+	grep "^floorplan:\|^scan:" $(@D)/floorplan.log
+
+# The top is floorplanned round the pipe's abstract
+$(TOP)/2_floorplan.odb: $(PIPE_VIEWS)
+
+# Taps and power grid
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(STAMPS)/pdn_%.sha
+	$(stage) $(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+	grep "TAP-\|PSM-" $(@D)/pdn.log
+
+# Global placement
+$(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb $(STAMPS)/gplace_%.sha
+	$(stage) $(OPENROAD) flow/gplace.tcl > $(@D)/gplace.log 2>&1 || (tail -20 $(@D)/gplace.log; exit 1)
+	grep "^constraints:\|GPL-1001\|GPL-1014" $(@D)/gplace.log
+
+# Repair, spares, detailed placement and placed timing
+$(BUILD)/%/5_place.odb: $(BUILD)/%/4_gplace.odb $(STAMPS)/place_%.sha
+	$(stage) $(OPENROAD_PYTHON) flow/place.py > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	grep "^constraints:\|^spares:\|^place:\|^timing:" $(@D)/place.log
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(@D)/5_place.def \
+	  -rd png_file=$(@D)/5_place.png -rd extra_lefs=$(IMAGE_LEFS_$*)
+
+# Pipe abstract for the top, one Liberty view per corner in a session of its own
+$(PIPE)/abstract/ccs_pipe.lef: $(PIPE)/5_place.odb $(STAMPS)/abstract_ccs_pipe.sha
+	DESIGN=ccs_pipe OUT_DIR=$(PIPE) $(OPENROAD) flow/abstract_lef.tcl > $(PIPE)/abstract_lef.log 2>&1 || (tail -20 $(PIPE)/abstract_lef.log; exit 1)
+
+$(PIPE)/abstract/ccs_pipe_%.lib: $(PIPE)/5_place.odb $(STAMPS)/abstract_ccs_pipe.sha
+	mkdir -p $(@D)
+	DESIGN=ccs_pipe OUT_DIR=$(PIPE) CORNERS=$(CORNER_$*) SDC_FILE=constraints/ccs_pipe_func.sdc \
+	  $(OPENROAD) flow/timing_model.tcl > $(PIPE)/timing_model_$*.log 2>&1 || (tail -20 $(PIPE)/timing_model_$*.log; exit 1)
+
+# Floorplan and scan targets on the placed levels
+check-floorplan: $(PIPE)/5_place.odb
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(PIPE)/5_place.odb ccs_pipe $(UTILIZATION) $(MAX_LAYER_ccs_pipe)
+	if [ -f $(TOP)/5_place.odb ]; then \
+	  $(OPENROAD_PYTHON) flow/check_floorplan.py $(TOP)/5_place.odb ccs_top $(UTILIZATION) $(MAX_LAYER_ccs_top); \
+	fi
+
+clean:
+	rm -rf $(PIPE) $(TOP)
+
+include flow/backend.mk
+include ci.mk
+
+.SECONDARY:
+.DELETE_ON_ERROR:

@@ -1,0 +1,36 @@
+# Pipe partition, scan shift mode
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The ring and vote macros have a typical view only, so their delays carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Scan enable held high so that every flop shifts from SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set data_inputs [get_ports {rst_n scan_en scan_in* desc_* time_base* floor_count* cand_grant cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+# The timing views are written without the clock's driver, which write_timing_model would add to every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 5 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 3000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,53 @@
+# Top level, scan shift mode
+
+# Shift clocks
+# Both clocks shift at 10 ns with rising edges aligned.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name axi_clk -period 10000 [get_ports axi_clk]
+set_clock_uncertainty -setup 57 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+set_clock_uncertainty -setup 57 -from [get_clocks axi_clk] -to [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The history macros have a typical view only, so their delays carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Scan enable held high so that every flop shifts from SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port groups
+set axi_inputs [get_ports {axi_rst_n s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready scan_in[48]}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp* irq scan_out[48]}]
+set core_inputs [get_ports {rst_n desc* time_base* scan_en}]
+set core_outputs {}
+for {set chain 0} {$chain < 48} {incr chain} {
+  lappend core_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk axi_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $core_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $axi_inputs
+set_load 10 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$axi_outside -max 3000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 3000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs

@@ -1,0 +1,70 @@
+# Detailed placement
+import os
+import sys
+
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares
+
+out_dir = os.environ["OUT_DIR"]
+flow_dir = os.path.dirname(os.path.abspath(__file__))
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{out_dir}/4_gplace.odb")
+
+
+def tcl(command):
+    """Run a tool command and stop the stage when it fails."""
+    if design.evalTclString(f"catch {{{command}}} ::stage_message") != "0":
+        raise SystemExit(f"place: {command}: {design.evalTclString('set ::stage_message')}")
+
+
+def check_supplies(block):
+    """Every supply pin is on VDD or VSS, since check_power_grid sees only the grid's shapes."""
+    loose = []
+    for inst in block.getInsts():
+        for term in inst.getITerms():
+            if term.getSigType() in ("POWER", "GROUND") and term.getNet() is None:
+                loose.append(f"{inst.getName()}/{term.getMTerm().getName()}")
+    if loose:
+        raise SystemExit(f"place: {len(loose)} supply pins unconnected, first {loose[:5]}")
+    print("place: every supply pin is connected")
+
+tcl(f"source {flow_dir}/platform.tcl")
+tcl(f"read_constraints {os.environ['SDC_FILE']}")
+tcl("check_constraints")
+
+# Free scan_en while repairing, so that its fanout is buffered like any other net.
+# The functional case analysis is set again for the timing report.
+tcl("unset_case_analysis [get_ports scan_en]")
+
+# Buffer the ports, then repair slew, capacitance and fanout
+tcl("estimate_parasitics -placement")
+tcl("buffer_ports -inputs -outputs")
+tcl("repair_design")
+
+# Add spares, with ECO gates beside the revision B logic
+if os.environ["DESIGN"] == "ccs_pipe":
+    anchors = [("v4", ["*vote_replace", "*vote_stale"], 9)]
+else:
+    anchors = [("status", ["irq", "irq_reg", "*epoch_done*_reg", "*irq_enable*_reg"], 4)]
+added = spares.add_spares(design.getBlock(), anchors)
+tcl("global_connect")
+spares.freeze(added)
+
+# Legalize
+tcl("detailed_placement")
+tcl("optimize_mirroring")
+tcl("check_placement -verbose")
+
+# Stop on a supply that does not reach the grid
+tcl("check_power_grid -net VDD")
+tcl("check_power_grid -net VSS")
+check_supplies(design.getBlock())
+
+tcl("set_case_analysis 0 [get_ports scan_en]")
+tcl(f"source {flow_dir}/report.tcl")
+tcl(f"write_db {out_dir}/5_place.odb")
+tcl(f"write_def {out_dir}/5_place.def")
