@@ -137,6 +137,7 @@ module ccs_tb;
   string   test_name;
   longint  cycle = 0;
   longint  watchdog_cycles = 400000;
+  int      watchdog_sweep;
   int      errors = 0;
   int      period_ps = 943;
 
@@ -1264,6 +1265,7 @@ module ccs_tb;
     $readmemh("tests/cases/mix.hex", mix_table);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     watchdog_cycles = (test_name == "saturation" || test_name == "ringload") ? 150000 : 60000;
+    if ($value$plusargs("sweep_period=%d", watchdog_sweep)) watchdog_cycles += 2 * watchdog_sweep;
     span_offset = 0;
     $display("%s: starting, clk period %0d ps", test_name, period_ps);
     check_cases();

@@ -210,6 +210,10 @@
     bit          seen_stopped;
     int          low;
     int          high;
+    int          idle_sweep;
+    int          idle_cycles;
+    int          idle_lead;
+    int          passes;
 
     congest_queues(0, 3);
     all_rates(16'hFFFF);
@@ -225,13 +229,25 @@
     for (int p = 0; p < span(4); p++) check_vote(p, index_of(group_key(4, p)), "sample before idle");
     checkpoint("entries created");
 
-    // Start the sweep and run the idle window without accesses
-    all_write(P_SWEEP, 32'd700);
+    // Start the sweep and run the idle window without accesses. A power run may ask for a
+    // longer sweep period, and then the window covers exactly one period.
+    if ($value$plusargs("sweep_period=%d", idle_sweep)) begin
+      idle_lead = idle_sweep / 2;
+      idle_cycles = idle_sweep;
+    end else begin
+      idle_sweep = 700;
+      idle_lead = 0;
+      idle_cycles = 2400;
+    end
+    all_write(P_SWEEP, 32'(idle_sweep));
     for (int p = 0; p < span(4); p++) sb_age_exact[p] = 0;
+    $display("FIGURE idle_sweep_period %0d", idle_sweep);
+    steps(idle_lead);
     $display("FIGURE idle_start_ns %0d", longint'($time));
-    steps(2400);
+    steps(idle_cycles);
     $display("FIGURE idle_end_ns %0d", longint'($time));
     checkpoint("idle window");
+    passes = (idle_lead + idle_cycles) / idle_sweep;
 
     // Ages rise with the sweep, counts stay
     for (int p = 0; p < span(4); p++)
@@ -240,8 +256,20 @@
         first_age[p][g] = age;
         if (tag !== tag_of(group_key(g, p)) || count !== 28'(200 + 10 * g + p))
           mismatch($sformatf("idle pipe %0d entry %0d tag %08h count %0d changed", p, g, tag, count));
-        if (age < 2 || age > 5) mismatch($sformatf("idle pipe %0d entry %0d age %0d after 3 sweep periods", p, g, age));
+        if (age < passes - 1 || age > passes + 2)
+          mismatch($sformatf("idle pipe %0d entry %0d age %0d after %0d sweep periods", p, g, age, passes));
       end
+
+    // Return to the short period for the status and ageing checks
+    if (idle_sweep != 700) begin
+      all_write(P_SWEEP, 32'd700);
+      steps(1400);
+      for (int p = 0; p < span(4); p++)
+        for (int g = 0; g < span(4); g++) begin
+          peek_vote(p, index_of(group_key(g, p)), tag, count, age);
+          first_age[p][g] = age;
+        end
+    end
     seen_running = 0;
     seen_stopped = 0;
     for (int i = 0; i < span(14); i++) begin
