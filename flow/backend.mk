@@ -1,0 +1,101 @@
+# Scan stitching, clock tree, routing and layout
+
+BACKEND_THREADS ?= 4
+BACKEND_OPENROAD := openroad -exit -no_splash -threads $(BACKEND_THREADS)
+BACKEND_PYTHON := openroad -python -exit -no_splash -threads $(BACKEND_THREADS)
+PYTHON_EXE ?= python3
+
+# Hold margin in ps, and how far setup may miss at global route before detailed routing is not started
+HOLD_MARGIN_ccs_pipe := 10
+HOLD_MARGIN_ccs_top := 8
+SETUP_STOP ?= 40
+
+PIPE_LATENCY := $(PIPE)/clock_latency.tcl
+PIPE_HANDOFF := $(PIPE)/views
+PIPE_HANDOFF_VIEWS := $(addprefix $(PIPE_HANDOFF)/ccs_pipe, .lef _slow.lib _typical.lib _fast.lib)
+
+# The top reads the routed pipe's views through a folder laid out as the floorplan expects
+TOP_VIEW_ROOT := $(BUILD)/backend/top_views
+
+export PYTHON_EXE
+
+backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
+  THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) \
+  PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
+  $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
+
+.PHONY: scan-pipe cts-pipe route-pipe final-pipe views-pipe skew-pipe
+.PHONY: scan-top cts-top route-top final-top skew-top
+
+scan-pipe: $(PIPE)/6_scan.odb
+cts-pipe: $(PIPE)/7_cts.odb
+route-pipe: $(PIPE)/8_route.odb
+final-pipe: $(PIPE)/6_final.gds
+views-pipe: $(PIPE_HANDOFF_VIEWS)
+skew-pipe: $(PIPE)/6_final_skew.rpt
+
+scan-top: $(TOP)/6_scan.odb
+cts-top: $(TOP)/7_cts.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/6_final.gds
+skew-top: $(TOP)/6_final_skew.rpt
+
+# Scan chains by location
+$(BUILD)/%/6_scan.odb: $(BUILD)/%/5_place.odb flow/scan_stitch.py
+	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_PYTHON) flow/scan_stitch.py > $(@D)/scan_stitch.log 2>&1 \
+	  || (tail -20 $(@D)/scan_stitch.log; exit 1)
+	grep "^scan:" $(@D)/scan_stitch.log
+
+# Clock tree, repair and skew
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_scan.odb flow/cts.tcl flow/clock_util.tcl
+	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	  || (tail -20 $(@D)/cts.log; exit 1)
+	grep "^cts:" $(@D)/cts.log | grep -v " on leaf "
+	$(backend) IN_DB=$@ SKEW_REPORT=$(@D)/7_cts_skew.rpt $(BACKEND_OPENROAD) flow/skew.tcl > $(@D)/7_cts_skew.log 2>&1 \
+	  || (tail -20 $(@D)/7_cts_skew.log; exit 1)
+
+# The top's tree needs the routed pipe's insertion and views
+$(TOP)/7_cts.odb: $(PIPE_LATENCY) $(PIPE_HANDOFF_VIEWS) | $(TOP_VIEW_ROOT)/ccs_pipe/abstract
+
+$(TOP_VIEW_ROOT)/ccs_pipe/abstract:
+	mkdir -p $(@D)
+	ln -sfn $(abspath $(PIPE_HANDOFF)) $@
+
+# Global and detailed routing
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/route.tcl
+	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 \
+	  || (tail -20 $(@D)/route.log; exit 1)
+	grep "^route:\|GRT-0096\|DRT-0198" $(@D)/route.log
+
+# Fill, final database, DEF, GDS and the routed picture
+$(BUILD)/%/6_final.gds: $(BUILD)/%/8_route.odb flow/finish.tcl flow/route_image.py
+	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+	  || (tail -20 $(@D)/finish.log; exit 1)
+	grep "^finish:" $(@D)/finish.log
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/route_image.py -rd gds_file=$@ -rd png_file=$(@D)/6_final.png
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.gds
+	test -f $@
+
+$(TOP)/6_final.gds: $(PIPE)/6_final.gds
+
+# Skew and insertion of the final layout; the pipe's also gives the top its insertion
+$(BUILD)/%/6_final_skew.rpt: $(BUILD)/%/6_final.odb flow/skew.tcl flow/clock_util.tcl
+	$(backend) IN_DB=$< SKEW_REPORT=$@ LATENCY_FILE=$(PIPE_LATENCY) $(BACKEND_OPENROAD) flow/skew.tcl > $(@D)/6_final_skew.log 2>&1 \
+	  || (tail -20 $(@D)/6_final_skew.log; exit 1)
+
+$(PIPE_LATENCY): $(PIPE)/6_final_skew.rpt
+	test -f $@
+
+# Hand-off views of the routed pipe, one corner a session
+$(PIPE_HANDOFF)/ccs_pipe.lef: $(PIPE)/6_final.odb flow/views.tcl
+	mkdir -p $(@D)
+	DESIGN=ccs_pipe OUT_DIR=$(PIPE) VIEW_DIR=$(@D) VIEW=lef SDC_FILE=constraints/ccs_pipe_func.sdc \
+	  THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/views.tcl > $(PIPE)/views_lef.log 2>&1 \
+	  || (tail -20 $(PIPE)/views_lef.log; exit 1)
+
+$(PIPE_HANDOFF)/ccs_pipe_%.lib: $(PIPE)/6_final.odb flow/views.tcl constraints/ccs_pipe_func.sdc
+	mkdir -p $(@D)
+	DESIGN=ccs_pipe OUT_DIR=$(PIPE) VIEW_DIR=$(@D) VIEW=$* CORNERS=$(CORNER_$*) SDC_FILE=constraints/ccs_pipe_func.sdc \
+	  THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/views.tcl > $(PIPE)/views_$*.log 2>&1 \
+	  || (tail -20 $(PIPE)/views_$*.log; exit 1)

@@ -1,0 +1,321 @@
+# Clock tree
+read_db $::env(IN_DB)
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/clock_util.tcl
+read_constraints $::env(SDC_FILE)
+set block [ord::get_db_block]
+set design $::env(DESIGN)
+set clock_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+
+# Take macro and pipe clock pins off the nets before the tree is built. The tree builder puts them on a
+# macro tree of their own, which clocks them well before the registers that talk to them.
+set macro_pins {}
+set pipe_pins {}
+foreach entry [macro_clock_pins] {
+  lassign $entry inst pin net
+  [$inst findITerm $pin] disconnect
+  if {[[$inst getMaster] getName] eq "ccs_pipe"} {
+    lappend pipe_pins $entry
+  } else {
+    lappend macro_pins $entry
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins and [llength $pipe_pins] pipe clock pins taken off the tree"
+
+# Split a list of {term x y} at the median of its longer side until no group has more than size
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [split_loads [lrange $sorted $half end] $size]]
+}
+
+# Number of clock gates above a clock net
+proc gate_depth {net} {
+  set depth 0
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return $depth
+}
+
+# Push every clock gate down to the leaves. Each gate is cloned into one gate for each cluster of at most
+# gate_size loads, placed among them and sized up, and its gated net gets no tree. A gate over a deep subtree
+# gets its clock that subtree's insertion early, which its enable path cannot afford at this period.
+# Lower gates go first, so that their clones count among the loads of the gates above them.
+set gate_size 24
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [list [gate_depth [[$inst findITerm CLK] getNet]] $inst]
+  }
+}
+set clones 0
+foreach entry [lsort -integer -decreasing -index 0 $gates] {
+  set inst [lindex $entry 1]
+  $inst swapMaster $gate_master
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach term [$gated getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend loads [list $term $x $y]
+    }
+  }
+  set index 0
+  foreach group [split_loads $loads $gate_size] {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    if {$index == 0} {
+      $inst setLocation $x $y
+    } else {
+      set name "[$inst getName]_clone$index"
+      set clone [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      [$clone findITerm GCLK] connect $net
+      foreach load $group {
+        set term [lindex $load 0]
+        $term disconnect
+        $term connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr index
+  }
+}
+global_connect
+puts "cts: [llength $gates] clock gates, $clones clones added, at most $gate_size loads a gate"
+
+# Buffer the wider enables and legalize the clones
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Build the tree on the root nets only, since every gated net is a single gate's leaf.
+# Root nets keep the default rule, since a non-default rule stops repair_timing later with ODB-0445.
+set clock_nets [expr {$design eq "ccs_top" ? {clk axi_clk} : {clk}}]
+clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+# True when a net hangs from the given net through buffers only, no clock gate between
+proc below_through_buffers {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set term [net_driver $net]
+    if {$term eq "NULL" || ![string match BUF* [[[$term getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$term getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Leaf nets of the ungated register tree, with their drivers' positions
+proc register_leaves {root} {
+  set leaves {}
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set term [net_driver $net]
+    if {$term ne "NULL" && [below_through_buffers $net $root]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  return $leaves
+}
+
+# Hang each macro clock pin on the nearest leaf of the register tree
+foreach entry $macro_pins {
+  lassign $entry inst pin root
+  set term [$inst findITerm $pin]
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [register_leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf of [$root getName] for [$inst getName]/$pin"
+  }
+  $term connect $best
+  puts [format "cts: %s/%s on leaf %s, %.1f um from its driver" [$inst getName] $pin [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay a net's loads by a chain of buffers at the net's driver
+proc delay_loads {pins count cell prefix} {
+  for {set index 0} {$index < $count} {incr index} {
+    set term [lindex $pins 0]
+    set net [get_nets -of_objects [get_pins $term]]
+    set driver [net_driver [[ord::get_db_block] findNet [get_full_name $net]]]
+    set location {}
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    }
+    incr ::delay_index
+    insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pins] {*}$location \
+      -buffer_name ${prefix}_$::delay_index -net_name ${prefix}_net_$::delay_index
+  }
+  estimate_parasitics -placement
+}
+set ::delay_index 0
+
+# Pipe clock pins and cross-domain balance at the top
+if {$design eq "ccs_top"} {
+  source $::env(PIPE_LATENCY)
+  set dbu [$block getDbUnitsPerMicron]
+  set clk_net [$block findNet clk]
+  set axi_net [$block findNet axi_clk]
+  set port_box [[$block findBTerm clk] getBBox]
+
+  # Spine from the clock port to one buffer above each pipe's clock pin
+  set spine [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] pipe_clock_spine]
+  set spine_net [odb::dbNet_create $block pipe_clock_spine_net]
+  [$spine findITerm A] connect $clk_net
+  [$spine findITerm Y] connect $spine_net
+  $spine setLocation [$port_box xMin] [expr {[$port_box yMin] - 10 * $dbu}]
+  $spine setPlacementStatus PLACED
+  foreach entry $pipe_pins {
+    lassign $entry inst pin net
+    set term [$inst findITerm $pin]
+    set box [$term getBBox]
+    set name [$inst getName]_clock_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $spine_net
+    [$buffer findITerm Y] connect $leaf
+    $term connect $leaf
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+
+  # Pipe registers see the pin's arrival plus the pipe's own insertion
+  proc pipe_offset {} {
+    set total 0.0
+    foreach entry $::pipe_pins {
+      set name "[[lindex $entry 0] getName]/clk"
+      set total [expr {$total + [pin_latency $name clk ss]}]
+    }
+    set arrival [expr {$total / [llength $::pipe_pins] + $::pipe_latency(ss)}]
+    return [expr {$arrival - [mean_latency clk ss]}]
+  }
+
+  # Delay whichever side is early, a stage at a time, until the pipes' registers meet the top's
+  set root_pins {}
+  foreach term [$clk_net getITerms] {
+    if {[[$term getInst] getName] ne "pipe_clock_spine"} {
+      lappend root_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    set offset [pipe_offset]
+    puts [format "cts: pipe registers %.1f ps from the top's clk registers at SS" $offset]
+    if {abs($offset) < 8.0} {
+      break
+    }
+    set stages [expr {max(1, int(abs($offset) / 25.0))}]
+    if {$offset > 0} {
+      delay_loads $root_pins $stages $delay_buffer clk_delay
+    } else {
+      delay_loads {pipe_clock_spine/A} $stages $delay_buffer pipe_clock_delay
+    }
+  }
+
+  # Give axi_clk the insertion of the clk registers
+  set axi_pins {}
+  foreach term [$axi_net getITerms] {
+    lappend axi_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  for {set round 0} {$round < 60} {incr round} {
+    set offset [expr {[mean_latency clk ss] - [mean_latency axi_clk ss]}]
+    puts [format "cts: axi_clk registers %.1f ps ahead of clk registers at SS" $offset]
+    if {$offset < 10.0} {
+      break
+    }
+    delay_loads $axi_pins [expr {max(1, int($offset / 25.0))}] $delay_buffer axi_clk_delay
+  }
+}
+
+# Time against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+write_db $::env(OUT_DIR)/7_cts_tree.odb
+puts [format "cts: before repair, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" \
+  [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
+
+# Repair setup at SS, then hold at both corners. Scan paths are repaired too, since SI is timed in this mode.
+repair_timing -setup -repair_tns 100 -max_passes 8
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 50
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "cts: after repair, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" \
+  [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
+report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(OUT_DIR)/cts_timing.rpt
+report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $::env(OUT_DIR)/cts_timing.rpt
+
+write_db $::env(OUT_DB)
+puts "cts: wrote $::env(OUT_DB)"
