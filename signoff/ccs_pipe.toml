@@ -6,6 +6,28 @@ synth = "build/ccs_pipe/1_synth.v"
 odb = "build/ccs_pipe/6_final.odb"
 gds = "build/ccs_pipe/6_final.gds"
 
+# Port budgets of the pipe, derived in the specification from the top's
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ccs_pipe_func.sdc"]
