@@ -35,7 +35,7 @@ ci-early-top: $(TOP)/1_synth.v
 
 # Floorplan and scan targets on the placed pipe
 ci-floorplan: $(PIPE)/4_gplace.odb
-	$(OPENROAD_PYTHON) flow/check_floorplan.py $(PIPE)/4_gplace.odb ccs_pipe $(UTILIZATION) $(MAX_LAYER_ccs_pipe)
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(PIPE)/4_gplace.odb ccs_pipe $(UTILIZATION) $(MAX_LAYER_ccs_pipe) global
 
 # Own checks on a known bad input must fail
 ci-checks:

@@ -17,6 +17,8 @@ SPARE_SHARE = 0.03
 ECO_KINDS = ("OR2", "AO22", "NAND2", "NOR2")
 
 db_path, design_name, utilization_setting, layer_setting = sys.argv[1:5]
+# A global placement is not legalized and has no spares yet, so those items wait for the placed database
+global_only = len(sys.argv) > 5 and sys.argv[5] == "global"
 failures = []
 
 
@@ -149,7 +151,10 @@ for inst in macros:
             intruders.append(cell.getName())
 check("macro halos", not small, f"{len(macros) - len(small)} of {len(macros)} macros with their halo "
       f"({MIN_SRAM_HALO} um for SRAMs, {MIN_HALO['ccs_pipe']} um for pipes) {small[:3]}")
-check("halos clear", not intruders, f"{len(intruders)} cells inside halos {intruders[:3]}")
+if global_only:
+    print("check_floorplan: SKIP halos clear: cells are not legalized before detailed placement")
+else:
+    check("halos clear", not intruders, f"{len(intruders)} cells inside halos {intruders[:3]}")
 
 # Pin sides
 
@@ -232,29 +237,33 @@ check("scan flops", flops and not plain and not loose,
       f"{len(flops)} SDFH, {len(plain)} other flops or latches, {len(loose)} with SE off scan_en or SI open")
 check("clock gates", gates and not open_gates, f"{len(gates)} ICG, {len(open_gates)} with SE off scan_en")
 
-# Spares
-spare_cells = [inst for inst in insts if inst.getName().startswith("spare_")]
-logic = [inst for inst in insts if not inst.getName().startswith("spare_") and not inst.getMaster().isBlock()
-         and inst.getMaster().getType() == "CORE"]
-share = sum(area(inst) for inst in spare_cells) / sum(area(inst) for inst in logic)
-check("spare share", share >= SPARE_SHARE, f"{100 * share:.2f}% of the cell area in {len(spare_cells)} cells")
-spare_flops = [inst for inst in spare_cells if inst.getMaster().getName().startswith("SDFH")]
-check("spare flops", spare_flops and all(inst.findITerm("CLK").getNet() is not None for inst in spare_flops),
-      f"{len(spare_flops)} on clock leaves")
-if design_name == "ccs_pipe":
-    v4 = [term.getInst() for name in ("vote_replace", "vote_stale")
-          for net in block.getNets() if net.getName().endswith(name)
-          for term in net.getITerms()]
-    eco = [inst for inst in spare_cells if inst.getMaster().getName().split("x")[0] in ECO_KINDS]
+# Spares, as a share of the cell area with the spares counted in
+if global_only:
+    print("check_floorplan: SKIP spares: they are placed after global placement")
+else:
+    spare_cells = [inst for inst in insts if inst.getName().startswith("spare_")]
+    logic = [inst for inst in insts if not inst.getName().startswith("spare_") and not inst.getMaster().isBlock()
+             and inst.getMaster().getType() == "CORE"]
+    share = sum(area(inst) for inst in spare_cells) / sum(area(inst) for inst in logic + spare_cells)
+    check("spare share", share >= SPARE_SHARE, f"{100 * share:.2f}% of the cell area in {len(spare_cells)} cells")
+    spare_flops = [inst for inst in spare_cells if inst.getMaster().getName().startswith("SDFH")]
+    check("spare flops", spare_flops and all(inst.findITerm("CLK").getNet() is not None for inst in spare_flops),
+          f"{len(spare_flops)} on clock leaves")
+    if design_name == "ccs_pipe":
+        v4 = [term.getInst() for name in ("vote_replace", "vote_stale")
+              for net in block.getNets() if net.getName().endswith(name)
+              for term in net.getITerms()]
+        eco = [inst for inst in spare_cells if inst.getMaster().getName().split("x")[0] in ECO_KINDS]
 
-    def distance(a, b):
-        first, second = a.getBBox(), b.getBBox()
-        dx = (first.xMin() + first.xMax() - second.xMin() - second.xMax()) / 2
-        dy = (first.yMin() + first.yMax() - second.yMin() - second.yMax()) / 2
-        return math.hypot(dx, dy) / dbu
+        def distance(a, b):
+            first, second = a.getBBox(), b.getBBox()
+            dx = (first.xMin() + first.xMax() - second.xMin() - second.xMax()) / 2
+            dy = (first.yMin() + first.yMax() - second.yMin() - second.yMax()) / 2
+            return math.hypot(dx, dy) / dbu
 
-    near = [inst for inst in eco if v4 and min(distance(inst, cell) for cell in v4) <= 10.0]
-    check("V4 spares", len(near) >= 30, f"{len(near)} OR2, AO22, NAND2 and NOR2 within 10 um of {len(v4)} V4 cells")
+        near = [inst for inst in eco if v4 and min(distance(inst, cell) for cell in v4) <= 10.0]
+        check("V4 spares", len(near) >= 30, f"{len(near)} OR2, AO22, NAND2 and NOR2 within 10 um of {len(v4)} V4 cells")
+
 
 if failures:
     print(f"check_floorplan: FAIL {design_name}: {', '.join(failures)}")
