@@ -14,7 +14,8 @@ UTILIZATION := 0.54
 PLACE_DENSITY := 0.60
 MAX_LAYER_ccs_pipe := M6
 MAX_LAYER_ccs_top := M7
-IMAGE_LEFS_ccs_top := $(BUILD)/ccs_pipe/abstract/ccs_pipe.lef
+PICTURE_SCALE_ccs_pipe := 5
+PICTURE_SCALE_ccs_top := 2
 
 export FLOW_HOME THREADS UTILIZATION PLACE_DENSITY
 export BUILD_DIR := $(BUILD)
@@ -36,8 +37,8 @@ INPUTS_floorplan := flow/floorplan.py flow/scan.py flow/platform.tcl
 INPUTS_pdn := flow/pdn.tcl flow/platform.tcl
 INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 INPUTS_gplace_ccs_top := flow/gplace.tcl flow/platform.tcl constraints/ccs_top_func.sdc
-INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_image.py constraints/ccs_pipe_func.sdc
-INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_image.py constraints/ccs_top_func.sdc
+INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py constraints/ccs_pipe_func.sdc
+INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py constraints/ccs_top_func.sdc
 INPUTS_abstract := flow/abstract_lef.tcl flow/timing_model.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 
 $(STAMPS)/%.sha: FORCE
@@ -90,8 +91,7 @@ $(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb $(STAMPS)/gplace_%.sha
 $(BUILD)/%/5_place.odb: $(BUILD)/%/4_gplace.odb $(STAMPS)/place_%.sha
 	$(stage) $(OPENROAD_PYTHON) flow/place.py > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	grep "^constraints:\|^spares:\|^place:\|^timing:" $(@D)/place.log
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(@D)/5_place.def \
-	  -rd png_file=$(@D)/5_place.png -rd extra_lefs=$(IMAGE_LEFS_$*)
+	PIXELS_PER_UM=$(PICTURE_SCALE_$*) $(OPENROAD_PYTHON) flow/layout_picture.py $@ $(@D)/5_place.png | grep "^picture:"
 
 # Pipe abstract for the top, one Liberty view per corner in a session of its own
 $(PIPE)/abstract/ccs_pipe.lef: $(PIPE)/5_place.odb $(STAMPS)/abstract_ccs_pipe.sha

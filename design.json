@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/platform.tcl",
     "sdc": [
-      "constraints/ccs_top_func.sdc",
-      "constraints/ccs_top_shift.sdc"
+      "constraints/ccs_top_func.sdc"
     ]
   },
   "goal": {

@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/platform.tcl",
     "sdc": [
-      "constraints/ccs_pipe_func.sdc",
-      "constraints/ccs_pipe_shift.sdc"
+      "constraints/ccs_pipe_func.sdc"
     ]
   },
   "goal": {

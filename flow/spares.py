@@ -4,7 +4,9 @@ import math
 
 import odb
 
-SPARE_SHARE = 0.03
+# Size the spares at 3.6% of the logic area, because the clock tree and hold repair add about a
+# tenth to the cell area and the target is 3% of the final cell area, spares included
+SPARE_SHARE = 0.036
 GRID_GATES = ["NAND2x1", "NOR2x1", "OR2x2", "AO22x1", "INVx1", "BUFx2"]
 ECO_GATES = ["OR2x2", "AO22x1", "NAND2x1", "NOR2x1"]
 VT = "L"
