@@ -1,8 +1,8 @@
 Vyatka-CCS integration notes
 ============================
 
-Vyatka-CCS is delivered as one hard block, ``ccs_top``, about 395 um by
-220 um (estimate from the plan). It contains four copies of the hardened pipe
+Vyatka-CCS is delivered as one hard block, ``ccs_top``, 514.9 um by 222.5 um
+(r05). It contains four copies of the hardened pipe
 partition ``ccs_pipe`` and the top band, and it uses ASAP7 metal up to M9. It
 takes the four egress pipes' dequeue descriptors on its south edge and serves
 software over AXI4-Lite on its north edge. The ports and registers are given
@@ -98,12 +98,14 @@ an ``axi_clk`` flop, and it falls when software clears ``EPOCH_DONE``.
 Floorplan and pins
 ------------------
 
-The pipes stand in a row along the south edge, pipe 0 (``u_pipe0``) in the
-west, 10 um apart, all four in the same orientation (R0) so that their
-descriptor pins face south and their other pins face the top band. A strip a
-few microns tall below them holds the port buffers of the descriptors. The
-top band, about 40 um tall, runs along the north edge, and the two history
-macros stand in a column at the west end beside pipe 0.
+The pipes (113.2 um by 176.0 um each) stand in a row along the south edge,
+pipe 0 (``u_pipe0``) in the west, 11.23 um apart, all four in the same
+orientation (R0) so that their descriptor pins face south and their other pins
+face the top band. A 4.32 um strip below them holds the port buffers of the
+descriptors. The top band, 42.1 um tall, runs along the north edge, and the
+two history macros stand in a column at the west end, 10.06 um from pipe 0.
+The band's logic is placed in the west half of the band, near the history
+macros and the AXI pins. These figures come from the placed top (r05).
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +138,17 @@ grid is sized for full sampling load on all four pipes, taking 4 mW per
 fakeram_256x64, 3 mW per fakeregfile_128x64 and 6 mW per fakeram_256x128,
 which is 28 mW of macros in each pipe and 12 mW in the top, plus the cells.
 The target for idle standard-cell power is at most 15% of the full sampling
-load. No power figure has been measured yet.
+load. The first measurement, on the synthesized pipe netlist without a clock
+tree, gave 32.15% at TT with the testbench's short sweep period (r08). The
+target is not met, and the figure is to be measured again over one realistic
+sweep period. No IR-drop run has been made.
 
 
 Scan
 ----
 
-The block has full scan with 44 chains, and no chain mixes clocks.
+The block has full scan with 49 chains of at most 1,000 flops, and no chain
+mixes clocks.
 
 .. list-table::
    :header-rows: 1
@@ -150,13 +156,13 @@ The block has full scan with 44 chains, and no chain mixes clocks.
    * - Chains
      - Flops
      - Clock
-   * - 8P to 8P + 7
-     - pipe P, at most 1,000 each
+   * - 10P to 10P + 9
+     - pipe P
      - ``clk``
-   * - 32 to 42
+   * - 40 to 47
      - top band
      - ``clk``
-   * - 43
+   * - 48
      - top band
      - ``axi_clk``
 
@@ -169,8 +175,8 @@ Hand-off views
 --------------
 
 The Makefile is to build every view below from a clean checkout with the
-installed tools, for revision A and for revision B, the metal-only ECO. None
-is built yet.
+installed tools, for revision A and for revision B, the metal-only ECO. No
+view has been built from a routed database yet.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +203,8 @@ those of revision A.
 Not yet provided
 ----------------
 
-The RTL, the reference model, the testbench and the flow are being written.
-No synthesis, layout, timing, power or IR-drop run has been made, so every
-size and figure above is an estimate from the plan. The Makefile targets that
-build the views, the views themselves, revision B and the sign-off results are
-not yet provided.
+The RTL, the reference model, the testbench and the flow through placement
+exist for both levels. The clock tree, routing, IR drop, the hand-off views,
+revision B and the sign-off results are not yet provided. Trial clock trees on
+the pipe (r06) showed that the sampler's root-gate enable does not fit in a
+cycle once the tree is built, and the fix is in progress.

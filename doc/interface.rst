@@ -132,12 +132,12 @@ Ports of ccs_top
      - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 44, 44
+     - 49, 49
      - ``clk`` or ``axi_clk``
-     - chains 8P to 8P + 7 of pipe P, 32 to 42 top ``clk``, 43 top ``axi_clk``
+     - chains 10P to 10P + 9 of ``u_pipeP``, 40 to 47 top ``clk``, 48 top ``axi_clk``
 
-There is no AWPROT or ARPROT. The RTL ties the top's own ``scan_out`` bits to
-0, and the flow stitches the chains.
+There is no AWPROT or ARPROT. The RTL ties the top's own ``scan_out`` bits
+[48:40] to 0, and the flow stitches the chains.
 
 
 Ports of ccs_pipe
@@ -160,8 +160,8 @@ Ports of ccs_pipe
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8, 8
-     - eight chains
+     - 10, 10
+     - ten chains
    * - ``desc_valid``, ``desc_key``, ``desc_length``, ``desc_depth``, ``desc_queue``
      - in
      - 1, 104, 14, 20, 7
@@ -701,7 +701,7 @@ Resets at the ports
      - Outcome
    * - ``rst_n`` low while no access is open
      - READY outputs low from the first ``axi_clk`` edge that sees ``rst_n``
-       low until 160 ``clk`` cycles after the top's reset ends. Descriptors
+       low until the end of the vote-table clear (see below). Descriptors
        are ignored and not counted until the pipes' 128-cycle clear ends.
    * - ``rst_n`` low while an accepted access waits for ``clk``
      - answered SLVERR with read data 0. A write cut this way may not take
@@ -723,3 +723,10 @@ Resets at the ports
    * - ``rst_n`` at a pipe in mid-access
      - the pipe drops the access, and the top, in reset at the same time,
        answers it SLVERR
+
+Count the first ``clk`` edge that samples ``rst_n`` high as edge 0.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at edge 0
+and at the 162 ``clk`` edges that follow it, so the earliest handshake is at
+edge 163. These 163 edges are edge 0 itself, 2 cycles of reset staging and
+160 cycles for the vote-table clear. The latest edge at which READY rises is
+not fixed, so a master must wait for READY rather than count cycles.

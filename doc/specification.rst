@@ -24,23 +24,24 @@ Levels, clocks and modes
 
    * - Level
      - Instances
-     - Cells (estimate)
+     - Cells at synthesis
      - Macros
      - Signal layers
    * - ``ccs_pipe``
      - ``u_pipe0`` to ``u_pipe3``
-     - 22,000 each
+     - about 43,000 each
      - 4 fakeram_256x64 (rings), 4 fakeregfile_128x64 (vote table)
      - M1 to M6
    * - ``ccs_top``
      - 1
-     - 16,000 of its own
+     - about 18,000 of its own at K = 8
      - 2 fakeram_256x128 (history), 4 ``ccs_pipe``
      - M1 to M7
 
 M8 and M9 carry only power. The pipe is instantiated with no parameter
 override, so the four copies are one layout. The list depth K is a parameter
-of ``ccs_top`` alone.
+of ``ccs_top`` alone, and it is 8, the RTL's default. The cell counts and the
+reasons for them are given in List depth K and cell count.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +469,21 @@ clocked, and everything else is stopped:
 The key moves past I0 only for a congested descriptor. Clocking I1 with the
 key in every cycle cost about 400 clocked flops per pipe and put idle
 standard-cell power at about 15.7% of full load (an estimate from flop clock
-pins), over the 15% target. The idle figure is measured by the project's power
-script on an idle run of at least one sweep period.
+pins), over the 15% target.
+
+The idle figure is measured by the project's power script, with activity from
+the testbench's ``test=idle`` and ``test=workload`` runs. The idle run takes
+``+sweep_period=N``, and its measured window then covers exactly one sweep
+period of N cycles. You must measure over one sweep period of the length that
+software will program, because the share of the window in which the sweep
+runs depends on the period.
+
+The first measurement (r08) gave 32.15% at TT (36.53% at SS) on the
+synthesized pipe netlist, standard cells only and without a clock tree. It
+used the testbench's own sweep period of 700 cycles, in which the sweep runs
+for about a quarter of the window, far more often than software would run it.
+The 15% target is not met, and the figure is to be measured again over one
+realistic sweep period.
 
 
 Floorplan
@@ -479,7 +493,8 @@ Sizes
 ~~~~~
 
 Areas assume 0.36 um2 per scan flop and 0.07 um2 per other cell. The pipe's
-storage, counted group by group, is as follows (estimate).
+storage, counted group by group from the plan, is as follows. The synthesized
+pipe has 8,884 flops (r04).
 
 .. list-table::
    :header-rows: 1
@@ -527,29 +542,29 @@ storage, counted group by group, is as follows (estimate).
      -
      - about 8,500
 
-The plan sized the outline for about 7,500 flops, which with 22,000 cells is
-2,700 um2 of flops and 1,000 um2 of other cells, about 3,800 um2 in all. The
-eight macros take 4 x 16.72 x 42.0 plus 4 x 8.36 x 33.6, which is 3,932 um2.
-At the required starting utilization of 54% the pipe needs
-(3,800 + 3,932) / 0.54 = 14,300 um2, and the outline is 82 um by 175 um
-(53.9%). At the 8,500 flops counted above, the cells take about 4,000 um2, the
-same outline would start at 55.3%, and 54% needs about 84 um by 175 um. The
-first synthesis sets the width, and the die grows by 8 um if the pipe does.
-The height follows from the ring column, 4 x 42.0 = 168 um, with its margins.
-The vote column is 4 x 33.6 = 134.4 um tall.
+The outline is set from the synthesized cell area, not from the plan's. The
+plan counted about 7,500 flops and 22,000 cells, about 3,800 um2, and drew the
+pipe at 82 um by 175 um. The synthesized pipe takes about 6,500 um2 of cells
+(r04). The eight macros take 4 x 16.72 x 42.0 plus 4 x 8.36 x 33.6, which is
+3,932 um2. At the required starting utilization of 54% the core needs
+(6,500 + 3,932) / 0.54 = 19,300 um2. The height follows from the ring column,
+4 x 42.0 = 168 um, with its margins, which gives a core 173.9 um tall (r02)
+and about 111 um wide. With its edge margins the pipe is 113.2 um by 176.0 um
+and starts at 53.98% (r04). The vote column is 4 x 33.6 = 134.4 um tall.
 
-The top band is 40 um tall. Its own 16,000 cells hold about 7,700 flops at
-K = 16 (list and shadow 2 x 16 x 183, candidate inputs 4 x 181, register file,
-history staging and configuration bus), about 3,400 um2 in all (estimate).
-They fill a fifth of the band, whose height is set by the candidate and floor
-buses that run along it. The two history macros (16.72 um by 84.0 um each)
-stand at the west end of the die. Placing them in the band would make it
-92 um tall, and even without the west column the die would grow by about 15%.
+The top band is 42.1 um tall (r05). Its own logic at K = 8 has 18,123 cells and
+5,181 flops at synthesis (r05) and takes about 3,100 um2 when placed (r05,
+estimate). Its height is set by the candidate and floor buses that run along
+it, not by its cells, which fill about a seventh of it. The two history macros
+(16.72 um by 84.0 um each) stand at the west end of the die. Placing them in
+the band would make it 92 um tall, and even without the west column the die
+would grow by about 15% (estimate).
 
-The die is about 395 um by 220 um. The row of pipes is 4 x 82 + 3 x 10 =
-358 um wide, and the history column (16.72 um), its channel and the edge
-margins take the other 37 um. The height is the pipes' 175 um, the strip of
-about 5 um below them and the 40 um band.
+The die is 514.9 um by 222.5 um (r05). The row of pipes is
+4 x 113.2 + 3 x 11.23 = 486.5 um wide, and the history column (16.72 um), its
+10.06 um channel and the edge margins take the other 28.4 um. The height is
+the pipes' 176.0 um, the 4.32 um strip below them for the descriptor port
+buffers, and the 42.1 um band. Both channel widths are within the 12 um limit.
 
 Pipe floorplan
 ~~~~~~~~~~~~~~
@@ -574,28 +589,37 @@ The sketch below is not to scale. Heights are in um from the south edge.
 
 ::
 
-         west                                                      east
-   220  +---------------------------------------------------------------+
-        | AXI pins, irq     time_base, clocks, resets       scan ports  |
-        | register file     merge, list, floor, snapshot                |
-   180  +------+-----------+--+-----------+--+-----------+--+-----------+
-        | hist |  u_pipe0  |  |  u_pipe1  |  |  u_pipe2  |  |  u_pipe3  |
-        | low  |           |  |           |  |           |  |           |
-        |------|  82 x 175 |  |           |  |           |  |           |
-        | hist |           |  |           |  |           |  |           |
-        | high |           |  |           |  |           |  |           |
-     5  +------+-----------+--+-----------+--+-----------+--+-----------+
-        |  descriptor port buffers, desc0_ to desc3_ pins on the edge   |
-     0  +---------------------------------------------------------------+
+          west                                                      east
+  222.5  +---------------------------------------------------------------+
+         | AXI pins, irq     time_base, clocks, resets       scan ports  |
+         | register file, merge, list,                                   |
+         | floor, snapshot                                               |
+  180.4  +------+-----------+--+-----------+--+-----------+--+-----------+
+         | hist |  u_pipe0  |  |  u_pipe1  |  |  u_pipe2  |  |  u_pipe3  |
+         | low  |           |  |           |  |           |  |           |
+         |------|   113.2   |  |           |  |           |  |           |
+         | hist |  x 176.0  |  |           |  |           |  |           |
+         | high |           |  |           |  |           |  |           |
+    4.3  +------+-----------+--+-----------+--+-----------+--+-----------+
+         |  descriptor port buffers, desc0_ to desc3_ pins on the edge   |
+      0  +---------------------------------------------------------------+
 
 The pipes stand in a row along the south edge, pipe 0 in the west, each under
-its own descriptor pins. The merge unit and the list sit in the band above the
-boundary between pipes 1 and 2. The history macros are written once per epoch
+its own descriptor pins. The channels are 11.23 um between pipes and 10.06 um
+beside the history column (r05). The history macros are written once per epoch
 and read only by software, so theirs is the path that is made long. The AXI
 pins and ``irq`` are on the north edge at the west, near the register file and
 the history. ``time_base``, the clocks and the resets are at the north centre,
-and the scan ports at the north east. Channels between partitions are at most
-12 um.
+and the scan ports at the north east.
+
+The plan put the merge unit and the list above the boundary between pipes 1
+and 2. The placer keeps the band's logic (merge, snapshot and register file)
+in the west half of the band instead, next to the history macros and the AXI
+pins (r05), and this placement is kept as a deviation from the plan. At an
+epoch end the list is copied into the shadow in one cycle, which favours
+keeping the merge and the snapshot together, and the snapshot writes the
+history at the west end. The candidate buses of pipes 2 and 3 are therefore
+longer than planned (see Candidate buses).
 
 
 Timing budgets
@@ -638,11 +662,29 @@ descriptor pin to I0 and 0.413 ns on every other port path.
 Candidate buses
 ~~~~~~~~~~~~~~~
 
-The candidate buses and the floor broadcast are not of equal length. With the
-merge unit above the boundary between pipes 1 and 2, the buses from pipes 1
-and 2 run about 50 um and those from pipes 0 and 3 about 140 um. A flop at
-each end keeps every bus within one cycle, and the 0.5 ns budgets above cover
-the longest. The placed timing of the candidate paths shows the margin.
+The candidate buses and the floor broadcast are not of equal length. The plan
+put the merge unit above the boundary between pipes 1 and 2, where the buses
+from pipes 1 and 2 would run about 50 um and those from pipes 0 and 3 about
+140 um. With the band's logic in the west half of the band (see Die
+floorplan), the buses of pipes 2 and 3 run up to about 400 um. A flop at each
+end keeps every bus within one cycle. The pipe's 0.5 ns port budgets were
+derived for 140 um and are not changed, because the longer wire lies in the
+top, between the pipe's boundary flop and the band's input flop, where the
+top's own timing covers it. The candidate paths close in one cycle at
+placement (r05).
+
+Placed timing
+~~~~~~~~~~~~~
+
+At placement, with ideal clocks, the pipe has +16.9 ps of setup slack at SS
+(r04) and the top +7.1 ps (r05). These figures are estimates, because the
+clocks are ideal and the top rests on the pipe's placed views and the
+typical-only fakeram models.
+
+Trial clock trees on the pipe (r06) showed that the sampler's root-gate enable
+does not fit in a cycle once the tree is built, because a gate at the root
+sees its clock early by its subtree's insertion. The fix is in progress.
+Detailed routing has not been started at either level.
 
 V4 result register
 ~~~~~~~~~~~~~~~~~~
@@ -651,7 +693,8 @@ Revision A closes the V4 result register with at least 80 ps of setup slack
 at SS. Revision B's replacement adds one spare OR2 on ``vote_replace``, and
 one spare gate with its detour costs about 55 ps with LVT cells and more with
 RVT (estimate), which leaves about 25 ps for the change in extraction after the
-edit.
+edit. At placement the V4 result registers have 176.0 ps of setup slack at SS
+(r04, estimate with ideal clocks).
 
 
 Power grid and IR drop
@@ -685,28 +728,34 @@ Scan
 ----
 
 The design has full scan, with every flop on a chain, and chains never mix
-clocks. Each pipe has eight chains of at most 1,000 flops, on ``scan_in`` and
-``scan_out`` [7:0]. The top carries 44 chains that are not joined across
-partitions: chains 8p to 8p + 7 go straight to pipe p, chains 32 to 42 are the
-top's own ``clk`` chains and chain 43 its ``axi_clk`` chain. The RTL ties the
-scan outputs to 0 and the flow stitches the chains. In shift mode
-``scan_en`` is 1, both clocks run at 10 ns, and every ICG is held open by its
-test enable.
+clocks. A chain holds at most 1,000 flops. Each pipe has ten chains, on
+``scan_in`` and ``scan_out`` [9:0], because with its spare flops a pipe has
+about 9,100 scan flops (8,884 flops at synthesis in r04), more than eight
+chains can hold.
 
-Eight chains of 1,000 flops hold 8,000 flops, spare flops included. The count
-in the Sizes table is above that, so the first synthesis decides whether the
-pipe's flops come down or the pipe needs more chains, which changes the scan
-ports of both levels.
+The top carries 49 chains, and chains are not joined across partitions:
+
+* chains 10p to 10p + 9 go straight to ``u_pipe<p>``,
+* chains 40 to 47 are the top's own ``clk`` chains,
+* chain 48 is its ``axi_clk`` chain.
+
+The RTL ties the top's own scan outputs to 0 and the flow stitches the chains.
+In shift mode ``scan_en`` is 1, both clocks run at 10 ns, and every ICG is held
+open by its test enable.
 
 
 Spare cells and revision B
 --------------------------
 
-Spare cells take at least 3% of the cell area at each level, spread on a
-regular grid. They include flops on the existing clock leaves and in the scan
-chains, with inputs tied and outputs free. In the pipe at least 30 spare OR2,
-AO22, NAND2 and NOR2 cells stand within 10 um of the V4 logic. In the top,
-spares stand near the status register and the interrupt logic.
+Spare cells take at least 3% of the final cell area at each level, spread on
+a regular grid. The flow sizes them at 3.6% of the logic area at placement,
+because the clock tree and hold repair add about a tenth to the cell area, and
+the spares must stay at or above 3% after both. The placed runs r04 and r05
+were made before this sizing, with spares at 3% of the logic area. Spares
+include flops on the existing clock leaves and in the scan chains, with inputs
+tied and outputs free. In the pipe at least 30 spare OR2, AO22, NAND2 and NOR2
+cells stand within 10 um of the V4 logic (34 in r04). In the top, spares stand
+near the status register and the interrupt logic.
 
 ``STATUS`` bit 1 is reserved in revision A and reads 0. The nets that
 revision B connects to keep their names through synthesis: ``vote_stale`` and
@@ -736,15 +785,12 @@ List depth K and cell count
 ---------------------------
 
 K moves the size of the design more than anything else, and the throughput
-does not depend on it. Each list entry costs its list and shadow flops
-(2 x 183) with its compare and shift logic, about 700 cells (estimate), so
-the accepted range of 8 to 24 moves the total by about 5% each way. K is 16
-as planned and is set after the first synthesis to the value that brings the
-total nearest 104,000 cells. The history holds floor(256 / K) epochs, 16 at
-K = 16.
-
-The table below holds the planned counts at K = 16. Its measured column is
-filled from the first synthesis run, which it names.
+does not depend on it. The merge and the snapshot grow by about 1,200 cells for
+each step of K (r03). At first synthesis a pipe had 45,564 cells and 8,867
+flops (r02), and the top had 29,924 cells of its own at K = 16 (r03). No K from
+8 to 24 brings four pipes and the top near 104,000 cells, so K is 8, the
+nearest, and this is the RTL's default. The history then holds
+floor(256 / 8) = 32 epochs.
 
 .. list-table:: Cell counts at first synthesis
    :header-rows: 1
@@ -752,12 +798,40 @@ filled from the first synthesis run, which it names.
    * - Level
      - Planned
      - Measured
-   * - ``ccs_pipe`` (each)
+     - Run
+   * - ``ccs_pipe`` (each), lint-clean RTL
      - 22,000
-     -
-   * - ``ccs_top`` (own)
+     - 45,564
+     - r02
+   * - ``ccs_pipe`` (each), later netlist
+     - 22,000
+     - 42,742
+     - r04
+   * - ``ccs_top`` (own), K = 16
      - 16,000
-     -
-   * - total (4 pipes and top)
+     - 29,924
+     - r03
+   * - ``ccs_top`` (own), K = 8
+     - not planned
+     - 18,123
+     - r05
+   * - total (4 pipes and top), K = 8
      - 104,000
-     -
+     - 189,091
+     - r04, r05
+
+The planned sizes are corrected to these counts: about 43,000 cells a pipe and
+about 18,000 for the top's own logic at K = 8, about 190,000 in all. The design
+is about 1.8 times the customer's estimate of 104,000 cells. No function was
+cut and no logic was added to come closer to the estimate. Most of the
+difference is in each pipe:
+
+* The threshold array with its two 128:1 reads takes about 9,000 cells
+  (estimate).
+* Every flop is a scan flop of about 0.36 um2, and the pipe's 8,867 flops
+  alone take 3,135 um2 (r02), about half of the 6,500 um2 that set the
+  outline.
+* The eleven counters and their readable copies hold about 700 flops (see
+  Sizes) with their adders and read logic.
+* The candidate buffer holds four entries of 180 bits and its output, about
+  930 flops (see Sizes) with the coalescing compare.

@@ -1,0 +1,95 @@
+Run table
+=========
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with 5% derates and the
+specification's uncertainty. Before the clock tree, clocks are ideal and hold is shown before any
+hold repair. Areas are standard-cell area from the floorplan stage. A dash means the stage did not
+produce the figure. The record of each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and input
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `r01 <r01_pipe_first_pass.rst>`_
+     - ccs_pipe, first RTL (serial CRC)
+     - placement
+     - -1639.8
+     - -123313.8
+     - -13.7
+     - -
+     - -
+     - 6,739.7
+   * - `r02 <r02_pipe_placed.rst>`_
+     - ccs_pipe, lint-clean RTL, K n/a
+     - placement
+     - +32.9
+     - 0
+     - -14.8
+     - -
+     - -
+     - 6,751.1
+   * - `r03 <r03_top_placed_k16.rst>`_
+     - ccs_top, K = 16, views of r02
+     - placement
+     - -10.9
+     - -25.3
+     - -14.3
+     - -
+     - -
+     - 5,051.1
+   * - `r04 <r04_scan_flop_sizing.rst>`_
+     - ccs_pipe, ten chains, SDFH barred from sizing
+     - placement
+     - -11.9
+     - -11.9
+     - -14.8
+     - -
+     - -
+     - 6,717.9
+   * - `r04 <r04_scan_flop_sizing.rst>`_
+     - ccs_pipe, one-hot threshold read, SDFH sizing free
+     - placement
+     - +16.9
+     - 0
+     - -10.6
+     - -
+     - -
+     - 6,528.2
+   * - `r05 <r05_top_placed_k8.rst>`_
+     - ccs_top, K = 8, views of r04
+     - placement
+     - +7.1
+     - 0
+     - -13.2
+     - -
+     - -
+     - 3,104.6
+   * - `r06 <r06_pipe_clock_tree_trials.rst>`_
+     - ccs_pipe of r04 (18:12 database), trial trees
+     - clock tree
+     - -165.4
+     - -4370.6
+     - +3.6
+     - -
+     - -
+     - -
+   * - `r06 <r06_pipe_clock_tree_trials.rst>`_
+     - same, trial global route
+     - global route
+     - -253.5
+     - -7493.5
+     - -8.0
+     - 0
+     - -
+     - -
+
+Function runs are recorded beside them: `r07 <r07_mutants.rst>`_ (mutant draws) and
+`r08 <r08_idle_power.rst>`_ (idle power ratio).
