@@ -38,6 +38,8 @@ module ccs_intake (
   logic [13:0]    length0;
   logic [19:0]    depth0;
   logic [6:0]     queue0;
+  logic [7:0]     queue_low;
+  logic [15:0]    queue_high;
 
   always_ff @(posedge clk) begin
     if (!reset_n) valid0 <= 1'b0;
@@ -50,6 +52,15 @@ module ccs_intake (
       length0 <= desc_length;
       depth0  <= desc_depth;
       queue0  <= desc_queue;
+    end
+  end
+
+  // Decode the queue in two groups at the pins, which keeps the decoder
+  // off the threshold compare in I1
+  always_ff @(posedge clk) begin
+    if (desc_valid) begin
+      for (int i = 0; i < 8; i++) queue_low[i] <= desc_queue[2:0] == 3'(i);
+      for (int i = 0; i < 16; i++) queue_high[i] <= desc_queue[6:3] == 4'(i);
     end
   end
 
@@ -96,23 +107,27 @@ module ccs_intake (
     if (threshold_read) threshold_read_data <= threshold[threshold_read_index];
   end
 
-  // Compare depth with the queue threshold
-  logic        congested;
-  logic [19:0] queue_threshold;
-
-  assign queue_threshold = threshold[queue0];
-  assign congested = valid0 & (depth0 > queue_threshold);
-
-  // Count the bands at or below depth, beside the threshold compare, so
-  // that I2 holds only the rate select.
-  logic [2:0] band;
+  // Combine the two decoded groups of the queue
+  logic [127:0] queue_select;
 
   always_comb begin
-    band = '0;
-    for (int i = 0; i < 7; i++) begin
-      band = band + 3'(depth0 >= band_bounds[20*i +: 20]);
-    end
+    for (int q = 0; q < 128; q++) queue_select[q] = queue_high[q / 8] & queue_low[q % 8];
   end
+
+  // Read the queue threshold as an AND-OR of one-hot selected entries. A
+  // new queue then moves two select lines, where a mux tree would move
+  // every select of a level.
+  logic [19:0] queue_threshold;
+
+  always_comb begin
+    queue_threshold = '0;
+    for (int q = 0; q < 128; q++) queue_threshold = queue_threshold | (threshold[q] & {20{queue_select[q]}});
+  end
+
+  // Compare depth with the queue threshold
+  logic congested;
+
+  assign congested = valid0 & (depth0 > queue_threshold);
 
   // Gate the sampler stages
   logic valid1;
@@ -149,20 +164,31 @@ module ccs_intake (
   // the congested flag off the enables of 128 flops.
   logic [103:0] key1;
   logic [13:0]  length1;
+  logic [19:0]  depth1;
   logic [6:0]   queue1;
-  logic [2:0]   band1;
 
   always_ff @(posedge sampler_clk) begin
     key1    <= key0;
     length1 <= length0;
+    depth1  <= depth0;
     queue1  <= queue0;
-    band1   <= band;
+  end
+
+  // Count the bands at or below depth in I2, which only congested
+  // descriptors reach, so the compares hold still in idle
+  logic [2:0] band;
+
+  always_comb begin
+    band = '0;
+    for (int i = 0; i < 7; i++) begin
+      band = band + 3'(depth1 >= band_bounds[20*i +: 20]);
+    end
   end
 
   // Select the band's rate
   logic [15:0] rate;
 
-  assign rate = band_rates[16*band1 +: 16];
+  assign rate = band_rates[16*band +: 16];
 
   logic [103:0] key2;
   logic [13:0]  length2;
