@@ -91,5 +91,6 @@ produce the figure. The record of each run is in the file named in the first col
      - -
      - -
 
-Function runs are recorded beside them: `r07 <r07_mutants.rst>`_ (mutant draws) and
-`r08 <r08_idle_power.rst>`_ (idle power ratio).
+Function and power runs are recorded beside them: `r07 <r07_mutants.rst>`_ (mutant draws),
+`r08 <r08_idle_power.rst>`_ (idle power ratio, first measurement) and `r09 <r09_idle_power_one_hot.rst>`_
+(idle power after the one-hot threshold read).

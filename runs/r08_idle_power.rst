@@ -12,5 +12,4 @@ about a quarter of the window, far more often than software would run it; the ru
 ``+sweep_period=N`` so that the power figure is measured over one realistic period. And the intake
 formed the band compares and the threshold read with a binary select from the I0 registers in every
 cycle, so their logic toggled with every descriptor; the intake now reads the threshold array by a
-one-hot select and counts bands only for congested descriptors. The measurement after these changes
-is still to be made on the placed and routed netlists.
+one-hot select and counts bands only for congested descriptors (r09).
