@@ -195,11 +195,14 @@ def check_level(path, args):
     if off_scan:
         fail(f"{level} spare flop {off_scan[0]} and {len(off_scan) - 1} more have SE or SI unconnected")
 
-    # ECO gates beside the V4 result registers
+    # ECO gates beside the V4 replace and stale logic, which revision B joins with one spare OR
     if level == "ccs_pipe":
-        registers = [inst for inst in logic if args.v4_pattern in inst.getName()]
+        anchor_nets = [net for net in block.getNets()
+                       if any(net.getName().endswith(name) for name in args.v4_nets.split(","))]
+        registers = sorted({term.getInst().getName(): term.getInst() for net in anchor_nets
+                            for term in net.getITerms()}.values(), key=lambda inst: inst.getName())
         if not registers:
-            fail(f"no instance of {path.name} contains {args.v4_pattern}")
+            fail(f"no cell of {path.name} is on a net named *{args.v4_nets}")
             return share
         eco = [inst for inst in gates if ECO_GATE.match(inst.getMaster().getName())]
         near = 0
@@ -208,9 +211,9 @@ def check_level(path, args):
                                          numpy.array([center(inst, dbu) for inst in registers]))
             near = int((distance <= args.v4_radius).sum())
         print(f"spares: {level}: {near} spare OR2, AO22, NAND2 and NOR2 within {args.v4_radius:.0f} um "
-              f"of {len(registers)} instances named *{args.v4_pattern}*")
+              f"of the {len(registers)} cells on the nets {args.v4_nets}")
         if near < args.v4_gates:
-            fail(f"{near} spare gates within {args.v4_radius:.0f} um of the V4 result registers, "
+            fail(f"{near} spare gates within {args.v4_radius:.0f} um of the V4 replace and stale logic, "
                  f"below {args.v4_gates}")
     return share
 
@@ -223,7 +226,7 @@ parser.add_argument("--min-share", type=float, default=3.0)
 parser.add_argument("--scan-enable", default="scan_en")
 parser.add_argument("--tiles", type=int, default=4)
 parser.add_argument("--tile-floor-pct", type=float, default=1.0)
-parser.add_argument("--v4-pattern", default="u_vote.r1_entry")
+parser.add_argument("--v4-nets", default="vote_replace,vote_stale")
 parser.add_argument("--v4-radius", type=float, default=10.0)
 parser.add_argument("--v4-gates", type=int, default=30)
 args = parser.parse_args()
