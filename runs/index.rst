@@ -72,6 +72,24 @@ produce the figure. The record of each run is in the file named in the first col
      - -
      - -
      - 3,104.6
+   * - `r10 <r10_placed_f8074d1.rst>`_
+     - ccs_pipe, commit f8074d1
+     - placement
+     - +87.8
+     - 0
+     - -9.9
+     - -
+     - -
+     - 6,505.9
+   * - `r10 <r10_placed_f8074d1.rst>`_
+     - ccs_top, commit f8074d1, K = 8
+     - placement
+     - +3.5
+     - 0
+     - -12.4
+     - -
+     - -
+     - 3,104.6
    * - `r06 <r06_pipe_clock_tree_trials.rst>`_
      - ccs_pipe of r04 (18:12 database), trial trees
      - clock tree
