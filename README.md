@@ -70,8 +70,9 @@ Open (each check that has not run on a final layout is a row in [signoff/pending
 - The top band's logic is placed in the west half of the band, beside the history memories and the
   register file, not above the boundary between pipes 1 and 2 as first planned, so the candidate buses
   of pipes 2 and 3 run up to about 400 um. They close in one cycle at placement.
-- The scan shift simulation, flat timing across the hierarchy and the port-register skew script have
-  no final layout to run on; coverage is not yet in CI; revision B has not been started.
+- The scan shift simulation (`tests/scan/run.py`) passes on the back end's trial clock-tree
+  databases but has no final layout to run on; flat timing across the hierarchy and the port-register
+  skew check wait for routed levels; coverage is not yet in CI; revision B has not been started.
 
 ## Using the repository
 
