@@ -109,6 +109,10 @@ produce the figure. The record of each run is in the file named in the first col
      - -
      - -
 
+The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
+pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
+no detailed route has finished.
+
 Function and power runs are recorded beside them: `r07 <r07_mutants.rst>`_ (mutant draws),
 `r08 <r08_idle_power.rst>`_ (idle power ratio, first measurement) and `r09 <r09_idle_power_one_hot.rst>`_
 (idle power after the one-hot threshold read).

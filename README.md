@@ -40,7 +40,8 @@ the pipe's placed views and the typical-only fakeram models, so they are estimat
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 66 | r10 |
 | Idle standard-cell power against full load | at most 15% | 11.3% at TT over a 65,536-cycle sweep period (16.95% at SS, 18.6% over the bench's 700-cycle period), synthesized pipe, no clock tree | r09 |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 188,271 at synthesis, K = 8 | r10 |
-| Clock tree, routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | not reached | r06 |
+| Setup WNS at SS after the clock tree and repair (trial) | 0 | pipe -87.3 ps, top -53.8 ps | r11 |
+| Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | global routes without overflow; no detailed route finished | r11 |
 
 ## Status
 
@@ -59,9 +60,9 @@ Closed:
 
 Open (each check that has not run on a final layout is a row in [signoff/pending](signoff/pending)):
 
-- Clock tree, routing, GDS and the whole sign-off runs of both levels. Trial trees on the pipe (r06)
-  showed the root clock-gate enables to be the hard part; the one-hot threshold read has since moved
-  the sampler gate's enable from +41 to +96 ps of placed slack.
+- Clock tree, routing, GDS and the whole sign-off runs of both levels. Trial trees (r06, r11) leave
+  -87.3 ps in the pipe, on the sampler's root-gate enable, and -53.8 ps at the top; both levels route
+  globally without overflow, and no detailed route has finished.
 - The idle power ratio is an estimate without the clock tree. It misses 15% at SS (16.95%), mostly
   on leakage, and over the bench's short sweep period.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
