@@ -7,8 +7,12 @@ PYTHON_EXE ?= python3
 
 # Hold margin in ps, and how far setup may miss at global route before detailed routing is not started
 HOLD_MARGIN_ccs_pipe := 10
-HOLD_MARGIN_ccs_top := 8
+HOLD_MARGIN_ccs_top := 5
 SETUP_STOP ?= 40
+
+# Global-route capacity margin, and whether to repair on the global routes and route globally again
+GRT_ADJUSTMENT ?= 0.25
+GRT_REPAIR ?= 1
 
 PIPE_LATENCY := $(PIPE)/clock_latency.tcl
 PIPE_HANDOFF := $(PIPE)/views
@@ -21,11 +25,15 @@ export PYTHON_EXE
 
 backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
   THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) \
+  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_REPAIR=$(GRT_REPAIR) \
   PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
 
 .PHONY: scan-pipe cts-pipe route-pipe final-pipe views-pipe skew-pipe
-.PHONY: scan-top cts-top route-top final-top skew-top
+.PHONY: scan-top cts-top route-top final-top skew-top eco-pipe eco-top
+
+eco-pipe: $(PIPE)/8_eco.odb
+eco-top: $(TOP)/8_eco.odb
 
 scan-pipe: $(PIPE)/6_scan.odb
 cts-pipe: $(PIPE)/7_cts.odb
@@ -67,8 +75,15 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/route.tcl
 	  || (tail -20 $(@D)/route.log; exit 1)
 	grep "^route:\|GRT-0096\|DRT-0198" $(@D)/route.log
 
-# Fill, final database, DEF, GDS and the routed picture
-$(BUILD)/%/6_final.gds: $(BUILD)/%/8_route.odb flow/finish.tcl flow/route_image.py
+# Timing ECO on the routed database, for the last violations
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl
+	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || (tail -20 $(@D)/eco.log; exit 1)
+	grep "^eco:" $(@D)/eco.log
+
+# Fill, final database, DEF, GDS and the routed picture, from the routed database or its ECO
+FINISH_FROM ?= 8_route
+$(BUILD)/%/6_final.gds: $(BUILD)/%/$(FINISH_FROM).odb flow/finish.tcl flow/route_image.py
 	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || (tail -20 $(@D)/finish.log; exit 1)
 	grep "^finish:" $(@D)/finish.log

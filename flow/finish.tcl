@@ -7,7 +7,12 @@ set out_dir $::env(OUT_DIR)
 set design $::env(DESIGN)
 
 # Fill every row gap. Plain fillers only, since decap cells added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every Vt needs its own fillers, since the implant of a gap follows its neighbours.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 
 # Check placement, supplies and antennas

@@ -6,55 +6,97 @@ read_constraints $::env(SDC_FILE)
 set out_dir $::env(OUT_DIR)
 set max_layer $::env(MAX_LAYER)
 
-# Signal and clock layers, with the stock ASAP7 capacity margin
-set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
-set_global_routing_layer_adjustment M2-$max_layer 0.25
-
-# Route globally. The router stops with an error while any overflow is left.
-if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/congestion.rpt} message]} {
-  write_db $out_dir/8_groute_failed.odb
-  error "route: global route left overflow ($message), see $out_dir/congestion.rpt"
-}
-puts "route: global route has no overflow"
-
-# Judge timing on the global routes
-proc report_slack {label} {
-  puts [format "route: %s, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" $label \
-    [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
-    [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
-}
-estimate_parasitics -global_routing
-report_slack "global route"
-
-# Repair on the global routes' parasitics, then route globally again. The incremental router stops
-# with GRT-0228 (an edge usage of 65535) during repair on this design, so the whole design is rerouted.
-if {[worst_slack -corner ss -max] < 0 || [worst_slack -corner ff -min] < 0 || [worst_slack -corner ss -min] < 0} {
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 50
-  detailed_placement
-  check_placement -verbose
-  if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
-    write_db $out_dir/8_groute_failed.odb
-    error "route: global route after repair left overflow ($message)"
+# Mark the whole clock network, hand-built spines, delay chains and gated nets too, so that it is routed as clock
+proc mark_clock_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {clk axi_clk} {
+    set term [$block findBTerm $port]
+    if {$term ne "NULL"} {
+      lappend pending [$term getNet]
+    }
   }
-  puts "route: global route after repair has no overflow"
+  set marked 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getSigType] eq "CLOCK" && [info exists seen([$net getName])]} {
+      continue
+    }
+    set seen([$net getName]) 1
+    $net setSigType CLOCK
+    incr marked
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {[string match BUF* $master] && $pin eq "A"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  puts "route: $marked nets marked as clock"
+}
+mark_clock_nets
+
+# Signal layers, clock on the low-resistance layers from M5 up, with the stock ASAP7 capacity margin.
+# On M2 and M3 the global routes gave clock wires of over 200 ps at the top.
+set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
+set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.25}]
+set_global_routing_layer_adjustment M2-$max_layer $adjustment
+
+# A database that already holds its global routes (SKIP_GLOBAL=1) goes straight to detailed routing
+set skip_global [expr {[info exists ::env(SKIP_GLOBAL)] && $::env(SKIP_GLOBAL)}]
+if {!$skip_global} {
+  # Route globally. The router stops with an error while any overflow is left.
+  if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/congestion.rpt} message]} {
+    write_db $out_dir/8_groute_failed.odb
+    error "route: global route left overflow ($message), see $out_dir/congestion.rpt"
+  }
+  puts "route: global route has no overflow"
+
+  # Judge timing on the global routes
+  proc report_slack {label} {
+    puts [format "route: %s, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" $label \
+      [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
+      [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
+  }
   estimate_parasitics -global_routing
-  report_slack "global route after repair"
+  report_slack "global route"
+
+  # Repair on the global routes' parasitics, then route globally again. The incremental router stops
+  # with GRT-0228 (an edge usage of 65535) during repair on this design, so the whole design is rerouted.
+  set repair [expr {[info exists ::env(GRT_REPAIR)] ? $::env(GRT_REPAIR) : 1}]
+  if {$repair && ([worst_slack -corner ss -max] < 0 || [worst_slack -corner ff -min] < 0 || [worst_slack -corner ss -min] < 0)} {
+    repair_design
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 50
+    detailed_placement
+    check_placement -verbose
+    if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
+      write_db $out_dir/8_groute_failed.odb
+      error "route: global route after repair left overflow ($message)"
+    }
+    puts "route: global route after repair has no overflow"
+    estimate_parasitics -global_routing
+    report_slack "global route after repair"
+  }
+  if {[worst_slack -corner ss -max] < -$::env(SETUP_STOP)} {
+    write_db $out_dir/8_groute_failed.odb
+    error "route: setup WNS [worst_slack -corner ss -max] ps at global route, too far from closure to route in detail"
+  }
+  report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/groute_timing.rpt
+  report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $out_dir/groute_timing.rpt
 }
-if {[worst_slack -corner ss -max] < -$::env(SETUP_STOP)} {
-  write_db $out_dir/8_groute_failed.odb
-  error "route: setup WNS [worst_slack -corner ss -max] ps at global route, too far from closure to route in detail"
-}
-report_checks -scenes ss -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/groute_timing.rpt
-report_checks -scenes ff -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $out_dir/groute_timing.rpt
 
 # ASAP7's technology LEF has no antenna rules and the library no diode, so check only
 check_antennas -report_file $out_dir/antenna_groute.rpt
 write_db $out_dir/8_groute.odb
 
 # Route in detail
-detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_layer \
+detailed_route -output_drc $out_dir/route_drc.rpt \
   -save_guide_updates -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: detailed route left $violations violations"

@@ -1,0 +1,78 @@
+# Timing ECO on the routed database
+read_db $::env(IN_DB)
+source [file dirname [info script]]/platform.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set block [ord::get_db_block]
+set out_dir $::env(OUT_DIR)
+
+proc report_slack {label} {
+  puts [format "eco: %s, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" $label \
+    [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
+    [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
+}
+
+# Time on extracted wires
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_slack "routed"
+
+# Record every cell and its master, and each net's pins, to find what the repair touched
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  $inst setPlacementStatus LOCKED
+}
+
+# Repair with the routed wires kept; only new and resized cells may move
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 10
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $touched] cells added or resized"
+
+# Drop the wires of every net on a touched cell, then route those nets again
+set nets {}
+foreach inst $touched {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+puts "eco: detailed route left [detailed_route_num_drvs] violations"
+
+# Fill again and check
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db $::env(OUT_DB)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_slack "after the ECO"
+puts "eco: wrote $::env(OUT_DB)"
