@@ -62,7 +62,12 @@ Open (each check that has not run on a final layout is a row in [signoff/pending
 
 - Clock tree, routing, GDS and the whole sign-off runs of both levels. Trial trees (r06, r11) leave
   -87.3 ps in the pipe, on the sampler's root-gate enable, and -53.8 ps at the top; both levels route
-  globally without overflow, and no detailed route has finished.
+  globally without overflow, and no detailed route has finished. The next steps, from those runs:
+  root-gate enables taken straight from a flop (sampler, vote and list gates), a clock delay per pipe
+  at the top (the pipes' registers range from -36.6 to +52.3 ps against the top's), a shorter clock
+  branch to the history memories (their data inputs miss hold by 166 ps at global route), port
+  registers within 5% of the period of the mean arrival, and a check that cloning clock gates to
+  their loads keeps the netlist equivalent.
 - The idle power ratio is an estimate without the clock tree. It misses 15% at SS (16.95%), mostly
   on leakage, and over the bench's short sweep period.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
