@@ -11,7 +11,9 @@ HOLD_MARGIN_ccs_top := 5
 SETUP_STOP ?= 40
 
 # Global-route capacity margin, and whether to repair on the global routes and route globally again
-GRT_ADJUSTMENT ?= 0.25
+GRT_ADJUSTMENT ?= 0.15
+GRT_LAYER_ADJUSTMENTS_ccs_pipe := M2:0.45,M3:0.35
+GRT_LAYER_ADJUSTMENTS_ccs_top :=
 GRT_REPAIR ?= 1
 
 PIPE_LATENCY := $(PIPE)/clock_latency.tcl
@@ -25,7 +27,7 @@ export PYTHON_EXE
 
 backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
   THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) \
-  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_REPAIR=$(GRT_REPAIR) \
+  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) \
   PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
 
@@ -48,15 +50,27 @@ route-top: $(TOP)/8_route.odb
 final-top: $(TOP)/6_final.gds
 skew-top: $(TOP)/6_final_skew.rpt
 
+# Content stamps of the back-end stages, settings included
+INPUTS_scan := flow/scan_stitch.py
+INPUTS_cts_ccs_pipe := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE)
+INPUTS_cts_ccs_top := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE)
+INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)
+INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)
+INPUTS_eco := flow/eco.tcl flow/platform.tcl
+INPUTS_final := flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM)
+INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl
+INPUTS_views := flow/views.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
+GATE_CLONE ?= 0
+
 # Scan chains by location
-$(BUILD)/%/6_scan.odb: $(BUILD)/%/5_place.odb flow/scan_stitch.py
+$(BUILD)/%/6_scan.odb: $(BUILD)/%/5_place.odb $(STAMPS)/scan_%.sha
 	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_PYTHON) flow/scan_stitch.py > $(@D)/scan_stitch.log 2>&1 \
 	  || (tail -20 $(@D)/scan_stitch.log; exit 1)
 	grep "^scan:" $(@D)/scan_stitch.log
 
 # Clock tree, repair and skew
-$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_scan.odb flow/cts.tcl flow/clock_util.tcl
-	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_scan.odb $(STAMPS)/cts_%.sha
+	$(backend) GATE_CLONE=$(GATE_CLONE) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 \
 	  || (tail -20 $(@D)/cts.log; exit 1)
 	grep "^cts:" $(@D)/cts.log | grep -v " on leaf "
 	$(backend) IN_DB=$@ SKEW_REPORT=$(@D)/7_cts_skew.rpt $(BACKEND_OPENROAD) flow/skew.tcl > $(@D)/7_cts_skew.log 2>&1 \
@@ -70,20 +84,20 @@ $(TOP_VIEW_ROOT)/ccs_pipe/abstract:
 	ln -sfn $(abspath $(PIPE_HANDOFF)) $@
 
 # Global and detailed routing
-$(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb flow/route.tcl
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
 	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 \
 	  || (tail -20 $(@D)/route.log; exit 1)
 	grep "^route:\|GRT-0096\|DRT-0198" $(@D)/route.log
 
 # Timing ECO on the routed database, for the last violations
-$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb flow/eco.tcl
+$(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha
 	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || (tail -20 $(@D)/eco.log; exit 1)
 	grep "^eco:" $(@D)/eco.log
 
 # Fill, final database, DEF, GDS and the routed picture, from the routed database or its ECO
 FINISH_FROM ?= 8_route
-$(BUILD)/%/6_final.gds: $(BUILD)/%/$(FINISH_FROM).odb flow/finish.tcl flow/route_image.py
+$(BUILD)/%/6_final.gds: $(BUILD)/%/$(FINISH_FROM).odb $(STAMPS)/final_%.sha
 	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || (tail -20 $(@D)/finish.log; exit 1)
 	grep "^finish:" $(@D)/finish.log
@@ -95,7 +109,7 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.gds
 $(TOP)/6_final.gds: $(PIPE)/6_final.gds
 
 # Skew and insertion of the final layout; the pipe's also gives the top its insertion
-$(BUILD)/%/6_final_skew.rpt: $(BUILD)/%/6_final.odb flow/skew.tcl flow/clock_util.tcl
+$(BUILD)/%/6_final_skew.rpt: $(BUILD)/%/6_final.odb $(STAMPS)/skew_%.sha
 	$(backend) IN_DB=$< SKEW_REPORT=$@ LATENCY_FILE=$(PIPE_LATENCY) $(BACKEND_OPENROAD) flow/skew.tcl > $(@D)/6_final_skew.log 2>&1 \
 	  || (tail -20 $(@D)/6_final_skew.log; exit 1)
 
@@ -103,13 +117,13 @@ $(PIPE_LATENCY): $(PIPE)/6_final_skew.rpt
 	test -f $@
 
 # Hand-off views of the routed pipe, one corner a session
-$(PIPE_HANDOFF)/ccs_pipe.lef: $(PIPE)/6_final.odb flow/views.tcl
+$(PIPE_HANDOFF)/ccs_pipe.lef: $(PIPE)/6_final.odb $(STAMPS)/views_ccs_pipe.sha
 	mkdir -p $(@D)
 	DESIGN=ccs_pipe OUT_DIR=$(PIPE) VIEW_DIR=$(@D) VIEW=lef SDC_FILE=constraints/ccs_pipe_func.sdc \
 	  THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/views.tcl > $(PIPE)/views_lef.log 2>&1 \
 	  || (tail -20 $(PIPE)/views_lef.log; exit 1)
 
-$(PIPE_HANDOFF)/ccs_pipe_%.lib: $(PIPE)/6_final.odb flow/views.tcl constraints/ccs_pipe_func.sdc
+$(PIPE_HANDOFF)/ccs_pipe_%.lib: $(PIPE)/6_final.odb $(STAMPS)/views_ccs_pipe.sha
 	mkdir -p $(@D)
 	DESIGN=ccs_pipe OUT_DIR=$(PIPE) VIEW_DIR=$(@D) VIEW=$* CORNERS=$(CORNER_$*) SDC_FILE=constraints/ccs_pipe_func.sdc \
 	  THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/views.tcl > $(PIPE)/views_$*.log 2>&1 \

@@ -56,70 +56,75 @@ proc gate_depth {net} {
   return $depth
 }
 
-# Push every clock gate down to the leaves. Each gate is cloned into one gate for each cluster of at most
-# gate_size loads, placed among them and sized up, and its gated net gets no tree. A gate over a deep subtree
-# gets its clock that subtree's insertion early, which its enable path cannot afford at this period.
-# Lower gates go first, so that their clones count among the loads of the gates above them.
-set gate_size 24
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates [list [gate_depth [[$inst findITerm CLK] getNet]] $inst]
-  }
-}
-set clones 0
-foreach entry [lsort -integer -decreasing -index 0 $gates] {
-  set inst [lindex $entry 1]
-  $inst swapMaster $gate_master
-  set gated [[$inst findITerm GCLK] getNet]
-  set loads {}
-  foreach term [$gated getITerms] {
-    if {[$term isInputSignal]} {
-      lassign [[$term getInst] getLocation] x y
-      lappend loads [list $term $x $y]
+# Optionally push every clock gate down to the leaves (GATE_CLONE=1). Each gate is cloned into one gate for each
+# cluster of at most gate_size loads, placed among them, and its gated net gets no tree. By default the gates stay
+# whole and the tree builder balances the branches below them, since every root gate's enable comes from a register.
+set gate_clone [expr {[info exists ::env(GATE_CLONE)] && $::env(GATE_CLONE)}]
+if {$gate_clone} {
+  set gate_size 24
+  set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [list [gate_depth [[$inst findITerm CLK] getNet]] $inst]
     }
   }
-  set index 0
-  foreach group [split_loads $loads $gate_size] {
-    set xs [lmap load $group {lindex $load 1}]
-    set ys [lmap load $group {lindex $load 2}]
-    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
-    if {$index == 0} {
-      $inst setLocation $x $y
-    } else {
-      set name "[$inst getName]_clone$index"
-      set clone [odb::dbInst_create $block $gate_master $name]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  set clones 0
+  foreach entry [lsort -integer -decreasing -index 0 $gates] {
+    set inst [lindex $entry 1]
+    $inst swapMaster $gate_master
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach term [$gated getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        lappend loads [list $term $x $y]
       }
-      set net [odb::dbNet_create $block ${name}_gclk]
-      [$clone findITerm GCLK] connect $net
-      foreach load $group {
-        set term [lindex $load 0]
-        $term disconnect
-        $term connect $net
-      }
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
-      incr clones
     }
-    incr index
+    set index 0
+    foreach group [split_loads $loads $gate_size] {
+      set xs [lmap load $group {lindex $load 1}]
+      set ys [lmap load $group {lindex $load 2}]
+      set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+      set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      if {$index == 0} {
+        $inst setLocation $x $y
+      } else {
+        set name "[$inst getName]_clone$index"
+        set clone [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        [$clone findITerm GCLK] connect $net
+        foreach load $group {
+          set term [lindex $load 0]
+          $term disconnect
+          $term connect $net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clones
+      }
+      incr index
+    }
   }
+  global_connect
+  puts "cts: [llength $gates] clock gates, $clones clones added, at most $gate_size loads a gate"
+
+  # Buffer the wider enables and legalize the clones
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
 }
-global_connect
-puts "cts: [llength $gates] clock gates, $clones clones added, at most $gate_size loads a gate"
 
-# Buffer the wider enables and legalize the clones
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
-# Build the tree on the root nets only, since every gated net is a single gate's leaf.
+# Build the tree. Cloned gates are single leaves, so then only the root nets get a tree.
 # Root nets keep the default rule, since a non-default rule stops repair_timing later with ODB-0445.
-set clock_nets [expr {$design eq "ccs_top" ? {clk axi_clk} : {clk}}]
-clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+set tree_args {}
+if {$gate_clone} {
+  lappend tree_args -clk_nets [expr {$design eq "ccs_top" ? {clk axi_clk} : {clk}}]
+}
+clock_tree_synthesis {*}$tree_args -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Find the driver of a net
@@ -246,6 +251,27 @@ if {$design eq "ccs_top"} {
     $buffer setPlacementStatus PLACED
   }
   estimate_parasitics -placement
+
+  # Even out the pipes' pin arrivals by delaying the early pipes' buffers, since the spine reaches the
+  # nearest pipe about 90 ps before the farthest
+  for {set round 0} {$round < 20} {incr round} {
+    set arrivals {}
+    foreach entry $pipe_pins {
+      set name [[lindex $entry 0] getName]
+      dict set arrivals $name [pin_latency $name/[lindex $entry 1] clk ss]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    puts [format "cts: pipe clock pins from %.1f to %.1f ps at SS" $earliest $latest]
+    if {$latest - $earliest < 10.0} {
+      break
+    }
+    dict for {name arrival} $arrivals {
+      if {$latest - $arrival >= 10.0} {
+        delay_loads [list ${name}_clock_buffer/A] [expr {max(1, int(($latest - $arrival) / 25.0))}] $delay_buffer ${name}_delay
+      }
+    }
+  }
 
   # Pipe registers see the pin's arrival plus the pipe's own insertion
   proc pipe_offset {} {

@@ -41,11 +41,25 @@ proc mark_clock_nets {} {
 }
 mark_clock_nets
 
-# Signal layers, clock on the low-resistance layers from M5 up, with the stock ASAP7 capacity margin.
+# Signal layers, and the clock on the low-resistance layers from M5 up, with one capacity margin for all.
 # On M2 and M3 the global routes gave clock wires of over 200 ps at the top.
 set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
 set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.25}]
 set_global_routing_layer_adjustment M2-$max_layer $adjustment
+
+# Keep more of M2 and M3 free (GRT_LAYER_ADJUSTMENTS, such as "M2:0.45,M3:0.35"). With one margin on every
+# layer the pipe's global routes filled M3 to 63% while M4 and M6 stayed under 30%, and its first detailed
+# route pass left 38,266 violations, most of them on M2 and M3.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach entry [split $::env(GRT_LAYER_ADJUSTMENTS) ", "] {
+    if {$entry eq ""} {
+      continue
+    }
+    lassign [split $entry :] layer value
+    set_global_routing_layer_adjustment $layer $value
+    puts "route: global route adjustment $value on $layer"
+  }
+}
 
 # A database that already holds its global routes (SKIP_GLOBAL=1) goes straight to detailed routing
 set skip_global [expr {[info exists ::env(SKIP_GLOBAL)] && $::env(SKIP_GLOBAL)}]

@@ -14,6 +14,10 @@ if not inputs:
 
 digest = hashlib.sha256()
 for name in inputs:
+    # Settings of a stage, given as "setting:NAME=VALUE", count like files
+    if name.startswith("setting:"):
+        digest.update(name.encode() + b"\0")
+        continue
     path = pathlib.Path(name)
     if not path.is_file():
         sys.exit(f"stamp: {name} is missing")
