@@ -3,9 +3,9 @@
 CI := $(BUILD)/ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-model ci-docs ci-function-pipe ci-function-top ci-flow ci-early-pipe ci-early-top ci-floorplan ci-checks
+.PHONY: ci ci-model ci-docs ci-function-pipe ci-function-top ci-coverage ci-flow ci-early-pipe ci-early-top ci-floorplan ci-checks
 
-ci: ci-model ci-docs ci-function-pipe ci-function-top ci-flow ci-early-pipe ci-early-top ci-floorplan ci-checks
+ci: ci-model ci-docs ci-function-pipe ci-function-top ci-coverage ci-flow ci-early-pipe ci-early-top ci-floorplan ci-checks
 	@echo "ci: every step passed"
 
 # Reference model self-tests
@@ -22,6 +22,11 @@ ci-function-pipe:
 
 ci-function-top:
 	signoff run signoff/ccs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/function_top
+
+# Line and branch coverage of the bench at each level
+ci-coverage:
+	signoff run signoff/ccs_pipe.toml --only coverage -v -j $(SIGNOFF_CORES) --out $(CI)/coverage_pipe
+	signoff run signoff/ccs_top.toml --only coverage -v -j $(SIGNOFF_CORES) --out $(CI)/coverage_top
 
 # Flow through global placement of the pipe
 ci-flow: $(PIPE)/4_gplace.odb

@@ -1,10 +1,15 @@
 include = "signoff/ccs_pipe.limits.toml"
 design = "designs/ccs_pipe.json"
 
+# Folders of the netlist and the layout, so that a trial layout can be judged with -D
+[vars]
+netlist_dir = "build/ccs_pipe"
+layout_dir = "build/ccs_pipe"
+
 [files]
-synth = "build/ccs_pipe/1_synth.v"
-odb = "build/ccs_pipe/6_final.odb"
-gds = "build/ccs_pipe/6_final.gds"
+synth = "$netlist_dir/1_synth.v"
+odb = "$layout_dir/6_final.odb"
+gds = "$layout_dir/6_final.gds"
 
 # Port budgets of the pipe, derived in the specification from the top's
 [[timing.port]]

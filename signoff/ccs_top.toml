@@ -2,10 +2,16 @@ include = "signoff/ccs_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# Folders of the netlist, the layout and the pipe's views, so that a trial layout can be judged with -D
+[vars]
+netlist_dir = "build/ccs_top"
+layout_dir = "build/ccs_top"
+pipe_dir = "build/ccs_pipe"
+
 [files]
-synth = "build/ccs_top/1_synth.v"
-odb = "build/ccs_top/6_final.odb"
-gds = "build/ccs_top/6_final.gds"
+synth = "$netlist_dir/1_synth.v"
+odb = "$layout_dir/6_final.odb"
+gds = "$layout_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,9 +35,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ccs_pipe"
-lef = "build/ccs_pipe/abstract/ccs_pipe.lef"
-gds = "build/ccs_pipe/6_final.gds"
-lib = { slow = "build/ccs_pipe/abstract/ccs_pipe_slow.lib", typical = "build/ccs_pipe/abstract/ccs_pipe_typical.lib", fast = "build/ccs_pipe/abstract/ccs_pipe_fast.lib" }
+lef = "$pipe_dir/views/ccs_pipe.lef"
+gds = "$pipe_dir/6_final.gds"
+lib = { slow = "$pipe_dir/views/ccs_pipe_slow.lib", typical = "$pipe_dir/views/ccs_pipe_typical.lib", fast = "$pipe_dir/views/ccs_pipe_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
