@@ -451,6 +451,54 @@ gate's enable covers every valid stage of its unit, a non-empty FIFO or
 candidate buffer, a running sweep or clear, and the registered reset, so that
 no work is stranded and a synchronous reset always reaches its flops.
 
+Once the clock tree is built, a root gate sees its clock earlier than the flops
+below it by the insertion delay of its subtree, up to about 250 ps at SS in
+the trial trees (r06). Its enable must therefore settle early in the cycle.
+The sampler, FIFO, ring, vote and list gates take their enables from flops
+through one or two gates. Where a term would otherwise come from logic, the
+unit registers it a cycle ahead in a hold register, which is set in the cycle
+before the stages it stands for can be active and may stay set one cycle
+longer. A gate can open a cycle early, because valid bits qualify the data
+behind it, but it never opens late. The candidate buffer's gate still takes
+``offer_valid``, which comes through the floor compare, and the threshold,
+configuration and counter-copy gates take decoded configuration writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Enable
+   * - ``u_intake.u_sampler_gate``
+     - ``valid1``, ``sampler_hold`` (``valid2`` or ``valid3`` next cycle),
+       ``seed_load``, reset
+   * - ``u_intake.g_slot[0..1].u_slot_gate``
+     - ``desc_valid`` and the slot pointer
+   * - ``u_fifo.g_entry[0..7].u_entry_gate``
+     - ``write_valid`` and the entry's registered open flag (write slot and
+       FIFO not full)
+   * - ``u_ring.u_ring_gate``
+     - the FIFO's registered ``ring_valid``, ``read_request``, ``ring_hold``
+       (a ring read in progress next cycle), reset
+   * - ``u_vote.u_clock_gate``
+     - the FIFO's registered ``vote_valid``, ``peek_request``, ``gate_hold``
+       (reset, clear, sweep, pending peek or any valid stage next cycle)
+   * - ``u_cand.u_clock_gate``
+     - ``offer_valid``, any entry valid, reset
+   * - ``u_merge.u_list_gate``
+     - ``list_clear``, ``list_inputs`` (copies of the four ``cand_valid``
+       inputs), ``list_hold`` (``compare_valid`` or ``update_valid`` next
+       cycle), reset
+
+The intake writes the descriptor's key, length, depth and queue into two
+slots in turn, each behind its own gate. A descriptor therefore stays in I0 for
+two cycles, and I2 loads a congested descriptor straight from its slot, which
+``slot_select1`` names one-hot beside ``valid1``. The congested flag, which
+takes most of the cycle, drives only these free-running flops and no gate. The
+compare reads its own copy of the depth and the decoded queue. The FIFO keeps
+its two non-empty flags and the entries' open flags as registers formed from
+the next pointers, so they equal the pointer compares in every cycle. The
+ring's per-queue counters take plain load enables behind the ring gate.
+
 Idle means descriptors at full rate with no queue congested. In idle these are
 clocked, and everything else is stopped:
 
@@ -459,7 +507,7 @@ clocked, and everything else is stopped:
 
    * - Clocked in idle
      - Reason
-   * - I0 and the threshold read and compare
+   * - I0 (each slot every other cycle) and the threshold read and compare
      - a descriptor must be seen to find that it is not congested
    * - counters (descriptors and cycles count, the rest hold)
      - rates measured with the copies need both counters running

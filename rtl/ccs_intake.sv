@@ -32,27 +32,60 @@ module ccs_intake (
   output logic           descriptor_taken
 );
 
-  // Register the descriptor at the pins
-  logic           valid0;
-  logic [103:0]   key0;
-  logic [13:0]    length0;
-  logic [19:0]    depth0;
-  logic [6:0]     queue0;
-  logic [7:0]     queue_low;
-  logic [15:0]    queue_high;
+  // Register the descriptor at the pins. Key, length, depth and queue
+  // alternate between two slots, so that a descriptor stays in I0 for two
+  // cycles and I2 loads a congested one straight from its slot.
+  logic                 valid0;
+  logic                 slot_pointer;
+  logic [1:0][103:0]    key0;
+  logic [1:0][13:0]     length0;
+  logic [1:0][19:0]     band_depth0;
+  logic [1:0][6:0]      queue0;
+  logic [19:0]          depth0;
+  logic [7:0]           queue_low;
+  logic [15:0]          queue_high;
 
   always_ff @(posedge clk) begin
     if (!reset_n) valid0 <= 1'b0;
     else valid0 <= desc_valid & intake_open;
   end
 
+  // Point at the slot for the next descriptor
   always_ff @(posedge clk) begin
-    if (desc_valid) begin
-      key0    <= desc_key;
-      length0 <= desc_length;
-      depth0  <= desc_depth;
-      queue0  <= desc_queue;
+    if (!reset_n) slot_pointer <= 1'b0;
+    else if (desc_valid) slot_pointer <= ~slot_pointer;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic         slot_clk;
+    logic [103:0] key;
+    logic [13:0]  length;
+    logic [19:0]  depth;
+    logic [6:0]   queue;
+
+    ccs_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (desc_valid && slot_pointer == 1'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      key    <= desc_key;
+      length <= desc_length;
+      depth  <= desc_depth;
+      queue  <= desc_queue;
     end
+
+    assign key0[s]        = key;
+    assign length0[s]     = length;
+    assign band_depth0[s] = depth;
+    assign queue0[s]      = queue;
+  end
+
+  // Keep one depth for the threshold compare
+  always_ff @(posedge clk) begin
+    if (desc_valid) depth0 <= desc_depth;
   end
 
   // Decode the queue in two groups at the pins, which keeps the decoder
@@ -130,15 +163,17 @@ module ccs_intake (
   assign congested = valid0 & (depth0 > queue_threshold);
 
   // Gate the sampler stages
-  logic valid1;
-  logic valid2;
-  logic valid3;
-  logic sampler_enable;
-  logic sampler_clk;
+  logic       valid1;
+  logic [1:0] slot_select1;
+  logic       valid2;
+  logic       valid3;
+  logic       sampler_hold;
+  logic       sampler_enable;
+  logic       sampler_clk;
 
-  // The congested flag opens the gate in the cycle that loads stage 1, so the
-  // key moves on from I0 only for a congested descriptor.
-  assign sampler_enable = congested | valid1 | valid2 | valid3 | seed_load | !reset_n;
+  // The gate opens for the stages behind I1 only. sampler_hold is set a
+  // cycle ahead of valid2 and valid3, so the enable is an OR of flops.
+  assign sampler_enable = valid1 | sampler_hold | seed_load | !reset_n;
 
   ccs_clock_gate u_sampler_gate (
     .clk       (clk),
@@ -147,31 +182,44 @@ module ccs_intake (
     .gated_clk (sampler_clk)
   );
 
-  // Track valid stages on the free clock
+  // Track valid stages on the free clock. slot_select1 marks the slot of a
+  // congested descriptor in I1, which is the slot the pointer has left.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid1 <= 1'b0;
+      slot_select1 <= '0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
     end else begin
       valid1 <= congested;
+      slot_select1 <= {congested & ~slot_pointer, congested & slot_pointer};
       valid2 <= valid1;
       valid3 <= valid2;
     end
   end
 
-  // Stage 1 loads whenever the gate is open; valid1 qualifies it, which keeps
-  // the congested flag off the enables of 128 flops.
+  always_ff @(posedge clk) begin
+    sampler_hold <= valid1 | valid2;
+  end
+
+  // Read the I1 descriptor from its slot. The one-hot select is zero in
+  // idle, so the slot read and the band compares hold still.
   logic [103:0] key1;
   logic [13:0]  length1;
   logic [19:0]  depth1;
   logic [6:0]   queue1;
 
-  always_ff @(posedge sampler_clk) begin
-    key1    <= key0;
-    length1 <= length0;
-    depth1  <= depth0;
-    queue1  <= queue0;
+  always_comb begin
+    key1    = '0;
+    length1 = '0;
+    depth1  = '0;
+    queue1  = '0;
+    for (int s = 0; s < 2; s++) begin
+      key1    = key1 | (key0[s] & {104{slot_select1[s]}});
+      length1 = length1 | (length0[s] & {14{slot_select1[s]}});
+      depth1  = depth1 | (band_depth0[s] & {20{slot_select1[s]}});
+      queue1  = queue1 | (queue0[s] & {7{slot_select1[s]}});
+    end
   end
 
   // Count the bands at or below depth in I2, which only congested

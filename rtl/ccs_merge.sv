@@ -88,12 +88,22 @@ module ccs_merge #(
 
   // Gate the list clock
 
-  logic compare_valid;
-  logic update_valid;
-  logic list_clock_enable;
-  logic list_clk;
+  // Take the enable from flops of its own, because input_valid fans out to
+  // the whole select. list_hold is set a cycle ahead of compare_valid and
+  // update_valid.
+  logic         compare_valid;
+  logic         update_valid;
+  logic [3:0]   list_inputs;
+  logic         list_hold;
+  logic         list_clock_enable;
+  logic         list_clk;
 
-  assign list_clock_enable = !rst_n || list_clear || (|input_valid) || compare_valid || update_valid;
+  always_ff @(posedge clk) begin
+    list_inputs <= {cand3_valid, cand2_valid, cand1_valid, cand0_valid};
+    list_hold <= (|input_valid) || compare_valid;
+  end
+
+  assign list_clock_enable = !rst_n || list_clear || (|list_inputs) || list_hold;
 
   ccs_clock_gate u_list_gate (
     .clk       (clk),

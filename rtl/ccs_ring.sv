@@ -43,11 +43,17 @@ module ccs_ring (
   // Take the FIFO head unless a ring read claims its pair this cycle
   assign sample_take = sample_valid & ~(read_request & (read_select[8] == sample_queue[6]));
 
-  // Gate the pointers and port registers
+  // Gate the pointers and port registers. ring_hold is set a cycle ahead of
+  // read_access and read_capture, so the enable is an OR of flops.
+  logic ring_hold;
   logic ring_enable;
   logic ring_clk;
 
-  assign ring_enable = sample_valid | read_request | read_access | read_capture | !reset_n;
+  always_ff @(posedge clk) begin
+    ring_hold <= read_request | read_access;
+  end
+
+  assign ring_enable = sample_valid | read_request | ring_hold | !reset_n;
 
   ccs_clock_gate u_ring_gate (
     .clk       (clk),
@@ -56,27 +62,20 @@ module ccs_ring (
     .gated_clk (ring_clk)
   );
 
-  // Count writes per queue, each queue gated in place of a load enable
+  // Count writes per queue. The five flops of a queue take a load enable,
+  // because a gate of their own would sit on the FIFO head's queue compare.
   logic [1:0] write_slot [128];
   logic [2:0] fill_count [128];
 
   for (genvar q = 0; q < 128; q++) begin : g_queue
-    logic       queue_clk;
     logic [1:0] slot;
     logic [2:0] fill;
 
-    ccs_clock_gate u_queue_gate (
-      .clk       (ring_clk),
-      .enable    ((sample_take && sample_queue == 7'(q)) || !reset_n),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk)
-    );
-
-    always_ff @(posedge queue_clk) begin
+    always_ff @(posedge ring_clk) begin
       if (!reset_n) begin
         slot <= '0;
         fill <= '0;
-      end else begin
+      end else if (sample_take && sample_queue == 7'(q)) begin
         slot <= slot + 2'd1;
         fill <= fill + 3'(fill != 3'd4);
       end

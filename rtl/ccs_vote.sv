@@ -553,9 +553,22 @@ module ccs_vote (
   assign offer_tag = r1_entry[63:32];
   assign offer_queue = r1_queue;
 
-  // Root gate enable
-  assign gate_enable = ~reset_n_q | clear_busy_q | sample_take | peek_request | peek_pending | sweep_running_q
-                     | v0_valid | v1_valid | v2_valid | v3_valid | r1_valid | r2_valid
-                     | v2_side_valid | v3_side_valid | r1_sweep_valid | r2_sweep_valid;
+  // Root gate enable. gate_hold is set a cycle ahead of the reset, the
+  // clear, the sweep, a pending peek and every valid stage, and may stay set
+  // a cycle longer. The FIFO's registered non-empty flag stands for
+  // sample_take, so the enable is an OR of three flops.
+  logic gate_next;
+  logic gate_hold;
+
+  assign gate_next = ~rst_n | ~reset_n_q | clear_busy_q | peek_request | peek_pending
+                   | sweep_pending | sweep_running_q | sample_valid
+                   | v0_valid | v1_valid | v2_valid | v3_valid | r1_valid
+                   | v2_side_valid | v3_side_valid | r1_sweep_valid;
+
+  always_ff @(posedge clk) begin
+    gate_hold <= gate_next;
+  end
+
+  assign gate_enable = gate_hold | sample_valid | peek_request;
 
 endmodule
