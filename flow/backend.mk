@@ -1,6 +1,8 @@
 # Scan stitching, clock tree, routing and layout
 
 BACKEND_THREADS ?= 4
+ROUTE_THREADS ?= 12
+DRT_END_ITER ?= 20
 BACKEND_OPENROAD := openroad -exit -no_splash -threads $(BACKEND_THREADS)
 BACKEND_PYTHON := openroad -python -exit -no_splash -threads $(BACKEND_THREADS)
 PYTHON_EXE ?= python3
@@ -12,7 +14,7 @@ SETUP_STOP ?= 40
 
 # Global-route capacity margin, and whether to repair on the global routes and route globally again
 GRT_ADJUSTMENT ?= 0.15
-GRT_LAYER_ADJUSTMENTS_ccs_pipe := M2:0.45,M3:0.35
+GRT_LAYER_ADJUSTMENTS_ccs_pipe :=
 GRT_LAYER_ADJUSTMENTS_ccs_top :=
 GRT_REPAIR ?= 1
 
@@ -54,8 +56,8 @@ skew-top: $(TOP)/6_final_skew.rpt
 INPUTS_scan := flow/scan_stitch.py
 INPUTS_cts_ccs_pipe := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE)
 INPUTS_cts_ccs_top := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE)
-INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)
-INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)
+INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
+INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
 INPUTS_eco := flow/eco.tcl flow/platform.tcl
 INPUTS_final := flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl
@@ -85,7 +87,7 @@ $(TOP_VIEW_ROOT)/ccs_pipe/abstract:
 
 # Global and detailed routing
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
-	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/route.tcl > $(@D)/route.log 2>&1 \
+	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/route.tcl > $(@D)/route.log 2>&1 \
 	  || (tail -20 $(@D)/route.log; exit 1)
 	grep "^route:\|GRT-0096\|DRT-0198" $(@D)/route.log
 

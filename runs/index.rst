@@ -108,6 +108,24 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - -
      - -
+   * - `r12 <r12_registered_gate_enables.rst>`_
+     - ccs_pipe of r09 RTL, stock tree under whole gates
+     - clock tree
+     - -163.3
+     - -791.4
+     - +5.9
+     - -
+     - -
+     - -
+   * - `r12 <r12_registered_gate_enables.rst>`_
+     - ccs_pipe, registered gate enables (b4ea994)
+     - clock tree
+     - +3.9
+     - 0
+     - +6.4
+     - -
+     - -
+     - 6,519.5
 
 The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
