@@ -113,6 +113,8 @@ clean:
 	rm -rf $(PIPE) $(TOP)
 
 include flow/backend.mk
+include flow/handoff.mk
+include flow/signoff.mk
 include ci.mk
 
 .SECONDARY:

@@ -8,4 +8,5 @@ documents are:
 * Vyatka-CCS specification, the plan with its floorplan and clocking
 * Vyatka-CCS interface, the ports, registers and data formats
 * Vyatka-CCS integration notes, for the chip team
+* Vyatka-CCS hand-off views, how each delivered view is built
 * Design review, the review table of the plan

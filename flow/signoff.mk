@@ -1,0 +1,84 @@
+# Sign-off of every level, the project's own checks and the hand-off
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CHECKS := $(SIGNOFF_OUT)/checks
+SIGNOFF_SUMMARY := $(SIGNOFF_CHECKS)/summary.txt
+SIGNOFF_ARGS ?= --record
+
+# Open items, and the verdicts that let the target go on. A rehearsal of the recipe with --only also needs PARTIAL.
+SIGNOFF_PENDING ?= signoff/pending
+SIGNOFF_VERDICTS ?= PASS OPEN
+CHECK_THREADS ?= 4
+
+# Flat timing across the hierarchy, on the final netlists and parasitics that the script reads by default
+FLAT_TIMING_CMD ?= env FLAT_THREADS=$(CHECK_THREADS) sta -no_splash -exit checks/flat_timing.tcl
+
+summary_line = printf "%-22s %-16s %.100s\n" "$(1)" "$(2)" "$(3)"
+summary_row = $(call summary_line,$(1),$(2),$(3)) >> $(SIGNOFF_SUMMARY)
+print_summary = echo; $(call summary_line,Check,Result,Figure); cat $(SIGNOFF_SUMMARY)
+
+# Run signoff on one level. OPEN passes on, since every miss then has its row in signoff/pending.
+define signoff_level
+echo "signoff: signoff run signoff/$(1).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES)"; \
+rm -f $(SIGNOFF_OUT)/$(1).status; \
+(signoff run signoff/$(1).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) 2>&1; \
+  echo $$? > $(SIGNOFF_OUT)/$(1).status) | tee $(SIGNOFF_OUT)/$(1).log; \
+status=$$(cat $(SIGNOFF_OUT)/$(1).status 2>/dev/null || echo none); \
+verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/$(1).log | tail -1); \
+figures=$$(grep -o "setup_slack_ns=[^ ]*\|hold_slack_ns=[^ ]*" $(SIGNOFF_OUT)/$(1).log | tr "\n" " "); \
+word=$$(echo "$$verdict" | cut -d" " -f2 | tr -d :); \
+$(call summary_row,signoff $(1),$${word:-none},$$figures$${verdict#*: }); \
+if [ "$$status" != 0 ] || ! echo " $(SIGNOFF_VERDICTS) " | grep -q " $$word "; then \
+  echo "signoff: stopped, $(1) gave '$${verdict:-no verdict}' with exit $$status"; $(print_summary); exit 1; \
+fi
+endef
+
+# Run one of the project's own checks (key, scope, command). A failure stops the target unless
+# the pending list holds a row for the key, which is then printed.
+define own_check
+log=$(SIGNOFF_CHECKS)/$(1)_$(2).log; \
+echo "signoff: $(1) on $(2), log in $$log"; \
+$(3) > $$log 2>&1; status=$$?; \
+verdict=$$(grep -E "^(CHECK|SCAN|FOURSTATE) (PASS|FAIL)" $$log | tail -1); \
+figure=$$(echo "$$verdict" | awk '{first = ($$1 == "FOURSTATE") ? 3 : 4; for (i = first; i <= NF; i++) printf "%s ", $$i}'); \
+row=$$(awk '$$1 == "$(1)"' $(SIGNOFF_PENDING)); \
+echo "signoff: $${verdict:-no verdict line}, exit $$status"; \
+if [ "$$status" = 0 ] && echo "$$verdict" | grep -q " PASS"; then \
+  result=PASS; \
+  if [ -n "$$row" ]; then echo "signoff: $(SIGNOFF_PENDING) still holds a row for $(1); remove it"; result="PASS, row stale"; fi; \
+elif [ -n "$$row" ]; then \
+  echo "signoff: pending $$row"; result="FAIL, pending"; \
+else \
+  tail -20 $$log; echo "signoff: stopped, $(1) failed and $(SIGNOFF_PENDING) has no row for it"; \
+  $(call summary_row,$(1) $(2),FAIL,$${figure:-no verdict line}); $(print_summary); exit 1; \
+fi; \
+$(call summary_row,$(1) $(2),$$result,$${figure:--})
+endef
+
+.PHONY: signoff
+
+signoff: final-pipe views-pipe skew-pipe final-top skew-top
+	@mkdir -p $(SIGNOFF_CHECKS) && rm -f $(SIGNOFF_SUMMARY)
+
+	@$(call signoff_level,ccs_pipe)
+	@$(call signoff_level,ccs_top)
+
+	@$(call own_check,slvt,both,openroad -python -exit -no_splash checks/slvt.py $(PIPE)/6_final.odb $(TOP)/6_final.odb)
+	@$(call own_check,spares,both,openroad -python -exit -no_splash checks/spares.py $(PIPE)/6_final.odb $(TOP)/6_final.odb)
+	@$(call own_check,power_ratio,ccs_pipe,python3 checks/power_ratio.py --netlist $(PIPE)/6_final.v \
+	  --top-netlist $(TOP)/6_final.v --threads $(CHECK_THREADS) --out $(SIGNOFF_CHECKS)/power_ratio)
+	@$(call own_check,port_skew,ccs_pipe,env PORT_SKEW_DB=$(PIPE)/6_final.odb PORT_SKEW_SPEF=$(PIPE)/6_final.spef \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) checks/port_skew.tcl)
+	@$(call own_check,port_skew,ccs_top,env PORT_SKEW_DB=$(TOP)/6_final.odb PORT_SKEW_SPEF=$(TOP)/6_final.spef \
+	  PORT_SKEW_LIBS=$(PIPE_HANDOFF)/ccs_pipe_slow.lib PORT_SKEW_PIPE_LATENCY=$(PIPE_LATENCY) \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) checks/port_skew.tcl)
+	@$(call own_check,fourstate,ccs_top,python3 tests/fourstate/run.py --out $(SIGNOFF_CHECKS)/fourstate)
+	@$(call own_check,scan_shift,ccs_pipe,python3 tests/scan/run.py $(PIPE)/6_final.odb --threads $(CHECK_THREADS) \
+	  --out $(SIGNOFF_CHECKS)/scan_ccs_pipe)
+	@$(call own_check,scan_shift,ccs_top,python3 tests/scan/run.py $(TOP)/6_final.odb --threads $(CHECK_THREADS) \
+	  --out $(SIGNOFF_CHECKS)/scan_ccs_top)
+	@$(call own_check,flat_timing,both,$(FLAT_TIMING_CMD))
+
+	@$(MAKE) --no-print-directory handoff || ($(call summary_row,handoff,FAIL,-); $(print_summary); exit 1)
+	@$(call summary_row,handoff,PASS,$(words $(call handoff_files,ccs_pipe) $(call handoff_files,ccs_top)) files in $(HANDOFF))
+	@$(print_summary)
