@@ -177,7 +177,10 @@ def check_level(path, args):
             term.getInst() != inst and not term.getInst().getName().startswith(args.prefix)
             and FLOP.match(term.getInst().getMaster().getName()) and term.getMTerm().getName() == "CLK"
             for term in clock.getITerms())
-        if not shared:
+        # After the clock tree a spare flop can sit on a leaf of its own, which is fine while the
+        # leaf hangs from a clock port through buffers alone, with no clock gate above it
+        free_running = clock is not None and any(reaches_port(clock, port) for port in args.clock_ports)
+        if not shared and not free_running:
             off_clock.append(inst.getName())
         enable = inst.findITerm("SE")
         scan_input = inst.findITerm("SI")
@@ -186,12 +189,12 @@ def check_level(path, args):
             off_scan.append(inst.getName())
         elif scan_input.getNet() == inst.findITerm("QN").getNet():
             self_looped += 1
-    print(f"spares: {level}: {len(flops)} spare flops, {len(flops) - len(off_clock)} on functional clock nets, "
+    print(f"spares: {level}: {len(flops)} spare flops, {len(flops) - len(off_clock)} on functional or free-running clock nets, "
           f"{len(flops) - len(off_scan)} with SE on {args.scan_enable} and SI connected")
     if self_looped:
         print(f"spares: {level}: note: {self_looped} spare flops have SI on their own QN, so the chains are not stitched yet")
     if off_clock:
-        fail(f"{level} spare flop {off_clock[0]} and {len(off_clock) - 1} more share no clock net with functional flops")
+        fail(f"{level} spare flop {off_clock[0]} and {len(off_clock) - 1} more share no clock net with functional flops and hang from no clock port")
     if off_scan:
         fail(f"{level} spare flop {off_scan[0]} and {len(off_scan) - 1} more have SE or SI unconnected")
 
@@ -224,6 +227,7 @@ parser.add_argument("--stage", default="6_final")
 parser.add_argument("--prefix", default="spare_")
 parser.add_argument("--min-share", type=float, default=3.0)
 parser.add_argument("--scan-enable", default="scan_en")
+parser.add_argument("--clock-ports", type=lambda text: text.split(","), default=["clk", "axi_clk"])
 parser.add_argument("--tiles", type=int, default=4)
 parser.add_argument("--tile-floor-pct", type=float, default=1.0)
 parser.add_argument("--v4-nets", default="vote_replace,vote_stale")
