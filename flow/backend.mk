@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 # Hold margin in ps, and how far setup may miss at global route before detailed routing is not started
 HOLD_MARGIN_ccs_pipe := 10
 HOLD_MARGIN_ccs_top := 5
-SETUP_STOP ?= 40
+SETUP_STOP ?= 150
 
 # Global-route capacity margin, and whether to repair on the global routes and route globally again
 GRT_ADJUSTMENT ?= 0.15
@@ -58,8 +58,9 @@ INPUTS_cts_ccs_pipe := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platf
 INPUTS_cts_ccs_top := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
-INPUTS_eco := flow/eco.tcl flow/platform.tcl
-INPUTS_final := flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM)
+INPUTS_eco := flow/eco.tcl flow/platform.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)
+INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
+INPUTS_final_ccs_top = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl
 INPUTS_views := flow/views.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 GATE_CLONE ?= 0
@@ -93,13 +94,16 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
 
 # Timing ECO on the routed database, for the last violations
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha
-	$(backend) IN_DB=$< OUT_DB=$@ $(BACKEND_OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
+	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || (tail -20 $(@D)/eco.log; exit 1)
 	grep "^eco:" $(@D)/eco.log
 
 # Fill, final database, DEF, GDS and the routed picture, from the routed database or its ECO
-FINISH_FROM ?= 8_route
-$(BUILD)/%/6_final.gds: $(BUILD)/%/$(FINISH_FROM).odb $(STAMPS)/final_%.sha
+FINISH_FROM_ccs_pipe ?= 8_route
+FINISH_FROM_ccs_top ?= 8_eco
+.SECONDEXPANSION:
+$(BUILD)/%/6_final.gds: $(BUILD)/%/$$(FINISH_FROM_$$*).odb $(STAMPS)/final_%.sha
 	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || (tail -20 $(@D)/finish.log; exit 1)
 	grep "^finish:" $(@D)/finish.log

@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set out_dir $::env(OUT_DIR)
+set max_layer $::env(MAX_LAYER)
+
+# Route on the layers and margin of the routing stage
+set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.15}]
 
 proc report_slack {label} {
   puts [format "eco: %s, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" $label \
@@ -61,7 +66,8 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 {*}$end_iter
 puts "eco: detailed route left [detailed_route_num_drvs] violations"
 
 # Fill again and check
