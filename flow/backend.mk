@@ -101,7 +101,7 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha
 
 # Fill, final database, DEF, GDS and the routed picture, from the routed database or its ECO
 FINISH_FROM_ccs_pipe ?= 8_route
-FINISH_FROM_ccs_top ?= 8_eco
+FINISH_FROM_ccs_top ?= 8_route
 .SECONDEXPANSION:
 $(BUILD)/%/6_final.gds: $(BUILD)/%/$$(FINISH_FROM_$$*).odb $(STAMPS)/final_%.sha
 	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \

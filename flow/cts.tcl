@@ -202,15 +202,16 @@ foreach entry $macro_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay a net's loads by a chain of buffers at the net's driver
-proc delay_loads {pins count cell prefix} {
+# Delay a net's loads by a chain of buffers at the net's driver, or at the given instance
+proc delay_loads {pins count cell prefix {near ""}} {
   for {set index 0} {$index < $count} {incr index} {
     set term [lindex $pins 0]
     set net [get_nets -of_objects [get_pins $term]]
     set driver [net_driver [[ord::get_db_block] findNet [get_full_name $net]]]
     set location {}
-    if {$driver ne "NULL"} {
-      lassign [[$driver getInst] getLocation] x y
+    set anchor [expr {$near ne "" ? [[ord::get_db_block] findInst $near] : ($driver ne "NULL" ? [$driver getInst] : "NULL")}]
+    if {$anchor ne "NULL"} {
+      lassign [$anchor getLocation] x y
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
     }
@@ -253,7 +254,8 @@ if {$design eq "ccs_top"} {
   estimate_parasitics -placement
 
   # Even out the pipes' pin arrivals by delaying the early pipes' buffers, since the spine reaches the
-  # nearest pipe about 90 ps before the farthest
+  # nearest pipe about 90 ps before the farthest. The delay cells sit beside each pipe's buffer, since a
+  # chain at the spine's driver left a BUFx2 driving the long wire and moved every pipe later.
   for {set round 0} {$round < 20} {incr round} {
     set arrivals {}
     foreach entry $pipe_pins {
@@ -268,7 +270,8 @@ if {$design eq "ccs_top"} {
     }
     dict for {name arrival} $arrivals {
       if {$latest - $arrival >= 10.0} {
-        delay_loads [list ${name}_clock_buffer/A] [expr {max(1, int(($latest - $arrival) / 25.0))}] $delay_buffer ${name}_delay
+        delay_loads [list ${name}_clock_buffer/A] [expr {max(1, int(($latest - $arrival) / 25.0))}] $delay_buffer ${name}_delay \
+          ${name}_clock_buffer
       }
     }
   }
