@@ -174,9 +174,10 @@ two modes are constrained.
 Hand-off views
 --------------
 
-The Makefile is to build every view below from a clean checkout with the
-installed tools, for revision A and for revision B, the metal-only ECO. No
-view has been built from a routed database yet.
+``make handoff`` builds every view below from the final databases, and
+Vyatka-CCS hand-off views describes each file. Revision B, the metal-only ECO,
+will be built the same way. No view has been built from a routed database
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +189,7 @@ view has been built from a routed database yet.
    * - LEF
      - abstract with pins, obstructions and the M9 supply pins
    * - Liberty
-     - timing model at the slow and fast corners, one corner per file
+     - timing model at the slow, typical and fast corners, one corner per file
    * - netlist
      - Verilog netlist after routing
    * - SPEF
@@ -203,8 +204,9 @@ those of revision A.
 Not yet provided
 ----------------
 
-The RTL, the reference model, the testbench and the flow through placement
-exist for both levels. The clock tree, routing, IR drop, the hand-off views,
-revision B and the sign-off results are not yet provided. Trial clock trees on
-the pipe (r06) showed that the sampler's root-gate enable does not fit in a
-cycle once the tree is built, and the fix is in progress.
+The RTL is frozen, and the reference model, the testbench, the flow through
+the clock tree and the make targets to GDS, hand-off views and sign-off exist
+for both levels. The pipe's clock tree meets timing. Routed databases, IR drop,
+the hand-off views themselves, revision B and the sign-off results are not yet
+provided, and the top's clock tree has to be built again against the routed
+pipe.

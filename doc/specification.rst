@@ -733,15 +733,18 @@ placement (r05).
 Placed timing
 ~~~~~~~~~~~~~
 
-At placement, with ideal clocks, the pipe has +16.9 ps of setup slack at SS
-(r04) and the top +7.1 ps (r05). These figures are estimates, because the
-clocks are ideal and the top rests on the pipe's placed views and the
-typical-only fakeram models.
+At placement, with ideal clocks, the pipe of the frozen RTL has +18.1 ps of
+setup slack at SS (r12) and the top -24.3 ps, on one AXI read path across the
+clock domains (r13). These figures are estimates, because the clocks are ideal
+and the top rests on the pipe's placed views and the typical-only fakeram
+models.
 
-Trial clock trees on the pipe (r06) showed that the sampler's root-gate enable
-does not fit in a cycle once the tree is built, because a gate at the root
-sees its clock early by its subtree's insertion. The fix is in progress.
-Detailed routing has not been started at either level.
+Trial clock trees on the pipe (r06, r11) showed that the sampler's root-gate
+enable did not fit in a cycle once the tree was built, because a gate at the
+root sees its clock early by its subtree's insertion. With every root gate's
+enable taken from registers (see Clock gating and idle), the pipe meets +3.9 ps
+of setup at SS and +6.4 ps of hold at FF after the tree and repair (r12).
+Neither level has finished detailed routing yet (r13).
 
 V4 result register
 ~~~~~~~~~~~~~~~~~~
@@ -838,6 +841,14 @@ is a script on revision A's routed database, equivalent to the changed RTL,
 and is signed off again with the same limits.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b4ea994``, the first whose root clock gates all
+take their enables from registers. A later change to the RTL needs a reason
+from a report, a review or a failing test, which its commit and run record
+name.
+
 List depth K and cell count
 ---------------------------
 
@@ -878,7 +889,9 @@ floor(256 / 8) = 32 epochs.
      - r04, r05
 
 The planned sizes are corrected to these counts: about 43,000 cells a pipe and
-about 18,000 for the top's own logic at K = 8, about 190,000 in all. The design
+about 18,000 for the top's own logic at K = 8, about 190,000 in all. The
+frozen RTL synthesizes to 43,263 cells a pipe and 18,257 for the top, 191,309
+in all (r12). The design
 is about 1.8 times the customer's estimate of 104,000 cells. No function was
 cut and no logic was added to come closer to the estimate. Most of the
 difference is in each pipe:

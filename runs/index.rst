@@ -126,8 +126,27 @@ produce the figure. The record of each run is in the file named in the first col
      - -
      - -
      - 6,519.5
+   * - `r13 <r13_routes_b4ea994.rst>`_
+     - ccs_pipe of r12, global route after repair
+     - global route
+     - -114.0
+     - -1013.4
+     - -8.0
+     - 0
+     - 12,759 after 4 passes
+     - -
+   * - `r13 <r13_routes_b4ea994.rst>`_
+     - ccs_top of b4ea994, tree against the pipe's clock-tree views
+     - clock tree
+     - -329.5
+     - -2228.0
+     - -16.5
+     - -
+     - -
+     - -
 
-The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
+The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
+and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
 no detailed route has finished.
 

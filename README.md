@@ -11,16 +11,24 @@ four pipes.
 
 ![ccs_top placed](doc/images/ccs_top_placed.png)
 
-The picture shows the placed top of run r10: the four pipes (green) along the south edge, the two
-history memories (dark) in the west column, and the top band's logic along the north edge, with
-spare cells in red. The placed pipe is in [doc/images/ccs_pipe_placed.png](doc/images/ccs_pipe_placed.png).
+The picture shows the placed top of commit `b4ea994` (r13): the four pipes (green) along the south
+edge, the two history memories (dark) in the west column, and the top band's logic along the north
+edge, with spare cells in red. The placed pipe is in
+[doc/images/ccs_pipe_placed.png](doc/images/ccs_pipe_placed.png). Both pictures are drawn by
+`flow/layout_picture.py` from the placed databases.
+
+## RTL freeze
+
+The RTL is frozen at commit `b4ea994`, which takes every root clock gate's enable from registers
+(r12). Later RTL changes need a reason from a report, a review or a failing test, named in the commit
+and in the run record.
 
 ## Targets and results
 
-Every figure below comes from commit `f8074d1` (RTL, bench and flow as in later commits), from the
-run named in the last column; the run records are in [runs/](runs/index.rst). Placed figures use
-ideal clocks and estimated parasitics, hold is before any hold repair, and the top's figures rest on
-the pipe's placed views and the typical-only fakeram models, so they are estimates.
+The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
+README unless the run record says otherwise. Placed figures use ideal clocks and estimated
+parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. No level
+has a routed database yet, so nothing here has been extracted from wires or signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -28,57 +36,70 @@ the pipe's placed views and the typical-only fakeram models, so they are estimat
 | Vote updates per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench test=workload (CI) |
 | Samples dropped in the sustained window | 0 | 0 | bench test=workload (CI) |
 | Bench runs on RTL, each level | all pass | 10 of 10 | `signoff --only bench` (CI) |
-| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, pipe 29 of 30 / 20 of 20 | r07, CI |
+| Line and branch coverage of the bench, each level | 90% / 90% | pipe 100% / 100% (489 lines, 176 branches), top 100% / 100% (822, 310) | `signoff --only coverage` (CI) |
+| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, pipe 29 of 30 / 20 of 20 | r07, r12, CI |
 | Constraints, early run on each level | pass | sdc, constrained, exceptions pass | `signoff --early` (CI) |
-| Placed setup WNS at SS, pipe | -47 ps or better | +87.8 ps | r10 |
-| Placed setup WNS at SS, top | -47 ps or better | +3.5 ps | r10 |
-| V4 result register setup slack at SS | 80 ps | 154.2 ps | r10 |
-| Partition starting utilization | 54% | 53.9% | r10 |
-| Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | r10 |
-| SLVT share of cells, placed | at most 35% | pipe 9.4%, top 12.9% | r10 |
-| Spare cells, share of cell area | at least 3% | pipe 3.48%, top 3.48% | r10 |
-| Spare gates within 10 um of the V4 replace logic | at least 30 | 66 | r10 |
-| Idle standard-cell power against full load | at most 15% | 11.3% at TT over a 65,536-cycle sweep period (16.95% at SS, 18.6% over the bench's 700-cycle period), synthesized pipe, no clock tree | r09 |
-| Cells, four pipes and the top | about 104,000 (customer's estimate) | 188,271 at synthesis, K = 8 | r10 |
-| Setup WNS at SS after the clock tree and repair (trial) | 0 | pipe -87.3 ps, top -53.8 ps | r11 |
-| Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | global routes without overflow; no detailed route finished | r11 |
+| Placed setup WNS at SS, pipe | -47 ps or better | +18.1 ps | r12 |
+| Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
+| Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
+| Setup WNS at SS after the clock tree and repair, top | 0 | -329.5 ps (scan and descriptor ports) | r13 |
+| V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
+| Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
+| Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
+| axi_clk against clk registers at the top | within 30 ps | -2.0 ps (tree against the pipe's clock-tree views) | r13 |
+| Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
+| Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
+| SLVT share of cells, placed | at most 35% | pipe 8.4%, top 13.8% | r12, r13 |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; pipe after the tree 3.22% | `check-floorplan`, `checks/spares.py` |
+| Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
+| Idle standard-cell power against full load | at most 15% | 10.92% at TT, 16.74% at SS, over a 65,536-cycle sweep period, synthesized pipe, no clock tree | r12 |
+| Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
+| Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | no detailed route finished (pipe at 12,759 violations after 4 of 20 passes) | r13 |
 
 ## Status
 
-Signed off: nothing. No level has been routed, so `signoff run` has not given a whole-run verdict.
+Signed off: nothing. No level has a routed database, so `signoff run` has not given a whole-run
+verdict at either level.
 
 Closed:
 
-- the specification, interface, integration notes and review table (DR1 to DR19 and four cases of a
-  second review), and the reference model with its proved 64-bit LFSR polynomial;
-- the RTL of both levels at full size, with all 34 macros behind wrappers and K = 8;
-- the self-checking bench (ten runs, 17 s of simulation) with the three throughput figures at their
-  targets, and the mutant bars at both levels;
-- constraints by level and mode, and the flow through placement at both levels, with placed timing
-  inside 5% of the period and the floorplan, scan, spare and SLVT checks passing;
-- CI: `.ci/run` passed on a clean clone of `f8074d1` in 12 minutes 48 seconds.
+- the specification, interface, integration notes, hand-off document and review table, and the
+  reference model with its proved 64-bit LFSR polynomial;
+- the RTL of both levels at full size, with all 34 macros behind wrappers and K = 8, frozen at
+  `b4ea994` with every root gate's enable taken from registers;
+- the self-checking bench (ten runs) with the three throughput figures at their targets, the mutant
+  bars and 100% line and branch coverage at both levels, all in CI;
+- constraints by level and mode, the flow through placement at both levels, scan chains stitched by
+  location at both levels (ten pipe chains of up to 920 flops, the top's nine of up to 651, one on
+  axi_clk), and the pipe's clock tree meeting setup and hold at SS and FF with its port registers
+  within 30.1 ps of the mean;
+- the make targets of every stage to GDS (`flow/backend.mk`), the ECO stage, the hand-off views
+  (`make handoff`, [doc/handoff.rst](doc/handoff.rst)) and `make signoff`, which runs `signoff` on
+  the pipe and then the top and the project's own checks, and stops on any failure without a row in
+  `signoff/pending`;
+- the project's own checks ([checks/README.rst](checks/README.rst)): SLVT share, spares, idle power
+  ratio, port-register and cross-level insertion, flat timing across the hierarchy, the four-state
+  reset simulation and the scan shift simulation, each seen to fail on a bad input
+  (`tests/run_check_faults.py`, in CI).
 
-Open (each check that has not run on a final layout is a row in [signoff/pending](signoff/pending)):
+Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- Clock tree, routing, GDS and the whole sign-off runs of both levels. Trial trees (r06, r11) leave
-  -87.3 ps in the pipe, on the sampler's root-gate enable, and -53.8 ps at the top; both levels route
-  globally without overflow, and no detailed route has finished. The next steps, from those runs:
-  root-gate enables taken straight from a flop (sampler, vote and list gates), a clock delay per pipe
-  at the top (the pipes' registers range from -36.6 to +52.3 ps against the top's), a shorter clock
-  branch to the history memories (their data inputs miss hold by 166 ps at global route), port
-  registers within 5% of the period of the mean arrival, and a check that cloning clock gates to
-  their loads keeps the netlist equivalent.
-- The idle power ratio is an estimate without the clock tree. It misses 15% at SS (16.95%), mostly
-  on leakage, and over the bench's short sweep period.
+- Detailed routing, GDS, the routed views and the whole sign-off runs of both levels. The pipe's
+  detailed route converges slowly (46,168, 23,025, 23,575 and 12,759 violations after its first four
+  passes, 13 to 14 minutes each at 12 threads); global routing with wider M2 and M3 margins stayed in
+  overflow (r13).
+- The top's clock tree (r13) was built against the pipe's clock-tree views and misses setup by 329.5
+  ps on paths from and to ports (scan chains that end far from their ports, desc_valid into four
+  pipes) and has 184 ps of skew among its own registers; at global route its hold misses by 229 ps on
+  the pipes' outputs. The pipes' delay chains now sit beside their buffers; the tree has to be built
+  again against the routed pipe.
+- The idle power ratio is measured without the clock tree and misses 15% at SS (16.74%).
+- Flat timing, the port-skew check between levels and the idle power on final netlists wait for the
+  routed levels; their scripts have run on the trial databases only (checks/README.rst).
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
-  specification were corrected from the first synthesis (r03); the die is 514.9 x 222.5 um instead of
-  about 395 x 220 um.
-- The top band's logic is placed in the west half of the band, beside the history memories and the
-  register file, not above the boundary between pipes 1 and 2 as first planned, so the candidate buses
-  of pipes 2 and 3 run up to about 400 um. They close in one cycle at placement.
-- The scan shift simulation (`tests/scan/run.py`) passes on the back end's trial clock-tree
-  databases but has no final layout to run on; flat timing across the hierarchy and the port-register
-  skew check wait for routed levels; coverage is not yet in CI; revision B has not been started.
+  specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
+  220 um.
+- Revision B has not been started.
 
 ## Using the repository
 
@@ -92,16 +113,19 @@ The test command is
     make -j 4 THREADS=6 SIGNOFF_CORES=4 ci
 
 which runs the model's self-tests, the document check, `signoff run --only lock,design,bench,mutants`
-on both levels, the flow through global placement of the pipe, `signoff run --early` on the placed
-pipe and on the top's synthesized netlist, the floorplan and scan check, and the project's checks
-against known bad inputs. `.ci/run` installs what it needs and calls it. At global placement the
-floorplan check skips two items, which it prints as SKIP: cells inside macro halos (nothing is
-legalized yet) and the spares (they are placed in the next stage); both are judged on the placed
-databases (r10).
+and `--only coverage` on both levels, the flow through global placement of the pipe, `signoff run
+--early` on the placed pipe and on the top's synthesized netlist, the floorplan and scan check, and
+the project's checks against known bad inputs. `.ci/run` installs what it needs and calls it. At
+global placement the floorplan check skips two items, which it prints as SKIP: cells inside macro
+halos (nothing is legalized yet) and the spares (they are placed in the next stage); both are judged
+on the placed databases.
 
-Flow targets: `make place-pipe`, `make abstract-pipe`, `make place-top`, `make check-floorplan`, and
-the back-end stages in `flow/backend.mk` (`cts-pipe`, `route-pipe`, `final-pipe` and the same for the
-top). Build outputs go to `build/`.
+Flow targets: `make place-pipe`, `make abstract-pipe`, `make place-top`, `make check-floorplan`, the
+back-end stages in `flow/backend.mk` (`scan-pipe`, `cts-pipe`, `route-pipe`, `eco-pipe`,
+`final-pipe`, `views-pipe`, `skew-pipe` and the same for the top), `make handoff` and `make signoff`.
+Build outputs go to `build/`. Every stage is redone when the content of its inputs or its settings
+change, not their dates. Routing runs at 12 threads (`ROUTE_THREADS`) and the other back-end stages
+at 4 (`BACKEND_THREADS`); a stage repeats exactly only at the same thread count.
 
 | Folder | Contents |
 |---|---|
@@ -109,8 +133,8 @@ top). Build outputs go to `build/`.
 | `tb/` | self-checking bench and `tb/pending` |
 | `model/` | Python reference model and the LFSR polynomial proof |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | synthesis, floorplan, power grid, placement, back-end stages |
-| `checks/`, `tests/` | the project's own checks, the four-state simulation, test cases |
+| `flow/` | synthesis, floorplan, power grid, placement, back-end stages, hand-off and sign-off targets |
+| `checks/`, `tests/` | the project's own checks, the four-state and scan simulations, test cases |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, hand-off views |
 | `runs/` | run table and run records |
