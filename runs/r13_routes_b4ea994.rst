@@ -34,10 +34,21 @@ Detailed routing of the pipe, violations after each pass, against the trial layo
 threads (stopped after pass 10)::
 
     r11 layout:  38266 17951 16659 6778 3885 2699 1978 1780 1660 1416
-    b4ea994:     46168 23025 23575 12759 ...
+    b4ea994:     46168 23025 23575 12759 10136 8824 7577 7149 6546
 
-The passes took 13 to 14 minutes each at 12 threads, so the capped route ends about 100 minutes
-after its fourth pass.
+The first four passes took 13 to 14 minutes each at 12 threads and the later ones about 10, and from
+the sixth pass on each removed under 15% of what was left. The capped route could not end before
+the session's stop, so it gave no database. The new layout has about twice the violations of the
+r11 layout after every pass. The cause has not been located. The global routes fill each layer as
+before (M3 62.7%), so the excess is probably local, and the detailed router writes its violation
+report only at its end, which this route did not reach. The new logic near the threshold array (the
+two intake slots and their AND-OR reads) and the 235 buffers of the repair on the global routes are
+the first places to look.
+
+A routability-driven global placement of the same netlist (``-routability_driven``, a scratch run)
+inflated cells by 1.94% and reported that it could not reach its congestion target. After its tree
+the pipe met +7.4 ps of setup (hold -0.7 ps at FF), but its global route was still in overflow after
+27 extra passes, where the timing-driven placement had cleared it after about 15, so it was stopped.
 
 The top's clock tree
 --------------------
@@ -54,7 +65,10 @@ registers, and axi_clk about 25::
     cts: after repair, setup WNS -329.5 ps, TNS -2228.0 ps at SS; hold WNS -16.5 ps at FF
     skew: clk ss 5208 registers, 692.8 to 877.2 ps, skew 184.4 ps
 
-The misses are paths from and to ports: scan_out[40] from the far end of its chain (-329.5 ps), scan
+The same tree built again with each pipe's delay chain beside its buffer (a scratch run) brought the
+pins from 237.2 to 324.7 ps to within 12 ps of each other, but with a window of 10 ps for a stage of
+about 17 ps the loop chased itself for its 20 rounds and ended at 349.0 to 360.9 ps; its setup and
+hold were those of the first tree (-329.5 ps, -16.5 ps). The misses are paths from and to ports: scan_out[40] from the far end of its chain (-329.5 ps), scan
 inputs into the pipes and the snapshot writer, and desc_valid into all four pipes (about -100 ps),
 all under the specification's 400 ps port budget counted from a clock mean of 796.5 ps. At global
 route (no repair) the top read -556.7 ps of setup and -229.0 ps of hold at FF, the hold misses on the
