@@ -118,6 +118,12 @@ if {$gate_clone} {
   detailed_placement
 }
 
+# Buffer the nets that scan stitching made, which run from the chain ends to the scan ports. At the
+# top they crossed the die unbuffered, and scan_out[40] missed its port budget by 329.5 ps.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Build the tree. Cloned gates are single leaves, so then only the root nets get a tree.
 # Root nets keep the default rule, since a non-default rule stops repair_timing later with ODB-0445.
 set tree_args {}
@@ -255,7 +261,8 @@ if {$design eq "ccs_top"} {
 
   # Even out the pipes' pin arrivals by delaying the early pipes' buffers, since the spine reaches the
   # nearest pipe about 90 ps before the farthest. The delay cells sit beside each pipe's buffer, since a
-  # chain at the spine's driver left a BUFx2 driving the long wire and moved every pipe later.
+  # chain at the spine's driver left a BUFx2 driving the long wire and moved every pipe later. A stage
+  # is about 17 ps, so a tighter window than 15 ps only chases itself.
   for {set round 0} {$round < 20} {incr round} {
     set arrivals {}
     foreach entry $pipe_pins {
@@ -265,11 +272,11 @@ if {$design eq "ccs_top"} {
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
     puts [format "cts: pipe clock pins from %.1f to %.1f ps at SS" $earliest $latest]
-    if {$latest - $earliest < 10.0} {
+    if {$latest - $earliest < 15.0} {
       break
     }
     dict for {name arrival} $arrivals {
-      if {$latest - $arrival >= 10.0} {
+      if {$latest - $arrival >= 15.0} {
         delay_loads [list ${name}_clock_buffer/A] [expr {max(1, int(($latest - $arrival) / 25.0))}] $delay_buffer ${name}_delay \
           ${name}_clock_buffer
       }
