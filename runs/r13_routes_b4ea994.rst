@@ -37,8 +37,8 @@ threads (stopped after pass 10)::
     b4ea994:     46168 23025 23575 12759 10136 8824 7577 7149 6546
 
 The first four passes took 13 to 14 minutes each at 12 threads and the later ones about 10, and from
-the sixth pass on each removed under 15% of what was left. The capped route could not end before
-the session's stop, so it gave no database. The new layout has about twice the violations of the
+the sixth pass on each removed under 15% of what was left. The capped route was stopped after its
+ninth pass, so it gave no database. The new layout has about twice the violations of the
 r11 layout after every pass. The cause has not been located. The global routes fill each layer as
 before (M3 62.7%), so the excess is probably local, and the detailed router writes its violation
 report only at its end, which this route did not reach. The new logic near the threshold array (the
