@@ -75,6 +75,32 @@ route (no repair) the top read -556.7 ps of setup and -229.0 ps of hold at FF, t
 pipes' candidate outputs into the list's input registers. A repair at global route was stopped after
 it had made no progress in its first two passes.
 
+A third tree, with the flow of commit ``60d66b0`` (scan nets buffered before the tree, the pipes'
+pins evened out to 15 ps) in a scratch run on the same scan database and views::
+
+    repair_design: 67 buffers in 25 nets with slew violations (the stitched scan nets)
+    cts: pipe clock pins from 314.3 to 324.6 ps at SS
+    cts: pipe registers 3.9 ps from the top's clk registers at SS
+    cts: axi_clk registers -3.2 ps ahead of clk registers at SS
+    cts: after repair, setup WNS -33.1 ps, TNS -156.2 ps at SS; hold WNS -12.9 ps at FF, -12.6 ps at SS
+    [INFO RSZ-0032] Inserted 3673 hold buffers.
+    skew: clk ss 5208 registers, 582.2 to 780.6 ps, mean 685.4 ps, skew 198.4 ps
+
+=============================== ============= ============= =============
+Top clock tree, SS              first         second        third
+=============================== ============= ============= =============
+Pipe clock pins                 410 to 417 ps 349 to 361 ps 314 to 325 ps
+clk register mean               796.5 ps      -             685.4 ps
+Setup WNS after repair          -329.5 ps     -329.5 ps     -33.1 ps
+Setup TNS after repair          -2228.0 ps    -1983.6 ps    -156.2 ps
+Hold WNS at FF after repair     -16.5 ps      -16.5 ps      -12.9 ps
+=============================== ============= ============= =============
+
+Its worst paths are the AXI read crossing (``request_addr`` to ``response_rdata``, -33.1 ps), the
+path that also missed at placement, and scan ports (-20 to -16 ps). The skew among the top's own
+registers is still 198.4 ps, and a spare flop at the end of chain 47 sits 90 ps from the mean of the
+port registers, against 47.2 ps.
+
 Not done: a routed database of either level, the ECO, GDS, views and sign-off. The top needs its tree
 built again against the routed pipe's views, with the pipes' delay chains beside their buffers, the
 scan chains ending near their ports, and a look at the 184 ps of skew among its own registers.

@@ -42,11 +42,12 @@ has a routed database yet, so nothing here has been extracted from wires or sign
 | Placed setup WNS at SS, pipe | -47 ps or better | +18.1 ps | r12 |
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
-| Setup WNS at SS after the clock tree and repair, top | 0 | -329.5 ps (scan and descriptor ports) | r13 |
+| Setup WNS at SS after the clock tree and repair, top | 0 | -33.1 ps (AXI read crossing), hold -12.9 ps at FF; tree against the pipe's clock-tree views | r13, third tree |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
-| axi_clk against clk registers at the top | within 30 ps | -2.0 ps (tree against the pipe's clock-tree views) | r13 |
+| axi_clk against clk registers at the top | within 30 ps | -3.2 ps (tree against the pipe's clock-tree views) | r13, third tree |
+| Top clock skew at SS, clock tree | - | 198.4 ps (582.2 to 780.6 ps insertion) | r13, third tree |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
 | SLVT share of cells, placed | at most 35% | pipe 8.4%, top 13.8% | r12, r13 |
@@ -88,11 +89,11 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   detailed route converges slowly (46,168, 23,025, 23,575 and 12,759 violations after its first four
   passes, 13 to 14 minutes each at 12 threads); global routing with wider M2 and M3 margins stayed in
   overflow (r13).
-- The top's clock tree (r13) was built against the pipe's clock-tree views and misses setup by 329.5
-  ps on paths from and to ports (scan chains that end far from their ports, desc_valid into four
-  pipes) and has 184 ps of skew among its own registers; at global route its hold misses by 229 ps on
-  the pipes' outputs. The pipes' delay chains now sit beside their buffers; the tree has to be built
-  again against the routed pipe.
+- The top's clock tree (r13) was built against the pipe's clock-tree views. With the scan nets
+  buffered before the tree and the pipes' delay chains beside their buffers it misses setup by 33.1
+  ps on the AXI read crossing and by up to 20 ps on scan ports, and has 198.4 ps of skew among its own
+  registers. The first tree, routed globally, missed hold by 229 ps on the pipes' outputs. The tree
+  has to be built again against the routed pipe.
 - The idle power ratio is measured without the clock tree and misses 15% at SS (16.74%).
 - Flat timing, the port-skew check between levels and the idle power on final netlists wait for the
   routed levels; their scripts have run on the trial databases only (checks/README.rst).
