@@ -10,7 +10,18 @@ out_dir = os.environ["SCAN_OUT"]
 
 tech = Tech()
 design = Design(tech)
-design.readDb(in_db)
+
+# Read a database, or link a small netlist with the kit's LEFs
+if in_db.endswith(".v"):
+    platform = f"{os.environ['FLOW_HOME']}/platforms/asap7/lef"
+    tech.readLef(f"{platform}/asap7_tech_1x_201209.lef")
+    for vt in ("L", "R", "SL"):
+        tech.readLef(f"{platform}/asap7sc7p5t_28_{vt}_1x_220121a.lef")
+    design.readVerilog(in_db)
+    top = re.search(r"^module\s+(\w+)", open(in_db).read(), re.M).group(1)
+    design.link(top)
+else:
+    design.readDb(in_db)
 block = design.getBlock()
 print(f"export: read {in_db}, block {block.getName()}")
 
@@ -21,6 +32,57 @@ SEARCH_DEPTH = 64
 
 def is_scan_flop(inst):
     return inst.getMaster().getName().startswith("SDFH")
+
+
+def is_flop(inst):
+    return inst.getMaster().getName().startswith(("SDFH", "SDFL", "DFF", "ASYNC_DFF"))
+
+
+def driver(net):
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            return term
+    return None
+
+
+def clock_root(net):
+    """The clock port above a clock net, through buffers, inverters and clock gates."""
+    for _ in range(SEARCH_DEPTH):
+        if net is None:
+            return None
+        ports = [port for port in net.getBTerms() if port.getIoType() == "INPUT"]
+        if ports:
+            return ports[0].getName()
+        term = driver(net)
+        if term is None:
+            return None
+        inst = term.getInst()
+        name = inst.getMaster().getName()
+        if name.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif name.startswith(BUFFERS + INVERTERS):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def source_flop(net):
+    """The flop that drives a net, through buffers and inverters alone, or None."""
+    for _ in range(SEARCH_DEPTH):
+        if net is None:
+            return None
+        term = driver(net)
+        if term is None:
+            return None
+        inst = term.getInst()
+        name = inst.getMaster().getName()
+        if is_flop(inst):
+            return inst
+        if not name.startswith(BUFFERS + INVERTERS):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
 
 
 def scan_loads(net, inversions=0, depth=0):
@@ -97,6 +159,43 @@ for index, port in ports:
     print(f"export: chain {index}: {chain['length']} flops, {chain['inverters']} inverters, "
           f"{chain['error'] or ('enters block ' + chain['block'] if chain['block'] else 'ends at ' + chain['scan_out'])}")
 
+# Find each flop's clock port. A chain must stay on one clock.
+clocks = {}
+for inst in block.getInsts():
+    if is_flop(inst):
+        clocks[inst.getName()] = clock_root(inst.findITerm("CLK").getNet())
+for chain in chains:
+    found = sorted({clocks[name] or "no port" for name in chain["flops"]})
+    chain["clock"] = found[0] if len(found) == 1 and found != ["no port"] else None
+    if len(found) > 1 and not chain["error"]:
+        first = {}
+        for name in chain["flops"]:
+            first.setdefault(clocks[name] or "no port", name)
+        chain["error"] = "chain mixes clocks " + ", ".join(f"{clock} (first {name})" for clock, name in first.items())
+    elif found == ["no port"] and not chain["error"]:
+        chain["error"] = f"no clock port found above {chain['flops'][0]}"
+
+# Find the first stages of crossings: flops whose D comes, through buffers and inverters alone, from a
+# flop on another clock, where a synchroniser's first stage would stand. No chain may end on one.
+first_stages = set()
+for inst in block.getInsts():
+    if not is_scan_flop(inst):
+        continue
+    source = source_flop(inst.findITerm("D").getNet())
+    if source is not None and clocks.get(source.getName()) != clocks[inst.getName()]:
+        first_stages.add(inst.getName())
+        if len(first_stages) <= 5:
+            print(f"export: first stage {inst.getName()} on {clocks[inst.getName()]}, "
+                  f"from {source.getName()} on {clocks.get(source.getName())}")
+for chain in chains:
+    if chain["flops"] and chain["flops"][-1] in first_stages and not chain["error"]:
+        chain["error"] = f"chain ends on the first stage {chain['flops'][-1]} of a crossing"
+for chain in chains:
+    if chain["flops"]:
+        print(f"export: chain {chain['chain']} clock {chain['clock'] or 'not one port'}, "
+              f"last flop {chain['flops'][-1]}")
+print(f"export: {len(first_stages)} first stages of crossings, all in chains.json")
+
 # Find scan flops that no chain reaches
 orphans = sorted(inst.getName() for inst in block.getInsts()
                  if is_scan_flop(inst) and inst.getName() not in seen)
@@ -110,6 +209,6 @@ design.evalTclString(f"write_verilog {netlist}")
 print(f"export: wrote {netlist}")
 
 with open(f"{out_dir}/chains.json", "w") as file:
-    json.dump({"database": in_db, "block": block.getName(), "chains": chains,
-               "orphans": orphans, "errors": errors}, file, indent=1)
+    json.dump({"database": in_db, "block": block.getName(), "chains": chains, "orphans": orphans,
+               "first_stages": sorted(first_stages), "errors": errors}, file, indent=1)
 print(f"export: wrote {out_dir}/chains.json")

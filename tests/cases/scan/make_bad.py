@@ -36,6 +36,29 @@ elif fault == "si_swap":
     second.connect(first_net)
     print(f"bad: swapped SI of flop 300 of chain {numbers[2]} and flop 600 of chain {numbers[5]}")
 
+# Clock the middle flop of the first clk chain from the axi_clk chain's clock net
+elif fault == "clock_mix":
+    axi = [chain for chain in record if chain.get("clock") == "axi_clk"]
+    if not axi:
+        raise SystemExit("bad: no axi_clk chain in the record")
+    flop = block.findInst(chains[0][len(chains[0]) // 2])
+    axi_clock = block.findInst(axi[0]["flops"][0]).findITerm("CLK").getNet()
+    flop.findITerm("CLK").disconnect()
+    flop.findITerm("CLK").connect(axi_clock)
+    print(f"bad: clocked {flop.getName()}, flop {len(chains[0]) // 2} of chain {numbers[0]}, "
+          f"from {axi_clock.getName()}")
+
+# Feed the last flop of the axi_clk chain from a clk flop, so that the chain ends on a crossing
+elif fault == "first_stage_end":
+    axi = [chain for chain in record if chain.get("clock") == "axi_clk"]
+    if not axi:
+        raise SystemExit("bad: no axi_clk chain in the record")
+    flop = block.findInst(axi[0]["flops"][-1])
+    source = block.findInst(chains[0][0]).findITerm("QN").getNet()
+    flop.findITerm("D").disconnect()
+    flop.findITerm("D").connect(source)
+    print(f"bad: D of {flop.getName()}, last of chain {axi[0]['chain']}, now from {chains[0][0]}")
+
 else:
     raise SystemExit(f"bad: unknown fault {fault}")
 
