@@ -41,6 +41,10 @@ Hold buffers                     3,219           3,297           1,342
 Port registers from the mean     -50.2 ps        -               +30.1 ps
 ================================ =============== =============== ===============
 
+On the synthesized pipe without a clock tree, ``checks/power_ratio.py --activity saif --sweep-period
+65536`` gave an idle ratio of 10.92% at TT (1.206 mW idle, 11.048 mW full) and 16.74% at SS, against
+11.50% and 17.23% for the RTL before the change with the same script.
+
 The worst placed path is now the congested flag into ``valid1`` and ``slot_select1`` (+18.1 ps), which
 ends on leaf registers and so keeps its slack after the tree. Not judged here: routing, and the
 candidate buffer's gate, which still takes ``offer_valid`` through the floor compare (494 ps of slack

@@ -19,8 +19,8 @@ Synthesized pipe, no tree (b4ea994, r12)     TT     10.92% -         -
 
 The limit is 15%, and the clock tree is the cause. In the trial pipe at TT the tree's buffers took
 1.95 of the 3.89 mW idle figure, because every one of them lies ahead of the clock gates and toggles
-in idle as under load. In the b4ea994 pipe the clock group is 2.06 mW idle and 5.80 mW full. At the
-top, the tree and the 1,324 flops that it clocks without a gate take most of the idle figure.
+in idle as under load. In the b4ea994 pipe the clock group is 2.06 mW idle and 5.80 mW full. In the
+trial top, the tree and the 1,324 flops that it clocks without a gate took most of the idle figure.
 
 The figures rest on estimated wires and on the first top tree of r13, so they are not final. They
 show that the design as built cannot meet DR7's target without less clock tree ahead of the gates:
