@@ -55,7 +55,7 @@ has a routed database yet, so nothing here has been extracted from wires or sign
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
 | Idle standard-cell power against full load | at most 15% | four pipes and the top with clock trees (first top tree of r13, wires from placement): 21.93% at TT, 24.68% at SS; synthesized pipe without a tree: 10.92% at TT; 65,536-cycle sweep period | `checks/power_ratio.py` (checks/README.rst), r12 |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | no detailed route finished (pipe at 12,759 violations after 4 of 20 passes) | r13 |
+| Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | no detailed route finished (the pipe's was stopped at 6,546 violations after 9 of 20 passes) | r13 |
 
 ## Status
 
@@ -85,10 +85,12 @@ Closed:
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- Detailed routing, GDS, the routed views and the whole sign-off runs of both levels. The pipe's
-  detailed route converges slowly (46,168, 23,025, 23,575 and 12,759 violations after its first four
-  passes, 13 to 14 minutes each at 12 threads); global routing with wider M2 and M3 margins stayed in
-  overflow (r13).
+- Detailed routing, GDS, the routed views, the ECO on a routed database and the whole sign-off runs
+  of both levels in both modes. The pipe's detailed route converges slowly (46,168 violations after
+  its first pass, 6,546 after its ninth, about twice the trial layout's at every pass, 10 to 14
+  minutes a pass at 12 threads) and was stopped; global routing with wider M2 and M3 margins stayed in
+  overflow, and a routability-driven placement did not help global routing (r13). The cause of the
+  pipe's local congestion has not been found.
 - The top's clock tree (r13) was built against the pipe's clock-tree views. With the scan nets
   buffered before the tree and the pipes' delay chains beside their buffers it misses setup by 33.1
   ps on the AXI read crossing and by up to 20 ps on scan ports, and has 198.4 ps of skew among its own
