@@ -150,8 +150,8 @@ and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-en
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
 no detailed route has finished.
 
-Idle power with the clock trees is recorded in `r14 <r14_idle_power_clock_trees.rst>`_: 21.93% at TT
-and 24.68% at SS for four pipes and the top, against 15%.
+Idle power with the clock trees is recorded in `r14 <r14_idle_power_clock_trees.rst>`_: 22.20% at TT
+and 24.97% at SS for the whole block, against 15%.
 
 Function and power runs are recorded beside them: `r07 <r07_mutants.rst>`_ (mutant draws),
 `r08 <r08_idle_power.rst>`_ (idle power ratio, first measurement) and `r09 <r09_idle_power_one_hot.rst>`_

@@ -7,15 +7,19 @@ with netlists written by OpenROAD and SPEF estimated from placement, and the ben
 made them. The idle run covers one sweep period of 65,536 cycles. The whole table, the per-group
 figures and the commands are in checks/README.rst (Power ratio).
 
-============================================ ====== ====== ========= ==============
-Databases (RTL)                              Corner Pipe   Top's own 4 x pipe + top
-============================================ ====== ====== ========= ==============
-Trial trees of r11, gates cloned (17bf6da)   TT     20.50% 64.30%    25.07%
-same                                         SS     23.68% 66.06%    28.13%
-Trees of r12 and r13 (b4ea994)               TT     18.64% 56.43%    21.93%
-same                                         SS     21.35% 58.83%    24.68%
-Synthesized pipe, no tree (b4ea994, r12)     TT     10.92% -         -
-============================================ ====== ====== ========= ==============
+============================================ ====== ====== ========= ====== ==============
+Databases (RTL)                              Corner Pipe   Top's own Block  4 x pipe + top
+============================================ ====== ====== ========= ====== ==============
+Trial trees of r11, gates cloned (17bf6da)   TT     20.50% 64.30%    25.36% 25.07%
+same                                         SS     23.68% 66.06%    28.44% 28.13%
+Trees of r12 and r13 (b4ea994)               TT     18.64% 56.43%    22.20% 21.93%
+same                                         SS     21.35% 58.83%    24.97% 24.68%
+Synthesized pipe, no tree (b4ea994, r12)     TT     10.92% -         -      -
+============================================ ====== ====== ========= ====== ==============
+
+The check judges the block's ratio, with every pipe on its own activity; four times the pipe plus
+the top is printed beside it as a cross-check. The commit that added the check quoted the cross-check
+(21.93% and 24.68%) as the block's figure.
 
 The limit is 15%, and the clock tree is the cause. In the trial pipe at TT the tree's buffers took
 1.95 of the 3.89 mW idle figure, because every one of them lies ahead of the clock gates and toggles

@@ -53,7 +53,7 @@ has a routed database yet, so nothing here has been extracted from wires or sign
 | SLVT share of cells, placed | at most 35% | pipe 8.4%, top 13.8% | r12, r13 |
 | Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; pipe after the tree 3.22% | `check-floorplan`, `checks/spares.py` |
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
-| Idle standard-cell power against full load | at most 15% | four pipes and the top with clock trees (first top tree of r13, wires from placement): 21.93% at TT, 24.68% at SS; synthesized pipe without a tree: 10.92% at TT; 65,536-cycle sweep period | `checks/power_ratio.py` (checks/README.rst), r12 |
+| Idle standard-cell power against full load | at most 15% | whole block with clock trees (first top tree of r13, wires from placement): 22.20% at TT, 24.97% at SS; synthesized pipe without a tree: 10.92% at TT; 65,536-cycle sweep period | `checks/power_ratio.py` (checks/README.rst), r12 |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | no detailed route finished (the pipe's was stopped at 6,546 violations after 9 of 20 passes) | r13 |
 
@@ -96,8 +96,8 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   ps on the AXI read crossing and by up to 20 ps on scan ports, and has 198.4 ps of skew among its own
   registers. The first tree, routed globally, missed hold by 229 ps on the pipes' outputs. The tree
   has to be built again against the routed pipe.
-- Idle power misses 15% by far once the clock trees are in: 21.93% at TT and 24.68% at SS for four
-  pipes and the top on the clock-tree databases (18.64% and 21.35% for a pipe alone). The tree's
+- Idle power misses 15% by far once the clock trees are in: 22.20% at TT and 24.97% at SS for the
+  whole block on the clock-tree databases (18.64% and 21.35% for a pipe alone). The tree's
   buffers ahead of the clock gates toggle in idle, which the synthesized netlists (10.92% at TT) did
   not show. Gating closer to the root, or a tree with fewer stages ahead of the gates, is needed.
 - Flat timing, the port-skew check between levels and the idle power on final netlists wait for the
