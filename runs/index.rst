@@ -153,6 +153,9 @@ no detailed route has finished.
 Idle power with the clock trees is recorded in `r14 <r14_idle_power_clock_trees.rst>`_: 22.20% at TT
 and 24.97% at SS for the whole block, against 15%.
 
+The first runs of the ECO stage, on the trial top of r11, are recorded in `r15 <r15_eco_trial.rst>`_:
+the incremental global route stopped with overflow, and the stage is not yet usable.
+
 Function and power runs are recorded beside them: `r07 <r07_mutants.rst>`_ (mutant draws),
 `r08 <r08_idle_power.rst>`_ (idle power ratio, first measurement) and `r09 <r09_idle_power_one_hot.rst>`_
 (idle power after the one-hot threshold read).

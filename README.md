@@ -74,7 +74,7 @@ Closed:
   location at both levels (ten pipe chains of up to 920 flops, the top's nine of up to 651, one on
   axi_clk), and the pipe's clock tree meeting setup and hold at SS and FF with its port registers
   within 30.1 ps of the mean;
-- the make targets of every stage to GDS (`flow/backend.mk`), the ECO stage, the hand-off views
+- the make targets of every stage to GDS (`flow/backend.mk`), the hand-off views
   (`make handoff`, [doc/handoff.rst](doc/handoff.rst)) and `make signoff`, which runs `signoff` on
   the pipe and then the top and the project's own checks, and stops on any failure without a row in
   `signoff/pending`;
@@ -105,6 +105,9 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
+- The ECO stage (`make eco-pipe`, `eco-top`) is written but not yet usable: on the trial top of r11
+  its incremental global route stopped with overflow after the repair added or resized 782 cells
+  (r15).
 - Revision B has not been started.
 
 ## Using the repository
