@@ -15,10 +15,11 @@ pipe's clock-tree views of that trial. This tries the stage, not the design of r
 The repair on extracted wires added or resized 782 cells, and the incremental global route then
 stopped with overflow, so no detailed route was started. A second run let the incremental global
 route end with its overflow (``-allow_congestion``) and leave it to the detailed router, whose first
-pass reported 702,850 violations at 40%. That means the router was routing far more than the 1,328
-nets whose wires were removed, so the run was stopped and the change was not kept.
+pass reported 702,850 violations at 40%, far more than the 1,328 nets whose wires were removed could
+explain, so the run was stopped and the change was not kept. Why the router took up so much more was
+not found.
 
 The stage is therefore not yet usable. The next tries are to keep the routed nets' global guides
-(the router re-derives all of them here), to route the changed nets alone from a DEF as the
+(whether the incremental route rebuilt them was not checked), to route the changed nets alone from a DEF as the
 placement of spares for revision B will need anyway, and to limit the hold repair, which at -158.6 ps
 on this trial layout asked for most of the 782 cells.
