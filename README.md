@@ -81,7 +81,9 @@ Closed:
 - the project's own checks ([checks/README.rst](checks/README.rst)): SLVT share, spares, idle power
   ratio, port-register and cross-level insertion, flat timing across the hierarchy, the four-state
   reset simulation and the scan shift simulation, each seen to fail on a bad input
-  (`tests/run_check_faults.py`, in CI).
+  (`tests/run_check_faults.py`, in CI);
+- CI: `.ci/run` passed on a clean clone of `7e16ed5` with an empty HOME (later commits change only
+  documents, records and the pending list).
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
