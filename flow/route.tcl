@@ -112,7 +112,9 @@ write_db $out_dir/8_groute.odb
 # Route in detail
 # Stop after DRT_END_ITER passes if set, so that a route that converges slowly still gives a database
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]
-detailed_route -output_drc $out_dir/route_drc.rpt \
+# A violation report after every pass (route_drc.rpt-N), so that a route stopped early still shows where its
+# violations are
+detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 1 \
   -save_guide_updates -verbose 1 {*}$end_iter
 set violations [detailed_route_num_drvs]
 puts "route: detailed route left $violations violations"
