@@ -118,10 +118,39 @@ if {$gate_clone} {
   detailed_placement
 }
 
-# Buffer the nets that scan stitching made, which run from the chain ends to the scan ports. At the
-# top they crossed the die unbuffered, and scan_out[40] missed its port budget by 329.5 ps.
+# Spare flops join scan_en after the placement stage has buffered its ports, so their SE pins hung on the
+# port's own net, ahead of its input buffer: about 250 loads on one unbuffered net, with 2,360 ps of slew at
+# SS in the pipe and 3,860 ps at the top. Move every load but the input buffer behind that buffer.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_buffer_net NULL
+foreach term [$scan_port_net getITerms] {
+  if {[string match BUF* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "A"} {
+    set scan_buffer_net [[[$term getInst] findITerm Y] getNet]
+  }
+}
+if {$scan_buffer_net eq "NULL"} {
+  error "cts: scan_en has no input buffer"
+}
+set moved 0
+foreach term [$scan_port_net getITerms] {
+  if {[[$term getNet] getName] eq [$scan_port_net getName] && [$term getNet] ne $scan_buffer_net && \
+      !([string match BUF* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "A")} {
+    $term disconnect
+    $term connect $scan_buffer_net
+    incr moved
+  }
+}
+puts "cts: $moved scan_en loads moved behind the port's input buffer"
+
+# Buffer the nets that scan stitching made, which run from the chain ends to the scan ports, and scan_en,
+# with its case analysis lifted, since repair_design leaves a constant net alone. At the top the scan nets
+# crossed the die unbuffered: scan_out[40] missed its port budget by 329.5 ps, and one buffer drove 300 um
+# to a pipe's scan_in (208 ps of wire, 629 ps of slew at SS, which no limit caught, since the pipe's pins
+# carry none). Wires are cut at MAX_WIRE_UM for that reason.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Build the tree. Cloned gates are single leaves, so then only the root nets get a tree.

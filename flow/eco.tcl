@@ -8,7 +8,8 @@ set out_dir $::env(OUT_DIR)
 set max_layer $::env(MAX_LAYER)
 
 # Route on the layers and margin of the routing stage
-set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
+set clock_min_layer [expr {[info exists ::env(CLOCK_MIN_LAYER)] && $::env(CLOCK_MIN_LAYER) ne "" ? $::env(CLOCK_MIN_LAYER) : "M5"}]
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.15}]
 
 proc report_slack {label} {

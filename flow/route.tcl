@@ -41,9 +41,10 @@ proc mark_clock_nets {} {
 }
 mark_clock_nets
 
-# Signal layers, and the clock on the low-resistance layers from M5 up, with one capacity margin for all.
-# On M2 and M3 the global routes gave clock wires of over 200 ps at the top.
-set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
+# Signal layers, and the clock on the low-resistance layers from M5 up (CLOCK_MIN_LAYER), with one capacity
+# margin for all. On M2 and M3 the global routes gave clock wires of over 200 ps at the top.
+set clock_min_layer [expr {[info exists ::env(CLOCK_MIN_LAYER)] && $::env(CLOCK_MIN_LAYER) ne "" ? $::env(CLOCK_MIN_LAYER) : "M5"}]
+set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 set adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.25}]
 set_global_routing_layer_adjustment M2-$max_layer $adjustment
 
