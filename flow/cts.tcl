@@ -148,6 +148,22 @@ puts "cts: $moved scan_en loads moved behind the port's input buffer"
 # to a pipe's scan_in (208 ps of wire, 629 ps of slew at SS, which no limit caught, since the pipe's pins
 # carry none). Wires are cut at MAX_WIRE_UM for that reason.
 unset_case_analysis [get_ports scan_en]
+# Synthesis leaves one tie cell for many constant pins: one TIELO at the top's east end drove 37 pins up
+# to 490 um away (6,390 ps of slew). Give each constant pin a tie cell beside it.
+set tie_ports {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TIE* [$master getName]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+        dict set tie_ports [$master getName]/[$mterm getName] 1
+      }
+    }
+  }
+}
+foreach port [dict keys $tie_ports] {
+  repair_tie_fanout -separation 1 */$port
+}
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_UM)
 set_case_analysis 0 [get_ports scan_en]
@@ -286,6 +302,10 @@ if {$design eq "ccs_top"} {
     $buffer setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
     $buffer setPlacementStatus PLACED
   }
+  # One BUFx12f drove the 373 um spine alone, with 467 ps of slew at the far pipe's buffer: put repeaters on it
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(MAX_WIRE_UM)
+  detailed_placement
   estimate_parasitics -placement
 
   # Even out the pipes' pin arrivals by delaying the early pipes' buffers, since the spine reaches the
