@@ -165,7 +165,7 @@ foreach port [dict keys $tie_ports] {
   repair_tie_fanout -separation 1 */$port
 }
 estimate_parasitics -placement
-repair_design -max_wire_length $::env(MAX_WIRE_UM)
+repair_design {*}[expr {$::env(MAX_WIRE_UM) > 0 ? [list -max_wire_length $::env(MAX_WIRE_UM)] : {}}]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
@@ -177,6 +177,67 @@ if {$gate_clone} {
 }
 clock_tree_synthesis {*}$tree_args -root_buf $clock_buffer -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Take out the tree under a clock gate that drives at most SMALL_GATE_SINKS registers, so that the gate
+# drives them itself. The tree builder put three BUFx12f under each of the threshold array's 128 entry
+# gates of about seven registers, and those 408 buffers and their via stacks up to the clock layers held
+# half of the pipe's detailed-route violations in a 30 x 40 um patch (r16). 0 leaves every tree.
+set small_gate_sinks [expr {[info exists ::env(SMALL_GATE_SINKS)] && $::env(SMALL_GATE_SINKS) ne "" ? $::env(SMALL_GATE_SINKS) : 0}]
+if {$small_gate_sinks > 0} {
+  set collapsed 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set buffers {}
+    set nets {}
+    set sinks {}
+    set gated 0
+    set pending [list $gclk]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          continue
+        }
+        set load [$term getInst]
+        set master [[$load getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend buffers $load
+          set out [[$load findITerm Y] getNet]
+          lappend nets $out
+          lappend pending $out
+        } elseif {[string match ICG* $master]} {
+          set gated 1
+        } else {
+          lappend sinks $term
+        }
+      }
+    }
+    if {$gated || [llength $buffers] == 0 || [llength $sinks] > $small_gate_sinks} {
+      continue
+    }
+    foreach term $sinks {
+      $term disconnect
+      $term connect $gclk
+    }
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    incr collapsed
+    incr removed [llength $buffers]
+  }
+  puts "cts: trees under $collapsed clock gates of at most $small_gate_sinks registers taken out, $removed buffers removed"
+}
 
 # Find the driver of a net
 proc net_driver {net} {
