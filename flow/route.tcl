@@ -17,7 +17,6 @@ proc mark_clock_nets {} {
     }
   }
   set marked 0
-  set leaf_gates 0
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -34,40 +33,11 @@ proc mark_clock_nets {} {
       if {[string match BUF* $master] && $pin eq "A"} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {[leaf_gate_net $gated]} {
-          # A gate that drives a few registers directly: route its net with the signals
-          $gated setSigType SIGNAL
-          incr leaf_gates
-        } else {
-          lappend pending $gated
-        }
+        lappend pending [[$inst findITerm GCLK] getNet]
       }
     }
   }
-  puts "route: $marked nets marked as clock, $leaf_gates gated leaf nets left with the signals"
-}
-
-# A gated net that drives at most LEAF_GATE_SIGNAL_SINKS registers and no buffer or gate (0: none). With
-# the clock on M5 and up, each of the threshold array's clock pins took a via stack from M1 to M5, and
-# after nine detailed passes 92% of the pipe's violations stood in that 30 x 40 um patch (r16).
-proc leaf_gate_net {net} {
-  set limit [expr {[info exists ::env(LEAF_GATE_SIGNAL_SINKS)] && $::env(LEAF_GATE_SIGNAL_SINKS) ne "" ? $::env(LEAF_GATE_SIGNAL_SINKS) : 0}]
-  if {$limit == 0 || $net eq "NULL"} {
-    return 0
-  }
-  set loads 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      continue
-    }
-    set master [[[$term getInst] getMaster] getName]
-    if {[string match BUF* $master] || [string match ICG* $master]} {
-      return 0
-    }
-    incr loads
-  }
-  return [expr {$loads <= $limit}]
+  puts "route: $marked nets marked as clock"
 }
 mark_clock_nets
 
