@@ -144,6 +144,24 @@ produce the figure. The record of each run is in the file named in the first col
      - -
      - -
      - -
+   * - `r16 <r16_first_routed_levels.rst>`_
+     - ccs_pipe of r12, capped detailed route (13 passes), sign-off timing
+     - GDS, signoff run
+     - -185.0
+     - -4317
+     - -12.3
+     - 0
+     - 2,812 router, 136 deck
+     - 7,416.3
+   * - `r16 <r16_first_routed_levels.rst>`_
+     - ccs_top of b4ea994, tree against the pipe's clock-tree views, no repair at global route, sign-off timing with the routed pipe's views
+     - GDS, signoff run
+     - -168.3
+     - -1941
+     - -189.6
+     - 0
+     - 2 router
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
@@ -159,3 +177,8 @@ the incremental global route stopped with overflow, and the stage is not yet usa
 Function and power runs are recorded beside them: `r07 <r07_mutants.rst>`_ (mutant draws),
 `r08 <r08_idle_power.rst>`_ (idle power ratio, first measurement) and `r09 <r09_idle_power_one_hot.rst>`_
 (idle power after the one-hot threshold read).
+
+The first routed levels are recorded in `r16 <r16_first_routed_levels.rst>`_: the pipe's detailed route,
+capped after 13 passes, left 2,812 violations, 92% of them over the threshold array; the top routed to
+2 violations; both were finished to GDS and given their first whole sign-off runs. WNS, TNS and hold in
+the r16 rows are signoff's (the flow's own extracted figures are in the record).

@@ -57,6 +57,11 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties sca
 
 [[allow]]
 what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "configuration addresses are byte addresses of 32-bit words; the pipe registers and decodes cfg_addr[11:2]"
+
+[[allow]]
+what = "unread_input"
 names = ["time_base[10]", "time_base[11]", "time_base[12]", "time_base[13]", "time_base[14]", "time_base[15]"]
 reason = "every pipe copy receives the full 16-bit time base; samples keep its low 10 bits"
 

@@ -45,6 +45,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties the top's own scan_out bits low"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp[0]"]
+reason = "the read response is OKAY (00) or SLVERR (10) only, so its low bit is always 0"
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"

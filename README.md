@@ -9,13 +9,13 @@ software over AXI4-Lite. The block is built in ASAP7 at 1.06 GHz as two levels: 
 once and placed four times, and `ccs_top`, which holds the top band, the two history memories and the
 four pipes.
 
-![ccs_top placed](doc/images/ccs_top_placed.png)
+![ccs_pipe routed](doc/images/ccs_pipe_routed.png)
 
-The picture shows the placed top of commit `b4ea994` (r13): the four pipes (green) along the south
-edge, the two history memories (dark) in the west column, and the top band's logic along the north
-edge, with spare cells in red. The placed pipe is in
-[doc/images/ccs_pipe_placed.png](doc/images/ccs_pipe_placed.png). Both pictures are drawn by
-`flow/layout_picture.py` from the placed databases.
+The picture shows the routed pipe of r16 (RTL `b4ea994`, detailed route stopped after 13 passes with
+2,812 violations, 92% of them in the threshold array's patch south-west of the centre). It is drawn
+by `flow/route_image.py` from the finish stage's GDS. The placed top of r13 is in
+[doc/images/ccs_top_placed.png](doc/images/ccs_top_placed.png) and the routed top of r16 in
+[doc/images/ccs_top_routed.png](doc/images/ccs_top_routed.png); both pictures draw every layer pale, so the power straps dominate them.
 
 ## RTL freeze
 
@@ -27,8 +27,11 @@ and in the run record.
 
 The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
-parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. No level
-has a routed database yet, so nothing here has been extracted from wires or signed off.
+parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
+figures of r16 are extracted from the routed wires: the finish stage's own timing line, and the
+`signoff run` of each level recorded in [runs/signoff.csv](runs/signoff.csv). The pipe's route of
+r16 is capped and has 2,812 detailed-route violations, so its figures are those of a layout that does
+not pass DRC.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,12 +45,17 @@ has a routed database yet, so nothing here has been extracted from wires or sign
 | Placed setup WNS at SS, pipe | -47 ps or better | +18.1 ps | r12 |
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
-| Setup WNS at SS after the clock tree and repair, top | 0 | -33.1 ps (AXI read crossing), hold -12.9 ps at FF; tree against the pipe's clock-tree views | r13, third tree |
+| Setup WNS at SS after the clock tree and repair, top | 0 | -28.3 ps, hold +0.3 ps at FF; tree against the pipe's clock-tree views | r16 |
+| Setup and hold after routing, pipe (finish stage, extracted, SS / FF) | 0 / 0 | setup +117.3 ps, hold -60.6 ps at FF (-64.7 ps at SS) | r16 |
+| Setup and hold after routing, top (finish stage, extracted, SS / FF) | 0 / 0 | setup +90.8 ps, hold -71.1 ps at FF (-71.6 ps at SS) | r16 |
+| Detailed-route violations | 0 | pipe 2,812 after 13 passes (capped); top 2 after 21 passes (capped) | r16 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
-| axi_clk against clk registers at the top | within 30 ps | -3.2 ps (tree against the pipe's clock-tree views) | r13, third tree |
-| Top clock skew at SS, clock tree | - | 198.4 ps (582.2 to 780.6 ps insertion) | r13, third tree |
+| axi_clk against clk registers at the top | within 30 ps | -4.6 ps (tree against the pipe's clock-tree views) | r16 |
+| Pipe clock skew at SS and FF, routed | - | 67.8 ps (204.2 to 272.0 ps insertion) at SS, 40.9 ps at FF | r16, `flow/skew.tcl` |
+| Top clock skew at SS, routed | - | 158.8 ps (276.0 to 434.8 ps insertion), 94.7 ps at FF | r16, `flow/skew.tcl` |
+| axi_clk against clk registers at the top, routed | within 30 ps | 75.2 ps (means 439.6 and 364.4 ps at SS) | r16, `flow/skew.tcl` |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
 | SLVT share of cells, placed | at most 35% | pipe 8.4%, top 13.8% | r12, r13 |
@@ -55,12 +63,14 @@ has a routed database yet, so nothing here has been extracted from wires or sign
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
 | Idle standard-cell power against full load | at most 15% | whole block with clock trees (first top tree of r13, wires from placement): 22.20% at TT, 24.97% at SS; synthesized pipe without a tree: 10.92% at TT; 65,536-cycle sweep period | `checks/power_ratio.py` (checks/README.rst), r12 |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Routing, DRC, LVS, IR drop, sign-off | SIGNOFF PASS | no detailed route finished (the pipe's was stopped at 6,546 violations after 9 of 20 passes) | r13 |
+| Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, routing, drc, lvs, slack (setup -185.0 ps at SS, hold -12.3 ps at FF), clocks (slew 119.9 ps) and electrical fail; IR drop 0.30% | r16, `signoff run signoff/ccs_pipe.toml --record` |
+| Sign-off, top | SIGNOFF PASS | whole run started; no verdict when this README was written (failed so far: structure, crossings, electrical, slack, macros, clocks) | r16, `signoff run signoff/ccs_top.toml --record` |
 
 ## Status
 
-Signed off: nothing. No level has a routed database, so `signoff run` has not given a whole-run
-verdict at either level.
+Signed off: nothing. Both levels have a routed database and a GDS (r16), and `signoff run` has given
+its first whole-run verdict at each level in both modes: the pipe's is SIGNOFF FAIL (r16); the top's run had not ended when this was written. Every check that failed is a row
+in [signoff/pending](signoff/pending) with its figure.
 
 Closed:
 
@@ -72,8 +82,8 @@ Closed:
   bars and 100% line and branch coverage at both levels, all in CI;
 - constraints by level and mode, the flow through placement at both levels, scan chains stitched by
   location at both levels (ten pipe chains of up to 920 flops, the top's nine of up to 651, one on
-  axi_clk), and the pipe's clock tree meeting setup and hold at SS and FF with its port registers
-  within 30.1 ps of the mean;
+  axi_clk), clock trees at both levels, and a first detailed route, fill and GDS at both levels
+  (r16);
 - the make targets of every stage to GDS (`flow/backend.mk`), the hand-off views
   (`make handoff`, [doc/handoff.rst](doc/handoff.rst)) and `make signoff`, which runs `signoff` on
   the pipe and then the top and the project's own checks, and stops on any failure without a row in
@@ -82,34 +92,48 @@ Closed:
   ratio, port-register and cross-level insertion, flat timing across the hierarchy, the four-state
   reset simulation and the scan shift simulation, each seen to fail on a bad input
   (`tests/run_check_faults.py`, in CI);
-- CI: `.ci/run` passed on a clean clone of `7e16ed5` with an empty HOME (later commits change only
-  documents, records and the pending list).
+- CI: `.ci/run` passed on a clean clone of `eb014e6` with an empty HOME (15 min 36 s); later commits
+  change documents, records, `signoff/pending`, an `[[allow]]` entry of `signoff/ccs_pipe.toml` and
+  `runs/signoff.csv`.
+
+How the layouts of record were made (r16; each step is a committed script, run by hand in a scratch
+folder, since the stages were tried before they were chained):
+
+- pipe: the clock tree of r12, the global route with repair of r13, then `flow/route.tcl` with
+  `SKIP_GLOBAL=1` at 11 threads and `DRT_END_ITER=12`, then `flow/finish.tcl`, `flow/skew.tcl` and
+  `flow/views.tcl` (one corner a session). This tree predates commits `858a25e` and `ae3a84d`, so the
+  pipe of record still has spare flops on `scan_en`'s port net and its shared tie cells.
+- top: `flow/cts.tcl` of `ae3a84d` against the pipe's clock-tree views (not the routed pipe's),
+  `flow/route.tcl` without repair at global route (`GRT_REPAIR=0`, 4 threads, cap 20), then
+  `flow/finish.tcl` with the routed pipe's LEF and GDS. `make` with the committed defaults
+  (`ROUTE_THREADS` 12, `DRT_END_ITER` 20, repair at global route, the top's tree against the routed
+  pipe) would build other layouts; none of it has been run end to end from a clean checkout.
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- Detailed routing, GDS, the routed views, the ECO on a routed database and the whole sign-off runs
-  of both levels in both modes. The pipe's detailed route converges slowly (46,168 violations after
-  its first pass, 6,546 after its ninth, about twice the trial layout's at every pass, 10 to 14
-  minutes a pass at 12 threads) and was stopped; global routing with wider M2 and M3 margins stayed in
-  overflow, and a routability-driven placement did not help global routing (r13). The cause of the
-  pipe's local congestion has not been found.
-- The top's clock tree (r13) was built against the pipe's clock-tree views. With the scan nets
-  buffered before the tree and the pipes' delay chains beside their buffers it misses setup by 33.1
-  ps on the AXI read crossing and by up to 20 ps on scan ports, and has 198.4 ps of skew among its own
-  registers. The first tree, routed globally, missed hold by 229 ps on the pipes' outputs. The tree
-  has to be built again against the routed pipe.
+- The pipe's detailed route: 2,812 violations after 13 passes (4 h 42 min), 92% of them in a 30 x
+  40 um patch over the threshold array, where 128 entry gates of 16 to 23 registers each got three
+  BUFx12f of tree (408 in 1,200 um2) and every clock pin takes a via stack to M5. Taking the trees
+  under small gates out cut the first pass by 12% only; routing the clock on M2 to M6 kept the global
+  route in overflow (r16). Three attempts at the pipe's routability (wider M2/M3 margins in r13,
+  routability-driven placement in r13, and the clock-tree and layer trials of r16) have missed; the
+  next is to spread the threshold array at placement and take its leaf clock nets out of the clock's
+  layer range.
+- Timing: in signoff's timing the routed pipe misses setup by 185.0 ps at SS on a threshold entry
+  gate's enable, a path that the flow's own timing (+117.3 ps) leaves out, and hold by 12.3 ps at FF;
+  the top
+  misses setup by 168.3 ps at SS (scan_in[2] into pipe 0) and hold by 192.7 ps at SS and 189.6 ps at FF (the pipes' outputs into the top's registers, 1,250 endpoints at FF) in signoff's timing with the routed pipe's views. The top's register tree runs a branch through the channel between pipes 0 and 1,
+  whose global route added 146 ps to the merge registers' clock (r16); the top's tree has to be
+  built again against the routed pipe, with its branches kept out of the channels. The ECO stage
+  (`make eco-pipe`, `eco-top`) is written but not yet usable (r15).
 - Idle power misses 15% by far once the clock trees are in: 22.20% at TT and 24.97% at SS for the
-  whole block on the clock-tree databases (18.64% and 21.35% for a pipe alone). The tree's
-  buffers ahead of the clock gates toggle in idle, which the synthesized netlists (10.92% at TT) did
-  not show. Gating closer to the root, or a tree with fewer stages ahead of the gates, is needed.
-- Flat timing, the port-skew check between levels and the idle power on final netlists wait for the
-  routed levels; their scripts have run on the trial databases only (checks/README.rst).
+  whole block on the clock-tree databases of r13/r14 (18.64% and 21.35% for a pipe alone). The tree's
+  buffers ahead of the clock gates toggle in idle. Not yet measured on the routed netlists.
+- Flat timing, the port-skew check between levels and the scan shift simulation have not been run on
+  the routed layouts of r16 (rows in `signoff/pending`).
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
-- The ECO stage (`make eco-pipe`, `eco-top`) is written but not yet usable: on the trial top of r11
-  its incremental global route stopped with overflow after the repair added or resized 782 cells
-  (r15).
 - Revision B has not been started.
 
 ## Using the repository
