@@ -155,7 +155,7 @@ produce the figure. The record of each run is in the file named in the first col
      - 7,416.3
    * - `r16 <r16_first_routed_levels.rst>`_
      - ccs_top of b4ea994, tree against the pipe's clock-tree views, no repair at global route, sign-off timing with the routed pipe's views
-     - GDS, signoff run
+     - GDS, signoff run stopped in DRC
      - -168.3
      - -1941
      - -189.6
@@ -180,5 +180,6 @@ Function and power runs are recorded beside them: `r07 <r07_mutants.rst>`_ (muta
 
 The first routed levels are recorded in `r16 <r16_first_routed_levels.rst>`_: the pipe's detailed route,
 capped after 13 passes, left 2,812 violations, 92% of them over the threshold array; the top routed to
-2 violations; both were finished to GDS and given their first whole sign-off runs. WNS, TNS and hold in
+2 violations; both were finished to GDS, the pipe's whole sign-off run gave SIGNOFF FAIL, and the
+top's was stopped in its DRC at the end of the round. WNS, TNS and hold in
 the r16 rows are signoff's (the flow's own extracted figures are in the record).

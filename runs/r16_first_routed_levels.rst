@@ -187,7 +187,8 @@ signoff times. The slew misses are the ``scan_en`` fault above, which the pipe o
 ``signoff run signoff/ccs_top.toml --record -j 6`` on the finished top, started while the pipe's run was
 still going (so the top's levels check could not read a finished pipe run)::
 
-    (the run had not ended when this record was written; failed so far)
+    (stopped at the end of the round in its DRC, after 12 of 240 windows in about 5 minutes at 6 jobs;
+    no verdict; the checks that had ended and failed)
     FAIL  structure    constant_output: s_axi_rresp[0]
     FAIL  crossings    1,425 crossings with no [[crossing]] entry (the top's configuration lists none yet)
     FAIL  electrical   slew/func/SS 61 pins over; worst wire6096/A 0.7558 ns (at most 0.32)
@@ -195,6 +196,9 @@ still going (so the top's levels check could not read a finished pipe run)::
                        hold/func/FF -0.18956 ns, u_pipe0/cfg_rvalid to u_regfile.cfg_rvalid_q[0]_reg/D, 1,250 endpoints
     FAIL  macros       lef/ccs_pipe: 12 differences from the LEF that the layout was made with (Vt-layer obstructions)
     FAIL  clocks       port_skew 96.8 ps at SS (time_base_q[1]_reg), clock slew 100.3 ps at TT (spare_grid12_flop)
+    FAIL  ir           drop/VDD 2.7241 % (at most 2) at u_pipe0; drop/VSS 16.023 %, 112 mV at wire6593 (92.3, 181.4 um)
+    FAIL  lvs          3 shorts: VDD to clknet_1_0_1_clk, VSS to net6034/net6036/net6048, net3323 to net3324 to u_pipe0
+    FAIL  routing      Short/M6 2 (VDD and clknet_1_0_1_clk at 139.948 153.872 um, over u_pipe0)
 
 The rresp bit is constant by design (OKAY or SLVERR only): an ``[[allow]]`` entry with that reason was
 added after the run. The macros failure comes from routing the top against the pipe's clock-tree LEF
@@ -203,5 +207,7 @@ and finishing it with the routed pipe's LEF.
 Not done in this round
 ----------------------
 
-The ECO stage, the top's tree against the routed pipe's views, and a tree for the top whose branches
-stay out of the channels.
+The top's whole sign-off run (its DRC alone needs about 70 minutes at 6 jobs), the ECO stage, the
+top's tree against the routed pipe's views, a tree for the top whose branches stay out of the channels,
+the project's own checks on the routed layouts (flat timing, port skew, scan shift, idle power), and a
+rebuild of either level by ``make`` from a clean checkout.

@@ -64,13 +64,16 @@ not pass DRC.
 | Idle standard-cell power against full load | at most 15% | whole block with clock trees (first top tree of r13, wires from placement): 22.20% at TT, 24.97% at SS; synthesized pipe without a tree: 10.92% at TT; 65,536-cycle sweep period | `checks/power_ratio.py` (checks/README.rst), r12 |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, routing, drc, lvs, slack (setup -185.0 ps at SS, hold -12.3 ps at FF), clocks (slew 119.9 ps) and electrical fail; IR drop 0.30% | r16, `signoff run signoff/ccs_pipe.toml --record` |
-| Sign-off, top | SIGNOFF PASS | whole run started; no verdict when this README was written (failed so far: structure, crossings, electrical, slack, macros, clocks) | r16, `signoff run signoff/ccs_top.toml --record` |
+| Sign-off, top | SIGNOFF PASS | no verdict: the whole run was still in its DRC (240 windows, about 70 minutes at 6 jobs) when the round ended; of the checks that had ended, structure, crossings, electrical, slack, macros, clocks, ir, lvs and routing failed | r16, `signoff run signoff/ccs_top.toml --record` |
 
 ## Status
 
-Signed off: nothing. Both levels have a routed database and a GDS (r16), and `signoff run` has given
-its first whole-run verdict at each level in both modes: the pipe's is SIGNOFF FAIL (r16); the top's run had not ended when this was written. Every check that failed is a row
-in [signoff/pending](signoff/pending) with its figure.
+Signed off: nothing. Both levels have a routed database and a GDS (r16). `signoff run` has given its
+first whole-run verdict on the pipe, in both modes: SIGNOFF FAIL. The top's whole run was stopped in
+its DRC, the slowest check, when the round ended, so the top has no verdict yet; every check of it that
+ended and failed, and every failed check of the pipe, is a row in [signoff/pending](signoff/pending)
+with its figure, except the two `structure` failures, which were corrected in the configurations after
+the runs (an `[[allow]]` entry each, with its reason) and not run again.
 
 Closed:
 
@@ -129,8 +132,10 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - Idle power misses 15% by far once the clock trees are in: 22.20% at TT and 24.97% at SS for the
   whole block on the clock-tree databases of r13/r14 (18.64% and 21.35% for a pipe alone). The tree's
   buffers ahead of the clock gates toggle in idle. Not yet measured on the routed netlists.
-- Flat timing, the port-skew check between levels and the scan shift simulation have not been run on
-  the routed layouts of r16 (rows in `signoff/pending`).
+- The top's whole `signoff run`: stopped in its DRC at the end of the round (the DRC alone needs
+  about 70 minutes at 6 jobs); the top's failed checks so far are rows in `signoff/pending`.
+- Flat timing, the port-skew check between levels, the scan shift simulation and the idle power have
+  not been run on the routed layouts of r16 (rows in `signoff/pending`).
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
