@@ -95,9 +95,7 @@ Closed:
   ratio, port-register and cross-level insertion, flat timing across the hierarchy, the four-state
   reset simulation and the scan shift simulation, each seen to fail on a bad input
   (`tests/run_check_faults.py`, in CI);
-- CI: `.ci/run` passed on a clean clone of `eb014e6` with an empty HOME (15 min 36 s); later commits
-  change documents, records, `signoff/pending`, an `[[allow]]` entry of `signoff/ccs_pipe.toml` and
-  `runs/signoff.csv`.
+- CI: `.ci/run` passed on a clean clone of `008560e` with an empty HOME (14 min 24 s).
 
 How the layouts of record were made (r16; each step is a committed script, run by hand in a scratch
 folder, since the stages were tried before they were chained):
