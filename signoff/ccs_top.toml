@@ -1,6 +1,10 @@
 include = "signoff/ccs_top.limits.toml"
 design = "design.json"
 patience = 4
+# The chip's clock controller divides clk by two to make axi_clk, with rising edges aligned at the
+# block's pins (specification, Clocks), so the two are clocks of a fixed phase and every transfer
+# between them is timed as a synchronous single-period path; no synchronizer is used.
+related_clocks = [["clk", "axi_clk"]]
 
 # Folders of the netlist, the layout and the pipe's views, so that a trial layout can be judged with -D
 [vars]
