@@ -20,7 +20,7 @@ proc report_slack {label} {
 
 # Time on extracted wires
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $out_dir/8_eco_start.spef
 report_slack "routed"
 
 # Record every cell and its master, and each net's pins, to find what the repair touched
@@ -80,6 +80,6 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $::env(OUT_DB)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $out_dir/8_eco.spef
 report_slack "after the ECO"
 puts "eco: wrote $::env(OUT_DB)"

@@ -46,8 +46,7 @@ write_verilog $out_dir/6_final.v
 puts "finish: wrote $out_dir/6_final.odb, 6_final.def and 6_final.v"
 
 # Timing on extracted parasitics, one corner at a time
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
+extract_routed $out_dir/6_final.spef
 puts [format "finish: extracted, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS %.1f ps at FF, %.1f ps at SS" \
   [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
 report_checks -scenes ss -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/final_timing.rpt

@@ -128,3 +128,47 @@ proc from_pipe_scan_out {name} {
   }
   return 1
 }
+
+# Extract the routed wires and give them to timing. extract_parasitics alone annotates nothing: after it,
+# every net read 0 fF of wire, so the routed pipe of r16 read +117.3 ps of setup where its SPEF gives
+# -185.0 ps (r17). The SPEF is therefore written and read back for every corner of the session (the kit has
+# one set of RC rules), and the stage stops if a loaded driver is left without parasitics.
+proc extract_routed {spef_file} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef_file
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "extract_routed: report_parasitic_annotation gave no counts"
+  }
+  set block [ord::get_db_block]
+  set loaded 0
+  set listing [lindex [regexp -inline {unannotated drivers\.(.*?)Found} $annotation] 1]
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set term [$block findITerm $name]
+    if {$term eq "NULL"} {
+      set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} {
+      error "extract_routed: report_parasitic_annotation names $name, which the database does not hold"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr loaded
+    }
+  }
+  if {$loaded || $partial} {
+    error "extract_routed: $loaded loaded drivers without parasitics and $partial partly annotated in $spef_file"
+  }
+  puts "extract_routed: $spef_file read for [join $corners {, }]; $unannotated unloaded drivers without parasitics"
+}

@@ -17,7 +17,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed [file rootname $report_file].spef
   set source "extracted"
 } else {
   estimate_parasitics -placement

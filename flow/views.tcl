@@ -62,7 +62,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : "$::env(OUT_DIR)/views_$view.spef"}]
 } elseif {[info exists ::env(SPEF_FILE)]} {
   error "views: [[ord::get_db_block] getName] has no routed wires, so there is nothing to extract"
 } else {
@@ -83,8 +83,8 @@ puts [format "views: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $view [wors
 write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
 puts "views: wrote $view_dir/${design}_$view.lib"
 
-# Parasitics of the level's own nets. The kit has one set of RC rules, so every corner writes the same values.
+# Parasitics of the level's own nets, written by extract_routed. The kit has one set of RC rules, so every
+# corner writes the same values.
 if {[info exists ::env(SPEF_FILE)]} {
-  write_spef $::env(SPEF_FILE)
   puts "views: wrote $::env(SPEF_FILE)"
 }
