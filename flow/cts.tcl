@@ -169,6 +169,58 @@ repair_design {*}[expr {$::env(MAX_WIRE_UM) > 0 ? [list -max_wire_length $::env(
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
+# Keep the top's tree in the band. No horizontal layer is free over the pipes (M7 runs vertically), so a
+# branch between two channels detours through the band: the tree of r16 had its root in the channel between
+# pipes 1 and 2, and its routed wires gave 366 ps of skew at SS. Clock gates below the band move up into it,
+# and registers below it that hang straight from a clock port leave the tree until it is built.
+set hung_sinks {}
+if {$design eq "ccs_top"} {
+  set band_bottom 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ccs_pipe"} {
+      set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] + round(1.35 * [$block getDbUnitsPerMicron]))}]
+    }
+  }
+  set raised 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    if {$y >= $band_bottom} {
+      continue
+    }
+    if {[string match ICG* $master]} {
+      $inst setLocation $x $band_bottom
+      incr raised
+      continue
+    }
+    if {![string match SDFH* $master]} {
+      continue
+    }
+    # Follow the clock up through buffers to see whether a port drives it
+    set term [$inst findITerm CLK]
+    set net [$term getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set net NULL
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      lappend hung_sinks [list $term $net]
+      $term disconnect
+    }
+  }
+  detailed_placement
+  puts "cts: $raised clock gates moved into the band, [llength $hung_sinks] registers below it off the tree"
+}
+
 # Build the tree. Cloned gates are single leaves, so then only the root nets get a tree.
 # Root nets keep the default rule, since a non-default rule stops repair_timing later with ODB-0445.
 set tree_args {}
@@ -309,6 +361,32 @@ foreach entry $macro_pins {
   $term connect $best
   puts [format "cts: %s/%s on leaf %s, %.1f um from its driver" [$inst getName] $pin [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Hang the registers below the band on the nearest leaf of their clock's tree, and buffer the long wires
+foreach entry $hung_sinks {
+  lassign $entry term root
+  lassign [[$term getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [register_leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf of [$root getName] for [[$term getInst] getName]"
+  }
+  $term connect $best
+}
+if {[llength $hung_sinks]} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(MAX_WIRE_UM)
+  detailed_placement
+  puts "cts: [llength $hung_sinks] registers below the band hung on the nearest leaves"
 }
 
 set_propagated_clock [all_clocks]

@@ -212,6 +212,14 @@ def floorplan_top():
         halo = to_dbu(1.08)
         odb.dbBox_create(pipe, halo, halo, halo, halo)
 
+        # Keep cells off the rows next to the halo above and below each pipe. pdngen stops the M5 straps
+        # one rail short there, so the outer VSS rail of those rows has no via along the pipe: a BUFx16f
+        # on it read a VSS drop of 16% in r16.
+        box = pipe.getBBox()
+        row = to_dbu(0.27)
+        odb.dbBlockage_create(block, box.xMin() - halo, box.yMax() + halo, box.xMax() + halo, box.yMax() + halo + row)
+        odb.dbBlockage_create(block, box.xMin() - halo, box.yMin() - halo - row, box.xMax() + halo, box.yMin() - halo)
+
     # History macros stacked beside pipe 0, mirrored so that their pins face east
     history_pitch = snap_up(history_height, GRID_Y)
     for index, history in enumerate(histories):
