@@ -18,8 +18,9 @@ if {$::env(DESIGN) eq "ccs_pipe"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-  # M5 straps at 2.16 um cross even the 8.36 um vote banks at least twice
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+  # M5 straps at 4.32 um cross each 8.36 um vote bank at least once. At 2.16 um their via stacks down to
+  # M2 took part in a quarter of the detailed router's first-pass violations (r17).
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
