@@ -209,16 +209,8 @@ def floorplan_top():
 
     for index, pipe in enumerate(pipes):
         place_macro(pipe, first_pipe_x + index * pipe_pitch, strip, "R0")
-        halo = to_dbu(1.08)
+        halo = to_dbu(0.81)
         odb.dbBox_create(pipe, halo, halo, halo, halo)
-
-        # Keep cells off the rows next to the halo above and below each pipe. pdngen stops the M5 straps
-        # one rail short there, so the outer VSS rail of those rows has no via along the pipe: a BUFx16f
-        # on it read a VSS drop of 16% in r16.
-        box = pipe.getBBox()
-        row = to_dbu(0.27)
-        odb.dbBlockage_create(block, box.xMin() - halo, box.yMax() + halo, box.xMax() + halo, box.yMax() + halo + row)
-        odb.dbBlockage_create(block, box.xMin() - halo, box.yMin() - halo - row, box.xMax() + halo, box.yMin() - halo)
 
     # History macros stacked beside pipe 0, mirrored so that their pins face east
     history_pitch = snap_up(history_height, GRID_Y)
@@ -265,6 +257,22 @@ print(f"floorplan: signal routing on M2 to {max_layer.getName()}")
 
 # Remove rows under the macros and their halos
 tcl(f"cut_rows -halo_width_x {MACRO_HALO} -halo_width_y {MACRO_HALO}")
+
+# Drop the row next to each pipe's halo. pdngen stops the M5 straps at the halo, so that row's outer rail
+# gets no via along the pipe: with the rows at the halo, a BUFx16f on such a VSS rail read 16% of drop in r16.
+if design_name == "ccs_top":
+    halos = []
+    for pipe in macros_of("ccs_pipe"):
+        box = pipe.getBBox()
+        halos.append((box.xMin(), box.yMin() - to_dbu(0.81), box.xMax(), box.yMax() + to_dbu(0.81)))
+    dropped = 0
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        if any(box.xMin() < x2 and box.xMax() > x1 and (box.yMin() == y2 or box.yMax() == y1)
+               for x1, y1, x2, y2 in halos):
+            odb.dbRow_destroy(row)
+            dropped += 1
+    print(f"floorplan: {dropped} rows beside the pipes' halos dropped")
 
 tcl(f"write_db {out_dir}/2_floorplan.odb")
 print(f"floorplan: wrote {out_dir}/2_floorplan.odb")
