@@ -162,6 +162,33 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 2 router
      - -
+   * - `r17 <r17_routed_timing_and_top_tree.rst>`_
+     - ccs_top of r16, whole sign-off run with the routed pipe's views timed on its wires
+     - signoff run (SIGNOFF FAIL)
+     - -67.8
+     - -784
+     - -140.3
+     - 0
+     - 2 router, 116 deck (inside pipes 0 and 3)
+     - 3,971.8
+   * - `r17 <r17_routed_timing_and_top_tree.rst>`_
+     - ccs_top of r16's placement, tree kept in the band, against the routed pipe's corrected views
+     - global route, no repair
+     - -47.6
+     - -
+     - -12.6
+     - 0
+     - -
+     - -
+   * - `r17 <r17_routed_timing_and_top_tree.rst>`_
+     - ccs_pipe, global routes of r16's pipe_sg (no trees under small gates), detailed route stopped in pass 3
+     - detailed route, 3 passes
+     - -52.6 (global route)
+     - -
+     - -47.7 (global route)
+     - 0
+     - 17,817 router after pass 2
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
@@ -183,3 +210,9 @@ capped after 13 passes, left 2,812 violations, 92% of them over the threshold ar
 2 violations; both were finished to GDS, the pipe's whole sign-off run gave SIGNOFF FAIL, and the
 top's was stopped in its DRC at the end of the round. WNS, TNS and hold in
 the r16 rows are signoff's (the flow's own extracted figures are in the record).
+
+Routed timing on its wires, the top's whole sign-off run and the top's tree kept in the band are
+recorded in `r17 <r17_routed_timing_and_top_tree.rst>`_: until commit ``96928b0`` the flow's routed
+timing had no wire parasitics, so its r16 figures were too good; the top's run on the r16 layout gave
+SIGNOFF FAIL with every DRC marker inside the pipes; the top's r16 tree had its root in a channel and
+366 ps of skew at SS.

@@ -20,3 +20,24 @@ ccs_pipe,setup_slack_ns,-0.185037
 ccs_pipe,synth_cells,43255
 ccs_pipe,timed_endpoints,38296
 ccs_pipe,wire_length_um,534216
+ccs_top,bench_cycles,12989
+ccs_top,bench_idle_end_ns,2952
+ccs_top,bench_idle_start_ns,689
+ccs_top,bench_idle_sweep_period,700
+ccs_top,bench_intake_permille,1000
+ccs_top,bench_sample_drops,0
+ccs_top,bench_update_permille,1000
+ccs_top,bench_window_end_ns,4880
+ccs_top,bench_window_start_ns,2977
+ccs_top,cell_area_um2,3971.8
+ccs_top,core_area_um2,113072
+ccs_top,die_area_um2,114565
+ccs_top,excepted_endpoints,0
+ccs_top,exceptions,2
+ccs_top,hold_slack_ns,-0.140291
+ccs_top,period_ns,0.943
+ccs_top,power_mw,374.512
+ccs_top,setup_slack_ns,-0.067841
+ccs_top,synth_cells,18251
+ccs_top,timed_endpoints,23598
+ccs_top,wire_length_um,390395

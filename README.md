@@ -28,8 +28,10 @@ and in the run record.
 The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
-figures of r16 are extracted from the routed wires: the finish stage's own timing line, and the
-`signoff run` of each level recorded in [runs/signoff.csv](runs/signoff.csv). The pipe's route of
+figures are those of the layouts of r16, timed on their extracted wires: the `signoff run` of each
+level recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's own timing and skew read again
+in r17 with the SPEF, since until commit `96928b0` the flow's routed timing had no wires at all (its
+r16 figures, +117.3 ps setup for the pipe and +90.8 ps for the top, were wrong). The pipe's route of
 r16 is capped and has 2,812 detailed-route violations, so its figures are those of a layout that does
 not pass DRC.
 
@@ -46,34 +48,40 @@ not pass DRC.
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -28.3 ps, hold +0.3 ps at FF; tree against the pipe's clock-tree views | r16 |
-| Setup and hold after routing, pipe (finish stage, extracted, SS / FF) | 0 / 0 | setup +117.3 ps, hold -60.6 ps at FF (-64.7 ps at SS) | r16 |
-| Setup and hold after routing, top (finish stage, extracted, SS / FF) | 0 / 0 | setup +90.8 ps, hold -71.1 ps at FF (-71.6 ps at SS) | r16 |
+| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | setup -185.0 ps, hold -12.3 ps (signoff); -185.1 ps and -8.2 ps in the flow's view sessions with the SPEF | r16 layout, r17 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -67.8 ps, hold -140.3 ps (signoff, with the routed pipe's corrected views) | r16 layout, r17 |
 | Detailed-route violations | 0 | pipe 2,812 after 13 passes (capped); top 2 after 21 passes (capped) | r16 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
 | axi_clk against clk registers at the top | within 30 ps | -4.6 ps (tree against the pipe's clock-tree views) | r16 |
-| Pipe clock skew at SS and FF, routed | - | 67.8 ps (204.2 to 272.0 ps insertion) at SS, 40.9 ps at FF | r16, `flow/skew.tcl` |
-| Top clock skew at SS, routed | - | 158.8 ps (276.0 to 434.8 ps insertion), 94.7 ps at FF | r16, `flow/skew.tcl` |
-| axi_clk against clk registers at the top, routed | within 30 ps | 75.2 ps (means 439.6 and 364.4 ps at SS) | r16, `flow/skew.tcl` |
+| Pipe clock skew at SS and FF, routed | - | 106.4 ps (290.2 to 396.7 ps insertion) at SS, 83.4 ps at FF | r16 layout, r17, `flow/skew.tcl` |
+| Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | -31.7 to +39.2 ps | r16 layout, r17, `checks/port_skew.tcl` |
+| Top clock skew at SS, routed | - | 366.3 ps (399.2 to 765.5 ps insertion), 295.7 ps at FF; the tree's root stood in a channel | r16 layout, r17, `flow/skew.tcl` |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | 44.1 to 62.0 ps ahead at SS | r16 layout, r17, `checks/port_skew.tcl` |
+| axi_clk against clk registers at the top, routed | within 30 ps | 19.7 ps ahead (means 571.4 and 591.1 ps at SS) | r16 layout, r17, `flow/skew.tcl` |
+| Top clock skew at global route, tree kept in the band (trial) | - | band registers within about 40 ps (sample of 149); setup -47.6 ps, hold -12.6 ps at FF before repair | r17 trial |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
-| SLVT share of cells, placed | at most 35% | pipe 8.4%, top 13.8% | r12, r13 |
-| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; pipe after the tree 3.22% | `check-floorplan`, `checks/spares.py` |
+| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 7.56%, top 11.28% | r12, r13; r16 layouts, r17, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.18%, top 3.02% | `check-floorplan`; r16 layouts, r17, `checks/spares.py` |
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
 | Idle standard-cell power against full load | at most 15% | whole block with clock trees (first top tree of r13, wires from placement): 22.20% at TT, 24.97% at SS; synthesized pipe without a tree: 10.92% at TT; 65,536-cycle sweep period | `checks/power_ratio.py` (checks/README.rst), r12 |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, routing, drc, lvs, slack (setup -185.0 ps at SS, hold -12.3 ps at FF), clocks (slew 119.9 ps) and electrical fail; IR drop 0.30% | r16, `signoff run signoff/ccs_pipe.toml --record` |
-| Sign-off, top | SIGNOFF PASS | no verdict: the whole run was still in its DRC (240 windows, about 70 minutes at 6 jobs) when the round ended; of the checks that had ended, structure, crossings, electrical, slack, macros, clocks, ir, lvs and routing failed | r16, `signoff run signoff/ccs_top.toml --record` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (crossings among them); drc (116 markers, all inside pipes 0 and 3) and levels (the pipe's run fails) fail; macros, routing, ir (VSS 16.0%, VDD 2.72%), lvs, slack (setup -67.8 ps at SS, hold -140.3 ps at FF), clocks and electrical stay open under their rows | r16 layout with the pipe's corrected views, r17, `signoff run signoff/ccs_top.toml --record` |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920, top 9 own chains (651 or 652, and 104 on axi_clk) pass | r16 layouts, r17, `tests/scan/run.py` |
+| Flat timing across the hierarchy, routed | 0 / 0 | setup -185.0 ps at SS, hold -140.3 ps at FF; 6 of 6 mode and corner runs fail | r16 layouts, r17, `checks/flat_timing.tcl` |
 
 ## Status
 
-Signed off: nothing. Both levels have a routed database and a GDS (r16). `signoff run` has given its
-first whole-run verdict on the pipe, in both modes: SIGNOFF FAIL. The top's whole run was stopped in
-its DRC, the slowest check, when the round ended, so the top has no verdict yet; every check of it that
-ended and failed, and every failed check of the pipe, is a row in [signoff/pending](signoff/pending)
-with its figure, except the two `structure` failures, which were corrected in the configurations after
-the runs (an `[[allow]]` entry each, with its reason) and not run again.
+Signed off: nothing. Both levels have a routed database and a GDS (r16), and `signoff run` has given a
+whole-run verdict on each, in both modes and at every corner: SIGNOFF FAIL for the pipe (r16) and for
+the top (r17, read with the routed pipe's corrected views). Every failed check is a row in
+[signoff/pending](signoff/pending) with its figure, except the two `structure` failures of r16, which
+were corrected in the configurations after the runs (an `[[allow]]` entry each, with its reason); the
+top's second run has passed `structure` since. The top's `crossings` check passes now that the
+configuration declares `clk` and `axi_clk` related.
 
 Closed:
 
@@ -112,28 +120,25 @@ folder, since the stages were tried before they were chained):
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- The pipe's detailed route: 2,812 violations after 13 passes (4 h 42 min), 92% of them in a 30 x
-  40 um patch over the threshold array, where 128 entry gates of 16 to 23 registers each got three
-  BUFx12f of tree (408 in 1,200 um2) and every clock pin takes a via stack to M5. Taking the trees
-  under small gates out cut the first pass by 12% only; routing the clock on M2 to M6 kept the global
-  route in overflow (r16). Three attempts at the pipe's routability (wider M2/M3 margins in r13,
-  routability-driven placement in r13, and the clock-tree and layer trials of r16) have missed; the
-  next is to spread the threshold array at placement and take its leaf clock nets out of the clock's
-  layer range.
-- Timing: in signoff's timing the routed pipe misses setup by 185.0 ps at SS on a threshold entry
-  gate's enable, a path that the flow's own timing (+117.3 ps) leaves out, and hold by 12.3 ps at FF;
-  the top
-  misses setup by 168.3 ps at SS (scan_in[2] into pipe 0) and hold by 192.7 ps at SS and 189.6 ps at FF (the pipes' outputs into the top's registers, 1,250 endpoints at FF) in signoff's timing with the routed pipe's views. The top's register tree runs a branch through the channel between pipes 0 and 1,
-  whose global route added 146 ps to the merge registers' clock (r16); the top's tree has to be
-  built again against the routed pipe, with its branches kept out of the channels. The ECO stage
+- The pipe's detailed route: 2,812 violations after 13 passes in r16, 92% of them in a 30 x 40 um patch
+  over the threshold array. Three attempts at the pipe's routability missed (wider M2/M3 margins and
+  routability-driven placement in r13, the clock-tree and layer trials of r16). The fourth (r17), the
+  trees under the array's small gates taken out, left 24% fewer violations after the second pass but
+  the same patch; a quarter of the violations had a supply net as one party, so the fifth (r18) also
+  sets the M5 straps 4.32 um apart instead of 2.16 um.
+- Timing: signoff reads the routed pipe at -185.0 ps of setup at SS (a threshold entry gate's enable)
+  and -12.3 ps of hold at FF, and the top at -67.8 ps and -140.3 ps. The flow's own routed timing had
+  no wires until `96928b0`, so the pipe's views, its insertion and the top's tree balance of r16 were
+  all computed without them. The top's tree of r16 spreads over 366 ps at SS with its root in a
+  channel; the tree kept in the band (`d88b7bb`) is being routed in r17. The ECO stage
   (`make eco-pipe`, `eco-top`) is written but not yet usable (r15).
-- Idle power misses 15% by far once the clock trees are in: 22.20% at TT and 24.97% at SS for the
-  whole block on the clock-tree databases of r13/r14 (18.64% and 21.35% for a pipe alone). The tree's
-  buffers ahead of the clock gates toggle in idle. Not yet measured on the routed netlists.
-- The top's whole `signoff run`: stopped in its DRC at the end of the round (the DRC alone needs
-  about 70 minutes at 6 jobs); the top's failed checks so far are rows in `signoff/pending`.
-- Flat timing, the port-skew check between levels, the scan shift simulation and the idle power have
-  not been run on the routed layouts of r16 (rows in `signoff/pending`).
+- The top's VSS drop of 16% was a row rail without vias beside the pipes (fixed in the floorplan by
+  `fc0a030`, not yet in a routed top); its VDD drop of 2.72% is the pipes' current through the top's
+  M7 straps and is not yet addressed.
+- Idle power misses 15% by far once the clock trees are in (rows in `signoff/pending`); the tree's
+  buffers ahead of the clock gates toggle in idle.
+- Flat timing and the top's port-skew check fail on the routed layouts (r17); the scan shift
+  simulation passes on them.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
