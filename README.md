@@ -66,7 +66,7 @@ not pass DRC.
 | SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 7.56%, top 11.28% | r12, r13; r16 layouts, r17, `checks/slvt.py` |
 | Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.18%, top 3.02% | `check-floorplan`; r16 layouts, r17, `checks/spares.py` |
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
-| Idle standard-cell power against full load | at most 15% | whole block with clock trees (first top tree of r13, wires from placement): 22.20% at TT, 24.97% at SS; synthesized pipe without a tree: 10.92% at TT; 65,536-cycle sweep period | `checks/power_ratio.py` (checks/README.rst), r12 |
+| Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF: 29.69% at TT, 32.59% at SS (default 700-cycle sweep period); 22.04% and 24.76% over a 65,536-cycle sweep period; a pipe alone 26.91% and 18.70% at TT | r16 layouts, r17, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, routing, drc, lvs, slack (setup -185.0 ps at SS, hold -12.3 ps at FF), clocks (slew 119.9 ps) and electrical fail; IR drop 0.30% | r16, `signoff run signoff/ccs_pipe.toml --record` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (crossings among them); drc (116 markers, all inside pipes 0 and 3) and levels (the pipe's run fails) fail; macros, routing, ir (VSS 16.0%, VDD 2.72%), lvs, slack (setup -67.8 ps at SS, hold -140.3 ps at FF), clocks and electrical stay open under their rows | r16 layout with the pipe's corrected views, r17, `signoff run signoff/ccs_top.toml --record` |
