@@ -46,11 +46,16 @@ tcl("buffer_ports -inputs -outputs")
 tcl("repair_design")
 
 # Add spares, with ECO gates beside the revision B logic
+# At the top, each spare flop takes the clock of its nearest register, gated or not. On the port clock,
+# those in the history column and the channels were hung on the band's tree from far away (718 ps of
+# insertion and 100 ps of clock slew in r17).
 if os.environ["DESIGN"] == "ccs_pipe":
     anchors = [("v4", ["*vote_replace", "*vote_stale"], 9)]
+    ungated_first = True
 else:
     anchors = [("status", ["irq", "irq_reg", "*epoch_done*_reg", "*irq_enable*_reg"], 4)]
-added = spares.add_spares(design.getBlock(), anchors)
+    ungated_first = False
+added = spares.add_spares(design.getBlock(), anchors, ungated_first)
 tcl("global_connect")
 spares.freeze(added)
 

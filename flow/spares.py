@@ -100,8 +100,9 @@ def clock_leaves(block):
     return leaves
 
 
-def nearest_leaf(leaves, x, y):
-    return min(leaves, key=lambda leaf: (leaf[0], abs(leaf[1][0] - x) + abs(leaf[1][1] - y)))[2]
+def nearest_leaf(leaves, x, y, ungated_first=True):
+    return min(leaves, key=lambda leaf: (leaf[0] if ungated_first else 0,
+                                         abs(leaf[1][0] - x) + abs(leaf[1][1] - y)))[2]
 
 
 def anchor_insts(block, patterns):
@@ -118,7 +119,7 @@ def anchor_insts(block, patterns):
     return list(found.values())
 
 
-def add_spares(block, anchors):
+def add_spares(block, anchors, ungated_first=True):
     """Spread spare clusters on a regular grid, and put ECO gates beside the named logic."""
     spares = Spares(block)
     dbu = spares.dbu
@@ -180,7 +181,7 @@ def add_spares(block, anchors):
         low = spares.tie(label, x, y)
         for kind in GRID_GATES:
             spares.gate(label, kind, low, x, y)
-        spares.flop(label, low, nearest_leaf(leaves, x, y), x, y)
+        spares.flop(label, low, nearest_leaf(leaves, x, y, ungated_first), x, y)
     placed = len(points)
     share = 100.0 * spares.area / logic_area
     print(f"spares: {placed} clusters on a {columns} x {rows} grid, {spares.count} cells, "
