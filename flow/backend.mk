@@ -18,7 +18,7 @@ MAX_WIRE_UM_ccs_pipe ?= 0
 MAX_WIRE_UM_ccs_top ?= 120
 
 # Clock gates with at most this many registers drive them without a tree (0: every gate gets a tree)
-SMALL_GATE_SINKS_ccs_pipe ?= 0
+SMALL_GATE_SINKS_ccs_pipe ?= 24
 SMALL_GATE_SINKS_ccs_top ?= 0
 
 # Global-route capacity margin, and whether to repair on the global routes and route globally again
