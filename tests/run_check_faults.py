@@ -7,6 +7,8 @@ import sys
 # Each project check must fail on its bad input, with the words it prints for that failure
 CASES = [
     ("docs", ["python3", "flow/check_docs.py", "tests/cases/docs/unclosed_emphasis.rst"], "docs: FAIL"),
+    ("router report with an unreadable line", ["python3", "flow/drc_bins.py", "tests/cases/drc/unreadable.rpt"],
+     "cannot read line 6"),
     ("slvt share", ["python3", "checks/slvt.py", "tests/cases/checks/slvt_heavy.v"], "CHECK FAIL slvt"),
     ("slvt unknown cell", ["python3", "checks/slvt.py", "tests/cases/checks/slvt_unknown_cell.v"], "CHECK FAIL slvt"),
     ("power tap with a connection", ["python3", "checks/power_ratio.py", "--netlist",
