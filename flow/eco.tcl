@@ -32,6 +32,9 @@ foreach inst [$block getInsts] {
 
 # Repair with the routed wires kept; only new and resized cells may move
 global_route -start_incremental
+# Slew and capacitance first: the routed pipe of r19 had 32 spare flops' SE pins behind one BUFx24 at 636 ps
+# of slew, a net whose routed length the global route's estimate had not shown
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 10
 set touched {}
@@ -82,4 +85,7 @@ check_placement -verbose
 write_db $::env(OUT_DB)
 extract_routed $out_dir/8_eco.spef
 report_slack "after the ECO"
+report_checks -scenes ss -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/eco_timing.rpt
+report_checks -scenes ff -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $out_dir/eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/eco_timing.rpt
 puts "eco: wrote $::env(OUT_DB)"
