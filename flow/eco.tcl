@@ -18,9 +18,15 @@ proc report_slack {label} {
     [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
 }
 
-# Time on extracted wires
+# Time on extracted wires. The extraction runs in a session of its own: in this one it would drop the
+# router's patches, and the ECO's detailed route then started from 791,811 violations (r19; 702,850 in r15)
 remove_fillers
-extract_routed $out_dir/8_eco_start.spef
+set start_spef $out_dir/8_eco_start.spef
+set ::env(SPEF_FILE) $start_spef
+exec openroad -exit -no_splash -threads $::env(THREADS) [file dirname [info script]]/extract.tcl \
+  > $out_dir/8_eco_extract.log 2>@1
+unset ::env(SPEF_FILE)
+read_routed_spef $start_spef
 report_slack "routed"
 
 # Record every cell and its master, and each net's pins, to find what the repair touched

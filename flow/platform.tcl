@@ -133,10 +133,19 @@ proc from_pipe_scan_out {name} {
 # every net read 0 fF of wire, so the routed pipe of r16 read +117.3 ps of setup where its SPEF gives
 # -185.0 ps (r17). The SPEF is therefore written and read back for every corner of the session (the kit has
 # one set of RC rules), and the stage stops if a loaded driver is left without parasitics.
+# extract_parasitics also drops the detailed router's patches from the database in memory ('signoff help
+# layout'), so a session that writes or routes the database again extracts only after its write_db, or
+# reads a SPEF extracted in a session of its own (flow/extract.tcl, read_routed_spef)
 proc extract_routed {spef_file} {
-  global platform corners
+  global platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef_file
+  read_routed_spef $spef_file
+}
+
+# Read a routed level's SPEF for every corner of the session, and stop if a loaded driver has no parasitics
+proc read_routed_spef {spef_file} {
+  global corners
   foreach corner $corners {
     read_spef -corner $corner $spef_file
   }
