@@ -189,6 +189,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 17,817 router after pass 2
      - -
+   * - `r19 <r19_pipe_routed_clean.rst>`_
+     - ccs_pipe of b4ea994 rebuilt by make at 708f280 (4.32 um M5 straps, no trees under gates of at most 24 registers), whole sign-off run
+     - GDS, signoff run (SIGNOFF FAIL: slack, clocks, electrical open)
+     - -138.0
+     - -1691
+     - -75.7
+     - 0
+     - 0 router after 14 passes; routing, drc and lvs pass
+     - 7,347.9
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
