@@ -69,6 +69,54 @@ foreach inst $touched {
     }
   }
 }
+puts "eco: [dict size $nets] nets on added or resized cells"
+
+# Also drop the wires of the nets on every cell beside one that was added, resized or moved. Left routed,
+# they can leave a neighbour's pin without an access point: the ECO's detailed route of r19 stopped with
+# DRT-1231 on a threshold register's D pin next to new hold buffers.
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set grid {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend grid $x,$y $inst
+    }
+  }
+}
+set margin [$block getDbUnitsPerMicron]
+set neighbours 0
+foreach inst $touched {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $grid $x,$y]} {
+        continue
+      }
+      foreach other [dict get $grid $x,$y] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach term [$other getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbours more nets on the cells within 1 um of them"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
