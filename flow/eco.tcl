@@ -70,10 +70,19 @@ foreach inst $touched {
   }
 }
 puts "eco: [dict size $nets] nets on added or resized cells"
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
 
-# Also drop the wires of the nets on every cell beside one that was added, resized or moved. Left routed,
-# they can leave a neighbour's pin without an access point: the ECO's detailed route of r19 stopped with
-# DRT-1231 on a threshold register's D pin next to new hold buffers.
+# Then drop the wires of the nets on every cell within 1 um of an added or resized one, which the detailed
+# route then routes again on their guides. Left routed, such wires can take a neighbour's pin access: the
+# ECO of r19 stopped with DRT-1231 on a threshold register's D pin beside new hold buffers. This comes after
+# the incremental global route: destroyed before it, the 19,000 neighbours' nets held that route for over
+# 25 minutes in r19.
 set bin [expr {2 * [$block getDbUnitsPerMicron]}]
 set grid {}
 foreach inst [$block getInsts] {
@@ -88,7 +97,7 @@ foreach inst [$block getInsts] {
   }
 }
 set margin [$block getDbUnitsPerMicron]
-set neighbours 0
+set neighbours {}
 foreach inst $touched {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $margin}]
@@ -109,21 +118,19 @@ foreach inst $touched {
           set net [$term getNet]
           if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
             dict set nets [$net getName] $net
-            incr neighbours
+            dict set neighbours [$net getName] $net
           }
         }
       }
     }
   }
 }
-puts "eco: $neighbours more nets on the cells within 1 um of them"
-dict for {name net} $nets {
+dict for {name net} $neighbours {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $nets] nets to route again"
-global_route -end_incremental
+puts "eco: [dict size $neighbours] more nets to route again, on the cells within 1 um of them"
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]
 detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 {*}$end_iter
 puts "eco: detailed route left [detailed_route_num_drvs] violations"
