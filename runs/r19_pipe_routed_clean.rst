@@ -68,3 +68,54 @@ the die's 216 windows, as signoff draws them.
 So the trees under the small gates were the price of the clean route: without them the entries' clocks
 fail slew, pulse width, skew and the I1 path. The sixth attempt (``build/r20``) puts every tree back on
 the 4.32 um grid, from the scan database of this round.
+
+Sixth attempt: every tree back (r20)
+------------------------------------
+
+``flow/cts.tcl`` and ``flow/route.tcl`` with ``SMALL_GATE_SINKS=0`` from the scan database of r19
+(``build/r20``, 4 threads for the tree, 6 for the route), so that the trees under the threshold
+entries' gates stand on the 4.32 um grid:
+
+============================== ======================== ========================
+Stage                          r19 (no trees under       r20 (every tree)
+                               gates of 24 or fewer)
+============================== ======================== ========================
+Clock tree, after repair       -26.7 ps, hold -7.7 ps   -21.1 ps, hold +4.7 ps
+Register skew at SS, estimated 129.4 ps                 83.8 ps (309.1 to 392.9)
+Global route after repair      -55.3 ps, hold -50.5 ps  -59.0 ps, hold -25.2 ps
+Detailed route, pass 0         26,568                   31,897
+Detailed route, pass 1         8,189                    12,963
+Pass 1 in the array's patch    2,619 (32.0%)            6,369 (49.1%)
+============================== ======================== ========================
+
+It was stopped after pass 1 to free the cores for the ECO below: with the trees back, half of the
+violations stand in the threshold array's patch again, as in r16 (10,088 of 23,025 after pass 1). The
+4.32 um grid alone does not make the trees routable there, and the entries without trees fail the
+clock slew limit by far; the array needs another clock structure.
+
+The top's tree kept in the band, trial
+--------------------------------------
+
+The top was built with ``make place-top`` around the placed pipe's abstract (placement: -14.5 ps of
+setup at SS, hold -12.9 ps at FF before repair) and ``make scan-top``, then ``flow/cts.tcl`` against
+timing views written from the pipe's clock-tree database of this round (``build/trial``, one corner a
+session; pipe insertion 353.3 ps at SS from the placement estimate). It is a trial: those views are
+not the routed pipe's.
+
+::
+
+    cts: 1 clock gates moved into the band, 184 registers below it off the tree
+    cts: 184 registers below the band hung on the nearest leaves
+    cts: pipe clock pins from 193.7 to 207.6 ps at SS
+    cts: pipe registers -5.1 ps from the top's clk registers at SS
+    cts: axi_clk registers 3.2 ps ahead of clk registers at SS
+    cts: after repair, setup WNS -68.4 ps, TNS -1020.8 ps at SS; hold WNS 2.4 ps at FF, 5.4 ps at SS
+
+    clk      ss         5216    497.4    548.6    677.8    180.4
+    axi_clk  ss           98    557.4    560.6    563.6      6.2
+
+The global route had no overflow (setup -100.5 ps at SS and hold -80.7 ps at FF before repair); the
+run was stopped during the repair, when the pipe's route had ended, so that the top can be built
+around the routed pipe instead. The top's registers sit about 550 ps after its clock port because the
+pipes' own insertion (about 350 ps) comes after a spine of about 200 ps to their clock pins; that
+latency is the top's output budgets' and the idle power's problem, not yet addressed.

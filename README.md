@@ -11,9 +11,9 @@ four pipes.
 
 ![ccs_pipe routed](doc/images/ccs_pipe_routed.png)
 
-The picture shows the routed pipe of r16 (RTL `b4ea994`, detailed route stopped after 13 passes with
-2,812 violations, 92% of them in the threshold array's patch south-west of the centre). It is drawn
-by `flow/route_image.py` from the finish stage's GDS. The placed top of r13 is in
+The picture shows the routed pipe of r19 (RTL `b4ea994`, built by `make` at `708f280`; the detailed
+route ended with no violation after 14 passes, and signoff's routing, drc and lvs checks pass). It is
+drawn by `flow/route_image.py` from the finish stage's GDS. The placed top of r13 is in
 [doc/images/ccs_top_placed.png](doc/images/ccs_top_placed.png) and the routed top of r16 in
 [doc/images/ccs_top_routed.png](doc/images/ccs_top_routed.png); both pictures draw every layer pale, so the power straps dominate them.
 
@@ -28,12 +28,11 @@ and in the run record.
 The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
-figures are those of the layouts of r16, timed on their extracted wires: the `signoff run` of each
-level recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's own timing and skew read again
-in r17 with the SPEF, since until commit `96928b0` the flow's routed timing had no wires at all (its
-r16 figures, +117.3 ps setup for the pipe and +90.8 ps for the top, were wrong). The pipe's route of
-r16 is capped and has 2,812 detailed-route violations, so its figures are those of a layout that does
-not pass DRC.
+figures are those of the pipe of r19 and the top of r16, timed on their extracted wires: the
+`signoff run` of each level recorded in [runs/signoff.csv](runs/signoff.csv) (the pipe's of r19, the
+top's of r17 on the r16 layout), and the flow's own timing and skew with the SPEF, since until commit
+`96928b0` the flow's routed timing had no wires at all. The top of r16 was built around the pipe of
+r16, whose capped route had 2,812 violations; the top has not yet been built around the pipe of r19.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -48,15 +47,16 @@ not pass DRC.
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -28.3 ps, hold +0.3 ps at FF; tree against the pipe's clock-tree views | r16 |
-| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | setup -185.0 ps, hold -12.3 ps (signoff); -185.1 ps and -8.2 ps in the flow's view sessions with the SPEF | r16 layout, r17 |
+| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | setup -138.0 ps (threshold entry to the I1 compare), hold -75.7 ps (the entries' scan paths), signoff and the finish stage alike; r16: -185.0 ps and -12.3 ps | r19 |
 | Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -67.8 ps, hold -140.3 ps (signoff, with the routed pipe's corrected views) | r16 layout, r17 |
-| Detailed-route violations | 0 | pipe 2,812 after 13 passes (capped); top 2 after 21 passes (capped) | r16 |
+| Detailed-route violations | 0 | pipe 0 after 14 passes (72 min at 8 threads; r16: 2,812 after 13, capped); top 2 after 21 passes (capped) | pipe r19, top r16 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
 | axi_clk against clk registers at the top | within 30 ps | -4.6 ps (tree against the pipe's clock-tree views) | r16 |
-| Pipe clock skew at SS and FF, routed | - | 106.4 ps (290.2 to 396.7 ps insertion) at SS, 83.4 ps at FF | r16 layout, r17, `flow/skew.tcl` |
-| Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | -31.7 to +39.2 ps | r16 layout, r17, `checks/port_skew.tcl` |
+| Pipe clock skew at SS and FF, routed | - | 249.1 ps (275.5 to 524.6 ps insertion, mean 353.5) at SS, 154.4 ps at FF; every register over 450 ps is a threshold entry's, whose gate drives it without a tree | r19, `flow/skew.tcl` |
+| Pipe clock slew at TT, routed | 60 ps | 489.6 ps on 2,608 of 9,197 register clock pins (the threshold entries) | r19, signoff clocks |
+| Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 57.4 ps early (cfg_rdata[7]_reg, 212 of 639 over), signoff clocks; r16: -31.7 to +39.2 ps | r19 |
 | Top clock skew at SS, routed | - | 366.3 ps (399.2 to 765.5 ps insertion), 295.7 ps at FF; the tree's root stood in a channel | r16 layout, r17, `flow/skew.tcl` |
 | Pipes' registers against the top's clk registers, routed | within 30 ps | 44.1 to 62.0 ps ahead at SS | r16 layout, r17, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 19.7 ps ahead (means 571.4 and 591.1 ps at SS) | r16 layout, r17, `flow/skew.tcl` |
@@ -68,20 +68,19 @@ not pass DRC.
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF: 29.69% at TT, 32.59% at SS (default 700-cycle sweep period); 22.04% and 24.76% over a 65,536-cycle sweep period; a pipe alone 26.91% and 18.70% at TT | r16 layouts, r17, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; structure, routing, drc, lvs, slack (setup -185.0 ps at SS, hold -12.3 ps at FF), clocks (slew 119.9 ps) and electrical fail; IR drop 0.30% | r16, `signoff run signoff/ccs_pipe.toml --record` |
+| Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, routing, drc and lvs among them (they report FAIL only because their r16 rows were still pending, removed since); slack (setup -138.0 ps at SS, hold -75.7 ps at FF, pulse width -96.8 ps), clocks (slew 489.6 ps, port skew 57.4 ps) and electrical (3,156 pins over 320 ps at SS) open | r19, `signoff run signoff/ccs_pipe.toml --record` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (crossings among them); drc (116 markers, all inside pipes 0 and 3) and levels (the pipe's run fails) fail; macros, routing, ir (VSS 16.0%, VDD 2.72%), lvs, slack (setup -67.8 ps at SS, hold -140.3 ps at FF), clocks and electrical stay open under their rows | r16 layout with the pipe's corrected views, r17, `signoff run signoff/ccs_top.toml --record` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920, top 9 own chains (651 or 652, and 104 on axi_clk) pass | r16 layouts, r17, `tests/scan/run.py` |
 | Flat timing across the hierarchy, routed | 0 / 0 | setup -185.0 ps at SS, hold -140.3 ps at FF; 6 of 6 mode and corner runs fail | r16 layouts, r17, `checks/flat_timing.tcl` |
 
 ## Status
 
-Signed off: nothing. Both levels have a routed database and a GDS (r16), and `signoff run` has given a
-whole-run verdict on each, in both modes and at every corner: SIGNOFF FAIL for the pipe (r16) and for
-the top (r17, read with the routed pipe's corrected views). Every failed check is a row in
-[signoff/pending](signoff/pending) with its figure, except the two `structure` failures of r16, which
-were corrected in the configurations after the runs (an `[[allow]]` entry each, with its reason); the
-top's second run has passed `structure` since. The top's `crossings` check passes now that the
-configuration declares `clk` and `axi_clk` related.
+Signed off: nothing. Both levels have had a routed database and a GDS, and `signoff run` has given a
+whole-run verdict on each, in both modes and at every corner: SIGNOFF FAIL for the pipe (r16, and r19
+with a route free of violations) and for the top (r17, the layout of r16 read with the routed pipe's
+corrected views). Every failed check is a row in [signoff/pending](signoff/pending) with its figure;
+the pipe's routing, drc and lvs pass since r19, and their rows are gone. The top's `crossings` check
+passes now that the configuration declares `clk` and `axi_clk` related.
 
 Closed:
 
@@ -103,35 +102,36 @@ Closed:
   ratio, port-register and cross-level insertion, flat timing across the hierarchy, the four-state
   reset simulation and the scan shift simulation, each seen to fail on a bad input
   (`tests/run_check_faults.py`, in CI);
-- CI: `.ci/run` passed on a clean clone of `008560e` with an empty HOME (14 min 24 s).
+- the pipe's detailed route: no violation after 14 passes (r19), after five attempts; the fifth
+  sets the M5 straps 4.32 um apart and takes the trees out under clock gates of at most 24 registers;
+- CI: `.ci/run` passed on a clean clone of `708f280` with an empty HOME (15 min 34 s).
 
-How the layouts of record were made (r16; each step is a committed script, run by hand in a scratch
-folder, since the stages were tried before they were chained):
+How the layouts of record were made:
 
-- pipe: the clock tree of r12, the global route with repair of r13, then `flow/route.tcl` with
-  `SKIP_GLOBAL=1` at 11 threads and `DRT_END_ITER=12`, then `flow/finish.tcl`, `flow/skew.tcl` and
-  `flow/views.tcl` (one corner a session). This tree predates commits `858a25e` and `ae3a84d`, so the
-  pipe of record still has spare flops on `scan_en`'s port net and its shared tie cells.
-- top: `flow/cts.tcl` of `ae3a84d` against the pipe's clock-tree views (not the routed pipe's),
-  `flow/route.tcl` without repair at global route (`GRT_REPAIR=0`, 4 threads, cap 20), then
-  `flow/finish.tcl` with the routed pipe's LEF and GDS. `make` with the committed defaults
-  (`ROUTE_THREADS` 12, `DRT_END_ITER` 20, repair at global route, the top's tree against the routed
-  pipe) would build other layouts; none of it has been run end to end from a clean checkout.
+- pipe (r19): `make route-pipe THREADS=8 BACKEND_THREADS=4 ROUTE_THREADS=8`, then `make final-pipe
+  views-pipe skew-pipe` with the same settings, from an empty build folder at `708f280`. Placement,
+  clock tree and route repeat exactly at these thread counts; the committed default `ROUTE_THREADS`
+  of 12 would route another layout.
+- top (r16): `flow/cts.tcl` of `ae3a84d` against the pipe's clock-tree views of r16, `flow/route.tcl`
+  without repair at global route (`GRT_REPAIR=0`, 4 threads, cap 20), then `flow/finish.tcl` with
+  the routed pipe's LEF and GDS of r16. That build folder went with the machine that held it, and the
+  top has not been built with `make` around the pipe of r19.
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- The pipe's detailed route: 2,812 violations after 13 passes in r16, 92% of them in a 30 x 40 um patch
-  over the threshold array. Three attempts at the pipe's routability missed (wider M2/M3 margins and
-  routability-driven placement in r13, the clock-tree and layer trials of r16). The fourth (r17), the
-  trees under the array's small gates taken out, left 24% fewer violations after the second pass but
-  the same patch; a quarter of the violations had a supply net as one party, so the fifth (r18) also
-  sets the M5 straps 4.32 um apart instead of 2.16 um.
-- Timing: signoff reads the routed pipe at -185.0 ps of setup at SS (a threshold entry gate's enable)
-  and -12.3 ps of hold at FF, and the top at -67.8 ps and -140.3 ps. The flow's own routed timing had
-  no wires until `96928b0`, so the pipe's views, its insertion and the top's tree balance of r16 were
-  all computed without them. The top's tree of r16 spreads over 366 ps at SS with its root in a
-  channel; the tree kept in the band (`d88b7bb`) is being routed in r17. The ECO stage
-  (`make eco-pipe`, `eco-top`) is written but not yet usable (r15).
+- The threshold array's clocks. The pipe routes clean only without trees under the 128 threshold
+  entries' gates (r19), and then those 2,560 registers' clocks fail slew (489.6 ps at TT against 60),
+  pulse width and skew, and their late launch gives the pipe's worst setup path (-138.0 ps at SS) and
+  its hold misses. With every tree back on the 4.32 um grid (r20, stopped after two passes) the first
+  passes left 31,897 and 12,963 violations, 49% of the second pass's in the array's patch again. The
+  array needs a clock structure that is both routable and within the slew limit.
+- Timing: signoff reads the routed pipe of r19 at -138.0 ps of setup at SS and -75.7 ps of hold at FF,
+  and the top of r16 at -67.8 ps and -140.3 ps. The ECO stage (`make eco-pipe`, `eco-top`) now keeps
+  the router's patches and routes the neighbours of changed cells again (r19); it has not yet given a
+  layout that was signed off.
+- The top's tree of r16 spreads over 366 ps at SS with its root in a channel; the tree kept in the band
+  (`d88b7bb`) reached global route in a trial against the pipe's clock-tree views (r19: clk registers
+  497.4 to 677.8 ps at SS after the tree), and the top has still to be built around the routed pipe.
 - The top's VSS drop of 16% was a row rail without vias beside the pipes (fixed in the floorplan by
   `fc0a030`, not yet in a routed top); its VDD drop of 2.72% is the pipes' current through the top's
   M7 straps and is not yet addressed.
