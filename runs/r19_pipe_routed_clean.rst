@@ -65,6 +65,12 @@ routing, drc and lvs among them for the first time; these three are reported as 
 The IR drop, grid, macros, power, gatesim, equivalence and structure checks pass. The DRC ran on 44 of
 the die's 216 windows, as signoff draws them.
 
+The project's own checks on the routed pipe (``build/checks_r19``): ``checks/slvt.py`` passes at 7.47%
+of cells, ``checks/spares.py`` at 3.21% of cell area, ``checks/port_skew.tcl`` prints the port
+registers from -57.4 to +0.6 ps around the mean and the pipe's insertion of 353.5 ps at SS (the window
+is judged by signoff's clocks check), and ``tests/scan/run.py`` shifts through all ten chains (SCAN
+PASS). Flat timing and idle power need a top built around this pipe and were not run.
+
 So the trees under the small gates were the price of the clean route: without them the entries' clocks
 fail slew, pulse width, skew and the I1 path. The sixth attempt (``build/r20``) puts every tree back on
 the 4.32 um grid, from the scan database of this round.

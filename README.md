@@ -63,14 +63,14 @@ r16, whose capped route had 2,812 violations; the top has not yet been built aro
 | Top clock skew at global route, tree kept in the band (trial) | - | band registers within about 40 ps (sample of 149); setup -47.6 ps, hold -12.6 ps at FF before repair | r17 trial |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
-| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 7.56%, top 11.28% | r12, r13; r16 layouts, r17, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.18%, top 3.02% | `check-floorplan`; r16 layouts, r17, `checks/spares.py` |
+| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 7.47% (r19), top 11.28% (r16 layout) | r12, r13; r17, r19, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.21% (r19), top 3.02% (r16 layout) | `check-floorplan`; r17, r19, `checks/spares.py` |
 | Spare gates within 10 um of the V4 replace logic | at least 30 | 65 | `make check-floorplan` on r12 |
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF: 29.69% at TT, 32.59% at SS (default 700-cycle sweep period); 22.04% and 24.76% over a 65,536-cycle sweep period; a pipe alone 26.91% and 18.70% at TT | r16 layouts, r17, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, routing, drc and lvs among them (they report FAIL only because their r16 rows were still pending, removed since); slack (setup -138.0 ps at SS, hold -75.7 ps at FF, pulse width -96.8 ps), clocks (slew 489.6 ps, port skew 57.4 ps) and electrical (3,156 pins over 320 ps at SS) open | r19, `signoff run signoff/ccs_pipe.toml --record` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (crossings among them); drc (116 markers, all inside pipes 0 and 3) and levels (the pipe's run fails) fail; macros, routing, ir (VSS 16.0%, VDD 2.72%), lvs, slack (setup -67.8 ps at SS, hold -140.3 ps at FF), clocks and electrical stay open under their rows | r16 layout with the pipe's corrected views, r17, `signoff run signoff/ccs_top.toml --record` |
-| Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920, top 9 own chains (651 or 652, and 104 on axi_clk) pass | r16 layouts, r17, `tests/scan/run.py` |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920 pass (r16 and r19), top 9 own chains (651 or 652, and 104 on axi_clk) pass (r16 layout) | r17, r19, `tests/scan/run.py` |
 | Flat timing across the hierarchy, routed | 0 / 0 | setup -185.0 ps at SS, hold -140.3 ps at FF; 6 of 6 mode and corner runs fail | r16 layouts, r17, `checks/flat_timing.tcl` |
 
 ## Status
