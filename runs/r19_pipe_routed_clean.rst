@@ -125,3 +125,45 @@ run was stopped during the repair, when the pipe's route had ended, so that the 
 around the routed pipe instead. The top's registers sit about 550 ps after its clock port because the
 pipes' own insertion (about 350 ps) comes after a spine of about 200 ps to their clock pins; that
 latency is the top's output budgets' and the idle power's problem, not yet addressed.
+
+The ECO stage on the routed pipe
+--------------------------------
+
+``flow/eco.tcl`` on the routed database of this round (8 threads), three tries, each after a fix to the
+stage:
+
+1. As it stood, with repair of slew added (``56cf5b1``): the repair added or resized 1,148 cells and the
+   wires of 2,307 nets were removed; the detailed route reported 791,811 violations at half of its first
+   pass and then stopped with DRT-1231 (a pin without an access point). ``extract_parasitics`` ran in
+   the same session, and it drops the detailed router's patches from the database in memory ('signoff
+   help layout'), which also explains the 702,850 of r15.
+2. With the extraction in a session of its own (``flow/extract.tcl``, ``37aa19a``): 13,904 violations
+   at 30% of the first pass, then DRT-1231 on ``u_intake.g_threshold[108].value[0]_reg/D``, an
+   untouched threshold register beside new hold buffers. A version that also removed the wires of the
+   19,000 nets on the cells within 1 um of a changed one before the incremental global route held that
+   route for over 25 minutes, and was stopped.
+3. With the neighbours' wires removed after the incremental global route (``648df9c``, ``build/r21``):
+   no DRT-1231. The repair on the SPEF of the routed pipe inserted 94 buffers on
+   116 slew violations, resized 332 cells (274 of them to a faster Vt), and inserted 771 hold buffers;
+   its own estimate ended at +0.6 ps of setup and +10.0 ps of hold margin. The detailed route of the
+   21,305 nets then started at 47,352 violations after its first pass (the whole pipe's first pass gave
+   26,568) and about 22,000 after its second.
+
+The top around the routed pipe, to global route
+-----------------------------------------------
+
+The top's placement and scan database above, with ``flow/cts.tcl`` and ``flow/route.tcl`` run with the
+settings of ``flow/backend.mk`` against the routed pipe's views and insertion of this round
+(``build/r22``, by hand: after the change to ``flow/platform.tcl`` the build folder's stamps would have
+rebuilt the pipe first). The top was still placed around the placed pipe's abstract, whose LEF differs
+from the routed pipe's (``ccs_top:macros``)::
+
+    cts: after repair, setup WNS -48.9 ps, TNS -483.8 ps at SS; hold WNS 2.6 ps at FF, 5.6 ps at SS
+    clk      ss         5216    478.8    530.0    659.2    180.3
+    axi_clk  ss           98    539.7    543.0    546.0      6.2
+    pipe registers against the top's clk registers at SS: -1.6 to +12.2 ps (FF: -12.3 to +10.0)
+    route: global route, setup WNS -147.0 ps, TNS -1304.2 ps at SS; hold WNS -121.6 ps at FF, -95.6 ps at SS
+
+After the tree, on wires estimated from placement, every pipe copy's registers lie within 13 ps of the
+top's clk registers' mean (the routed top of r16 read 44 to 62 ps on its SPEF). The global route had no overflow; the run was stopped during the repair on the global routes,
+to leave the cores to CI, and the top has not been routed in detail around the pipe of r19.
