@@ -127,11 +127,15 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   array needs a clock structure that is both routable and within the slew limit.
 - Timing: signoff reads the routed pipe of r19 at -138.0 ps of setup at SS and -75.7 ps of hold at FF,
   and the top of r16 at -67.8 ps and -140.3 ps. The ECO stage (`make eco-pipe`, `eco-top`) now keeps
-  the router's patches and routes the neighbours of changed cells again (r19); it has not yet given a
-  layout that was signed off.
-- The top's tree of r16 spreads over 366 ps at SS with its root in a channel; the tree kept in the band
-  (`d88b7bb`) reached global route in a trial against the pipe's clock-tree views (r19: clk registers
-  497.4 to 677.8 ps at SS after the tree), and the top has still to be built around the routed pipe.
+  the router's patches and routes the nets beside changed cells again (r19). On the routed pipe its
+  repair closed setup and hold on its own estimate (771 hold buffers, 332 cells resized), but the
+  detailed route of the 21,305 nets it reopened started at 47,352 violations and had not ended when
+  this was written; no ECO has yet given a layout that was signed off.
+- The top's tree of r16 spreads over 366 ps at SS with its root in a channel. The tree kept in the band
+  (`d88b7bb`), built against the routed pipe of r19, puts every pipe copy's registers within 13 ps of
+  the top's clk registers after the tree (478.8 to 659.2 ps at SS, estimated) and reached global route
+  without overflow (-147.0 ps of setup and -121.6 ps of hold at FF before repair); the top has still to
+  be routed in detail around the pipe of r19.
 - The top's VSS drop of 16% was a row rail without vias beside the pipes (fixed in the floorplan by
   `fc0a030`, not yet in a routed top); its VDD drop of 2.72% is the pipes' current through the top's
   M7 straps and is not yet addressed.
