@@ -338,13 +338,8 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Hang each macro clock pin on the nearest leaf of the register tree
-foreach entry $macro_pins {
-  lassign $entry inst pin root
-  set term [$inst findITerm $pin]
-  set box [$term getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# The leaf net of a root's register tree nearest to a point, as {net distance}
+proc nearest_leaf {root x y what} {
   set best ""
   set best_distance 0
   foreach leaf [register_leaves $root] {
@@ -356,8 +351,19 @@ foreach entry $macro_pins {
     }
   }
   if {$best eq ""} {
-    error "cts: no register leaf of [$root getName] for [$inst getName]/$pin"
+    error "cts: no register leaf of [$root getName] for $what"
   }
+  return [list $best $best_distance]
+}
+
+# Hang each macro clock pin on the nearest leaf of the register tree
+foreach entry $macro_pins {
+  lassign $entry inst pin root
+  set term [$inst findITerm $pin]
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [nearest_leaf $root $x $y "[$inst getName]/$pin"] best best_distance
   $term connect $best
   puts [format "cts: %s/%s on leaf %s, %.1f um from its driver" [$inst getName] $pin [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
@@ -367,19 +373,7 @@ foreach entry $macro_pins {
 foreach entry $hung_sinks {
   lassign $entry term root
   lassign [[$term getInst] getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [register_leaves $root] {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no register leaf of [$root getName] for [[$term getInst] getName]"
-  }
+  lassign [nearest_leaf $root $x $y [[$term getInst] getName]] best best_distance
   $term connect $best
 }
 if {[llength $hung_sinks]} {
