@@ -104,7 +104,7 @@ Closed:
   (`tests/run_check_faults.py`, in CI);
 - the pipe's detailed route: no violation after 14 passes (r19), after five attempts; the fifth
   sets the M5 straps 4.32 um apart and takes the trees out under clock gates of at most 24 registers;
-- CI: `.ci/run` passed on a clean clone of `708f280` with an empty HOME (15 min 34 s).
+- CI: `.ci/run` passed on a clean clone of `b28942a` with an empty HOME (13 min 37 s); the later commits change only the README.
 
 How the layouts of record were made:
 
