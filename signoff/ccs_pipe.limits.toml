@@ -42,3 +42,8 @@ min = 1000
 [[goal]]
 figure = "bench_sample_drops"
 max = 0
+
+# Outline at the 54% starting utilization: 113.2 x 176.0 um from the synthesized cells and the eight macros
+[[goal]]
+figure = "die_area_um2"
+max = 20000

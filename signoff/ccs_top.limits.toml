@@ -109,3 +109,8 @@ min = 1000
 [[goal]]
 figure = "bench_sample_drops"
 max = 0
+
+# Outline: the row of pipes at 54%, channels of at most 12 um, the history column and the top band
+[[goal]]
+figure = "die_area_um2"
+max = 115500
