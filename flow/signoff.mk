@@ -67,6 +67,10 @@ signoff: final-pipe views-pipe skew-pipe final-top skew-top
 	@$(call own_check,spares,both,openroad -python -exit -no_splash checks/spares.py $(PIPE)/6_final.odb $(TOP)/6_final.odb)
 	@$(call own_check,power_ratio,ccs_pipe,python3 checks/power_ratio.py --netlist $(PIPE)/6_final.v \
 	  --top-netlist $(TOP)/6_final.v --threads $(CHECK_THREADS) --out $(SIGNOFF_CHECKS)/power_ratio)
+	@$(call own_check,power_ratio,ccs_pipe_SS,python3 checks/power_ratio.py --netlist $(PIPE)/6_final.v \
+	  --top-netlist $(TOP)/6_final.v --threads $(CHECK_THREADS) --out $(SIGNOFF_CHECKS)/power_ratio --reuse --corner SS)
+	@$(call own_check,power_ratio,ccs_pipe_FF,python3 checks/power_ratio.py --netlist $(PIPE)/6_final.v \
+	  --top-netlist $(TOP)/6_final.v --threads $(CHECK_THREADS) --out $(SIGNOFF_CHECKS)/power_ratio --reuse --corner FF)
 	@$(call own_check,port_skew,ccs_pipe,env PORT_SKEW_DB=$(PIPE)/6_final.odb PORT_SKEW_SPEF=$(PIPE)/6_final.spef \
 	  openroad -no_splash -exit -threads $(CHECK_THREADS) checks/port_skew.tcl)
 	@$(call own_check,port_skew,ccs_top,env PORT_SKEW_DB=$(TOP)/6_final.odb PORT_SKEW_SPEF=$(TOP)/6_final.spef \
