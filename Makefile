@@ -17,6 +17,14 @@ MAX_LAYER_ccs_top := M7
 PICTURE_SCALE_ccs_pipe := 5
 PICTURE_SCALE_ccs_top := 2
 
+# Register arrays laid out as one block a clock gate (flow/array_place.tcl): the gates' names, the gate's
+# cell, and the block as registers a row x blocks a grid row. The pipe's threshold array has 128 entries of
+# 20 registers, one to each value of the queue's low three bits in a grid row.
+ARRAY_GATES_ccs_pipe := *g_threshold*u_entry_gate*
+ARRAY_GATES_ccs_top :=
+ARRAY_GATE_CELL := ICGx4_ASAP7_75t_L
+ARRAY_BLOCK := 3x8
+
 export FLOW_HOME THREADS UTILIZATION PLACE_DENSITY
 export BUILD_DIR := $(BUILD)
 
@@ -27,7 +35,8 @@ CORNER_slow := ss
 CORNER_typical := tt
 CORNER_fast := ff
 
-stage = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc
+stage = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
+  ARRAY_GATES="$(ARRAY_GATES_$*)" ARRAY_GATE_CELL=$(ARRAY_GATE_CELL) ARRAY_BLOCK=$(ARRAY_BLOCK)
 
 # Content stamps, so that a stage is redone when its inputs change and not when their dates do
 STAMPS := $(BUILD)/stamps
@@ -35,8 +44,8 @@ INPUTS_synth_ccs_pipe := $(PIPE_RTL) flow/synth.tcl flow/clock_gate_map.v
 INPUTS_synth_ccs_top := $(TOP_RTL) flow/synth.tcl flow/clock_gate_map.v
 INPUTS_floorplan := flow/floorplan.py flow/scan.py flow/platform.tcl
 INPUTS_pdn := flow/pdn.tcl flow/platform.tcl
-INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
-INPUTS_gplace_ccs_top := flow/gplace.tcl flow/platform.tcl constraints/ccs_top_func.sdc
+INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_pipe)/$(ARRAY_GATE_CELL)/$(ARRAY_BLOCK)
+INPUTS_gplace_ccs_top := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_top)
 INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py constraints/ccs_pipe_func.sdc
 INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py constraints/ccs_top_func.sdc
 INPUTS_abstract := flow/abstract_lef.tcl flow/timing_model.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
@@ -108,6 +117,22 @@ check-floorplan: $(PIPE)/5_place.odb
 	if [ -f $(TOP)/5_place.odb ]; then \
 	  $(OPENROAD_PYTHON) flow/check_floorplan.py $(TOP)/5_place.odb ccs_top $(UTILIZATION) $(MAX_LAYER_ccs_top); \
 	fi
+
+# Pictures for the documents: each level placed by unit with its pins, and routed without its supply routing.
+# doc/images holds copies, named by the run that made them.
+PICTURES := $(BUILD)/pictures
+.PHONY: pictures
+pictures:
+	test -f $(PIPE)/6_final.odb || (echo "pictures: build the routed pipe first (make final-pipe)"; exit 1)
+	mkdir -p $(PICTURES)
+	for level in ccs_pipe ccs_top; do \
+	  if [ -f $(BUILD)/$$level/6_final.odb ]; then \
+	    PIXELS_PER_UM=$$(test $$level = ccs_pipe && echo 4 || echo 1.5) $(OPENROAD_PYTHON) flow/unit_picture.py \
+	      $(BUILD)/$$level/6_final.odb $(PICTURES)/$${level}_units.png | grep "^picture:" || exit 1; \
+	    QT_QPA_PLATFORM=offscreen klayout -zz -r flow/route_picture.py -rd def_file=$(BUILD)/$$level/6_final.def \
+	      -rd png_file=$(PICTURES)/$${level}_signal_routes.png -rd width=900 | grep "^picture:" || exit 1; \
+	  fi; \
+	done
 
 clean:
 	rm -rf $(PIPE) $(TOP)
