@@ -1,7 +1,7 @@
 # Scan stitching, clock tree, routing and layout
 
 BACKEND_THREADS ?= 4
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 8
 DRT_END_ITER ?= 20
 BACKEND_OPENROAD := openroad -exit -no_splash -threads $(BACKEND_THREADS)
 BACKEND_PYTHON := openroad -python -exit -no_splash -threads $(BACKEND_THREADS)
@@ -27,9 +27,11 @@ GRT_LAYER_ADJUSTMENTS_ccs_pipe :=
 GRT_LAYER_ADJUSTMENTS_ccs_top :=
 GRT_REPAIR ?= 1
 
-# Lowest layer of the clock nets' routes
+# Lowest layer of the clock nets' routes, and the largest gated net (half perimeter, um) left to the signal layers
 CLOCK_MIN_LAYER_ccs_pipe ?= M5
 CLOCK_MIN_LAYER_ccs_top ?= M5
+CLOCK_LOCAL_UM_ccs_pipe ?= 10
+CLOCK_LOCAL_UM_ccs_top ?= 0
 
 PIPE_LATENCY := $(PIPE)/clock_latency.tcl
 PIPE_HANDOFF := $(PIPE)/views
@@ -42,7 +44,7 @@ export PYTHON_EXE
 
 backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
   THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) \
-  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) \
+  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
   PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
 
@@ -67,10 +69,10 @@ skew-top: $(TOP)/6_final_skew.rpt
 
 # Content stamps of the back-end stages, settings included
 INPUTS_scan := flow/scan_stitch.py
-INPUTS_cts_ccs_pipe := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_pipe) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_pipe)
-INPUTS_cts_ccs_top := flow/cts.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)
-INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
-INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
+INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_pipe) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_pipe)
+INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)
+INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
+INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
 INPUTS_eco := flow/eco.tcl flow/platform.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)

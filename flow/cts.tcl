@@ -512,6 +512,19 @@ if {$design eq "ccs_top"} {
   }
 }
 
+# Port registers on the leaves nearest the mean insertion (flow/port_leaves.tcl gives the reason)
+source [file dirname [info script]]/port_leaves.tcl
+set port_leaf_ps [expr {[info exists ::env(PORT_LEAF_PS)] && $::env(PORT_LEAF_PS) ne "" ? $::env(PORT_LEAF_PS) : 25.0}]
+set port_leaf_um [expr {[info exists ::env(PORT_LEAF_UM)] && $::env(PORT_LEAF_UM) ne "" ? $::env(PORT_LEAF_UM) : 40.0}]
+foreach clock [expr {$design eq "ccs_top" ? {clk axi_clk} : {clk}}] {
+  for {set round 0} {$round < 3} {incr round} {
+    if {[balance_port_registers $clock ss $port_leaf_ps $port_leaf_um] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # Time against the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -40,11 +40,6 @@ tcl("check_constraints")
 # The functional case analysis is set again for the timing report.
 tcl("unset_case_analysis [get_ports scan_en]")
 
-# Buffer the ports, then repair slew, capacitance and fanout
-tcl("estimate_parasitics -placement")
-tcl("buffer_ports -inputs -outputs")
-tcl("repair_design")
-
 # Add spares, with ECO gates beside the revision B logic
 # At the top, each spare flop takes the clock of its nearest register, gated or not. On the port clock,
 # those in the history column and the channels were hung on the band's tree from far away (718 ps of
@@ -58,6 +53,12 @@ else:
 added = spares.add_spares(design.getBlock(), anchors, ungated_first)
 tcl("global_connect")
 spares.freeze(added)
+
+# Buffer the ports, then repair slew, capacitance and fanout, with the spares in, so that scan_en is
+# buffered to the spare flops' SE pins too (r19: 32 of them at 617 ps behind one BUFx24)
+tcl("estimate_parasitics -placement")
+tcl("buffer_ports -inputs -outputs")
+tcl("repair_design")
 
 # Legalize
 tcl("detailed_placement")

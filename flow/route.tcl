@@ -6,6 +6,32 @@ read_constraints $::env(SDC_FILE)
 set out_dir $::env(OUT_DIR)
 set max_layer $::env(MAX_LAYER)
 
+# A gated net that drives only registers inside a box of at most CLOCK_LOCAL_UM um (half perimeter) is left
+# to the signal layers: a register-array block (flow/array_place.tcl) puts a gate and its 20 registers inside
+# 4.3 um, where via stacks up to the clock layers from all 21 pins would only crowd the block.
+if {![info exists ::env(CLOCK_LOCAL_UM)] || $::env(CLOCK_LOCAL_UM) eq ""} {
+  set ::env(CLOCK_LOCAL_UM) 0
+}
+proc local_gated_net {net} {
+  if {$::env(CLOCK_LOCAL_UM) <= 0} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set master [[[$term getInst] getMaster] getName]
+    if {[$term isInputSignal] && ([string match BUF* $master] || [string match ICG* $master])} {
+      return 0
+    }
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  return [expr {$span <= $::env(CLOCK_LOCAL_UM)}]
+}
+
 # Mark the whole clock network, hand-built spines, delay chains and gated nets too, so that it is routed as clock
 proc mark_clock_nets {} {
   set block [ord::get_db_block]
@@ -17,6 +43,7 @@ proc mark_clock_nets {} {
     }
   }
   set marked 0
+  set local 0
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -33,11 +60,17 @@ proc mark_clock_nets {} {
       if {[string match BUF* $master] && $pin eq "A"} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-        lappend pending [[$inst findITerm GCLK] getNet]
+        set gated [[$inst findITerm GCLK] getNet]
+        if {[local_gated_net $gated]} {
+          $gated setSigType SIGNAL
+          incr local
+        } else {
+          lappend pending $gated
+        }
       }
     }
   }
-  puts "route: $marked nets marked as clock"
+  puts "route: $marked nets marked as clock, $local gated nets of at most $::env(CLOCK_LOCAL_UM) um left to the signal layers"
 }
 mark_clock_nets
 
