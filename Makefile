@@ -36,7 +36,8 @@ CORNER_typical := tt
 CORNER_fast := ff
 
 stage = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
-  ARRAY_GATES="$(ARRAY_GATES_$*)" ARRAY_GATE_CELL=$(ARRAY_GATE_CELL) ARRAY_BLOCK=$(ARRAY_BLOCK)
+  ARRAY_GATES="$(ARRAY_GATES_$*)" ARRAY_GATE_CELL=$(ARRAY_GATE_CELL) ARRAY_BLOCK=$(ARRAY_BLOCK) \
+  $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
 
 # Content stamps, so that a stage is redone when its inputs change and not when their dates do
 STAMPS := $(BUILD)/stamps
@@ -83,8 +84,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(STAMPS)/floorplan_%.sha
 	$(stage) $(OPENROAD_PYTHON) flow/floorplan.py > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 	grep "^floorplan:\|^scan:" $(@D)/floorplan.log
 
-# The top is floorplanned round the pipe's abstract
-$(TOP)/2_floorplan.odb: $(PIPE_VIEWS)
+# The top is floorplanned, placed and routed round the routed pipe's views (flow/backend.mk)
 
 # Taps and power grid
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(STAMPS)/pdn_%.sha

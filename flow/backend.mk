@@ -94,7 +94,10 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/6_scan.odb $(STAMPS)/cts_%.sha
 	$(backend) IN_DB=$@ SKEW_REPORT=$(@D)/7_cts_skew.rpt $(BACKEND_OPENROAD) flow/skew.tcl > $(@D)/7_cts_skew.log 2>&1 \
 	  || (tail -20 $(@D)/7_cts_skew.log; exit 1)
 
-# The top's tree needs the routed pipe's insertion and views
+# The top is floorplanned round the routed pipe's views, and its tree needs the routed pipe's insertion. The
+# placed pipe's abstract differs from the routed pipe's LEF in its obstructions (r17), so a top placed on it
+# does not match the pipe that it holds.
+$(TOP)/2_floorplan.odb: $(PIPE_HANDOFF_VIEWS) | $(TOP_VIEW_ROOT)/ccs_pipe/abstract
 $(TOP)/7_cts.odb: $(PIPE_LATENCY) $(PIPE_HANDOFF_VIEWS) | $(TOP_VIEW_ROOT)/ccs_pipe/abstract
 
 $(TOP_VIEW_ROOT)/ccs_pipe/abstract:
