@@ -59,6 +59,7 @@ spares.freeze(added)
 tcl("estimate_parasitics -placement")
 tcl("buffer_ports -inputs -outputs")
 tcl("repair_design")
+tcl("global_connect")
 
 # Legalize
 tcl("detailed_placement")
