@@ -180,7 +180,7 @@ for term in block.getBTerms():
             break
 
 print("picture: pins by side " + ", ".join(f"{side} {count}" for side, count in sides.items()))
-for unit in sorted(colours, key=lambda u: -counts[u]):
+for unit in sorted(counts, key=lambda u: -counts[u]):
     print(f"picture: legend {unit} rgb{colours[unit]} ({counts[unit]} cells; registers darker)")
 print(f"picture: legend clock gates rgb{CLOCK_GATE}, spares rgb{SPARE}, memories rgb{SRAM}, "
       f"hardened blocks rgb{BLOCK}, input pins rgb{INPUT}, output pins rgb{OUTPUT}")
