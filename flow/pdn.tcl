@@ -37,10 +37,12 @@ if {$::env(DESIGN) eq "ccs_pipe"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 
-  # M7 over the band and the pipes, then the M8 and M9 mesh
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 8.64 -offset 2.16
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
+  # M7 over the band and the pipes, then the M8 and M9 mesh. Each pipe draws its current through the M7
+  # straps and their vias onto its M6 pins: at pitches of 8.64 um on M7 and 21.6 um above, the drop at a
+  # pipe's centre was 2.72% (r17) against the top's 2.0%, so each layer carries twice the metal.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 4.32 -offset 2.16
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.32
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -45,10 +45,10 @@ tcl("unset_case_analysis [get_ports scan_en]")
 # those in the history column and the channels were hung on the band's tree from far away (718 ps of
 # insertion and 100 ps of clock slew in r17).
 if os.environ["DESIGN"] == "ccs_pipe":
-    anchors = [("v4", ["*vote_replace", "*vote_stale"], 9)]
+    anchors = [("v4", ["*vote_replace", "*vote_stale"], 9, 0)]
     ungated_first = True
 else:
-    anchors = [("status", ["irq", "irq_reg", "*epoch_done*_reg", "*irq_enable*_reg"], 4)]
+    anchors = [("status", ["irq", "irq_reg", "*epoch_done*_reg", "*irq_enable*_reg"], 4, 4)]
     ungated_first = False
 added = spares.add_spares(design.getBlock(), anchors, ungated_first)
 tcl("global_connect")

@@ -127,7 +127,7 @@ def add_spares(block, anchors, ungated_first=True):
     leaves = clock_leaves(block)
 
     # ECO gates beside each anchor group
-    for label, patterns, per_kind in anchors:
+    for label, patterns, per_kind, flops in anchors:
         insts = anchor_insts(block, patterns)
         if not insts:
             raise SystemExit(f"spares: no logic on nets {patterns}")
@@ -140,7 +140,13 @@ def add_spares(block, anchors, ungated_first=True):
             x = int(cx + (index % 6 - 3) * dbu)
             y = int(cy + (index // 6 - 3) * row_height)
             spares.gate(f"{label}_{index}", kind, low, x, y)
-        print(f"spares: {per_kind * len(ECO_GATES)} gates beside {len(insts)} cells of {label} "
+        # Flops for a revision B register take the nearest free-running leaf, since a gated one can stop in
+        # the cycles that the new register must see
+        for index in range(flops):
+            x = int(cx + (index % 4 - 2) * 2 * dbu)
+            y = int(cy + 4 * row_height)
+            spares.flop(f"{label}_{index}", low, nearest_leaf(leaves, x, y, True), x, y)
+        print(f"spares: {per_kind * len(ECO_GATES)} gates and {flops} flops beside {len(insts)} cells of {label} "
               f"at {cx / dbu:.1f} {cy / dbu:.1f}")
 
     # Clusters on a grid until the spares reach their share of the cell area
