@@ -141,6 +141,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include ci.mk
+include eco/eco.mk
 
 .SECONDARY:
 .DELETE_ON_ERROR:

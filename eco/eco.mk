@@ -1,0 +1,52 @@
+# Revision B: patches of the frozen RTL and bench, applied to a copy
+
+REV_B := $(BUILD)/rev_b
+REV_B_RTL_PATCHES := eco/rtl.patch
+REV_B_TB_PATCHES := eco/tb.patch
+REV_B_SIGNOFF := $(REV_B)/signoff
+REV_B_CORES ?= 3
+VERILATOR_VOTE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(REV_B_CORES)
+
+.PHONY: rev-b-rtl rev-b-bench rev-b-bench-pipe rev-b-a-tests rev-b-vote-unit rev-b-function
+
+# Copy rtl/ and tb/ and apply the patches. Any hunk that does not apply exactly stops the target.
+rev-b-rtl:
+	rm -rf $(REV_B)/rtl $(REV_B)/tb $(REV_B)/tb_a
+	mkdir -p $(REV_B)
+	cp -r rtl tb $(REV_B)/
+	cp -r tb $(REV_B)/tb_a
+	for patch in $(REV_B_RTL_PATCHES) $(REV_B_TB_PATCHES); do \
+	  echo "rev-b: applying $$patch"; \
+	  patch -p1 -d $(REV_B) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done
+	python3 eco/rev_b_design.py design.json $(REV_B) > $(REV_B)/design.json
+	python3 eco/rev_b_design.py designs/ccs_pipe.json $(REV_B) > $(REV_B)/ccs_pipe.json
+	python3 eco/rev_b_design.py design.json $(REV_B) --bench $(REV_B)/tb_a --a-runs > $(REV_B)/design_a_tests.json
+	@echo "rev-b: patched copy in $(REV_B)"
+
+# Revision B's bench on revision B's RTL, at the top and with the pipe as its instance
+rev-b-bench: rev-b-rtl
+	signoff run signoff/ccs_top_b_function.toml --only design,bench -j $(REV_B_CORES) \
+	  -D rev_b=$(REV_B) --out $(REV_B_SIGNOFF)/bench_top
+
+rev-b-bench-pipe: rev-b-rtl
+	signoff run signoff/ccs_pipe_b_function.toml --only design,bench -j $(REV_B_CORES) \
+	  -D rev_b=$(REV_B) --out $(REV_B_SIGNOFF)/bench_pipe
+
+# Revision A's bench on revision B's RTL. Runs whose outcome the change moves fail here by design,
+# and eco/README.rst lists them.
+rev-b-a-tests: rev-b-rtl
+	signoff run signoff/ccs_top_b_function.toml --only bench -j $(REV_B_CORES) \
+	  -D rev_b=$(REV_B) -D design_file=design_a_tests.json --out $(REV_B_SIGNOFF)/a_tests || true
+
+# Cycle-exact vote cases on the vote pipeline alone
+rev-b-vote-unit: rev-b-rtl
+	rm -rf $(REV_B)/vote_unit
+	cd $(REV_B) && $(VERILATOR_VOTE) --top-module ccs_vote_tb -Mdir vote_unit \
+	  tb/ccs_vote_tb.sv rtl/ccs_vote.sv rtl/ccs_hash.sv rtl/ccs_vote_bank.sv rtl/ccs_clock_gate.sv \
+	  $(CURDIR)/rtl/macros/fakeregfile_128x64.sv > vote_unit.log 2>&1 || (tail -20 vote_unit.log; exit 1)
+	$(REV_B)/vote_unit/Vccs_vote_tb | tee $(REV_B)/vote_unit_run.log
+	grep -q "^BENCH PASS" $(REV_B)/vote_unit_run.log && ! grep -q "^MISMATCH" $(REV_B)/vote_unit_run.log
+
+rev-b-function: rev-b-vote-unit rev-b-bench rev-b-bench-pipe
+	@echo "rev-b: vote pipeline bench, top and pipe bench runs passed"
