@@ -21,6 +21,10 @@ MAX_WIRE_UM_ccs_top ?= 120
 SMALL_GATE_SINKS_ccs_pipe ?= 24
 SMALL_GATE_SINKS_ccs_top ?= 0
 
+# and only where its registers and the gate lie within this span (half perimeter, um; 0: any span)
+SMALL_GATE_SPAN_UM_ccs_pipe ?= 12
+SMALL_GATE_SPAN_UM_ccs_top ?= 0
+
 # Global-route capacity margin, and whether to repair on the global routes and route globally again
 GRT_ADJUSTMENT ?= 0.15
 GRT_LAYER_ADJUSTMENTS_ccs_pipe :=
@@ -43,7 +47,7 @@ TOP_VIEW_ROOT := $(BUILD)/backend/top_views
 export PYTHON_EXE
 
 backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
-  THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) \
+  THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) SMALL_GATE_SPAN_UM=$(SMALL_GATE_SPAN_UM_$*) \
   GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
   PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
@@ -69,8 +73,8 @@ skew-top: $(TOP)/6_final_skew.rpt
 
 # Content stamps of the back-end stages, settings included
 INPUTS_scan := flow/scan_stitch.py
-INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_pipe) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_pipe)
-INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)
+INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_pipe) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_pipe)/$(SMALL_GATE_SPAN_UM_ccs_pipe)
+INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)
 INPUTS_eco := flow/eco.tcl flow/platform.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)

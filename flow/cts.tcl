@@ -235,8 +235,10 @@ clock_tree_synthesis {*}$tree_args -root_buf $clock_buffer -buf_list {BUFx4_ASAP
 # gates of about seven registers, and those 408 buffers and their via stacks up to the clock layers held
 # half of the pipe's detailed-route violations in a 30 x 40 um patch (r16). 0 leaves every tree.
 set small_gate_sinks [expr {[info exists ::env(SMALL_GATE_SINKS)] && $::env(SMALL_GATE_SINKS) ne "" ? $::env(SMALL_GATE_SINKS) : 0}]
+set small_gate_span [expr {[info exists ::env(SMALL_GATE_SPAN_UM)] && $::env(SMALL_GATE_SPAN_UM) ne "" ? $::env(SMALL_GATE_SPAN_UM) : 0}]
 if {$small_gate_sinks > 0} {
   set collapsed 0
+  set spread 0
   set removed 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -275,6 +277,23 @@ if {$small_gate_sinks > 0} {
     if {$gated || [llength $buffers] == 0 || [llength $sinks] > $small_gate_sinks} {
       continue
     }
+
+    # Keep the tree where the registers are spread: the threshold read port's 20 registers on one gate
+    # reached 111.6 ps of clock slew at TT without it (r23)
+    if {$small_gate_span > 0} {
+      set xs {}
+      set ys {}
+      foreach term [concat $sinks [list [$inst findITerm GCLK]]] {
+        lassign [[$term getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+      if {$span > $small_gate_span} {
+        incr spread
+        continue
+      }
+    }
     foreach term $sinks {
       $term disconnect
       $term connect $gclk
@@ -288,7 +307,7 @@ if {$small_gate_sinks > 0} {
     incr collapsed
     incr removed [llength $buffers]
   }
-  puts "cts: trees under $collapsed clock gates of at most $small_gate_sinks registers taken out, $removed buffers removed"
+  puts "cts: trees under $collapsed clock gates of at most $small_gate_sinks registers taken out, $removed buffers removed; $spread kept, their registers spread over more than $small_gate_span um"
 }
 
 # Find the driver of a net
