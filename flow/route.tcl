@@ -4,6 +4,9 @@ source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set out_dir $::env(OUT_DIR)
+if {![info exists ::env(SETUP_MARGIN)] || $::env(SETUP_MARGIN) eq ""} {
+  set ::env(SETUP_MARGIN) 0
+}
 set max_layer $::env(MAX_LAYER)
 
 # A gated net that drives only registers inside a box of at most CLOCK_LOCAL_UM um (half perimeter) is left
@@ -111,15 +114,26 @@ if {!$skip_global} {
       [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
       [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
   }
+  # Set the signal layers' RC from the extracted SPEF of r19 against its global-route estimate (nets over
+  # 2 fF: the extraction gave 6 to 18% more capacitance and 2 to 8% less resistance than the platform's
+  # values, so capacitance is scaled by 1.12 and resistance by 0.95)
+  if {[info exists ::env(GRT_RC_CALIBRATED)] && $::env(GRT_RC_CALIBRATED)} {
+  set_layer_rc -layer M2 -resistance 4.3920e-02 -capacitance 2.0669e-01
+  set_layer_rc -layer M3 -resistance 3.4509e-02 -capacitance 1.7243e-01
+  set_layer_rc -layer M4 -resistance 1.9293e-02 -capacitance 2.1217e-01
+  set_layer_rc -layer M5 -resistance 1.8335e-02 -capacitance 1.9218e-01
+  set_layer_rc -layer M6 -resistance 1.1269e-02 -capacitance 1.9728e-01
+  set_layer_rc -layer M7 -resistance 1.1905e-02 -capacitance 1.6467e-01
+  }
   estimate_parasitics -global_routing
   report_slack "global route"
 
   # Repair on the global routes' parasitics, then route globally again. The incremental router stops
   # with GRT-0228 (an edge usage of 65535) during repair on this design, so the whole design is rerouted.
   set repair [expr {[info exists ::env(GRT_REPAIR)] ? $::env(GRT_REPAIR) : 1}]
-  if {$repair && ([worst_slack -corner ss -max] < 0 || [worst_slack -corner ff -min] < 0 || [worst_slack -corner ss -min] < 0)} {
+  if {$repair && ([worst_slack -corner ss -max] < $::env(SETUP_MARGIN) || [worst_slack -corner ff -min] < 0 || [worst_slack -corner ss -min] < 0)} {
     repair_design
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 50
     detailed_placement
     check_placement -verbose
