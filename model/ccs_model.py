@@ -7,12 +7,16 @@ once, every candidate reaches the list at once with the floor of that
 moment, the sample FIFO and the candidate buffer never drop or coalesce,
 and a snapshot is written in one step.
 
+Revision A is the default. Revision B (revision="B" on Pipe and Top, --revision B
+on the command line) replaces a stale resident at once and keeps the sticky
+history-overrun flag in STATUS bit 1.
+
 Functions
     signature(key) -> (index, tag)
     lfsr_step(state), lfsr_advance(state), Lfsr (load, draw, state)
     band_of(depth, registers), sample_decision(depth, length, queue,
         registers, lfsr) -> Decision
-    vote_update(entry, tag, length, floor) -> VoteResult
+    vote_update(entry, tag, length, floor, revision) -> VoteResult
     sweep_age(entry) -> VoteEntry
     list_update(entries, candidate, k) -> list, list_floor(entries, k)
     ring_sample(key, length, stamp), history_row(entry, rank, stamp,
@@ -24,7 +28,7 @@ Classes
         entries, history, floor, irq
 
 Command line
-    python3 model/ccs_model.py [--k K] [--decisions] STREAM
+    python3 model/ccs_model.py [--k K] [--revision A|B] [--decisions] STREAM
 """
 
 import argparse
@@ -46,6 +50,7 @@ DRAW_BITS = 30
 DRAW_MASK = (1 << DRAW_BITS) - 1
 ADVANCE_STEPS = 64
 RATE_ALL = 0xFFFF
+REVISIONS = ("A", "B")
 
 COUNT_MAX = (1 << 28) - 1
 AGE_MAX = 15
@@ -187,14 +192,16 @@ class VoteResult(NamedTuple):
     candidate: Optional[int]
 
 
-def vote_update(entry, tag, length, floor):
+def vote_update(entry, tag, length, floor, revision="A"):
     """Apply one sample; candidate is the new count when one is offered."""
     if entry.count != 0 and entry.tag == tag:
         count = min(entry.count + length, COUNT_MAX)
         return VoteResult(VoteEntry(tag, count, 0), True, False, False,
                           count if count > floor else None)
     stale = entry.count != 0 and entry.age == AGE_MAX
-    if entry.count <= length:
+
+    # Revision B replaces a stale resident whatever its count
+    if entry.count <= length or (revision == "B" and stale):
         return VoteResult(VoteEntry(tag, length, 0), False, True, stale,
                           length if length > floor else None)
     return VoteResult(entry._replace(count=entry.count - length), False, False, stale, None)
@@ -264,8 +271,11 @@ class PipeResult(NamedTuple):
 
 
 class Pipe:
-    def __init__(self, number=0):
+    def __init__(self, number=0, revision="A"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {REVISIONS}")
         self.number = number
+        self.revision = revision
         self.registers = PipeRegisters()
         self.lfsr = Lfsr()
         self.table = [VoteEntry()] * ENTRIES
@@ -306,7 +316,7 @@ class Pipe:
 
         # Vote
         index, tag = signature(key)
-        vote = vote_update(self.table[index], tag, length, floor)
+        vote = vote_update(self.table[index], tag, length, floor, self.revision)
         self.table[index] = vote.entry
         self.count("HITS" if vote.hit else "MISSES")
         if vote.replace:
@@ -394,12 +404,15 @@ TOP_ID = 0x43435341
 
 
 class Top:
-    def __init__(self, k=16):
+    def __init__(self, k=16, revision="A"):
         if not 8 <= k <= 24:
             raise ValueError(f"K {k} outside 8..24")
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {REVISIONS}")
         self.k = k
+        self.revision = revision
         self.epochs = HISTORY_ROWS // k
-        self.pipes = [Pipe(number) for number in range(4)]
+        self.pipes = [Pipe(number, revision) for number in range(4)]
         self.entries = []
         self.history = [0] * HISTORY_ROWS
         self.time_base = 0
@@ -409,6 +422,7 @@ class Top:
         self.next_slot = 0
         self.last_slot = 0
         self.epoch_done = False
+        self.history_overrun = False
         self.irq_enable = False
         self.hist_select = 0
         self.hist_data = 0
@@ -441,8 +455,13 @@ class Top:
             return self.end_epoch()
         return None
 
-    def end_epoch(self):
-        """Write the list into the next history slot and clear it."""
+    def end_epoch(self, pending=None):
+        """Write the list into the next history slot and clear it.
+
+        pending is EPOCH_DONE as the snapshot sees it, by default the flag now.
+        """
+        if pending is None:
+            pending = self.epoch_done
         self.epoch_start = self.time_base
         self.sequence = (self.sequence + 1) & 0xFFFF
         slot = self.next_slot
@@ -455,15 +474,43 @@ class Top:
         self.last_slot = slot
         self.next_slot = (slot + 1) % self.epochs
         self.entries = []
+
+        # Revision B flags a snapshot taken while the last epoch's EPOCH_DONE is still set
+        if self.revision == "B" and pending:
+            self.history_overrun = True
         self.epoch_done = True
         return slot, rows
+
+    def status_write(self, value, epoch_end=False):
+        """Write STATUS, write 1 to clear. With epoch_end an epoch ends in the write's cycle.
+
+        The snapshot then sees EPOCH_DONE as it was before the write, and its set
+        of the overrun flag wins over the write's clear.
+        """
+        pending = self.epoch_done
+        if value & 1:
+            self.epoch_done = False
+        if self.revision == "B" and value & 2:
+            self.history_overrun = False
+        if epoch_end:
+            return self.end_epoch(pending)
+        return None
+
+    def reset(self, domain):
+        """Apply rst_n ("core") or axi_rst_n ("axi") alone. The history macros keep their rows."""
+        if domain == "axi":
+            return
+        if domain != "core":
+            raise ValueError(f"unknown reset {domain!r}")
+        history = self.history
+        self.__init__(self.k, self.revision)
+        self.history = history
 
     def write(self, address, value, strobe=0xF):
         if strobe != 0xF:
             return SLVERR
         if address == 0x0008:
-            if value & 1:
-                self.epoch_done = False
+            self.status_write(value)
             return OKAY
         if address == 0x000C:
             self.irq_enable = bool(value & 1)
@@ -494,7 +541,7 @@ class Top:
         if address == 0x0004:
             return self.epochs << 16 | self.k, OKAY
         if address == 0x0008:
-            return int(self.epoch_done), OKAY
+            return int(self.history_overrun) << 1 | int(self.epoch_done), OKAY
         if address == 0x000C:
             return int(self.irq_enable), OKAY
         if address == 0x0010:
@@ -520,8 +567,8 @@ def _number(text):
     return int(text, 0)
 
 
-def run_stream(lines, k, out, decisions=False):
-    top = Top(k)
+def run_stream(lines, k, out, decisions=False, revision="A"):
+    top = Top(k, revision)
     for line_number, line in enumerate(lines, 1):
         words = line.split("#", 1)[0].split()
         if not words:
@@ -591,10 +638,11 @@ def main():
     parser.add_argument("stream", help="descriptor and register stream, '-' for stdin")
     parser.add_argument("--k", type=int, default=16, help="list depth K (8..24)")
     parser.add_argument("--decisions", action="store_true", help="print every draw")
+    parser.add_argument("--revision", choices=REVISIONS, default="A", help="stepping, A by default")
     args = parser.parse_args()
     handle = sys.stdin if args.stream == "-" else open(args.stream)
     with handle:
-        run_stream(handle, args.k, print, args.decisions)
+        run_stream(handle, args.k, print, args.decisions, args.revision)
     return 0
 
 

@@ -43,9 +43,9 @@ def keys_on_distinct_indexes(count, start=0x1000, avoid=()):
     return keys
 
 
-def sampling_top(k=16):
+def sampling_top(k=16, revision="A"):
     """Return a Top in which every descriptor of depth 1 or more is sampled."""
-    top = model.Top(k)
+    top = model.Top(k, revision)
     for queue in range(model.QUEUES):
         top.write(0x5100 + 4 * queue, 0)
     for band in range(model.BANDS):
@@ -613,6 +613,196 @@ def test_command_line_stream():
         pass
     else:
         raise AssertionError("unknown command accepted")
+
+
+# Revision B
+
+def aged_entry(age, tag=5, count=10000):
+    entry = model.VoteEntry(tag, count, 0)
+    for _ in range(age):
+        entry = model.sweep_age(entry)
+    return entry
+
+
+def test_rev_b_stale_replacement():
+    # Replace at age 15 whatever the count, and offer the newcomer
+    result = model.vote_update(aged_entry(15), 6, 64, 0, "B")
+    assert result.stale and result.replace and not result.hit
+    assert result.entry == model.VoteEntry(6, 64, 0) and result.candidate == 64
+    assert model.vote_update(aged_entry(15), 6, 64, 64, "B").candidate is None
+
+    # Subtract at age 14, as in revision A
+    result = model.vote_update(aged_entry(14), 6, 64, 0, "B")
+    assert not result.stale and not result.replace
+    assert result.entry == model.VoteEntry(5, 10000 - 64, 14) and result.candidate is None
+
+    # Revision A still subtracts at age 15, and stays the default
+    assert model.vote_update(aged_entry(15), 6, 64, 0) == model.vote_update(aged_entry(15), 6, 64, 0, "A")
+    result = model.vote_update(aged_entry(15), 6, 64, 0)
+    assert result.stale and not result.replace and result.entry.count == 10000 - 64
+
+    # An empty entry of age 15 is no stale resident, and a hit at age 15 stays a hit
+    assert not model.vote_update(model.VoteEntry(5, 0, 15), 6, 64, 0, "B").stale
+    result = model.vote_update(aged_entry(15), 5, 64, 0, "B")
+    assert result.hit and result.entry == model.VoteEntry(5, 10064, 0)
+
+    # Reject an unknown stepping
+    for bad in (lambda: model.Pipe(0, "C"), lambda: model.Top(16, "b")):
+        try:
+            bad()
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("unknown revision accepted")
+
+
+def test_rev_b_sweep_then_miss():
+    # The sweep's visit that takes the age to 15 comes before the miss, as forwarding orders them
+    for revision, replaced in (("A", False), ("B", True)):
+        top = sampling_top(revision=revision)
+        pipe = top.pipes[0]
+        resident, newcomer = keys_on_index(2)
+        index, _ = model.signature(resident)
+        _, new_tag = model.signature(newcomer)
+        top.descriptor(0, resident, 10000, 1, 0)
+        for _ in range(14):
+            pipe.sweep_entry(index)
+        top.descriptor(0, newcomer, 64, 1, 0)
+        assert pipe.table[index].age == 14 and pipe.table[index].count == 10000 - 64
+        pipe.sweep_entry(index)
+        result = top.descriptor(0, newcomer, 64, 1, 0)
+        assert result.vote.stale
+        if replaced:
+            assert pipe.table[index] == model.VoteEntry(new_tag, 64, 0)
+        else:
+            assert pipe.table[index].count == 10000 - 128 and pipe.table[index].age == 15
+        assert pipe.counters["STALE_MISSES"] == 1
+        assert pipe.counters["REPLACEMENTS"] == 1 + int(replaced)
+
+
+def test_rev_b_two_misses_in_a_row():
+    top = sampling_top(revision="B")
+    pipe = top.pipes[0]
+    resident, first, second = keys_on_index(3)
+    index, _ = model.signature(resident)
+    _, first_tag = model.signature(first)
+    top.descriptor(0, resident, 5000, 1, 0)
+    for _ in range(20):
+        pipe.sweep_pass()
+
+    # The second miss sees the replacement at age 0 and subtracts
+    top.descriptor(0, first, 800, 1, 0)
+    result = top.descriptor(0, second, 300, 1, 0)
+    assert not result.vote.stale and not result.vote.replace and result.candidate is None
+    assert pipe.table[index] == model.VoteEntry(first_tag, 500, 0)
+    assert pipe.counters["STALE_MISSES"] == 1 and pipe.counters["REPLACEMENTS"] == 2
+
+    # A replacement and a hit by the same newcomer
+    for _ in range(15):
+        pipe.sweep_pass()
+    top.descriptor(0, second, 900, 1, 0)
+    result = top.descriptor(0, second, 900, 1, 0)
+    assert result.vote.hit and result.candidate.count == 1800
+    assert pipe.counters["STALE_MISSES"] == 2 and pipe.counters["REPLACEMENTS"] == 3
+    assert pipe.counters["STALE_MISSES"] <= pipe.counters["REPLACEMENTS"]
+
+    # A hit returns the age to 0, so a miss right after it subtracts
+    for _ in range(15):
+        pipe.sweep_pass()
+    top.descriptor(0, second, 100, 1, 0)
+    result = top.descriptor(0, first, 40, 1, 0)
+    assert not result.vote.stale and pipe.table[index].count == 1860
+
+
+def test_rev_b_replacement_candidate():
+    top = sampling_top(revision="B")
+    resident, newcomer = keys_on_index(2)
+    index, old_tag = model.signature(resident)
+    _, new_tag = model.signature(newcomer)
+    top.descriptor(1, resident, 9000, 1, 3)
+    top.pipes[1].sweep_pass()
+    for _ in range(15):
+        top.pipes[1].sweep_entry(index)
+    result = top.descriptor(1, newcomer, 700, 1, 4)
+    assert result.candidate == model.ListEntry(1, index, new_tag, 4, newcomer, 700)
+
+    # The old flow's entry stays listed until an epoch ends
+    assert [(entry.tag, entry.count) for entry in top.entries] == [(old_tag, 9000), (new_tag, 700)]
+    slot, rows = top.end_epoch()
+    assert field(rows[1], 11, 32) == new_tag and field(rows[1], 154, 28) == 700
+
+
+def test_rev_b_history_overrun():
+    top = sampling_top(revision="B")
+    top.write(0x0010, 0x10)
+
+    # Set when an epoch ends while the last one's EPOCH_DONE is set
+    top.set_time(0x10)
+    assert top.read(0x0008) == (1, model.OKAY)
+    top.set_time(0x20)
+    assert top.read(0x0008) == (3, model.OKAY)
+
+    # Clear by writing 1 to bit 1 alone
+    top.write(0x0008, 1)
+    assert top.read(0x0008) == (2, model.OKAY)
+    top.write(0x0008, 0)
+    top.write(0x0008, 0xFFFFFFFD)
+    assert top.read(0x0008) == (2, model.OKAY)
+    top.write(0x0008, 2)
+    assert top.read(0x0008) == (0, model.OKAY)
+    assert not top.irq or top.irq_enable
+
+    # No set without a pending EPOCH_DONE
+    top.set_time(0x30)
+    assert top.read(0x0008) == (1, model.OKAY)
+
+    # Set and clear in one cycle: the set wins
+    top.status_write(2, epoch_end=True)
+    assert top.read(0x0008) == (3, model.OKAY)
+
+    # A clear of EPOCH_DONE in the snapshot's cycle comes too late to prevent the set
+    top.write(0x0008, 3)
+    top.set_time(0x40)
+    top.status_write(1, epoch_end=True)
+    assert top.history_overrun
+
+    # A clear of EPOCH_DONE one step earlier prevents it
+    top.write(0x0008, 3)
+    top.set_time(0x50)
+    top.write(0x0008, 1)
+    top.status_write(0, epoch_end=True)
+    assert not top.history_overrun
+
+    # axi_rst_n keeps the flags, rst_n clears them and keeps the history rows
+    top.status_write(0, epoch_end=True)
+    assert top.read(0x0008) == (3, model.OKAY)
+    top.reset("axi")
+    assert top.read(0x0008) == (3, model.OKAY)
+    history = list(top.history)
+    top.reset("core")
+    assert top.read(0x0008) == (0, model.OKAY) and top.history == history
+    assert top.revision == "B" and top.read(0x0014) == (0, model.OKAY)
+
+    # Revision A keeps bit 1 at 0 and ignores writes to it
+    top = sampling_top()
+    top.write(0x0010, 0x10)
+    top.set_time(0x10)
+    top.set_time(0x20)
+    top.status_write(2, epoch_end=True)
+    assert top.read(0x0008) == (1, model.OKAY)
+
+
+def test_rev_b_command_line():
+    resident, newcomer = keys_on_index(2)
+    lines = ["write 0x5100 0", "write 0x505C 0xFFFF", f"desc 0 {resident} 5000 1 0"]
+    lines += ["sweep 0"] * 15
+    lines += [f"desc 0 {newcomer} 64 1 0", "write 0x0010 1", "time 1", "time 2", "read 0x0008"]
+    for revision, replace, status in (("A", 0, 1), ("B", 1, 3)):
+        output = []
+        model.run_stream(lines, 16, output.append, revision=revision)
+        votes = [line for line in output if line.startswith("VOTE")]
+        assert f"replace={replace} stale=1" in votes[-1], votes[-1]
+        assert f"READ address=0008 data={status:08x} resp=0" in output
 
 
 # Runner
