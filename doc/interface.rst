@@ -730,3 +730,93 @@ and at the 162 ``clk`` edges that follow it, so the earliest handshake is at
 edge 163. These 163 edges are edge 0 itself, 2 cycles of reset staging and
 160 cycles for the vote-table clear. The latest edge at which READY rises is
 not fixed, so a master must wait for READY rather than count cycles.
+
+
+Revision B
+----------
+
+Revision B keeps every port, register and format above and changes two
+behaviours. You tell the steppings apart by ``STATUS`` bit 1, which can only
+be set in revision B, or by ``REPLACEMENTS`` counting a stale miss.
+
+Stale replacement
+~~~~~~~~~~~~~~~~~
+
+The vote update of revision B adds one case to the table in Vote update. It
+is decided on the forwarded entry e, so an age set by a sweep or an update
+one to three cycles earlier counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - New entry
+     - Candidate
+   * - hit: e.count not 0 and e.tag = t
+     - as revision A
+     - as revision A
+   * - stale miss: e.count not 0, e.tag not t, e.age = 15
+     - tag t, count L, age 0 (replacement)
+     - if L > floor
+   * - miss with e.count <= L (empty included)
+     - as revision A
+     - as revision A
+   * - other miss
+     - as revision A
+     - none
+
+The counters keep their definitions. ``REPLACEMENTS`` now includes every
+stale miss, so ``STALE_MISSES`` never exceeds it. A listed flow whose entry
+is taken this way stays in the list with its last count until the epoch ends,
+as it does after any replacement.
+
+History overrun
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+     - Reset
+   * - 0x0008
+     - ``STATUS``
+     - RW1C
+     - bit 0 ``EPOCH_DONE``, bit 1 ``HIST_OVERRUN`` (write 1 to clear), bit 2
+       ``SNAPSHOT_BUSY`` (RO)
+     - 0
+
+``HIST_OVERRUN`` is set when an epoch ends (the list is copied into the
+shadow) while the previous epoch's ``EPOCH_DONE`` is still 1, or is being set
+in that very cycle. The second case arises when an epoch end waits for the
+previous epoch's rows, because the held snapshot is then taken in the cycle in
+which that epoch's ``EPOCH_DONE`` is set. The flag stays set until software
+writes 1 to bit 1. A write of 0 to bit 1 leaves it, and a write of 1 to bit 0
+alone clears only ``EPOCH_DONE``, as in revision A. ``HIST_OVERRUN`` does not
+drive ``irq``, and ``irq`` remains ``EPOCH_DONE`` and ``IRQ_ENABLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - epoch end and a write of 1 to bit 1 in one cycle, ``EPOCH_DONE`` set
+     - the set wins, and ``HIST_OVERRUN`` stays 1
+   * - epoch end and a write of 1 to bit 0 in one cycle
+     - ``EPOCH_DONE`` is still 1 in that cycle, so ``HIST_OVERRUN`` is set
+   * - write of 1 to bit 0 one cycle or more before the epoch end
+     - nothing is set
+   * - ``STATUS`` read and ``HIST_OVERRUN`` set in one cycle
+     - order free, the read returns 0 or 1 in bit 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``HIST_OVERRUN``
+   * - ``rst_n``
+     - cleared, with the rest of ``STATUS``
+   * - ``axi_rst_n`` alone
+     - kept, and the first read after the reset returns it

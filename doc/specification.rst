@@ -817,10 +817,12 @@ tied and outputs free. In the pipe at least 30 spare OR2, AO22, NAND2 and NOR2
 cells stand within 10 um of the V4 logic (34 in r04). In the top, spares stand
 near the status register and the interrupt logic.
 
-``STATUS`` bit 1 is reserved in revision A and reads 0. The nets that
-revision B connects to keep their names through synthesis: ``vote_stale`` and
-``vote_replace`` in the pipe, and ``snapshot_taken``, the ``EPOCH_DONE`` flop
-output and the ``STATUS`` write strobe in the top.
+``STATUS`` bit 1 is reserved in revision A and reads 0. Synthesis keeps
+``vote_stale`` and ``vote_replace`` in the pipe by name, and the RTL marks
+``snapshot_taken`` in the top to be kept. The ``EPOCH_DONE`` flop and the
+snapshot's ``epoch_done`` flop are found by the register names that synthesis
+gives them. The ``STATUS`` write strobe is not a named net in revision A, so
+the ECO finds it inside the logic of the ``EPOCH_DONE`` clear.
 
 Revision B makes two changes, which await the customer's approval of the
 culprit policy. Both revisions ship.
@@ -830,15 +832,185 @@ culprit policy. Both revisions ship.
   ``vote_stale`` into ``vote_replace``. A replacement already writes the
   length as the new count, so nothing else changes.
 * History overrun: ``STATUS`` bit 1 is a sticky flag, set in an epoch-end
-  cycle in which ``EPOCH_DONE`` from the previous epoch is still set, and
-  cleared by a write of 1 to bit 1. Where a set and a clear meet, the set wins.
-  The edit uses a spare flop on a ``clk`` leaf near the status register and
-  spare gates for its set, clear and read path.
+  cycle in which ``EPOCH_DONE`` from the previous epoch is still set or is
+  being set, and cleared by a write of 1 to bit 1. Where a set and a clear
+  meet, the set wins. The edit uses a spare flop on an ungated ``clk`` leaf
+  near the status register and spare gates for its set, clear and read path.
 
 Only metal and via masks change. No instance is added, moved or resized, the
 clock tree stays as in revision A, and the front-end layers match. Each change
 is a script on revision A's routed database, equivalent to the changed RTL,
 and is signed off again with the same limits.
+
+
+Revision B
+----------
+
+Revision A's RTL and testbench stay as they are, because A's layout is built
+from them. Revision B's function is kept as two patches, ``eco/rtl.patch`` and
+``eco/tb.patch``, which ``make rev-b-rtl`` applies to a copy of ``rtl/`` and
+``tb/`` under the build folder. ``eco/README.rst`` says how you build and test
+that copy.
+
+Stale replacement
+~~~~~~~~~~~~~~~~~
+
+A miss on a resident whose forwarded age is 15 replaces it at once with the
+sample's tag, the length as its count, and age 0. Every other miss acts as in
+revision A. In the RTL the stale term is ORed into the replace select:
+
+::
+
+  vote_replace = (~vote_hit & count_within) | vote_stale
+
+``vote_stale`` already contains ``~vote_hit``, so this is one OR2. The rest
+follows from ``vote_replace`` as revision A built it. The result mux writes
+{tag, length, 0}, the decrement is decoded as neither hit nor replace and
+turns off, the forwarded resident flag follows the new count, the candidate
+is offered, and ``REPLACEMENTS`` counts the miss. ``STALE_MISSES`` keeps its
+definition, and every stale miss is now also a replacement.
+
+The age that decides is the forwarded one, so a sweep or an update in the
+three cycles before counts. The cases below are worked on a resident of count
+16,000 and a miss of length 700 by another flow. Distances are from the cycle
+in which the sweep reads the entry (its V2 cycle) to the V2 cycle of the miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Entry after
+     - Counted
+     - Candidate
+   * - miss, age 15 from the bank
+     - newcomer, 700, age 0
+     - miss, replacement, stale miss
+     - newcomer at 700, if above the floor
+   * - miss, age 14
+     - resident, 15,300, age 14
+     - miss
+     - none
+   * - sweep takes the age to 15, miss 1, 2 or 3 cycles later
+     - newcomer, 700, age 0 (the sweep's result is forwarded)
+     - miss, replacement, stale miss
+     - newcomer at 700
+   * - miss 4 or more cycles after that sweep
+     - newcomer, 700, age 0 (the bank holds age 15)
+     - miss, replacement, stale miss
+     - newcomer at 700
+   * - miss 0 to 2 cycles before that sweep
+     - resident, 15,300, age 15 (the sweep ages the miss's result)
+     - miss
+     - none
+   * - two misses in a row at age 15, the second of length 300
+     - newcomer, 400, age 0 (the second sees age 0 and subtracts)
+     - two misses, one replacement, one stale miss
+     - newcomer at 700, once
+   * - stale replacement, then a hit by the newcomer
+     - newcomer, 1,400, age 0
+     - miss, replacement, stale miss, hit
+     - newcomer at 700, then at 1,400
+   * - hit at age 15, then a miss of length 40 in the next cycle
+     - resident, count + length - 40, age 0
+     - hit, miss
+     - resident, for the hit only
+
+In the same cycle the sweep never reads the bank that the update reads, so a
+miss in the sweep's cycle moves the sweep to another bank and the entry is
+swept a few cycles after the miss. A stale term taken from the bank's read
+data instead of the forwarded entry would subtract at distances 1 to 3 and
+replace only at 4, which the cycle-exact vote bench shows.
+
+A flow that a stale replacement removes stays in the top's list with its last
+count until the epoch ends, because the newcomer's candidate carries another
+tag. This is the same as after any replacement in revision A.
+
+The OR sits in the V4 loop, between the forwarded age and the result
+register. Its cost against the 80 ps that revision A keeps there is given in
+V4 result register.
+
+History overrun
+~~~~~~~~~~~~~~~
+
+``HIST_OVERRUN`` (``STATUS`` bit 1) is one flop in the register file. It is
+set when ``snapshot_taken`` is high while ``EPOCH_DONE`` is 1 or the
+snapshot's ``epoch_done`` pulse is high, and it is cleared by a write of 1 to
+bit 1, with the same strobe as the ``EPOCH_DONE`` clear. The set wins over a
+clear in the same cycle, so no overrun is lost. The ``epoch_done`` term covers
+an epoch end that waits for the writer. Its snapshot is taken in the first
+cycle after the last row is written, which is the cycle of the previous
+epoch's ``epoch_done`` pulse, one cycle before ``EPOCH_DONE`` shows it. With
+``EPOCH_DONE`` alone that overrun would go unflagged.
+
+The flop must be clocked in every cycle with a snapshot and in every cycle
+with a ``STATUS`` write. It therefore takes ``clk`` with no gate. The clock
+gates that could stop it are the snapshot's shadow, writer and read gates,
+the merge's list gate, and the gates that synthesis puts on the register
+file's load enables of eight or more flops (``EPOCH_LENGTH``, ``HIST_SELECT``
+and the configuration bus registers). Each of these opens only for its own
+loads, so a flop behind one of them would miss either the snapshot or the
+write. ``axi_clk`` leaves are also wrong, because the set and the clear are
+``clk`` signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``HIST_OVERRUN``
+     - ``EPOCH_DONE``
+   * - epoch end, ``EPOCH_DONE`` clear
+     - 0
+     - 1 when the epoch is written
+   * - epoch end, ``EPOCH_DONE`` still set
+     - 1
+     - 1
+   * - write 1, then 0, then 0xFFFFFFFD
+     - kept
+     - 0
+   * - write 2
+     - 0
+     - kept
+   * - write 3 one cycle or more before the snapshot, ``EPOCH_DONE`` set
+     - 0
+     - 0, then 1 when the epoch is written
+   * - write 3 in the snapshot's cycle, ``EPOCH_DONE`` set
+     - 1 (the set wins)
+     - 0, then 1 when the epoch is written
+   * - write 3 after the snapshot, before the epoch is written
+     - 0
+     - 0, then 1 when the epoch is written
+   * - write 3 after the epoch is written
+     - 0
+     - 0
+   * - epoch end that waits for the previous epoch's rows, ``EPOCH_DONE`` clear
+     - 1
+     - 1
+   * - ``rst_n``
+     - 0
+     - 0
+   * - ``axi_rst_n`` alone
+     - kept
+     - kept
+
+Gate-level changes
+~~~~~~~~~~~~~~~~~~
+
+In the pipe, one spare OR2 takes the net that drives ``vote_replace`` in
+revision A and ``vote_stale``, and its output takes over every load of
+``vote_replace``. Those loads are the replace term of the result mux, the
+decrement select, the D logic of the forwarded resident flag, of the
+candidate flag and of the ``REPLACEMENTS`` pulse. If synthesis has rebuilt
+any of these from ``vote_hit`` and ``count_within`` rather than from the kept
+net, that copy needs the OR too, and the ECO must check the fanout of the
+kept net against this list before it edits.
+
+In the top, one spare flop and about six spare gates are used: the OR of the
+two ``EPOCH_DONE`` terms and its AND with ``snapshot_taken``, the NAND of the
+``STATUS`` write strobe with write data bit 1, the hold and set term, the AND
+with the core reset, and the term that puts the flag into read data bit 1 when
+``STATUS`` is selected. The spare flops give only QN, so the flag can be kept
+inverted to save an inverter. These counts are estimates from the RTL and not
+from revision A's netlist.
 
 
 RTL freeze
