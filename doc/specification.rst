@@ -750,10 +750,11 @@ V4 result register
 ~~~~~~~~~~~~~~~~~~
 
 Revision A closes the V4 result register with at least 80 ps of setup slack
-at SS. Revision B's replacement adds one spare OR2 on ``vote_replace``, and
+at SS. Revision B's replacement adds one spare OR2 in the replace decision, and
 one spare gate with its detour costs about 55 ps with LVT cells and more with
 RVT (estimate), which leaves about 25 ps for the change in extraction after the
-edit. At placement the V4 result registers have 176.0 ps of setup slack at SS
+edit. If the edit needs two spare NOR2 in series (see Gate-level changes), the
+second gate and detour are not covered by this margin. At placement the V4 result registers have 176.0 ps of setup slack at SS
 (r04, estimate with ideal clocks).
 
 
@@ -828,9 +829,10 @@ Revision B makes two changes, which await the customer's approval of the
 culprit policy. Both revisions ship.
 
 * Replacement of an old resident: a miss on a resident of age 15 replaces it
-  at once, otherwise it subtracts as before. The edit is one spare OR2 of
+  at once, otherwise it subtracts as before. In the RTL this is one OR of
   ``vote_stale`` into ``vote_replace``. A replacement already writes the
-  length as the new count, so nothing else changes.
+  length as the new count, so nothing else changes. In the netlist the OR
+  goes on the ``count_within`` node (see Gate-level changes).
 * History overrun: ``STATUS`` bit 1 is a sticky flag, set in an epoch-end
   cycle in which ``EPOCH_DONE`` from the previous epoch is still set or is
   being set, and cleared by a write of 1 to bit 1. Where a set and a clear
@@ -995,14 +997,24 @@ write. ``axi_clk`` leaves are also wrong, because the set and the clear are
 Gate-level changes
 ~~~~~~~~~~~~~~~~~~
 
-In the pipe, one spare OR2 takes the net that drives ``vote_replace`` in
-revision A and ``vote_stale``, and its output takes over every load of
-``vote_replace``. Those loads are the replace term of the result mux, the
-decrement select, the D logic of the forwarded resident flag, of the
-candidate flag and of the ``REPLACEMENTS`` pulse. If synthesis has rebuilt
-any of these from ``vote_hit`` and ``count_within`` rather than from the kept
-net, that copy needs the OR too, and the ECO must check the fanout of the
-kept net against this list before it edits.
+In the RTL, ``count_within`` appears only inside ``vote_replace``, and
+``vote_stale`` already contains ``~vote_hit``. Revision B is therefore
+revision A with ``count_within`` replaced by ``count_within | vote_stale``,
+and one OR2 at the node that forms ``count_within`` is the whole edit,
+provided every load of that node takes the OR's output.
+
+One OR2 on the named net ``vote_replace`` is not enough, because synthesis
+keeps the net but not its use. In the synthesized pipe, ``vote_replace`` has 9
+loads, its unbuffered driver 8 more, and the decrement is decoded by its own
+AND3 from the hit term and the two terms that form ``~count_within``. That
+AND3 feeds the tag-select and candidate tree. An OR2 on ``vote_replace``
+alone then writes the old tag with a mixed count and offers no candidate.
+The ECO has to find the ``count_within`` node in the final netlist (in the
+synthesized pipe, ``~count_within`` is the AND of an OR2 and an OR4 that feed
+only the AOI21 before ``vote_replace`` and the decrement's AND3) and gate it,
+for example with two spare NOR2 that form ``OR2 output & ~vote_stale``. The
+equivalence of the edited netlist with revision B's RTL then decides, and
+``eco/README.rst`` gives the simulation that backs this reading.
 
 In the top, one spare flop and about six spare gates are used: the OR of the
 two ``EPOCH_DONE`` terms and its AND with ``snapshot_taken``, the NAND of the

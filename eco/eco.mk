@@ -33,11 +33,14 @@ rev-b-bench-pipe: rev-b-rtl
 	signoff run signoff/ccs_pipe_b_function.toml --only design,bench -j $(REV_B_CORES) \
 	  -D rev_b=$(REV_B) --out $(REV_B_SIGNOFF)/bench_pipe
 
-# Revision A's bench on revision B's RTL. Runs whose outcome the change moves fail here by design,
-# and eco/README.rst lists them.
+# Revision A's bench on revision B's RTL. The vote run checks a stale miss by revision A's rule, so
+# it must fail here and every other run must pass. The verdict comes from the expected outcomes.
+REV_B_A_FAILS := test=vote
+
 rev-b-a-tests: rev-b-rtl
-	signoff run signoff/ccs_top_b_function.toml --only bench -j $(REV_B_CORES) \
-	  -D rev_b=$(REV_B) -D design_file=design_a_tests.json --out $(REV_B_SIGNOFF)/a_tests || true
+	-signoff run signoff/ccs_top_b_function.toml --only bench -j $(REV_B_CORES) \
+	  -D rev_b=$(REV_B) -D design_file=design_a_tests.json --out $(REV_B_SIGNOFF)/a_tests
+	python3 eco/expect_runs.py $(REV_B_SIGNOFF)/a_tests/report.json --fail $(REV_B_A_FAILS)
 
 # Cycle-exact vote cases on the vote pipeline alone
 rev-b-vote-unit: rev-b-rtl
@@ -48,5 +51,5 @@ rev-b-vote-unit: rev-b-rtl
 	$(REV_B)/vote_unit/Vccs_vote_tb | tee $(REV_B)/vote_unit_run.log
 	grep -q "^BENCH PASS" $(REV_B)/vote_unit_run.log && ! grep -q "^MISMATCH" $(REV_B)/vote_unit_run.log
 
-rev-b-function: rev-b-vote-unit rev-b-bench rev-b-bench-pipe
-	@echo "rev-b: vote pipeline bench, top and pipe bench runs passed"
+rev-b-function: rev-b-vote-unit rev-b-bench rev-b-bench-pipe rev-b-a-tests
+	@echo "rev-b: vote pipeline bench, top and pipe bench runs, and revision A's runs on revision B as expected"

@@ -1,0 +1,262 @@
+Revision B
+==========
+
+Revision B is a metal-only stepping of revision A. It replaces a stale vote
+resident at once and adds a sticky history-overrun flag to ``STATUS``. The
+function is given in Vyatka-CCS specification (Revision B) and Vyatka-CCS
+interface (Revision B).
+
+Revision A's ``rtl/`` and ``tb/`` stay as they are, because A's layout is
+built from them. Revision B's RTL and testbench are kept here as patches that
+``make`` applies to a copy, and the metal-only edit of A's routed database is
+a separate script that must be equivalent to the patched RTL.
+
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco/rtl.patch``
+     - ``ccs_vote.sv`` (``vote_stale`` ORed into ``vote_replace``),
+       ``ccs_regfile.sv`` (``HIST_OVERRUN`` flop, set, clear and read) and
+       ``ccs_top.sv`` (``snapshot_taken`` to the register file)
+   * - ``eco/tb.patch``
+     - the bench's revision B rule and overrun model, the runs
+       ``rev_b_vote`` and ``rev_b_overrun`` (``tb/ccs_tb_rev_b.svh``), a check
+       of the overrun flag after epochs of length 1, and the cycle-exact vote
+       bench ``tb/ccs_vote_tb.sv``
+   * - ``eco/eco.mk``
+     - the targets below, included by the Makefile
+   * - ``eco/rev_b_design.py``
+     - writes the copy's design descriptions from ``design.json`` and
+       ``designs/ccs_pipe.json``
+   * - ``eco/expect_runs.py``
+     - compares a bench report with the runs that must fail
+   * - ``signoff/ccs_top_b_function.toml``, ``signoff/ccs_pipe_b_function.toml``
+     - design and bench of the copy, with the locked limits included
+
+
+Building and running
+--------------------
+
+The targets write into ``$(BUILD)/rev_b``. Set ``BUILD`` to a folder of your
+own while a physical run uses ``build/``, for example
+``make BUILD=/tmp/ccs rev-b-function``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+   * - ``rev-b-rtl``
+     - copies ``rtl/`` and ``tb/`` (and ``tb/`` again as ``tb_a``), applies
+       both patches with ``patch -p1 --fuzz=0``, stops at the first hunk that
+       does not apply, and writes ``design.json``, ``ccs_pipe.json`` and
+       ``design_a_tests.json`` into the copy
+   * - ``rev-b-bench``
+     - ``signoff run signoff/ccs_top_b_function.toml --only design,bench``
+       on the copy, 12 runs
+   * - ``rev-b-bench-pipe``
+     - the same with the pipe as ``dut.u_pipe0``
+   * - ``rev-b-a-tests``
+     - revision A's bench on revision B's RTL. ``test=vote`` must fail and
+       the other nine runs must pass
+   * - ``rev-b-vote-unit``
+     - builds ``tb/ccs_vote_tb.sv`` with ``ccs_vote`` alone in Verilator and
+       runs it
+   * - ``rev-b-function``
+     - all of the above
+
+The signoff configurations find the copy through the variable ``rev_b``
+(``-D rev_b=FOLDER``) and the description through ``design_file``. They run
+only ``design`` and ``bench``. The ECO's own sign-off configuration, with the
+same limits, a ``[frozen]`` table and the routed database, is not part of
+this folder.
+
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``+test=rev_b_vote``
+     - Four residents aged to 15 and one to exactly 14 on pipe 2, then with
+       the sweep stopped: a miss at age 15 replaces and offers the newcomer,
+       a miss at age 14 subtracts, two misses in a row (the second subtracts),
+       a replacement then a hit by the newcomer, a hit then a miss on an aged
+       resident, the candidates checked in the list and the history. Then
+       misses every other cycle while a pass takes the age-14 resident to 15,
+       checked for one stale replacement with consistent counts.
+   * - ``+test=rev_b_overrun``
+     - Set, clear by bit 1 alone, writes that leave the flag, no set without
+       a pending ``EPOCH_DONE``, 32 trials of a write of 3 stepped by one
+       ``clk`` cycle across the snapshot (exactly one must leave both flags
+       set), a snapshot held by the writer, ``axi_rst_n`` and ``rst_n`` in
+       traffic with an access right after each, and the flag after the reset.
+   * - ``tb/ccs_vote_tb.sv``
+     - A resident aged to 14, and a miss whose table read comes 2 cycles
+       before to 5 cycles after the sweep's read of the entry in the pass that
+       takes it to 15. Also two misses in a row, a replacement then a hit,
+       a hit then a miss at age 15, and a miss at age 15 from the bank.
+   * - revision A runs in revision B's bench
+     - unchanged, except that the scoreboard uses the revision B rule and
+       ``STATUS`` compares include ``HIST_OVERRUN``
+
+The top-level run cannot show at which cycle the sweep reaches an entry, so
+it checks the forwarded-age case only for a consistent result. The vote bench
+drives ``ccs_vote`` at known cycles, and its boundary (distance 0 subtracts,
+distance 1 replaces) pins the sweep's cycle, so it is the test of the
+forwarding distances 1 to 3. It runs under ``make`` and not under signoff,
+so it does not count for coverage or mutants.
+
+
+Results
+-------
+
+These runs were made on the patches of commit ``74bba90`` (bench) and
+``60904b2`` (RTL), with ``rtl/`` and ``tb/`` as of ``b4ea994``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - revision B bench on revision B (``rev-b-bench``)
+     - PASS, 12 of 12 runs, design check PASS, 12.6 s of simulation for all
+       runs together (revision A's 10 runs take 11.1 s)
+   * - cycle-exact vote bench on revision B (``rev-b-vote-unit``)
+     - PASS, 12 trials, 0 mismatches
+   * - revision A bench on revision A (``signoff/ccs_top.toml`` and
+       ``signoff/ccs_pipe.toml``, ``--only bench``)
+     - PASS, 10 of 10 runs at each level
+   * - revision A bench on revision B (``rev-b-a-tests``)
+     - ``test=vote`` fails as expected, 9 runs pass
+   * - revision B bench on revision A's RTL
+     - ``vote``, ``epoch``, ``rev_b_vote`` and ``rev_b_overrun`` fail
+   * - vote bench on revision A's ``ccs_vote.sv``
+     - fails at distances 1 to 5 and in every replacement case
+   * - vote bench with ``vote_stale`` taken from the bank's read data
+     - fails at distances 1 to 3 only
+   * - revision B bench with the clear winning over the set
+     - ``rev_b_overrun`` fails in the set-and-clear trials
+   * - revision B bench without the done-pulse term
+     - ``rev_b_overrun`` fails at the snapshot held by the writer
+   * - model self-tests with the stale rule or the pending term removed
+     - five and one revision B tests fail
+
+The probes in the last five rows were edited copies, run once and not kept.
+
+In revision A's bench on revision B, ``test=vote`` fails at its stale-miss
+check. That check expects revision A's subtraction (a miss on an entry of age
+15 leaves count 4,990), and revision B replaces the entry (count 10), which
+also adds one to ``REPLACEMENTS`` and to ``CANDIDATES``. No other revision A
+run reaches a resident of age 15 with a miss, and none reads ``STATUS`` after
+two epochs without a clear, so they pass.
+
+
+Failing cases found in the design
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing case
+     - Fix
+     - Test
+   * - A stale term from the bank's read data misses an age set by the sweep
+       1 to 3 cycles earlier, and the miss subtracts.
+     - The stale term is formed from the forwarded entry, as revision A
+       already does.
+     - vote bench, distances 1 to 3 (fails with the bank's age)
+   * - A miss 0 to 2 cycles before the sweep's read races it, and the sweep
+       could age the old entry over the miss's result.
+     - The sweep takes the update's result by forwarding, as in revision A,
+       and in the miss's own cycle it takes another bank.
+     - vote bench, distances -2 to 0
+   * - The second of two misses in a row could see the stale age again and
+       replace a second time.
+     - The forwarded result of the replacement has age 0.
+     - vote bench and ``rev_b_vote``, two misses in a row
+   * - A hit one cycle before a miss on an aged resident.
+     - The hit's forwarded age 0 makes the miss subtract.
+     - vote bench and ``rev_b_vote``, hit then miss
+   * - A snapshot held back by the writer is taken in the cycle of the last
+       epoch's done pulse, one cycle before ``EPOCH_DONE`` is 1, so the
+       overrun went unflagged with ``EPOCH_DONE`` alone.
+     - The pulse is ORed into the pending term.
+     - ``rev_b_overrun``, epoch end during the write (fails without the term)
+   * - A clear of ``HIST_OVERRUN`` in the set's cycle would lose the overrun.
+     - The set wins.
+     - ``rev_b_overrun``, set and clear trials (fails with the clear winning)
+   * - A flop behind any clock gate of the band misses either the snapshot
+       or the write.
+     - The flag takes ``clk`` with no gate.
+     - none in simulation, see Open points
+   * - One OR2 on the named net ``vote_replace`` does not give revision B in
+       the netlist (see Gate-level change).
+     - The OR goes on the ``count_within`` node.
+     - gate-level simulation of the vote bench, see below
+   * - Revision A's bench expects ``STATUS`` = 1 after a snapshot.
+     - Revision B's bench models ``HIST_OVERRUN`` in every ``STATUS``
+       compare.
+     - every run of revision B's bench
+
+
+Gate-level change
+-----------------
+
+Pipe. The RTL edit is one OR. Because ``count_within`` is used only inside
+``vote_replace``, revision B equals revision A with ``count_within`` replaced
+by ``count_within | vote_stale``. The netlist edit is one OR2 (or two NOR2)
+on the node that forms ``count_within``, with every load of that node moved
+to it. The named net ``vote_replace`` is the wrong place. In the pipe
+synthesized by the flow, it has 9 loads and its unbuffered driver 8 more,
+while the decrement is decoded by a separate AND3 from the hit term and the
+two terms of ``~count_within``, and that AND3 drives the tag select and the
+candidate flag. There ``~count_within`` is the AND of an OR2 and an OR4, each
+with exactly two loads (the AOI21 before ``vote_replace`` and that AND3). One
+workable edit is two spare NOR2 that form ``OR2 output & ~vote_stale`` and
+drive both loads.
+
+This was checked on ``ccs_vote`` synthesized alone with ``flow/synth.tcl`` and
+simulated with the vote bench, using cell models written by Yosys from the
+kit's Liberty. The netlist of revision B's RTL passes, revision A's fails as
+its RTL does, A's netlist with one OR2 on ``vote_replace`` fails (old tag,
+count 15,356, no candidate), and A's netlist with one OR2 on the
+``count_within`` node passes. Instance names in the whole pipe differ from
+the module's, and this simulation is no proof. The ECO's equivalence and RTL
+checks against revision B's RTL decide.
+
+Top. One spare flop and about six spare gates: OR2 of ``epoch_done_q`` and
+the snapshot's ``epoch_done``, its AND with ``snapshot_taken``, a NAND of the
+``STATUS`` write strobe with write data bit 1, the hold-or-set term, the AND
+with the core reset, and the term that puts the flag on read data bit 1 when
+``STATUS`` is read. The ``STATUS`` write strobe is not a named net, so a few
+more gates are needed if the ``EPOCH_DONE`` clear logic offers no node equal
+to ``start & request_write & status_write``. The spare flops give only QN,
+and keeping the flag inverted saves an inverter. These counts come from the
+RTL, not from the top's netlist, which was not synthesized for this.
+
+
+Open points
+-----------
+
+* The spare flops that commit ``c496349`` adds beside the status register
+  take the nearest free-running leaf, found as a clock net with a port. That
+  test also accepts ``axi_clk``, and the anchors include the ``irq`` flop,
+  which is on ``axi_clk``. The ECO must use a spare flop on an ungated
+  ``clk`` leaf and check this before it edits.
+* Two NOR2 in series on the V4 loop cost more than the one gate for which
+  revision A keeps 80 ps of slack at SS.
+* ``rev-b-bench`` runs ``design`` and ``bench`` only. Coverage, mutants and
+  gate simulation of revision B were not run.
+* The bench now has 12 runs, the most that signoff allows, so a further
+  revision B run must join one of these.
+* ``ci.mk`` does not run the revision B targets.
