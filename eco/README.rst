@@ -120,8 +120,10 @@ so it does not count for coverage or mutants.
 Results
 -------
 
-These runs were made on the patches of commit ``74bba90`` (bench) and
-``60904b2`` (RTL), with ``rtl/`` and ``tb/`` as of ``b4ea994``.
+The first four rows come from one ``make rev-b-function`` at commit
+``6f7eaf8`` (3 min 35 s with 3 cores), whose patches are those of commits
+``60904b2`` (RTL) and ``74bba90`` (bench), with ``rtl/`` and ``tb/`` as of
+``b4ea994``. Revision A's own bench was run on the same ``rtl/`` and ``tb/``.
 
 .. list-table::
    :header-rows: 1
@@ -129,15 +131,17 @@ These runs were made on the patches of commit ``74bba90`` (bench) and
    * - Run
      - Result
    * - revision B bench on revision B (``rev-b-bench``)
-     - PASS, 12 of 12 runs, design check PASS, 12.6 s of simulation for all
-       runs together (revision A's 10 runs take 11.1 s)
+     - PASS, 12 of 12 runs, design check PASS, 13.2 s of simulation for all
+       runs together (revision A's 10 runs took 11.1 s in their own run)
+   * - revision B bench with the pipe as its instance (``rev-b-bench-pipe``)
+     - PASS, 12 of 12 runs, design check PASS, 11.5 s of simulation
    * - cycle-exact vote bench on revision B (``rev-b-vote-unit``)
      - PASS, 12 trials, 0 mismatches
+   * - revision A bench on revision B (``rev-b-a-tests``)
+     - ``test=vote`` fails as expected, 9 runs pass
    * - revision A bench on revision A (``signoff/ccs_top.toml`` and
        ``signoff/ccs_pipe.toml``, ``--only bench``)
      - PASS, 10 of 10 runs at each level
-   * - revision A bench on revision B (``rev-b-a-tests``)
-     - ``test=vote`` fails as expected, 9 runs pass
    * - revision B bench on revision A's RTL
      - ``vote``, ``epoch``, ``rev_b_vote`` and ``rev_b_overrun`` fail
    * - vote bench on revision A's ``ccs_vote.sv``
@@ -151,7 +155,7 @@ These runs were made on the patches of commit ``74bba90`` (bench) and
    * - model self-tests with the stale rule or the pending term removed
      - five and one revision B tests fail
 
-The probes in the last five rows were edited copies, run once and not kept.
+The probes in the last six rows were edited copies, run once and not kept.
 
 In revision A's bench on revision B, ``test=vote`` fails at its stale-miss
 check. That check expects revision A's subtraction (a miss on an entry of age
