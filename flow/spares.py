@@ -140,12 +140,16 @@ def add_spares(block, anchors, ungated_first=True):
             x = int(cx + (index % 6 - 3) * dbu)
             y = int(cy + (index // 6 - 3) * row_height)
             spares.gate(f"{label}_{index}", kind, low, x, y)
-        # Flops for a revision B register take the nearest free-running leaf, since a gated one can stop in
-        # the cycles that the new register must see
+        # Flops for a revision B register hang on the clk port's own net, since a gated leaf can stop in the
+        # cycles that the new register must see, and axi_clk is not the status register's clock
+        port_leaves = [leaf for leaf in leaves if leaf[0] == 0 and
+                       any(term.getName() == "clk" for term in leaf[2].getBTerms())]
+        if flops and not port_leaves:
+            raise SystemExit("spares: no register hangs on the clk port for the spare flops of " + label)
         for index in range(flops):
             x = int(cx + (index % 4 - 2) * 2 * dbu)
             y = int(cy + 4 * row_height)
-            spares.flop(f"{label}_{index}", low, nearest_leaf(leaves, x, y, True), x, y)
+            spares.flop(f"{label}_{index}", low, nearest_leaf(port_leaves, x, y, True), x, y)
         print(f"spares: {per_kind * len(ECO_GATES)} gates and {flops} flops beside {len(insts)} cells of {label} "
               f"at {cx / dbu:.1f} {cy / dbu:.1f}")
 
