@@ -6,7 +6,10 @@ plan alone, by working concrete cases through it. Each row below gives the
 failing case that was shown, its severity, the change made or the reason for
 none, and the test or run that covers it. Rows DR1 to DR19 come from the
 review of the architecture. Rows R2-1 to R2-4 come from a second review of the
-plan and change it where they say so.
+plan and change it where they say so. Rows RB1 to RB4 come from a review of
+revision B, which changes the architecture; its reviewer had no part in the
+change and worked its cases through the plan, the patches and revision A's
+synthesized and routed pipe of r19.
 
 A test is named by the testbench's run (``test=NAME``), with the part of the
 run in parentheses, and a run of the flow by its run record (r01 to r08). A
@@ -238,3 +241,50 @@ reference model was run in full and printed LFSR POLY PASS.
      - ``test=reset`` (no replay after rst_n): ``rst_n`` after one to four
        accesses, the last a write of ``IRQ_ENABLE`` = 1, then ``IRQ_ENABLE``
        read back as 0
+   * - RB1
+     - On the routed pipe of r19 at SS, the ``count_within`` node arrives at
+       909.3 ps and ``vote_stale`` at 977.0 ps. Gating the node with
+       ``vote_stale`` by two spare NOR2, as first planned, leaves -12.8 ps at
+       ``offer_tag[11]_reg`` before any wire, and about -52 ps with the wire
+       to the nearest spares. An ECO may not resize anything, so this cannot
+       be closed.
+     - high
+     - The node is gated with the age term ahead of ``vote_stale`` (the NAND
+       of resident and age 15, at 774.4 ps) by a spare NAND2 and a second
+       NAND2 as an inverter, which is revision B exactly because both loads
+       already AND with the miss: +44.5 ps before wires. The specification
+       gives arrival times for the V4 edit.
+     - planned: the pipe's revision B ECO with its slack report and its own
+       ``signoff run``; the same cone simulation found no mismatch against
+       revision B on 3,000 vectors
+   * - RB2
+     - ``vote_replace`` is gone from the placed and routed pipe (the timing
+       repair removes its buffer), so an ECO that looks it up by name finds
+       nothing, and the spare cluster anchored on it and ``vote_stale`` stands
+       19.8 to 26.4 um from the changed gates, where 30 should stand within
+       10 um.
+     - medium
+     - The ECO finds the node by structure and stops if the pattern or the
+       load counts differ. The specification states the distance as open until
+       the cluster is anchored on the changed gates.
+     - planned: the ECO's own assertions and the equivalence of revision B's
+       netlist with its RTL; the spare distance in the next pipe build
+   * - RB3
+     - The interface said that a write of 1 to ``STATUS`` bit 0 one cycle or
+       more before an epoch end sets nothing. With a snapshot held back for
+       the previous epoch's rows, the snapshot is taken in the cycle of that
+       epoch's ``epoch_done`` pulse, so ``HIST_OVERRUN`` is set.
+     - low
+     - The interface row now gives the held-snapshot case, as the
+       specification already did.
+     - planned: a trial in ``test=rev_b_overrun`` (a write of 1 to bit 0
+       during the previous epoch's row writes, then a held snapshot)
+   * - RB4
+     - ``TOP_ID`` and ``TOP_PARAMS`` read the same in both revisions, so
+       software cannot tell the steppings apart without side effects.
+     - low
+     - No third change without the customer's approval. The interface gives
+       the probe (one epoch's overrun, then a write of 1 to bit 1) and its
+       cost.
+     - none needed for the function; the probe is ``test=rev_b_overrun``'s
+       set and clear

@@ -797,6 +797,11 @@ writes 1 to bit 1. A write of 0 to bit 1 leaves it, and a write of 1 to bit 0
 alone clears only ``EPOCH_DONE``, as in revision A. ``HIST_OVERRUN`` does not
 drive ``irq``, and ``irq`` remains ``EPOCH_DONE`` and ``IRQ_ENABLE``.
 
+``TOP_ID`` and ``TOP_PARAMS`` read the same in both revisions. Software that
+must know the stepping can let one epoch end while ``EPOCH_DONE`` is still
+set and read ``HIST_OVERRUN``, which stays 0 in revision A. The probe costs
+one epoch's overrun and a write of 1 to bit 1 to clear it.
+
 .. list-table::
    :header-rows: 1
 
@@ -807,7 +812,9 @@ drive ``irq``, and ``irq`` remains ``EPOCH_DONE`` and ``IRQ_ENABLE``.
    * - epoch end and a write of 1 to bit 0 in one cycle
      - ``EPOCH_DONE`` is still 1 in that cycle, so ``HIST_OVERRUN`` is set
    * - write of 1 to bit 0 one cycle or more before the epoch end
-     - nothing is set
+     - nothing is set, unless the previous epoch's ``EPOCH_DONE`` is being
+       set in the epoch-end cycle (a snapshot held back for the previous
+       epoch's rows), which sets ``HIST_OVERRUN``
    * - ``STATUS`` read and ``HIST_OVERRUN`` set in one cycle
      - order free, the read returns 0 or 1 in bit 1
 

@@ -634,6 +634,19 @@ south under the descriptor pins. The FIFO and hash sit mid-height, and the
 candidate buffer and boundary flops sit at the north edge. Descriptor pins are
 on the south edge and every other pin is on the north edge, on M5.
 
+The threshold array is laid out by entry. Each entry's clock gate and its 20
+registers form one block of 3 by 7 slots (4.05 um by 1.89 um), with the gate
+in the middle and bit b in the same slot of every block, and the 128 blocks
+stand on a grid of 8 columns by 16 rows, one column for each value of the
+queue's low three bits. The grid covers the box that a first global placement
+gives the array, and the rest of the design is then placed again around the
+blocks. Each gate (``ICGx4``) drives its registers without a clock tree, and
+their gated net is routed on the signal layers. Left to the placer, the array
+came out by bit, each entry's registers spread over about 100 um, so that
+without a tree under the gates the entries' clock slew was 489.6 ps at TT
+(r19), and with a tree under each gate the array's patch did not route (r16,
+r20).
+
 Macros are never rotated, because their pins and power stripes are on M4,
 which is horizontal. Every macro input has a 50 ps hold requirement, so the
 cell area next to each macro's pin edge is kept below about 60% to leave room
@@ -815,12 +828,18 @@ the spares must stay at or above 3% after both. The placed runs r04 and r05
 were made before this sizing, with spares at 3% of the logic area. Spares
 include flops on the existing clock leaves and in the scan chains, with inputs
 tied and outputs free. In the pipe at least 30 spare OR2, AO22, NAND2 and NOR2
-cells stand within 10 um of the V4 logic (34 in r04). In the top, spares stand
+cells must stand within 10 um of the gates that revision B changes. The ECO
+cluster is placed at the cells on ``vote_stale``, which lie about 20 um from
+those gates in r19, so that its 36 cells stand 19.8 to 26.4 um from them, and
+only the grid's clusters give 24 within 10 um. This is open until the cluster
+is anchored on the changed gates themselves. In the top, spares stand
 near the status register and the interrupt logic.
 
 ``STATUS`` bit 1 is reserved in revision A and reads 0. Synthesis keeps
-``vote_stale`` and ``vote_replace`` in the pipe by name, and the RTL marks
-``snapshot_taken`` in the top to be kept. The ``EPOCH_DONE`` flop and the
+``vote_stale`` and ``vote_replace`` in the pipe by name, but the placement's
+timing repair removes the buffer on ``vote_replace``, so that the net is gone
+from the placed and routed pipe (r19, r23) and only ``vote_stale`` is found by
+name there. The RTL marks ``snapshot_taken`` in the top to be kept. The ``EPOCH_DONE`` flop and the
 snapshot's ``epoch_done`` flop are found by the register names that synthesis
 gives them. The ``STATUS`` write strobe is not a named net in revision A, so
 the ECO finds it inside the logic of the ``EPOCH_DONE`` clear.
@@ -1011,8 +1030,16 @@ AND3 feeds the tag-select and candidate tree. An OR2 on ``vote_replace``
 alone then writes the old tag with a mixed count and offers no candidate.
 The ECO has to find the ``count_within`` node in the final netlist (in the
 synthesized pipe, ``~count_within`` is the AND of an OR2 and an OR4 that feed
-only the AOI21 before ``vote_replace`` and the decrement's AND3) and gate it,
-for example with two spare NOR2 that form ``OR2 output & ~vote_stale``. The
+only the AOI21 before ``vote_replace`` and the decrement's AND3) and gate it.
+Gating it with ``vote_stale`` itself misses setup: on the routed pipe of r19
+at SS the node arrives at 909.3 ps and ``vote_stale`` at 977.0 ps, so two
+spare NOR2 there leave -12.8 ps without wires. The edit therefore uses the
+age term ahead of ``vote_stale``, the NAND of resident and age 15, which
+arrives at 774.4 ps: a spare NAND2 of the OR2's output with it and a second
+NAND2 as an inverter, driving the AND3 and the AOI21. Both loads already AND
+with the miss, so this is revision B exactly, with +44.5 ps of slack before
+wires. The ECO must find these cells by structure and stop when the pattern
+differs. The
 equivalence of the edited netlist with revision B's RTL then decides, and
 ``eco/README.rst`` gives the simulation that backs this reading.
 
