@@ -199,6 +199,16 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after 14 passes; routing, drc and lvs pass
      - 7,347.9
 
+   * - `r23 <r23_threshold_array_blocks.rst>`_
+     - ccs_pipe of b4ea994 by make at b625576: threshold array laid out by entry, RC calibrated at global route
+     - GDS, signoff run (SIGNOFF OPEN: slack, clocks, electrical open)
+     - -55.7
+     - -158
+     - -3.2
+     - 0
+     - 0 router after 7 passes; routing, drc and lvs pass
+     - 7,255.9
+
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
@@ -225,3 +235,8 @@ recorded in `r17 <r17_routed_timing_and_top_tree.rst>`_: until commit ``96928b0`
 timing had no wire parasitics, so its r16 figures were too good; the top's run on the r16 layout gave
 SIGNOFF FAIL with every DRC marker inside the pipes; the top's r16 tree had its root in a channel and
 366 ps of skew at SS.
+
+The seventh routability attempt on the threshold array is recorded in `r23 <r23_threshold_array_blocks.rst>`_:
+each entry's gate and registers are laid out as one block, the entries' clock slew falls from 489.6 ps
+to 26.7 ps (estimate), the detailed route ends clean after 7 passes, and signoff leaves three setup
+endpoints at -55.7 ps, hold at -3.2 ps and 27 spare flops' clock pins at 93.7 ps open.

@@ -1,0 +1,158 @@
+r23: the threshold array laid out by entry, and repair at global route on calibrated wires
+==========================================================================================
+
+The RTL is that of ``b4ea994``. The pipe was built by ``make route-pipe`` (8 threads for placement, 4
+for the tree, 8 for the route) in a build folder of its own: the stages up to global placement at commit ``6051168``, placement at
+``b242c2b``, the tree at ``072700a`` and the route at ``b625576``, and finished by ``make final-pipe views-pipe
+skew-pipe``. This is the seventh routability attempt on the threshold array, and the first that
+changes how the array is placed.
+
+Cause
+-----
+
+The 128 threshold entries each have a clock gate of their own over 20 registers. Global placement
+lays the array out by bit: each bit's 128 registers sit beside that bit's read logic, so that each
+entry's 20 registers spread over a median of 101 um (half perimeter) and its gate's net is the
+longest clock net of the block. On the placed pipe of r19::
+
+    entries 128 regs 2560 gates 128 {'ICGx2_ASAP7_75t_L'}
+    array bbox x 24.2-71.8 y 2.2-84.2
+    entry half-perimeter spans: min 82.4 median 101.4 max 115.3
+
+With a tree under each gate, the 408 tree buffers and their via stacks to the clock layers held the
+array's patch unroutable (r16, r20). Without one, the gate drove 20 registers over 100 um: 489.6 ps
+of clock slew at TT (r19). Cloning each gate by location would not have helped, because the bits of
+one entry are far apart: clusters of 5 registers still spanned a median of 42.8 um, and of 3, 19.4 um.
+
+Fix
+---
+
+``flow/array_place.tcl`` lays out each gate that matches ``ARRAY_GATES`` with its own registers as
+one block of 3 by 7 slots (4.05 x 1.89 um), the gate (sized to ``ICGx4``) in the middle and bit b in
+the same slot of every block, on a grid of 8 by 16 blocks over the box that the first global
+placement gave the array, one column a value of the queue's low three bits. The blocks are held
+FIRM while the rest is placed again, then released. A gated net within 10 um is routed on the signal
+layers (``CLOCK_LOCAL_UM``), and a gate keeps its tree unless its registers lie within 12 um
+(``SMALL_GATE_SPAN_UM``; the threshold read port's 20 spread registers on one gate read 111.6 ps
+without a tree in the first tree of this run, which was rebuilt). Other changes in this run:
+
+- the spares go in before the port buffers and ``repair_design``, so that ``scan_en`` is buffered to
+  their SE pins too;
+- port registers further than 25 ps from the mean insertion move to a leaf of their own tree nearer
+  the mean (``flow/port_leaves.tcl``);
+- the signal layers' RC at global route is calibrated against r19's extraction, and the repair there
+  keeps 10 ps of setup margin.
+
+The RC calibration compared r19's global-route estimate, written as SPEF by ``estimate_parasitics
+-global_routing -spef_file``, with its extracted SPEF, net by net (23,925 nets over 0.5 fF)::
+
+    est C  0.5-2 fF:  14958 nets  C ext/est median 0.864  R ext/est median 0.822
+    est C    2-5 fF:   4053 nets  C ext/est median 1.062  R ext/est median 0.921
+    est C   5-10 fF:   2118 nets  C ext/est median 1.124  R ext/est median 0.954
+    est C  10-20 fF:   2361 nets  C ext/est median 1.155  R ext/est median 0.987
+    est C    >20 fF:    435 nets  C ext/est median 1.179  R ext/est median 0.970
+
+Capacitance is scaled by 1.12 and resistance by 0.95 on M2 to M7, for the nets over 2 fF that set the
+paths.
+
+Results
+-------
+
+On the placed pipe every entry's registers lie within 4.3 um of each other and 2.2 um of their gate.
+Clock slew at the entries' pins on the tree's estimate, at TT::
+
+    r23: entry clock pins 2560, worst slew 26.7 ps, 0 over 60 ps
+    r19: entry clock pins 2560, worst slew 239.4 ps, 2560 over 60 ps
+
+Stage figures::
+
+    timing: setup WNS 53.0 ps, TNS 0.0 ps at SS; hold WNS -14.5 ps at FF, 11.8 ps at SS     (placed)
+    cts: after repair, setup WNS -78.1 ps, TNS -283.5 ps at SS; hold WNS 2.3 ps at FF, 19.3 ps at SS
+    route: global route, setup WNS -135.6 ps, TNS -6944.1 ps at SS; hold WNS 1.4 ps at FF, 15.9 ps at SS
+    route: global route after repair, setup WNS -27.1 ps, TNS -95.2 ps at SS; hold WNS 2.6 ps at FF, 18.5 ps at SS
+
+The worst path after the repair at global route runs from ``u_intake.queue_low[4]_reg`` through the
+one-hot threshold read to ``u_intake.slot_select1[1]_reg``.
+
+The detailed route ended with no violation after 7 passes, in 40 minutes at 8 threads (r19: 14 passes,
+72 minutes). Violations after each pass::
+
+    r23: 21069 4933 4700 267 15 1 0
+    r19: 26568 8189 7603 1214 662 535 447 304 295 161 27 4 4 0
+
+``flow/drc_bins.py`` on the report after pass 1: 3,402 of the 4,933 (69.0%) lie in the array's box
+(x 24 to 69, y 2 to 79 um), 1,269 in r19's patch (x 40 to 60, y 30 to 60; r19 had 2,619 there);
+18.7% have a supply net as one party.
+
+The finish stage, on the extracted wires::
+
+    finish: extracted, setup WNS -55.7 ps, TNS -158.1 ps at SS; hold WNS -3.2 ps at FF, 14.6 ps at SS
+    r19:    extracted, setup WNS -138.0 ps, TNS -1681.3 ps at SS; hold WNS -75.7 ps at FF, -57.8 ps at SS
+
+Three endpoints miss setup, all in the I1 compare: ``u_intake.queue_low[2]_reg`` to ``valid1_reg``
+(-55.7 ps) and to ``slot_select1[1:0]`` (-55.6 and -46.9 ps); the next endpoint has +6.4 ps. The path
+spends 179.6 ps in one ``OR3x1`` (RVT) of the select decode and 249 ps in the AND4, AND5 and AND4
+after it, which the repair at global route did not size, since it read the path at -27.1 ps. The
+global route's estimate was 28.6 ps better than the extraction here after calibration (r19: 82.7 ps
+at its worst path). Hold misses at FF are within 3.2 ps, on the ring macros' write data and one
+threshold entry's D pin.
+
+Own checks on the routed pipe: SLVT 8.08% (``checks/slvt.py``); spares 3.20%, every cell within
+16.3 um of a spare gate (``checks/spares.py``). The spares check counts 81 spare gates within 10 um
+of the cells on ``vote_stale``, but only 16 stand within 10 um of the three gates that revision B
+changes (``_44254_``, ``_44284_``, ``_69829_``), against 30 (design review RB2).
+
+Sign-off
+--------
+
+``signoff run signoff/ccs_pipe.toml -D netlist_dir=build/r23/ccs_pipe -D layout_dir=build/r23/ccs_pipe
+--record -j 4`` (39 minutes)::
+
+    SIGNOFF OPEN ccs_pipe (not signed off): 25 passed; open: slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r19
+     - r23
+   * - slack, setup at SS
+     - -138.0 ps, 62 endpoints
+     - -55.7 ps, 3 endpoints (158.1 ps in all)
+   * - slack, hold at FF
+     - -75.7 ps, 137 endpoints
+     - -3.2 ps, 16 endpoints (23.1 ps in all)
+   * - slack, minimum pulse width at SS
+     - -96.8 ps on 79 entry clock pins
+     - passes
+   * - clocks, slew at TT
+     - 489.6 ps on 2,608 pins
+     - 93.7 ps on 27 pins (``spare_grid130_flop/CLK``)
+   * - clocks, port-register skew at SS
+     - 57.4 ps, 212 of 639 over 47.15 ps
+     - 28.4 ps, passes
+   * - clock skew at SS (``flow/skew.tcl``)
+     - 249.1 ps (275.5 to 524.6, mean 353.5)
+     - 78.8 ps (277.4 to 356.1, mean 308.5)
+   * - electrical, slew over 320 ps at SS
+     - 3,156 pins, 617.2 ps
+     - 32 pins, 341.2 ps
+   * - die area (goal at most 20,000 um2)
+     - 19,924.9 um2
+     - 19,924.9 um2, passes
+   * - routing, drc, lvs, equiv, rtl, mutants, gatesim, ir
+     - pass
+     - pass
+
+The 27 clock pins over 60 ps are spare flops on the leaves that also drive the vote banks' clock pins
+(25 fF each) behind a BUFx8; the next build sizes those leaves' buffers to BUFx12f. The three setup
+misses and the hold misses are what the ECO stage is for (below).
+
+Notes
+-----
+
+The place stage's stamp was updated by hand once in this build folder, after commits ``c496349`` and
+``8d02fbe`` changed only the top's branch of ``flow/place.py`` and ``flow/spares.py`` (the status
+register's spare flops), and the pdn stage's after ``c496349`` changed only the top's grid in
+``flow/pdn.tcl``; the pipe's stages were not rerun for those commits.
