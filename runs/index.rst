@@ -209,6 +209,16 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after 7 passes; routing, drc and lvs pass
      - 7,255.9
 
+   * - `r24 <r24_rev_b_pipe_eco_trial.rst>`_
+     - ccs_pipe revision B: two spare NAND2 rewired on the routed pipe of r23
+     - routed ECO; signoff equiv, rtl, frozen and goals
+     - -55.7 (A's)
+     - -
+     - -3.2 (A's)
+     - 0
+     - 0 router; 0 cells added, moved or resized, 6 nets rerouted
+     - 7,255.9
+
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
@@ -240,3 +250,7 @@ The seventh routability attempt on the threshold array is recorded in `r23 <r23_
 each entry's gate and registers are laid out as one block, the entries' clock slew falls from 489.6 ps
 to 26.7 ps (estimate), the detailed route ends clean after 7 passes, and signoff leaves three setup
 endpoints at -55.7 ps, hold at -3.2 ps and 27 spare flops' clock pins at 93.7 ps open.
+
+Revision B's vote change as a metal-only ECO on the routed pipe of r23 is recorded in
+`r24 <r24_rev_b_pipe_eco_trial.rst>`_: the edited layout is proved equal to revision B's RTL, and
+placement, base layers, clock tree, pins and outline are unchanged.
