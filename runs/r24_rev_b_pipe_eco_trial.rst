@@ -1,5 +1,5 @@
 r24: revision B's vote change as a metal-only ECO on the routed pipe of r23
-==========================================================================
+===========================================================================
 
 Revision B's RTL is revision A's with ``eco/rtl.patch`` applied (``make rev-b-rtl``). This run tries
 the pipe's ECO script, ``flow/eco_b_pipe.tcl``, on the routed pipe of r23 (``6_final.odb``, revision A
