@@ -83,7 +83,7 @@ INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flo
 INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED)
-INPUTS_eco := flow/eco.tcl flow/platform.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)
+INPUTS_eco := flow/eco.tcl flow/platform.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(SETUP_MARGIN_ccs_top)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl

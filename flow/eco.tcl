@@ -41,7 +41,12 @@ global_route -start_incremental
 # Slew and capacitance first: the routed pipe of r19 had 32 spare flops' SE pins behind one BUFx24 at 636 ps
 # of slew, a net whose routed length the global route's estimate had not shown
 repair_design
-repair_timing -setup -repair_tns 100
+# The setup margin covers the estimate of the rerouted nets, which read 12 ps better than their extraction
+# after the ECO of r23
+if {![info exists ::env(SETUP_MARGIN)] || $::env(SETUP_MARGIN) eq ""} {
+  set ::env(SETUP_MARGIN) 0
+}
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 10
 set touched {}
 foreach inst [$block getInsts] {
