@@ -149,6 +149,25 @@ The 27 clock pins over 60 ps are spare flops on the leaves that also drive the v
 (25 fF each) behind a BUFx8; the next build sizes those leaves' buffers to BUFx12f. The three setup
 misses and the hold misses are what the ECO stage is for (below).
 
+ECO stage
+---------
+
+``flow/eco.tcl`` at commit ``b625576`` (no setup margin), run by hand on a copy of the routed database
+at 4 threads, as ``make eco-pipe`` runs it::
+
+    eco: routed, setup WNS -55.7 ps, TNS -158.1 ps at SS; hold WNS -3.2 ps at FF, 14.6 ps at SS
+    eco: 264 cells added or resized
+    eco: 593 nets to route again
+    eco: 8065 more nets to route again, on the cells within 1 um of them
+    eco: detailed route left 0 violations
+    eco: after the ECO, setup WNS -11.8 ps, TNS -23.8 ps at SS; hold WNS 8.0 ps at FF, 22.7 ps at SS
+
+The detailed route of the 8,658 reopened nets went 22250 2890 204 16 0 in 65 minutes. Three
+endpoints of the I1 compare are left, now from ``u_intake.queue_high[8]_reg`` (-11.8, -11.1 and
+-0.9 ps): the repair's estimate of the rerouted nets was about 12 ps better than their extraction.
+The stage now repairs setup with the level's 10 ps margin (``SETUP_MARGIN``). r19's ECO reopened
+21,305 nets and had not ended after two passes.
+
 Notes
 -----
 
