@@ -153,7 +153,7 @@ ECO stage
 ---------
 
 ``flow/eco.tcl`` at commit ``b625576`` (no setup margin), run by hand on a copy of the routed database
-at 4 threads, as ``make eco-pipe`` runs it::
+at 4 threads (``make eco-pipe`` runs the same script at 8)::
 
     eco: routed, setup WNS -55.7 ps, TNS -158.1 ps at SS; hold WNS -3.2 ps at FF, 14.6 ps at SS
     eco: 264 cells added or resized
