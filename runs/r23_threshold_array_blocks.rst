@@ -168,6 +168,28 @@ endpoints of the I1 compare are left, now from ``u_intake.queue_high[8]_reg`` (-
 The stage now repairs setup with the level's 10 ps margin (``SETUP_MARGIN``). r19's ECO reopened
 21,305 nets and had not ended after two passes.
 
+The top around the pipe of r23
+------------------------------
+
+``make final-top skew-top`` in the same build folder built the top for the first time by make around
+the routed pipe's views (commits ``2092e5c`` to ``8d02fbe``: the tree kept in the band, the M7 straps
+at 4.32 um and the M8 and M9 mesh at 10.8 um, the status register's spare flops on clk). The die is
+514.9 x 222.5 um (114,565 um2, within the 115,500 um2 goal)::
+
+    timing: setup WNS -8.7 ps, TNS -12.5 ps at SS; hold WNS -29.5 ps at FF, 30.5 ps at SS     (placed)
+    cts: pipe registers -1.3 ps from the top's clk registers at SS
+    cts: axi_clk registers -7.0 ps ahead of clk registers at SS
+    cts: after repair, setup WNS -65.7 ps, TNS -1274.3 ps at SS; hold WNS 2.6 ps at FF, 4.6 ps at SS
+    route: global route, setup WNS -161.4 ps, TNS -3550.4 ps at SS; hold WNS -106.4 ps at FF, -87.2 ps at SS
+
+After the tree the top's clk registers spread from 449.0 to 660.5 ps at SS (211.5 ps, mean 531.7) on
+the placement estimate, with ``u_snapshot``'s gated registers at both ends. At global route the
+setup repair reached +0.7 ps on its estimate, but the hold repair met 2,178 endpoints at up to
+-106.4 ps at FF (140.8 ns in all, led by ``u_snapshot.shadow_entry[1260]_reg/D``) and was still
+inserting buffers after 65 minutes, so the run was stopped before the detailed route. The top's tree
+must balance the snapshot's gated branches against the rest before its hold can be repaired in
+reasonable time; the top of record stays r16's.
+
 Notes
 -----
 

@@ -133,9 +133,13 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - Revision B resources: 16 spare gates stand within 10 um of the gates that revision B changes,
   against 30, because `vote_replace` was gone from the placed pipe; the next pipe build keeps the net.
   The top's revision B ECO is not written.
-- The top around the pipe of r23 (built by `make` with the tree kept in the band, the M7 to M9 grid at
-  twice the metal and the status register's spare flops on clk) has still to finish and be signed
-  off; the top of record (r16) fails timing, LVS, routing, DRC inside the pipes and IR (VDD 2.72%).
+- The top around the pipe of r23, built by `make` with the tree kept in the band, the M7 to M9 grid at
+  twice the metal and the status register's spare flops on clk, reached global route without overflow
+  (r23): every pipe copy's registers within 1.3 ps of the top's clk registers and axi_clk within 7.0 ps
+  after the tree, but the top's clk registers spread over 211.5 ps at SS, and at global route its hold
+  repair met 2,178 endpoints at up to -106.4 ps at FF and was stopped after 65 minutes. The tree has
+  to balance the snapshot's gated branches first. The top of record (r16) fails timing, LVS, routing,
+  DRC inside the pipes and IR (VDD 2.72%).
 - Idle power misses 15% by far once the clock trees are in (22.04% at TT over one sweep period in
   r17); the clock tree ahead of the gates toggles in idle, and the RTL changes that the remedy needs
   are not made.
