@@ -186,9 +186,30 @@ After the tree the top's clk registers spread from 449.0 to 660.5 ps at SS (211.
 the placement estimate, with ``u_snapshot``'s gated registers at both ends. At global route the
 setup repair reached +0.7 ps on its estimate, but the hold repair met 2,178 endpoints at up to
 -106.4 ps at FF (140.8 ns in all, led by ``u_snapshot.shadow_entry[1260]_reg/D``) and was still
-inserting buffers after 65 minutes, so the run was stopped before the detailed route. The top's tree
-must balance the snapshot's gated branches against the rest before its hold can be repaired in
-reasonable time; the top of record stays r16's.
+inserting buffers after 65 minutes, so the run was stopped before the detailed route. A global route of the same tree without repair (4 threads, by hand) shows where the time goes. The
+snapshot's shadow registers are clocked after the merge unit's list registers that feed them, by
+about 85 ps at SS and 93 ps at FF, where the tree's placement estimate had them 19 ps before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - tree, estimate, SS
+     - global route, SS
+     - global route, FF
+   * - ``u_snapshot.shadow_entry`` (1,456)
+     - 507.0 to 530.2, mean 517.7
+     - 629.3 to 663.0, mean 644.4
+     - 417.3 to 441.2, mean 427.5
+   * - ``u_merge`` (1,115)
+     - 516.1 to 574.7, mean 537.1
+     - 539.0 to 594.1, mean 558.9
+     - 323.6 to 357.2, mean 334.2
+
+The shadow's gated branch gains about 125 ps from the tree's estimate (``set_wire_rc -clock`` on M5)
+to its global routes, the merge unit's about 22 ps, so the tree is balanced on a model that misses
+that branch's wires. The top's tree must be judged, and balanced, on the global routes' parasitics
+before its hold can be repaired in reasonable time; the top of record stays r16's.
 
 Notes
 -----
