@@ -384,6 +384,13 @@ foreach entry $macro_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lassign [nearest_leaf $root $x $y "[$inst getName]/$pin"] best best_distance
   $term connect $best
+
+  # Size the leaf's buffer for the macro's clock pin (25 fF on the vote banks), which left a spare flop on the
+  # same leaf at 90.9 ps of clock slew at TT behind a BUFx8 (r23)
+  set leaf_driver [[net_driver $best] getInst]
+  if {[[$leaf_driver getMaster] getName] ne $clock_buffer} {
+    $leaf_driver swapMaster [[ord::get_db] findMaster $clock_buffer]
+  }
   puts [format "cts: %s/%s on leaf %s, %.1f um from its driver" [$inst getName] $pin [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }

@@ -5,6 +5,16 @@ source [file dirname [info script]]/array_place.tcl
 read_constraints $::env(SDC_FILE)
 check_constraints
 
+# Keep revision B's named nets, whose buffers the timing-driven placement would otherwise remove: vote_replace
+# was gone from the placed pipe of r19 and r23, and with it the anchor of the spares beside the V4 logic
+foreach name {u_vote.vote_replace u_vote.vote_stale u_snapshot.snapshot_taken} {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    set_dont_touch $net
+    puts "gplace: $name kept"
+  }
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Register arrays (ARRAY_GATES, a pattern of clock-gate names): each gate is laid out among its own registers
