@@ -53,3 +53,27 @@ rev-b-vote-unit: rev-b-rtl
 
 rev-b-function: rev-b-vote-unit rev-b-bench rev-b-bench-pipe rev-b-a-tests
 	@echo "rev-b: vote pipeline bench, top and pipe bench runs, and revision A's runs on revision B as expected"
+
+# Revision B's pipe: its RTL synthesized, and the metal-only ECO on revision A's routed pipe, finished to
+# GDS with revision A's fill
+REV_B_PIPE := $(REV_B)/ccs_pipe
+REV_B_PIPE_SYNTH := $(REV_B)/synth_ccs_pipe
+.PHONY: rev-b-synth-pipe eco-b-pipe
+
+rev-b-synth-pipe: rev-b-rtl
+	mkdir -p $(REV_B_PIPE_SYNTH)
+	DESIGN=ccs_pipe OUT_DIR=$(REV_B_PIPE_SYNTH) RTL_DIR=$(REV_B)/rtl yosys -q -l $(REV_B_PIPE_SYNTH)/synth.log -c flow/synth.tcl
+
+eco-b-pipe: $(PIPE)/6_final.odb
+	mkdir -p $(REV_B_PIPE)
+	DESIGN=ccs_pipe OUT_DIR=$(REV_B_PIPE) IN_DB=$(PIPE)/6_final.odb OUT_DB=$(REV_B_PIPE)/8_eco_b.odb \
+	  SDC_FILE=constraints/ccs_pipe_func.sdc MAX_LAYER=$(MAX_LAYER_ccs_pipe) THREADS=$(ROUTE_THREADS) \
+	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_b_pipe.tcl > $(REV_B_PIPE)/eco_b.log 2>&1 \
+	  || (tail -20 $(REV_B_PIPE)/eco_b.log; exit 1)
+	grep "^eco_b:" $(REV_B_PIPE)/eco_b.log
+	$(backend_b) IN_DB=$(REV_B_PIPE)/8_eco_b.odb KEEP_FILL=1 $(BACKEND_OPENROAD) flow/finish.tcl > $(REV_B_PIPE)/finish.log 2>&1 \
+	  || (tail -20 $(REV_B_PIPE)/finish.log; exit 1)
+	grep "^finish:" $(REV_B_PIPE)/finish.log
+
+backend_b = DESIGN=ccs_pipe OUT_DIR=$(REV_B_PIPE) MAX_LAYER=$(MAX_LAYER_ccs_pipe) SDC_FILE=constraints/ccs_pipe_func.sdc \
+  THREADS=$(BACKEND_THREADS)

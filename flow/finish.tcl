@@ -12,7 +12,10 @@ set fillers {}
 foreach vt {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement $fillers
+# A metal-only ECO keeps its start's fill (KEEP_FILL)
+if {![info exists ::env(KEEP_FILL)] || !$::env(KEEP_FILL)} {
+  filler_placement $fillers
+}
 global_connect
 
 # Check placement, supplies and antennas
