@@ -47,8 +47,8 @@ INPUTS_floorplan := flow/floorplan.py flow/scan.py flow/platform.tcl
 INPUTS_pdn := flow/pdn.tcl flow/platform.tcl
 INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_pipe)/$(ARRAY_GATE_CELL)/$(ARRAY_BLOCK)
 INPUTS_gplace_ccs_top := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_top)
-INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py constraints/ccs_pipe_func.sdc
-INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py constraints/ccs_top_func.sdc
+INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py flow/picture_png.py constraints/ccs_pipe_func.sdc
+INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py flow/picture_png.py constraints/ccs_top_func.sdc
 INPUTS_abstract := flow/abstract_lef.tcl flow/timing_model.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 
 $(STAMPS)/%.sha: FORCE

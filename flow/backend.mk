@@ -84,8 +84,8 @@ INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED)
 INPUTS_eco := flow/eco.tcl flow/platform.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(SETUP_MARGIN_ccs_top)
-INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
-INPUTS_final_ccs_top = flow/finish.tcl flow/route_image.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
+INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
+INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl
 INPUTS_views := flow/views.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 GATE_CLONE ?= 0
@@ -127,7 +127,8 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha
 	  || (tail -20 $(@D)/eco.log; exit 1)
 	grep "^eco:" $(@D)/eco.log
 
-# Fill, final database, DEF, GDS and the routed picture, from the routed database or its ECO
+# Fill, final database, DEF, GDS and the routed picture without the supply routing, from the routed database
+# or its ECO
 FINISH_FROM_ccs_pipe ?= 8_route
 FINISH_FROM_ccs_top ?= 8_route
 .SECONDEXPANSION:
@@ -135,7 +136,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/$$(FINISH_FROM_$$*).odb $(STAMPS)/final_%.sha
 	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || (tail -20 $(@D)/finish.log; exit 1)
 	grep "^finish:" $(@D)/finish.log
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/route_image.py -rd gds_file=$@ -rd png_file=$(@D)/6_final.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/route_picture.py -rd def_file=$(@D)/6_final.def -rd png_file=$(@D)/6_final.png \
+	  | grep "^picture:"
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.gds
 	test -f $@

@@ -1,11 +1,12 @@
 # Layout picture from a database
 import os
-import struct
 import sys
-import zlib
 
 import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_png import write_png  # noqa: E402
 
 database_path, picture_path = sys.argv[1], sys.argv[2]
 pixels_per_um = float(os.environ.get("PIXELS_PER_UM", "2"))
@@ -83,17 +84,5 @@ for instance in macros:
 
 print("picture: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
 
-# Write an RGB PNG
-raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(picture_path, "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    handle.write(chunk(b"IEND", b""))
+write_png(picture_path, image)
 print(f"picture: wrote {picture_path}")
