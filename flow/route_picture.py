@@ -1,6 +1,6 @@
 # Routed picture from the DEF, without the supply straps and rails: the signal and clock wires of every routing
 # layer and their vias, so that the design is not hidden by the grid. The DEF is read with the flow's KLayout
-# technology (klayout.lyt beside it) with special routing left out, and drawn as flow/route_image.py draws a GDS.
+# technology (klayout.lyt beside it) with special routing left out, and drawn with the platform's layer colours replaced by strong ones.
 #
 #   klayout -zz -r flow/route_picture.py -rd def_file=DIR/6_final.def -rd png_file=PICTURE.png
 import os
