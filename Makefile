@@ -47,8 +47,8 @@ INPUTS_floorplan := flow/floorplan.py flow/scan.py flow/platform.tcl
 INPUTS_pdn := flow/pdn.tcl flow/platform.tcl
 INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_pipe)/$(ARRAY_GATE_CELL)/$(ARRAY_BLOCK)
 INPUTS_gplace_ccs_top := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_top)
-INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py flow/picture_png.py constraints/ccs_pipe_func.sdc
-INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/layout_picture.py flow/picture_png.py constraints/ccs_top_func.sdc
+INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/unit_picture.py flow/picture_png.py constraints/ccs_pipe_func.sdc
+INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/unit_picture.py flow/picture_png.py constraints/ccs_top_func.sdc
 INPUTS_abstract := flow/abstract_lef.tcl flow/timing_model.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 
 $(STAMPS)/%.sha: FORCE
@@ -100,7 +100,7 @@ $(BUILD)/%/4_gplace.odb: $(BUILD)/%/3_pdn.odb $(STAMPS)/gplace_%.sha
 $(BUILD)/%/5_place.odb: $(BUILD)/%/4_gplace.odb $(STAMPS)/place_%.sha
 	$(stage) $(OPENROAD_PYTHON) flow/place.py > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	grep "^constraints:\|^spares:\|^place:\|^timing:" $(@D)/place.log
-	PIXELS_PER_UM=$(PICTURE_SCALE_$*) $(OPENROAD_PYTHON) flow/layout_picture.py $@ $(@D)/5_place.png | grep "^picture:"
+	PIXELS_PER_UM=$(PICTURE_SCALE_$*) $(OPENROAD_PYTHON) flow/unit_picture.py $@ $(@D)/5_place.png | grep "^picture:"
 
 # Pipe abstract for the top, one Liberty view per corner in a session of its own
 $(PIPE)/abstract/ccs_pipe.lef: $(PIPE)/5_place.odb $(STAMPS)/abstract_ccs_pipe.sha
