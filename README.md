@@ -113,11 +113,16 @@ Closed:
   (rows RB1 to RB4 in [doc/design_review.rst](doc/design_review.rst));
 - CI: `.ci/run` passed on a clean clone of `b28942a` with an empty HOME (13 min 37 s).
 
-How the layouts of record were made:
+How the layouts of record were made, and what has changed in the flow since:
 
 - pipe (r23): `make route-pipe`, then `make final-pipe views-pipe skew-pipe`, from a build folder that
   started with the synthesized netlist only, at the committed thread counts (8 for placement and
   routing, 4 for the other back-end stages); the run record names the commit of each stage.
+- the flow at this commit adds two changes to the pipe that r23 was built without: `vote_replace` and
+  `vote_stale` are kept through the timing-driven placement (so that the spares beside the revision B
+  logic are anchored on the gates that change), and a leaf buffer that drives a macro's clock pin is
+  sized to BUFx12f. `make` therefore builds a successor of r23 (r25, running when this was written),
+  not r23 itself.
 - top (r16): `flow/cts.tcl` of `ae3a84d` against the pipe's clock-tree views of r16, `flow/route.tcl`
   without repair at global route (`GRT_REPAIR=0`, 4 threads, cap 20), then `flow/finish.tcl` with
   the routed pipe's LEF and GDS of r16. That build folder went with the machine that held it.
@@ -167,6 +172,13 @@ global placement the floorplan check skips two items, which it prints as SKIP: c
 halos (nothing is legalized yet) and the spares (they are placed in the next stage); both are judged
 on the placed databases.
 
+Revision B: `make rev-b-function` patches a copy of the RTL and bench (`eco/`) and runs revision
+B's bench at both levels, its vote pipeline bench and revision A's runs on revision B;
+`make rev-b-synth-pipe` synthesizes revision B's pipe, and `make eco-b-pipe` makes revision B's vote
+change as a metal-only ECO on revision A's routed pipe and finishes it to GDS with A's fill.
+`signoff run signoff/ccs_pipe_b.toml` judges that layout against revision B's RTL with a `[frozen]`
+table on revision A's routed pipe ([eco/README.rst](eco/README.rst)).
+
 Flow targets: `make place-pipe`, `make abstract-pipe`, `make place-top`, `make check-floorplan`, the
 back-end stages in `flow/backend.mk` (`scan-pipe`, `cts-pipe`, `route-pipe`, `eco-pipe`,
 `final-pipe`, `views-pipe`, `skew-pipe` and the same for the top), `make handoff` and `make signoff`.
@@ -186,4 +198,5 @@ by unit and without its supply routing.
 | `checks/`, `tests/` | the project's own checks, the four-state and scan simulations, test cases |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `doc/` | specification, interface, design review, integration notes, hand-off views |
+| `eco/` | revision B's RTL and bench patches and their make targets |
 | `runs/` | run table and run records |
