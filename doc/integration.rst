@@ -198,15 +198,23 @@ yet.
      - constraints for the functional and shift modes
 
 Revision B changes only metal and via masks, so its front-end layers are
-those of revision A.
+those of revision A. Its pins, outline, clock tree and port timing are those
+of revision A as well. Two things differ at the ports: a miss on a vote
+entry of age 15 replaces it (so ``REPLACEMENTS`` and ``CANDIDATES`` count
+more than in revision A on the same traffic), and ``STATUS`` bit 1 is the
+sticky ``HIST_OVERRUN`` flag, cleared by a write of 1 (Vyatka-CCS interface).
+Software can tell the revisions apart only by that flag.
 
 
 Not yet provided
 ----------------
 
-The RTL is frozen, and the reference model, the testbench, the flow through
-the clock tree and the make targets to GDS, hand-off views and sign-off exist
-for both levels. The pipe's clock tree meets timing. Routed databases, IR drop,
-the hand-off views themselves, revision B and the sign-off results are not yet
-provided, and the top's clock tree has to be built again against the routed
-pipe.
+The RTL is frozen, and the reference model, the testbench, the flow to GDS
+with its make targets, the hand-off views and sign-off exist for both levels.
+The pipe is routed (r23) and its sign-off run leaves only slack, clock slew
+and electrical misses open. The top has not yet been routed around that
+pipe, and no level is signed off, so the hand-off views of record and their
+IR-drop shares are not yet provided. Revision B's RTL and bench exist as
+patches, and its pipe change has been made on the routed pipe of r23 and
+proved equal to revision B's RTL; the top's revision B change is not yet
+made.
