@@ -129,7 +129,7 @@ $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha
 
 # Fill, final database, DEF, GDS and the routed picture without the supply routing, from the routed database
 # or its ECO
-FINISH_FROM_ccs_pipe ?= 8_route
+FINISH_FROM_ccs_pipe ?= 8_eco
 FINISH_FROM_ccs_top ?= 8_route
 .SECONDEXPANSION:
 $(BUILD)/%/6_final.gds: $(BUILD)/%/$$(FINISH_FROM_$$*).odb $(STAMPS)/final_%.sha

@@ -168,6 +168,46 @@ endpoints of the I1 compare are left, now from ``u_intake.queue_high[8]_reg`` (-
 The stage now repairs setup with the level's 10 ps margin (``SETUP_MARGIN``). r19's ECO reopened
 21,305 nets and had not ended after two passes.
 
+The stage with that margin, at 8 threads as ``make eco-pipe`` runs it at ``08f83c1``, from the same
+routed database::
+
+    eco: 307 cells added or resized
+    eco: 700 nets to route again
+    eco: 9227 more nets to route again, on the cells within 1 um of them
+    eco: detailed route left 0 violations
+    eco: after the ECO, setup WNS -12.7 ps, TNS -26.6 ps at SS; hold WNS 8.5 ps at FF, 23.8 ps at SS
+
+Its repair reached +10.1 ps on its own estimate, and the extraction after the route read 22.8 ps
+less on the same three I1 endpoints, so the margin bought nothing there. ``flow/finish.tcl`` and a
+whole ``signoff run ... --record`` on the result (32 minutes at 4 jobs)::
+
+    SIGNOFF OPEN ccs_pipe (not signed off): 25 passed; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r23 routed
+     - r23 after the ECO
+   * - setup at SS
+     - -55.7 ps, 3 endpoints
+     - -12.7 ps, 3 endpoints (26.6 ps in all)
+   * - hold at FF
+     - -3.2 ps, 16 endpoints
+     - passes (+8.5 ps)
+   * - clock slew at TT
+     - 93.7 ps on 27 pins
+     - 96.3 ps on 27 pins
+   * - slew over 320 ps
+     - 32 pins at SS, 27 at TT, 29 at FF
+     - 9 pins at FF only (329.7 ps)
+   * - cell area
+     - 7,255.9 um2
+     - 7,272.3 um2
+
+``runs/signoff.csv`` holds this run's figures. The committed flow now finishes the pipe from its ECO
+(``FINISH_FROM_ccs_pipe = 8_eco``).
+
 The top around the pipe of r23
 ------------------------------
 

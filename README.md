@@ -32,8 +32,8 @@ and in the run record.
 The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
-pipe figures are those of r23, timed on its extracted wires by its `signoff run` (recorded in
-[runs/signoff.csv](runs/signoff.csv)) and by the flow. Routed top figures are still those of the top
+pipe figures are those of r23 after its ECO stage, timed on its extracted wires by its `signoff run`
+(recorded in [runs/signoff.csv](runs/signoff.csv)) and by the flow, unless the row says otherwise. Routed top figures are still those of the top
 of r16, built around the pipe of r16 and judged in r17; the top has not yet been signed off around
 the pipe of r23.
 
@@ -50,7 +50,7 @@ the pipe of r23.
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -28.3 ps, hold +0.3 ps at FF; tree against the pipe's clock-tree views | r16 |
-| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | setup -55.7 ps on 3 endpoints (the I1 threshold compare), hold -3.2 ps on 16 (ring macro write data), signoff and the finish stage alike; r19: -138.0 ps and -75.7 ps | r23 |
+| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | setup -12.7 ps on 3 endpoints (the I1 threshold compare), hold passes (+8.5 ps), signoff on the pipe after its ECO stage; before the ECO -55.7 ps and -3.2 ps; r19: -138.0 ps and -75.7 ps | r23 |
 | Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -67.8 ps, hold -140.3 ps (signoff, with the routed pipe's corrected views) | r16 layout, r17 |
 | Detailed-route violations | 0 | pipe 0 after 7 passes (40 min at 8 threads; r19: 14 passes, 72 min); top 2 after 21 passes (capped) | pipe r23, top r16 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
@@ -58,8 +58,8 @@ the pipe of r23.
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
 | axi_clk against clk registers at the top | within 30 ps | -4.6 ps (tree against the pipe's clock-tree views) | r16 |
 | Pipe clock skew at SS and FF, routed | - | 78.8 ps (277.4 to 356.1 ps insertion, mean 308.5) at SS, 52.1 ps at FF; r19: 249.1 ps | r23, `flow/skew.tcl` |
-| Pipe clock slew at TT, routed | 60 ps | 93.7 ps on 27 of 9,193 register clock pins (spare flops on the leaves of the vote banks' clock pins); the threshold entries' 2,560 pins are within the limit (r19: 489.6 ps on 2,608 pins) | r23, signoff clocks |
-| Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 28.4 ps (signoff clocks); r19: 57.4 ps | r23 |
+| Pipe clock slew at TT, routed | 60 ps | 96.3 ps on 27 of 9,193 register clock pins (spare flops on the leaves of the vote banks' clock pins); the threshold entries' 2,560 pins are within the limit (r19: 489.6 ps on 2,608 pins) | r23 with its ECO, signoff clocks |
+| Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 26.6 ps (signoff clocks); r19: 57.4 ps | r23 with its ECO |
 | Top clock skew at SS, routed | - | 366.3 ps (399.2 to 765.5 ps insertion), 295.7 ps at FF; the tree's root stood in a channel | r16 layout, r17, `flow/skew.tcl` |
 | Pipes' registers against the top's clk registers, routed | within 30 ps | 44.1 to 62.0 ps ahead at SS | r16 layout, r17, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 19.7 ps ahead (means 571.4 and 591.1 ps at SS) | r16 layout, r17, `flow/skew.tcl` |
@@ -71,7 +71,7 @@ the pipe of r23.
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF: 29.69% at TT, 32.59% at SS (default 700-cycle sweep period); 22.04% and 24.76% over a 65,536-cycle sweep period; a pipe alone 26.91% and 18.70% at TT | r16 layouts, r17, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, equiv, rtl, mutants, gatesim, ir, goals among them); slack (setup -55.7 ps, hold -3.2 ps), clocks (slew 93.7 ps on 27 pins) and electrical (32 pins over 320 ps at SS, worst 341.2 ps) open | r23, `signoff run signoff/ccs_pipe.toml --record` |
+| Sign-off, pipe | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, equiv, rtl, mutants, gatesim, ir, goals among them); slack (setup -12.7 ps on 3 endpoints), clocks (slew 96.3 ps on 27 pins) and electrical (9 pins over 320 ps at FF, worst 329.7 ps) open | r23 with its ECO, `signoff run signoff/ccs_pipe.toml --record` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (crossings among them); drc (116 markers, all inside pipes 0 and 3) and levels (the pipe's run fails) fail; macros, routing, ir (VSS 16.0%, VDD 2.72%), lvs, slack (setup -67.8 ps at SS, hold -140.3 ps at FF), clocks and electrical stay open under their rows | r16 layout with the pipe's corrected views, r17, `signoff run signoff/ccs_top.toml --record` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
@@ -80,9 +80,9 @@ the pipe of r23.
 
 ## Status
 
-Signed off: nothing. The pipe of r23 routes clean and its `signoff run` is SIGNOFF OPEN: 25 checks
-pass, and slack, clocks and electrical stay open under their rows in
-[signoff/pending](signoff/pending). The top of record is still r16's (SIGNOFF FAIL in r17). Revision
+Signed off: nothing. The pipe of r23 routes clean, and after its ECO stage its `signoff run` is
+SIGNOFF OPEN: 25 checks pass, and three setup endpoints at -12.7 ps, 27 spare flops' clock slew and 9
+slew pins at FF stay open under their rows in [signoff/pending](signoff/pending). The top of record is still r16's (SIGNOFF FAIL in r17). Revision
 B's vote change has been made as a metal-only ECO on the routed pipe of r23 and proved equal to
 revision B's RTL with revision A's placement, base layers and clock tree unchanged (r24).
 
@@ -117,7 +117,10 @@ How the layouts of record were made, and what has changed in the flow since:
 
 - pipe (r23): `make route-pipe`, then `make final-pipe views-pipe skew-pipe`, from a build folder that
   started with the synthesized netlist only, at the committed thread counts (8 for placement and
-  routing, 4 for the other back-end stages); the run record names the commit of each stage.
+  routing, 4 for the other back-end stages); the run record names the commit of each stage. Its ECO
+  stage was run by hand with `flow/eco.tcl` of `08f83c1` at 8 threads on a copy of the routed
+  database and finished with `flow/finish.tcl`, which `make final-pipe` now does itself
+  (`FINISH_FROM_ccs_pipe = 8_eco`).
 - the flow at this commit adds two changes to the pipe that r23 was built without: `vote_replace` and
   `vote_stale` are kept through the timing-driven placement (so that the spares beside the revision B
   logic are anchored on the gates that change), and a leaf buffer that drives a macro's clock pin is
@@ -129,12 +132,13 @@ How the layouts of record were made, and what has changed in the flow since:
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- Pipe timing (r23): three setup endpoints of the I1 threshold compare at -55.7 ps, through an
-  `OR3x1` of the select decode that the repair at global route did not size, and hold at -3.2 ps on
-  the ring macros' write data. The ECO stage is meant for these; its run on r23 is recorded when it
-  ends.
-- Pipe clock slew: 27 spare flops at 93.7 ps behind the BUFx8 leaves that also drive the vote banks'
-  25 fF clock pins; the next pipe build sizes those leaves' buffers. Electrical: 32 pins over 320 ps.
+- Pipe timing (r23 with its ECO): three setup endpoints of the I1 threshold compare at -12.7 ps. The
+  ECO stage took them from -55.7 ps, with 307 cells and 9,927 nets routed again, but its repair
+  read +10.1 ps on its estimate. The compare's select fan-out and 128-entry read cross the whole
+  array, and the next step is a read restructured or duplicated by queue group.
+- Pipe clock slew: 27 spare flops at 96.3 ps on the leaves that also drive the vote banks' 25 fF
+  clock pins, from a long wire to the macro's pin. Sizing those leaves' buffers (the next build)
+  brings the estimate to 69.9 ps; the macro pins need leaves of their own. Electrical: 9 pins at FF.
 - Revision B resources: 16 spare gates stand within 10 um of the gates that revision B changes,
   against 30, because `vote_replace` was gone from the placed pipe; the next pipe build keeps the net.
   The top's revision B ECO is not written.
