@@ -219,6 +219,16 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router; 0 cells added, moved or resized, 6 nets rerouted
      - 7,255.9
 
+   * - `r25 <r25_pipe_kept_nets.rst>`_
+     - ccs_pipe of b4ea994 by make at af3d89d: r23's flow with revision B's nets kept and the macro leaves sized
+     - routed, finish by hand
+     - -56.6
+     - -219
+     - -4.5
+     - 0
+     - 0 router after 8 passes
+     - -
+
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
@@ -254,3 +264,7 @@ endpoints at -55.7 ps, hold at -3.2 ps and 27 spare flops' clock pins at 93.7 ps
 Revision B's vote change as a metal-only ECO on the routed pipe of r23 is recorded in
 `r24 <r24_rev_b_pipe_eco_trial.rst>`_: the edited layout is proved equal to revision B's RTL, and
 placement, base layers, clock tree, pins and outline are unchanged.
+
+The pipe with revision B's nets kept through placement and the macros' clock leaves sized is recorded in
+`r25 <r25_pipe_kept_nets.rst>`_: 52 spare gates stand within 10 um of the gates that revision B changes,
+and its routed timing is r23's.

@@ -111,7 +111,8 @@ Closed:
 - revision B's RTL and bench as patches (`eco/`, `make rev-b-function`), the reference model's
   revision switch, the interface and specification of both changes, and the review of revision B
   (rows RB1 to RB4 in [doc/design_review.rst](doc/design_review.rst));
-- CI: `.ci/run` passed on a clean clone of `b28942a` with an empty HOME (13 min 37 s).
+- CI: `.ci/run` passed on a clean clone of `c6d4619` with an empty HOME (16 min 34 s); the later
+  commits change only the README, run records and `runs/index.rst`.
 
 How the layouts of record were made, and what has changed in the flow since:
 
@@ -124,8 +125,9 @@ How the layouts of record were made, and what has changed in the flow since:
 - the flow at this commit adds two changes to the pipe that r23 was built without: `vote_replace` and
   `vote_stale` are kept through the timing-driven placement (so that the spares beside the revision B
   logic are anchored on the gates that change), and a leaf buffer that drives a macro's clock pin is
-  sized to BUFx12f. `make` therefore builds a successor of r23 (r25, running when this was written),
-  not r23 itself.
+  sized to BUFx12f. `make` therefore builds a successor of r23, not r23 itself: r25, which routed clean
+  in 8 passes with 52 spare gates within 10 um of the revision B gates and the same timing as r23
+  before its ECO (-56.6 ps setup, -4.5 ps hold at FF); its ECO and sign-off run are not yet made.
 - top (r16): `flow/cts.tcl` of `ae3a84d` against the pipe's clock-tree views of r16, `flow/route.tcl`
   without repair at global route (`GRT_REPAIR=0`, 4 threads, cap 20), then `flow/finish.tcl` with
   the routed pipe's LEF and GDS of r16. That build folder went with the machine that held it.
@@ -139,9 +141,9 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - Pipe clock slew: 27 spare flops at 96.3 ps on the leaves that also drive the vote banks' 25 fF
   clock pins, from a long wire to the macro's pin. Sizing those leaves' buffers (the next build)
   brings the estimate to 69.9 ps; the macro pins need leaves of their own. Electrical: 9 pins at FF.
-- Revision B resources: 16 spare gates stand within 10 um of the gates that revision B changes,
-  against 30, because `vote_replace` was gone from the placed pipe; the next pipe build keeps the net.
-  The top's revision B ECO is not written.
+- Revision B resources: in the pipe of record 16 spare gates stand within 10 um of the gates that
+  revision B changes, against 30, because `vote_replace` was gone from the placed pipe; the flow now
+  keeps the net, and r25 has 52. The top's revision B ECO is not written.
 - The top around the pipe of r23, built by `make` with the tree kept in the band, the M7 to M9 grid at
   twice the metal and the status register's spare flops on clk, reached global route without overflow
   (r23): every pipe copy's registers within 1.3 ps of the top's clk registers and axi_clk within 7.0 ps
