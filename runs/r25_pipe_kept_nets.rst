@@ -1,5 +1,5 @@
 r25: the pipe with revision B's nets kept and the macro leaves sized
-===================================================================
+====================================================================
 
 The RTL is that of ``b4ea994``. This pipe was built by ``make route-pipe`` at the committed thread
 counts from a build folder that started with the synthesized netlist, with the flow of ``af3d89d``:
