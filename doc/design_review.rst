@@ -7,9 +7,9 @@ failing case that was shown, its severity, the change made or the reason for
 none, and the test or run that covers it. Rows DR1 to DR19 come from the
 review of the architecture. Rows R2-1 to R2-4 come from a second review of the
 plan and change it where they say so. Rows RB1 to RB4 come from a review of
-revision B, which changes the architecture; its reviewer had no part in the
-change and worked its cases through the plan, the patches and revision A's
-synthesized and routed pipe of r19.
+revision B, which changes the architecture. The review was made apart from
+the change and worked its cases through the plan, the patches and revision
+A's synthesized and routed pipe of r19.
 
 A test is named by the testbench's run (``test=NAME``), with the part of the
 run in parentheses, and a run of the flow by its run record (r01 to r08). A
