@@ -11,15 +11,17 @@ four pipes.
 
 ![ccs_pipe routed, by unit](doc/images/ccs_pipe_units_r23.png)
 
-The picture shows the routed pipe of r23 (RTL `b4ea994`, built by `make` at `b625576`), drawn by
+The picture shows the routed pipe of r23 before its ECO stage (RTL `b4ea994`, built by `make` at
+`b625576`), drawn by
 `flow/unit_picture.py` from its final database: the vote pipeline in blue, intake and the threshold
 array in green (the 128 dark blocks at the south west are the array's entries, each a clock gate
 among its 20 registers), the rings in cyan, the configuration registers in purple, the candidate
 buffer in brown, the FIFO in pink, buffers and the clock tree in grey, spares in red, clock gates in
 orange and the eight macros in dark grey. Input pins are marked green and output pins purple outside
 the die edge. The same layout's signal routing without the supply grid is in
-[doc/images/ccs_pipe_signal_routes_r23.png](doc/images/ccs_pipe_signal_routes_r23.png), and the placed
-top by unit in [doc/images/ccs_top_units_placed.png](doc/images/ccs_top_units_placed.png).
+[doc/images/ccs_pipe_signal_routes_r23.png](doc/images/ccs_pipe_signal_routes_r23.png), and the top of r23,
+placed by `make` around that pipe's views, by unit in
+[doc/images/ccs_top_units_placed.png](doc/images/ccs_top_units_placed.png).
 
 ## RTL freeze
 
