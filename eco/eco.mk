@@ -77,3 +77,11 @@ eco-b-pipe: $(PIPE)/6_final.odb
 
 backend_b = DESIGN=ccs_pipe OUT_DIR=$(REV_B_PIPE) MAX_LAYER=$(MAX_LAYER_ccs_pipe) SDC_FILE=constraints/ccs_pipe_func.sdc \
   THREADS=$(BACKEND_THREADS)
+
+# Revision B's top: its RTL synthesized, with the pipes as blackboxes as in revision A's top
+REV_B_TOP_SYNTH := $(REV_B)/synth_ccs_top
+.PHONY: rev-b-synth-top
+
+rev-b-synth-top: rev-b-rtl
+	mkdir -p $(REV_B_TOP_SYNTH)
+	DESIGN=ccs_top OUT_DIR=$(REV_B_TOP_SYNTH) RTL_DIR=$(REV_B)/rtl yosys -q -l $(REV_B_TOP_SYNTH)/synth.log -c flow/synth.tcl
