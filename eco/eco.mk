@@ -85,3 +85,34 @@ REV_B_TOP_SYNTH := $(REV_B)/synth_ccs_top
 rev-b-synth-top: rev-b-rtl
 	mkdir -p $(REV_B_TOP_SYNTH)
 	DESIGN=ccs_top OUT_DIR=$(REV_B_TOP_SYNTH) RTL_DIR=$(REV_B)/rtl yosys -q -l $(REV_B_TOP_SYNTH)/synth.log -c flow/synth.tcl
+
+# The top's ECO without routing on a database with its tree, proved equal to revision B's synthesis. The
+# same edit with two connections swapped must fail. Registers and macros are cut, and the spare flop is
+# compared with the synthesized flag register, inverted (tests/cases/eco_b_top_equiv.tcl).
+ECO_B_TOP_START ?= $(TOP)/7_cts.odb
+REV_B_TOP_EQUIV := $(REV_B)/equiv_top
+rev_b_top_equiv = RTL_DIR=$(REV_B)/rtl GOLD=$(REV_B_TOP_SYNTH)/1_synth.v FLAG_REGISTER=u_regfile.history_overrun_reg
+.PHONY: rev-b-equiv-top
+
+rev-b-equiv-top: rev-b-synth-top
+	rm -rf $(REV_B_TOP_EQUIV)
+	mkdir -p $(REV_B_TOP_EQUIV)/edit $(REV_B_TOP_EQUIV)/swapped
+	DESIGN=ccs_top ECO_B_LOGIC_ONLY=1 IN_DB=$(ECO_B_TOP_START) OUT_DB=$(REV_B_TOP_EQUIV)/eco_b_logic.odb \
+	  OUT_VERILOG=$(REV_B_TOP_EQUIV)/eco_b_logic.v openroad -exit -no_splash -threads 4 flow/eco_b_top.tcl \
+	  > $(REV_B_TOP_EQUIV)/eco_b.log 2>&1 || (tail -20 $(REV_B_TOP_EQUIV)/eco_b.log; exit 1)
+	grep "^eco_b:" $(REV_B_TOP_EQUIV)/eco_b.log
+	flop=$$(sed -n 's/^eco_b: flag flop \([^,]*\),.*/\1/p' $(REV_B_TOP_EQUIV)/eco_b.log); \
+	$(rev_b_top_equiv) FLAG_FLOP=$$flop GATE=$(REV_B_TOP_EQUIV)/eco_b_logic.v WORK_DIR=$(REV_B_TOP_EQUIV)/edit \
+	  yosys -q -l $(REV_B_TOP_EQUIV)/edit/yosys.log -c tests/cases/eco_b_top_equiv.tcl \
+	  || (tail -20 $(REV_B_TOP_EQUIV)/edit/yosys.log; exit 1)
+	IN_DB=$(REV_B_TOP_EQUIV)/eco_b_logic.odb OUT_VERILOG=$(REV_B_TOP_EQUIV)/swapped.v \
+	  openroad -exit -no_splash -threads 4 tests/cases/eco_b_top_swap.tcl > $(REV_B_TOP_EQUIV)/swap.log 2>&1 \
+	  || (tail -20 $(REV_B_TOP_EQUIV)/swap.log; exit 1)
+	grep "^swap:" $(REV_B_TOP_EQUIV)/swap.log
+	flop=$$(sed -n 's/^eco_b: flag flop \([^,]*\),.*/\1/p' $(REV_B_TOP_EQUIV)/eco_b.log); \
+	if $(rev_b_top_equiv) FLAG_FLOP=$$flop GATE=$(REV_B_TOP_EQUIV)/swapped.v WORK_DIR=$(REV_B_TOP_EQUIV)/swapped \
+	  yosys -q -l $(REV_B_TOP_EQUIV)/swapped/yosys.log -c tests/cases/eco_b_top_equiv.tcl; then \
+	  echo "rev-b: the swapped edit was proved equal"; exit 1; fi
+	grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(REV_B_TOP_EQUIV)/swapped/yosys.log \
+	  || (echo "rev-b: the swapped edit failed for another reason"; tail -20 $(REV_B_TOP_EQUIV)/swapped/yosys.log; exit 1)
+	@echo "rev-b: the edit is equal to revision B's synthesis and the swapped edit is not"
