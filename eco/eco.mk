@@ -116,3 +116,25 @@ rev-b-equiv-top: rev-b-synth-top
 	grep -q "unproven \$$equiv cells in 'equiv_status -assert'" $(REV_B_TOP_EQUIV)/swapped/yosys.log \
 	  || (echo "rev-b: the swapped edit failed for another reason"; tail -20 $(REV_B_TOP_EQUIV)/swapped/yosys.log; exit 1)
 	@echo "rev-b: the edit is equal to revision B's synthesis and the swapped edit is not"
+
+# Revision B's top: the metal-only ECO on revision A's routed top, finished to GDS with revision A's fill and
+# revision B's pipe
+REV_B_TOP := $(REV_B)/ccs_top
+.PHONY: eco-b-top
+
+eco-b-top: $(TOP)/6_final.odb | $(REV_B_PIPE)/6_final.gds
+	mkdir -p $(REV_B_TOP)
+	$(backend_b_top) THREADS=$(ROUTE_THREADS) IN_DB=$(TOP)/6_final.odb OUT_DB=$(REV_B_TOP)/8_eco_b.odb \
+	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_ccs_top) DRT_END_ITER=$(DRT_END_ITER) \
+	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_b_top.tcl > $(REV_B_TOP)/eco_b.log 2>&1 \
+	  || (tail -20 $(REV_B_TOP)/eco_b.log; exit 1)
+	grep "^eco_b:" $(REV_B_TOP)/eco_b.log
+	$(backend_b_top) IN_DB=$(REV_B_TOP)/8_eco_b.odb KEEP_FILL=1 $(BACKEND_OPENROAD) flow/finish.tcl > $(REV_B_TOP)/finish.log 2>&1 \
+	  || (tail -20 $(REV_B_TOP)/finish.log; exit 1)
+	grep "^finish:" $(REV_B_TOP)/finish.log
+
+$(REV_B_PIPE)/6_final.gds:
+	$(MAKE) eco-b-pipe
+
+backend_b_top = DESIGN=ccs_top OUT_DIR=$(REV_B_TOP) MAX_LAYER=$(MAX_LAYER_ccs_top) SDC_FILE=constraints/ccs_top_func.sdc \
+  THREADS=$(BACKEND_THREADS) BUILD_DIR=$(TOP_VIEW_ROOT) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(REV_B_PIPE)/6_final.gds
