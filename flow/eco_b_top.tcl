@@ -14,10 +14,9 @@ if {!$logic_only} {
 
 # Revision B sets HIST_OVERRUN (STATUS bit 1) when a snapshot is taken while EPOCH_DONE or its pulse is
 # pending, clears it on a STATUS write with bit 1 set, and resets it with core_rst_n. A STATUS read puts it
-# on response_rdata[1], which revision A loads with 0 there, so the read term is ORed into that register's
-# next state. The spare flop holds the complement, because an SDFH gives only QN, which is then the flag.
-# The STATUS write strobe is not one net: its two terms are found at revision A's EPOCH_DONE clear, and
-# every cell that the edit reads is checked by structure.
+# on response_rdata[1], which revision A loads with 0 there. The spare flop holds the complement, because
+# an SDFH gives only QN, which is then the flag. The STATUS write strobe is not one net: its two terms are
+# found at revision A's EPOCH_DONE clear, and every cell that the edit reads is checked by structure.
 proc register {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
@@ -210,6 +209,24 @@ if {$link_ready eq "NULL"} {
 puts "eco_b: write strobe [$write_strobe getName], STATUS word [$status_word getName], start [$start getName],\
 top space [$top_space getName], link ready [$link_ready getName], reset [$reset_inverted getName]"
 
+# Find response_rdata[1]'s next state, an AOI21 whose B is link_clear and whose A1 holds the bit
+set read_gate [driver [pin_net $read_bit D]]
+if {$read_gate eq "NULL" || ![string match AOI21* [[$read_gate getMaster] getName]]} {
+  error "eco_b: response_rdata\[1\]'s next state is not an AOI21"
+}
+set clear_driver [driver [pin_net $read_gate B]]
+if {$clear_driver eq "NULL" || ![string match INV* [[$clear_driver getMaster] getName]] ||
+    [pin_net $clear_driver A] ne $link_ready} {
+  error "eco_b: [$read_gate getName]/B is not link_clear"
+}
+set hold_term [pin_net $read_gate A1]
+set hold_gate [driver $hold_term]
+if {$hold_gate eq "NULL" || ![string match OAI21* [[$hold_gate getMaster] getName]]} {
+  error "eco_b: [$read_gate getName]/A1 is not an OAI21"
+}
+expect_source [pin_net $hold_gate B] {response_rdata[1]_reg} 1
+puts "eco_b: read bit's next state [$read_gate getName], hold term [$hold_term getName]"
+
 # Take a spare flop that hangs on the clk port through buffers only
 proc on_clock_port {flop} {
   set net [pin_net $flop CLK]
@@ -254,28 +271,14 @@ set wdata1_inverted [pin_net $wdata1_register QN]
 set write_inverted [pin_net $write_register QN]
 set read_next [pin_net $read_bit D]
 
-# Take the free spare of a kind in the status cluster nearest to the drivers of its inputs
+# Take the free spare of a kind nearest to a point, from the cells that match a pattern
 set used {}
-proc take_spare {kind nets} {
+proc take_spare {kind pattern x0 y0} {
   global used block
-  set xs 0
-  set ys 0
-  set count 0
-  foreach net $nets {
-    set inst [driver $net]
-    if {$inst ne "NULL"} {
-      lassign [$inst getLocation] x y
-      incr xs $x
-      incr ys $y
-      incr count
-    }
-  }
-  set x0 [expr {$xs / max($count, 1)}]
-  set y0 [expr {$ys / max($count, 1)}]
   set best {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match spare_status_* $name] && [string match ${kind}_* [[$inst getMaster] getName]] &&
+    if {[string match $pattern $name] && [string match ${kind}_* [[$inst getMaster] getName]] &&
         [[$inst findITerm Y] getNet] eq "NULL" && $name ni $used} {
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $x0) + abs($y - $y0)}]
@@ -285,7 +288,7 @@ proc take_spare {kind nets} {
     }
   }
   if {![llength $best]} {
-    error "eco_b: no free spare $kind beside the status register"
+    error "eco_b: no free spare $kind among $pattern"
   }
   lappend used [[lindex $best 1] getName]
   return [lindex $best 1]
@@ -301,15 +304,25 @@ if {!$logic_only} {
 }
 
 # Connect a spare gate's pins, its output to a new net, and free it from its tie net. Pins left out stay
-# on the tie net, so an AO22 with only A1 and A2 given is an AND2.
+# on the tie net, so an AO22 with only A1 and A2 given is an AND2. The gate is taken from the status
+# cluster nearest the drivers of its inputs, or from every spare nearest a given load.
 set touched {}
-proc gate {kind output connections} {
+proc gate {kind output connections {load NULL}} {
   global block touched
-  set nets {}
-  foreach {pin net} $connections {
-    lappend nets $net
+  if {$load ne "NULL"} {
+    lassign [$load getLocation] x y
+    set inst [take_spare $kind spare_* $x $y]
+  } else {
+    set xs {}
+    set ys {}
+    foreach {pin net} $connections {
+      lassign [[driver $net] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set inst [take_spare $kind spare_status_* [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
-  set inst [take_spare $kind $nets]
   $inst setDoNotTouch 0
   foreach {pin net} $connections {
     set term [$inst findITerm $pin]
@@ -341,17 +354,21 @@ lappend touched [$data getNet] $flag_next $flag
 $data disconnect
 $data connect $flag_next
 
-# Build the read term and OR it into response_rdata[1]
+# Build the read term, inverted
 set start_space_n [gate NAND2x1 eco_b_start_space_n [list A $start B $top_space]]
 set read_reset_n [gate OR2x2 eco_b_read_reset_n [list A $start_space_n B $reset_inverted]]
-set word_ready_n [gate NAND2x1 eco_b_word_ready_n [list A $status_word B $link_ready]]
-set status_read [gate NOR2x1 eco_b_status_read [list A $read_reset_n B $word_ready_n]]
 set read_flag [gate AO22x1 eco_b_read_flag [list A1 $write_inverted A2 $flag]]
-set read_data [gate AO22x1 eco_b_read_data [list A1 $status_read A2 $read_flag B1 $read_next B2 $read_next]]
-set data [$read_bit findITerm D]
-$data disconnect
-$data connect $read_data
-lappend touched $read_next
+set read_word_n [gate NAND2x1 eco_b_read_word_n [list A $status_word B $read_flag]]
+set read_n [gate OR2x2 eco_b_read_n [list A $read_reset_n B $read_word_n]]
+
+# Gate the hold term with it
+# An AOI21 with link_clear on B gives ~link_clear & ~(A1 & A2), so ANDing ~read into A1 ORs
+# read & ~link_clear into the bit's next state, which revision A sets to 0 on a STATUS read. A1 is the
+# early input. Revision A's A2 arrives at about 1.40 ns at SS on the placed top of r23 and is left alone.
+set hold_gated [gate AO22x1 eco_b_hold_gated [list A1 $hold_term A2 $read_n] $read_gate]
+set term [$read_gate findITerm A1]
+$term disconnect
+$term connect $hold_gated
 
 set touched [lsort -unique $touched]
 puts "eco_b: [llength $used] spare gates and 1 spare flop used, [llength $touched] nets touched"

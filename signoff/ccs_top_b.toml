@@ -30,9 +30,9 @@ keep = ["placement", "base_layers", "clock_tree", "pins", "outline", "ports"]
 reason = "revision B is a metal-only ECO on revision A's routed top, made from the spare cells beside the status register"
 
 # The ECO adds, removes, resizes and moves no cell. It touches 26 nets: the 12 outputs of the spare gates,
-# the 13 existing nets that gain pins of those gates (the spare flop's output and the read bit's old next
-# state among them) and the spare cluster's tie net. The limit leaves 14 more for neighbours that the
-# detailed router moves, the margin of the pipe's ECO.
+# the 12 existing nets that gain their pins (the spare flop's output and the read bit's hold term among
+# them) and two spare tie nets. The limit leaves 14 more for neighbours that the detailed router moves, the
+# margin of the pipe's ECO.
 [[goal]]
 figure = "cells_added"
 max = 0
