@@ -38,6 +38,14 @@ Files
      - compares a bench report with the runs that must fail
    * - ``signoff/ccs_top_b_function.toml``, ``signoff/ccs_pipe_b_function.toml``
      - design and bench of the copy, with the locked limits included
+   * - ``flow/eco_b_pipe.tcl``, ``flow/eco_b_top.tcl``
+     - the metal-only edits of revision A's databases
+   * - ``signoff/ccs_pipe_b.toml``, ``signoff/ccs_top_b.toml``
+     - sign-off of the edited layouts, with a ``[frozen]`` table on revision
+       A's routed level
+   * - ``tests/cases/eco_b_top_equiv.tcl``, ``tests/cases/eco_b_top_swap.tcl``
+     - the Yosys proof of the top's edit against revision B's synthesis, and
+       the edit with two connections swapped, which that proof must reject
 
 
 Building and running
@@ -70,12 +78,23 @@ own while a physical run uses ``build/``, for example
        runs it
    * - ``rev-b-function``
      - all of the above
+   * - ``rev-b-synth-pipe``, ``rev-b-synth-top``
+     - synthesizes revision B's pipe or top with ``flow/synth.tcl``
+   * - ``eco-b-pipe``, ``eco-b-top``
+     - runs the level's ECO on revision A's ``6_final.odb`` and finishes it
+       with ``flow/finish.tcl`` and ``KEEP_FILL=1``. The top takes revision
+       B's pipe GDS and makes it first if it is missing.
+   * - ``rev-b-equiv-top``
+     - runs the top's ECO with ``ECO_B_LOGIC_ONLY=1`` on
+       ``ECO_B_TOP_START`` (default ``$(TOP)/7_cts.odb``), proves the netlist
+       equal to ``rev-b-synth-top``'s, and checks that the swapped edit fails
 
-The signoff configurations find the copy through the variable ``rev_b``
+The function configurations find the copy through the variable ``rev_b``
 (``-D rev_b=FOLDER``) and the description through ``design_file``. They run
-only ``design`` and ``bench``. The ECO's own sign-off configuration, with the
-same limits, a ``[frozen]`` table and the routed database, is not part of
-this folder.
+only ``design`` and ``bench``. The layout configurations
+``signoff/ccs_pipe_b.toml`` and ``signoff/ccs_top_b.toml`` use the same
+limits as revision A, with a ``[frozen]`` table on A's routed level and goals
+of no cell added, removed, resized or moved.
 
 
 Tests
@@ -238,25 +257,108 @@ count 15,356, no candidate), and A's netlist with one OR2 on the
 the module's, and this simulation is no proof. The ECO's equivalence and RTL
 checks against revision B's RTL decide.
 
-Top. One spare flop and about six spare gates: OR2 of ``epoch_done_q`` and
-the snapshot's ``epoch_done``, its AND with ``snapshot_taken``, a NAND of the
-``STATUS`` write strobe with write data bit 1, the hold-or-set term, the AND
-with the core reset, and the term that puts the flag on read data bit 1 when
-``STATUS`` is read. The ``STATUS`` write strobe is not a named net, so a few
-more gates are needed if the ``EPOCH_DONE`` clear logic offers no node equal
-to ``start & request_write & status_write``. The spare flops give only QN,
-and keeping the flag inverted saves an inverter. These counts come from the
-RTL, not from the top's netlist, which was not synthesized for this.
+Top. The edit uses 12 spare gates and one spare flop of revision A's top.
+Eleven gates and the flop come from the cluster beside the status register,
+and the last AO22 from the grid cluster nearest ``response_rdata[1]_reg``.
+The spare ``SDFHx1`` gives only QN, so the flop holds the flag's complement
+and QN is ``HIST_OVERRUN`` itself. An AO22 whose B pins stay on the tie net
+is an AND2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output net
+     - Gate
+     - Function
+   * - ``eco_b_pending_n``
+     - AO22
+     - ``~epoch_done_q & ~epoch_done``
+   * - ``eco_b_set_n``
+     - OR2
+     - ``~snapshot_taken | eco_b_pending_n``
+   * - ``eco_b_strobe_n``
+     - NAND2
+     - ``~(write strobe & STATUS word)``
+   * - ``eco_b_clear_n``
+     - OR2
+     - ``eco_b_strobe_n | ~request_wdata[1]``
+   * - ``eco_b_hold_n``
+     - NAND2
+     - ``~(flag & eco_b_clear_n)``
+   * - ``eco_b_overrun_next_n``
+     - AO22
+     - ``eco_b_set_n & eco_b_hold_n | ~core_rst_n``, to the spare flop's D
+   * - ``eco_b_start_space_n``
+     - NAND2
+     - ``~(start & top space)``
+   * - ``eco_b_read_reset_n``
+     - OR2
+     - ``eco_b_start_space_n | ~core_rst_n``
+   * - ``eco_b_read_flag``
+     - AO22
+     - ``~request_write & flag``
+   * - ``eco_b_read_word_n``
+     - NAND2
+     - ``~(STATUS word & eco_b_read_flag)``
+   * - ``eco_b_read_n``
+     - OR2
+     - ``eco_b_read_reset_n | eco_b_read_word_n``
+   * - ``eco_b_hold_gated``
+     - AO22
+     - ``hold term & eco_b_read_n``, to A1 of the read bit's AOI21
+
+The ``STATUS`` write strobe is not a net of the netlist. ``flow/eco_b_top.tcl``
+finds its two terms at revision A's ``EPOCH_DONE`` clear instead: the
+register's next state is an AOI21 of ``epoch_done_reg``'s QN and the reset,
+its hold-or-clear AO21 takes the top-space write term (``start &
+request_write & top space``) and an AND2 of write data bit 0 with the
+``STATUS`` word decode. The write term's AND3 is then split into
+``request_write``, ``start`` and the top-space decode, each recognized by
+the registers in its fan-in, and the word decode must read exactly
+``request_addr[11:2]``. The script stops with an error when any of these
+shapes differs.
+
+On a read, ``response_rdata[1]``'s next state is revision A's AOI21 with
+``link_clear`` on B, which gives ``~link_clear & ~(A1 & A2)``. ANDing the
+inverted read term into A1 ORs ``read & ~link_clear`` into the bit, and
+revision A sets the bit to 0 in exactly those cycles. A1 holds the bit and
+arrives early, while A2 carries the late read data, so the edit leaves A2
+alone. The read term carries ``core_rst_n``, because while the core is in
+reset the bit takes its reset branch and not the read data.
+
+The spare flop must hang on the ``clk`` port through buffers only. The script
+follows each candidate's clock back and skips any that meets a clock gate,
+an inverter or another port. In r23's top all four flops beside the status
+register are on the leaf ``clknet_leaf_12_clk_regs``.
+
+Proof. ``make rev-b-equiv-top`` cuts every register and macro of both
+netlists into inputs (state) and outputs (next state and clock pin), takes a
+clock gate as ``CLK & (ENA | SE)``, holds ``scan_en`` at 0, and proves each
+output of the edited netlist equal to revision B's synthesis with
+``equiv_simple``. The spare flop is compared with
+``u_regfile.history_overrun_reg`` through an inverting model. The other
+spare flops are free inputs on both sides, and ``scan_out`` is not
+compared. In the run record r27, on a copy of r23's placed top with its
+tree, the edit was proved on 11,694 points, the edit with ``eco_b_clear_n``'s
+write data bit and ``eco_b_read_flag``'s write flag swapped failed on the
+flag and ``response_rdata[1]``, and the edit left that bit's placed setup
+slack at revision A's (-25.9 ps at SS, an estimate without the pipes'
+timing).
 
 
 Open points
 -----------
 
-* The spare flops that commit ``c496349`` adds beside the status register
-  take the nearest free-running leaf, found as a clock net with a port. That
-  test also accepts ``axi_clk``, and the anchors include the ``irq`` flop,
-  which is on ``axi_clk``. The ECO must use a spare flop on an ungated
-  ``clk`` leaf and check this before it edits.
+* The spare flops beside the status register are hung on the ``clk`` port's
+  net at placement, and the tree builder then chooses their leaves. The top's
+  ECO therefore follows the chosen flop's clock back to the ``clk`` port and
+  stops if no flop qualifies.
+* No routed top exists yet, so ``make eco-b-top`` and the reroute part of
+  ``flow/eco_b_top.tcl`` have not run, and ``signoff/ccs_top_b.toml`` has not
+  judged a layout. The logical edit and its proof ran on r23's placed top
+  with its tree (r27).
+* ``signoff/ccs_top_b.toml`` has no rows in ``signoff/pending``, so every
+  revision A miss of the top will fail it too until the rows are listed.
 * Two NOR2 in series on the V4 loop cost more than the one gate for which
   revision A keeps 80 ps of slack at SS.
 * ``rev-b-bench`` runs ``design`` and ``bench`` only. Coverage, mutants and
