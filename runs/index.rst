@@ -229,6 +229,16 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after 8 passes
      - -
 
+   * - `r27 <r27_rev_b_top_eco_trial.rst>`_
+     - ccs_top revision B: 12 spare gates and one spare flop rewired on a copy of r23's top with its tree
+     - logical edit without routing; proved equal to revision B's synthesis
+     - -82.4 (estimate, pipes untimed; A's)
+     - -1,600.1 (A's)
+     - -98.5 (A's)
+     - -
+     - -
+     - -
+
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
