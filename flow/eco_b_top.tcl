@@ -119,7 +119,6 @@ set epoch_done [register epoch_done_reg]
 set snapshot_taken [register u_snapshot.snapshot_taken_reg]
 set write_register [register request_write_reg]
 set wdata1_register [register {request_wdata\[1\]_reg}]
-set reset_register [register core_rst_n_reg]
 set link_register [register link_rst_n_reg]
 set read_bit [register {response_rdata\[1\]_reg}]
 
