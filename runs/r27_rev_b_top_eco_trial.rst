@@ -42,7 +42,8 @@ The proof's lines, for the edit and for the swapped edit (``eco_b_clear_n``'s wr
     equiv: Unproven $equiv ...: \u_regfile.history_overrun_reg.state.d_gold \u_regfile.history_overrun_reg.state.d_gate
     ERROR: Found 2 unproven $equiv cells in 'equiv_status -assert'.
 
-As a control of the proof itself, ``tests/cases/eco_b_top_equiv.tcl`` was run once by hand on the
+The script's own checks were seen to stop it once: run again on its own output, it ended with
+``eco_b: _24268_/A1 is not an OAI21`` and wrote no database. As a control of the proof itself, ``tests/cases/eco_b_top_equiv.tcl`` was run once by hand on the
 unedited copy against revision A's synthesis (``RTL_DIR=rtl``, no ``FLAG_FLOP``): 11,692 points
 proven, 0 unproven, 127 spare register states free.
 
