@@ -196,7 +196,7 @@ if {$design eq "ccs_top"} {
     if {![string match SDFH* $master]} {
       continue
     }
-    # Follow the clock up through buffers to see whether a port drives it
+    # Follow the clock up through buffers to the port or clock gate that drives it
     set term [$inst findITerm CLK]
     set net [$term getNet]
     for {set depth 0} {$depth < 16 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
@@ -206,19 +206,43 @@ if {$design eq "ccs_top"} {
           set driver $pin
         }
       }
+      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set net NULL
         break
       }
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    if {$net ne "NULL"} {
       lappend hung_sinks [list $term $net]
       $term disconnect
     }
   }
   detailed_placement
   puts "cts: $raised clock gates moved into the band, [llength $hung_sinks] registers below it off the tree"
+
+  # The strips below the band that the pipes leave free: the west column, the channels and the east edge
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pipe_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ccs_pipe"} {
+      lappend pipe_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set edges [list [$die xMin]]
+  foreach span [lsort -integer -index 0 $pipe_spans] {
+    lappend edges {*}$span
+  }
+  lappend edges [$die xMax]
+  set strips {}
+  foreach {left right} $edges {
+    if {$right > $left} {
+      lappend strips [list $left $right]
+    }
+  }
 }
 
 # Build the tree. Cloned gates are single leaves, so then only the root nets get a tree.
@@ -375,9 +399,14 @@ proc nearest_leaf {root x y what} {
   return [list $best $best_distance]
 }
 
-# Hang each macro clock pin on the nearest leaf of the register tree
+# Hang each macro clock pin on the nearest leaf of the register tree. At the top, a pin below the band
+# joins the registers there.
 foreach entry $macro_pins {
   lassign $entry inst pin root
+  if {$design eq "ccs_top" && [[[$inst findITerm $pin] getBBox] yMax] < $band_bottom} {
+    lappend hung_sinks [list [$inst findITerm $pin] $root]
+    continue
+  }
   set term [$inst findITerm $pin]
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -395,18 +424,97 @@ foreach entry $macro_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Hang the registers below the band on the nearest leaf of their clock's tree, and buffer the long wires
-foreach entry $hung_sinks {
-  lassign $entry term root
-  lassign [[$term getInst] getLocation] x y
-  lassign [nearest_leaf $root $x $y [[$term getInst] getName]] best best_distance
-  $term connect $best
-}
+# Feed the sinks below the band strip by strip, from a drop buffer at the strip's head in the band, so
+# that no branch crosses a pipe. The tree builder joined the west column to the channel beside pipe 0
+# across the pipe, and that wire read 132.5 ps on its global route against 40.1 ps on its estimate (r23).
+set drops {}
 if {[llength $hung_sinks]} {
+  set groups {}
+  foreach entry $hung_sinks {
+    lassign $entry term root
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Take the strip that holds the sink, or the nearest one for a sink just above a pipe
+    set strip 0
+    set nearest ""
+    set index 0
+    foreach range $strips {
+      lassign $range left right
+      set distance [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set strip $index
+      }
+      incr index
+    }
+    dict lappend groups [list [$root getName] $strip] [list $term $x $y]
+  }
+  set clusters 0
+  dict for {key sinks} $groups {
+    lassign $key root_name strip
+    set root [$block findNet $root_name]
+    lassign [lindex $strips $strip] left right
+    set head_x [expr {($left + $right) / 2}]
+
+    # A gate whose registers all lie below the band drives the strip itself; otherwise a drop buffer
+    # at the strip's head hangs from the nearest leaf
+    set feed $root
+    set drop NULL
+    if {[llength [register_leaves $root]]} {
+      set source [lindex [nearest_leaf $root $head_x $band_bottom "strip $strip of $root_name"] 0]
+
+      # Feed from two levels above the leaf, since the drop and its clusters add two levels of their own
+      # (fed from leaves, the strips of r23's top came 57 to 82 ps after the mean)
+      for {set level 0} {$level < 2 && $source ne $root} {incr level} {
+        set driver [net_driver $source]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set source [[[$driver getInst] findITerm A] getNet]
+      }
+      set name drop_[llength $drops]
+      set drop [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+      set feed [odb::dbNet_create $block ${name}_net]
+      [$drop findITerm A] connect $source
+      [$drop findITerm Y] connect $feed
+      $drop setLocation $head_x $band_bottom
+      $drop setPlacementStatus PLACED
+    }
+
+    # Cluster a large strip's sinks under buffers of their own
+    if {[llength $sinks] <= 16} {
+      foreach sink $sinks {
+        [lindex $sink 0] connect $feed
+      }
+    } else {
+      foreach group [split_loads $sinks 16] {
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set cluster_name strip_cluster_$clusters
+        set cluster [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $cluster_name]
+        set cluster_net [odb::dbNet_create $block ${cluster_name}_net]
+        [$cluster findITerm A] connect $feed
+        [$cluster findITerm Y] connect $cluster_net
+        foreach sink $group {
+          [lindex $sink 0] connect $cluster_net
+        }
+        $cluster setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $cluster setPlacementStatus PLACED
+        incr clusters
+      }
+    }
+    if {$drop ne "NULL"} {
+      lappend drops [list $drop $root_name [lmap sink $sinks {lindex $sink 0}]]
+    }
+  }
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::env(MAX_WIRE_UM)
   detailed_placement
-  puts "cts: [llength $hung_sinks] registers below the band hung on the nearest leaves"
+  puts "cts: [llength $hung_sinks] sinks below the band fed in [dict size $groups] strips, [llength $drops] of them by drop buffers, with $clusters clusters"
 }
 
 set_propagated_clock [all_clocks]
@@ -432,6 +540,45 @@ proc delay_loads {pins count cell prefix {near ""}} {
   estimate_parasitics -placement
 }
 set ::delay_index 0
+
+# Bring an early strip to the mean insertion of its clock with delay cells ahead of its drop buffer
+proc strip_latency {terms} {
+  set values {}
+  set clock ""
+  foreach term [lrange $terms 0 7] {
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    foreach name {clk axi_clk} {
+      if {![catch {pin_latency $pin $name ss} value]} {
+        lappend values $value
+        set clock $name
+        break
+      }
+    }
+  }
+  if {![llength $values]} {
+    error "cts: no clock arrival at [llength $terms] sinks below the band"
+  }
+  return [list $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+for {set round 0} {$round < 4 && [llength $drops]} {incr round} {
+  set delayed 0
+  foreach entry $drops {
+    lassign $entry drop root_name terms
+    lassign [strip_latency $terms] clock latency
+    set offset [expr {$latency - [mean_latency $clock ss]}]
+    if {$round == 0} {
+      puts [format "cts: %s (%d sinks of %s) %.1f ps from the mean of %s at SS" [$drop getName] [llength $terms] $root_name $offset $clock]
+    }
+    if {$offset < -20.0} {
+      delay_loads [list [$drop getName]/A] [expr {max(1, int(-$offset / 20.0))}] $delay_buffer [$drop getName]_delay [$drop getName]
+      puts [format "cts: %s delayed, %.1f ps early" [$drop getName] [expr {-$offset}]]
+      incr delayed
+    }
+  }
+  if {!$delayed} {
+    break
+  }
+}
 
 # Pipe clock pins and cross-domain balance at the top
 if {$design eq "ccs_top"} {
