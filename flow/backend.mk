@@ -61,7 +61,7 @@ backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=const
 .PHONY: scan-pipe cts-pipe route-pipe final-pipe views-pipe skew-pipe
 .PHONY: scan-top cts-top route-top final-top skew-top eco-pipe eco-top
 
-eco-pipe: $(PIPE)/8_eco.odb
+eco-pipe: $(PIPE)/8_eco2.odb
 eco-top: $(TOP)/8_eco.odb
 
 scan-pipe: $(PIPE)/6_scan.odb
@@ -83,7 +83,7 @@ INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flo
 INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED)
-INPUTS_eco := flow/eco.tcl flow/platform.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(SETUP_MARGIN_ccs_top)
+INPUTS_eco := flow/eco.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(SETUP_MARGIN_ccs_top)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl
@@ -122,15 +122,23 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
 
 # Timing ECO on the routed database, for the last violations
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha
-	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
+	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ ECO_LOG=$(@D)/eco.log \
 	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || (tail -20 $(@D)/eco.log; exit 1)
 	grep "^eco:" $(@D)/eco.log
 
+# A second round of the ECO on the first one's extraction. The first round times the nets that it reroutes
+# on their global routes, which read 23 ps better than sign-off's extraction on the I1 compare of r23.
+$(BUILD)/%/8_eco2.odb: $(BUILD)/%/8_eco.odb $(STAMPS)/eco_%.sha
+	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ ECO_LOG=$(@D)/eco2.log \
+	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(@D)/eco2.log 2>&1 \
+	  || (tail -20 $(@D)/eco2.log; exit 1)
+	grep "^eco:" $(@D)/eco2.log
+
 # Fill, final database, DEF, GDS and the routed picture without the supply routing, from the routed database
 # or its ECO
-FINISH_FROM_ccs_pipe ?= 8_eco
-FINISH_FROM_ccs_top ?= 8_route
+FINISH_FROM_ccs_pipe ?= 8_eco2
+FINISH_FROM_ccs_top ?= 8_eco2
 .SECONDEXPANSION:
 $(BUILD)/%/6_final.gds: $(BUILD)/%/$$(FINISH_FROM_$$*).odb $(STAMPS)/final_%.sha
 	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \

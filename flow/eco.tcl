@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set out_dir $::env(OUT_DIR)
+set stage [file rootname [file tail $::env(OUT_DB)]]
 set max_layer $::env(MAX_LAYER)
 
 # Route on the layers and margin of the routing stage
@@ -21,10 +22,10 @@ proc report_slack {label} {
 # Time on extracted wires. The extraction runs in a session of its own: in this one it would drop the
 # router's patches, and the ECO's detailed route then started from 791,811 violations (r19; 702,850 in r15)
 remove_fillers
-set start_spef $out_dir/8_eco_start.spef
+set start_spef $out_dir/${stage}_start.spef
 set ::env(SPEF_FILE) $start_spef
 exec openroad -exit -no_splash -threads $::env(THREADS) [file dirname [info script]]/extract.tcl \
-  > $out_dir/8_eco_extract.log 2>@1
+  > $out_dir/${stage}_extract.log 2>@1
 unset ::env(SPEF_FILE)
 read_routed_spef $start_spef
 report_slack "routed"
@@ -38,6 +39,44 @@ foreach inst [$block getInsts] {
 
 # Repair with the routed wires kept; only new and resized cells may move
 global_route -start_incremental
+
+# Give each macro clock pin a leaf buffer of its own, 6 um out from the pin and fed from the net above its
+# leaf.
+# The vote banks' 25 fF clock pins shared a leaf with spare flops, whose clock slew then read 96.3 ps at TT
+# against 60 ps (r23 after its ECO).
+source [file dirname [info script]]/clock_util.tcl
+set dbu [$block getDbUnitsPerMicron]
+set macro_leaves 0
+foreach entry [macro_clock_pins] {
+  lassign $entry inst pin net
+  if {[$net getSigType] ni {CLOCK SIGNAL} || [llength [$net getITerms]] <= 2} {
+    continue
+  }
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]_${pin}_leaf
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set leaf [odb::dbNet_create $block ${name}_net]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf
+  set term [$inst findITerm $pin]
+  $term disconnect
+  $term connect $leaf
+  set box [$term getBBox]
+  $buffer setLocation [expr {[$box xMin] - 6 * $dbu}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr macro_leaves
+}
+global_connect
+puts "eco: $macro_leaves macro clock pins moved to leaf buffers of their own"
 # Slew and capacitance first: the routed pipe of r19 had 32 spare flops' SE pins behind one BUFx24 at 636 ps
 # of slew, a net whose routed length the global route's estimate had not shown
 repair_design
@@ -47,6 +86,47 @@ if {![info exists ::env(SETUP_MARGIN)] || $::env(SETUP_MARGIN) eq ""} {
   set ::env(SETUP_MARGIN) 0
 }
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+
+# Clock late the few capture registers that repair leaves under the margin, by one buffer on the clock pin,
+# where the paths that they launch have room for it. The I1 compare into u_intake.valid1 and slot_select1
+# ends at -12.7 ps after the ECO of r23, and its launch registers sit 60 ps later on the tree than these.
+set skew_buffer BUFx2_ASAP7_75t_L
+set late_cells {}
+foreach path [find_timing_paths -scenes ss -path_delay max -group_path_count 50 -slack_max $::env(SETUP_MARGIN)] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        dict set late_cells [get_full_name $cell] $pin
+      }
+    }
+  }
+}
+set skewed 0
+dict for {name clock_pin} $late_cells {
+  set launch [find_timing_paths -from $clock_pin -scenes ss -path_delay max -group_path_count 1]
+  if {[llength $launch]} {
+    set launch_slack [get_property [lindex $launch 0] slack]
+    if {$launch_slack < 40.0} {
+      puts [format "eco: %s not clocked later, the paths that it launches have %.1f ps" $name $launch_slack]
+      continue
+    }
+  }
+  set location {}
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lassign [$inst getLocation] x y
+    set location [list -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  }
+  incr skewed
+  insert_buffer -buffer_cell $skew_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin {*}$location \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+  puts "eco: $name clocked one $skew_buffer later"
+}
+if {$skewed} {
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+}
+puts "eco: $skewed capture registers clocked one buffer later"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 10
 set touched {}
 foreach inst [$block getInsts] {
@@ -56,7 +136,12 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
+
+# Keep one site free beside every new or resized cell. Abutted to a register, a new cell left the
+# register's SI pin without access (DRT-1231) in three detailed routes of the first ECO round of r26.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -137,7 +222,56 @@ dict for {name net} $neighbours {
 }
 puts "eco: [dict size $neighbours] more nets to route again, on the cells within 1 um of them"
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1 {*}$end_iter
+
+# Route again after a pin without access (DRT-1231), with the wires of the nets on that cell and its
+# neighbours dropped too. The first ECO of r26 stopped so on a ring register's SI pin beside the RAM.
+proc nets_near {inst margin} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set found {}
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin ||
+        [$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} {
+      continue
+    }
+    foreach term [$other getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  return $found
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/${stage}_drc.rpt -verbose 1 {*}$end_iter} message]} {
+    break
+  }
+  set pin ""
+  if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+    set log [open $::env(ECO_LOG)]
+    foreach line [split [read $log] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $log
+  }
+  if {$attempt > 4 || $pin eq ""} {
+    error "eco: detailed route stopped ($message)"
+  }
+  set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed route stopped on $pin, which names no cell"
+  }
+  set dropped 0
+  dict for {name net} [nets_near $inst [expr {2 * [$block getDbUnitsPerMicron]}]] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "eco: detailed route stopped on $pin without access, $dropped more nets within 2 um dropped, attempt [expr {$attempt + 1}]"
+}
 puts "eco: detailed route left [detailed_route_num_drvs] violations"
 
 # Fill again and check
@@ -149,9 +283,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $::env(OUT_DB)
-extract_routed $out_dir/8_eco.spef
+extract_routed $out_dir/${stage}.spef
 report_slack "after the ECO"
-report_checks -scenes ss -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/eco_timing.rpt
-report_checks -scenes ff -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $out_dir/eco_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/eco_timing.rpt
+report_checks -scenes ss -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/${stage}_timing.rpt
+report_checks -scenes ff -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $out_dir/${stage}_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/${stage}_timing.rpt
 puts "eco: wrote $::env(OUT_DB)"
