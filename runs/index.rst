@@ -229,6 +229,16 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after 8 passes
      - -
 
+   * - `r26 <r26_pipe_eco_two_rounds.rst>`_
+     - ccs_pipe: r25's route with the ECO stage of 59327c8 (two rounds, macro leaves, free sites, retries)
+     - first ECO round stopped in its detailed route (DRT-1231 on a scan-in pin, four attempts)
+     - -56.6 (routed, before the ECO)
+     - -219
+     - -4.5
+     - -
+     - -
+     - -
+
    * - `r27 <r27_rev_b_top_eco_trial.rst>`_
      - ccs_top revision B: 12 spare gates and one spare flop rewired on a copy of r23's top with its tree
      - logical edit without routing; proved equal to revision B's synthesis
@@ -237,6 +247,16 @@ produce the figure. The record of each run is in the file named in the first col
      - -98.5 (A's)
      - -
      - -
+     - -
+
+   * - `r28 <r28_top_strip_drops.rst>`_
+     - ccs_top routed by make at 0f96092 around the routed pipe of r23 (before its ECO), ECO rounds of 59327c8 by hand: sinks below the band fed strip by strip
+     - routed, two ECO rounds, finished
+     - -21.1 (flow's extraction; -35.6 before the ECO)
+     - -29.8
+     - +4.6
+     - 0
+     - 0 router after 8 passes and after each ECO round
      - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
@@ -278,3 +298,12 @@ placement, base layers, clock tree, pins and outline are unchanged.
 The pipe with revision B's nets kept through placement and the macros' clock leaves sized is recorded in
 `r25 <r25_pipe_kept_nets.rst>`_: 52 spare gates stand within 10 um of the gates that revision B changes,
 and its routed timing is r23's.
+
+The pipe's ECO stage with two rounds on r25's route is recorded in `r26 <r26_pipe_eco_two_rounds.rst>`_:
+its first round stopped four times in the detailed route on scan-in pins without access (DRT-1231), so
+it gave no layout.
+
+The top's tree fed strip by strip below the band is recorded in `r28 <r28_top_strip_drops.rst>`_: a
+tree branch that crossed pipe 1 read 132.5 ps at global route against 40.1 ps on its estimate; with
+the sinks below the band taken off the tree and fed from drop buffers, the top routes clean by
+``make`` around the pipe's views, and its two ECO rounds end at -21.1 ps of setup with hold met.

@@ -19,9 +19,10 @@ among its 20 registers), the rings in cyan, the configuration registers in purpl
 buffer in brown, the FIFO in pink, buffers and the clock tree in grey, spares in red, clock gates in
 orange and the eight macros in dark grey. Input pins are marked green and output pins purple outside
 the die edge. The same layout's signal routing without the supply grid is in
-[doc/images/ccs_pipe_signal_routes_r23.png](doc/images/ccs_pipe_signal_routes_r23.png), and the top of r23,
-placed by `make` around that pipe's views, by unit in
-[doc/images/ccs_top_units_placed.png](doc/images/ccs_top_units_placed.png).
+[doc/images/ccs_pipe_signal_routes_r23.png](doc/images/ccs_pipe_signal_routes_r23.png). The top of r28,
+routed by `make` around that pipe's views and finished after its two ECO rounds, is drawn by unit in
+[doc/images/ccs_top_units_r28.png](doc/images/ccs_top_units_r28.png) and without its supply routing in
+[doc/images/ccs_top_signal_routes_r28.png](doc/images/ccs_top_signal_routes_r28.png).
 
 ## RTL freeze
 
@@ -35,9 +36,11 @@ The RTL of every figure below is that of `b4ea994`; the flow is that of the comm
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
 pipe figures are those of r23 after its ECO stage, timed on its extracted wires by its `signoff run`
-(recorded in [runs/signoff.csv](runs/signoff.csv)) and by the flow, unless the row says otherwise. Routed top figures are still those of the top
-of r16, built around the pipe of r16 and judged in r17; the top has not yet been signed off around
-the pipe of r23.
+(recorded in [runs/signoff.csv](runs/signoff.csv)) and by the flow, unless the row says otherwise. Routed top
+figures are those of r28: the top routed by `make` at `0f96092` around the routed pipe of r23 before
+its ECO stage, with two ECO rounds (`flow/eco.tcl` of `59327c8`, run by hand with the settings of the
+make rule), timed by its `signoff run` on the views of that pipe and by the project's checks on both
+levels' final netlists and SPEF.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -51,10 +54,10 @@ the pipe of r23.
 | Placed setup WNS at SS, pipe | -47 ps or better | +18.1 ps | r12 |
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
-| Setup WNS at SS after the clock tree and repair, top | 0 | -28.3 ps, hold +0.3 ps at FF; tree against the pipe's clock-tree views | r16 |
+| Setup WNS at SS after the clock tree and repair, top | 0 | -56.2 ps, hold -5.8 ps at FF, around the routed pipe's views (r16: -28.3 ps against the pipe's clock-tree views) | r28 |
 | Setup and hold after routing, pipe (SS / FF) | 0 / 0 | setup -12.7 ps on 3 endpoints (the I1 threshold compare), hold passes (+8.5 ps), signoff on the pipe after its ECO stage; before the ECO -55.7 ps and -3.2 ps; r19: -138.0 ps and -75.7 ps | r23 |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -67.8 ps, hold -140.3 ps (signoff, with the routed pipe's corrected views) | r16 layout, r17 |
-| Detailed-route violations | 0 | pipe 0 after 7 passes (40 min at 8 threads; r19: 14 passes, 72 min); top 2 after 21 passes (capped) | pipe r23, top r16 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -21.1 ps on 2 endpoints, output setup -5.6 ps, hold -0.8 ps at FF on one input (signoff, after two ECO rounds); before the ECO -35.6 ps and -11.9 ps (flow); r17: -67.8 ps and -140.3 ps | r28 |
+| Detailed-route violations | 0 | pipe 0 after 7 passes (40 min at 8 threads; r19: 14 passes, 72 min); top 0 after 8 passes (33 min) and after each ECO round (r16: 2 after 21 passes) | pipe r23, top r28 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
@@ -62,14 +65,14 @@ the pipe of r23.
 | Pipe clock skew at SS and FF, routed | - | 78.8 ps (277.4 to 356.1 ps insertion, mean 308.5) at SS, 52.1 ps at FF; r19: 249.1 ps | r23, `flow/skew.tcl` |
 | Pipe clock slew at TT, routed | 60 ps | 96.3 ps on 27 of 9,193 register clock pins (spare flops on the leaves of the vote banks' clock pins); the threshold entries' 2,560 pins are within the limit (r19: 489.6 ps on 2,608 pins) | r23 with its ECO, signoff clocks |
 | Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 26.6 ps (signoff clocks); r19: 57.4 ps | r23 with its ECO |
-| Top clock skew at SS, routed | - | 366.3 ps (399.2 to 765.5 ps insertion), 295.7 ps at FF; the tree's root stood in a channel | r16 layout, r17, `flow/skew.tcl` |
-| Pipes' registers against the top's clk registers, routed | within 30 ps | 44.1 to 62.0 ps ahead at SS | r16 layout, r17, `checks/port_skew.tcl` |
-| axi_clk against clk registers at the top, routed | within 30 ps | 19.7 ps ahead (means 571.4 and 591.1 ps at SS) | r16 layout, r17, `flow/skew.tcl` |
-| Top clock skew at global route, tree kept in the band (trial) | - | band registers within about 40 ps (sample of 149); setup -47.6 ps, hold -12.6 ps at FF before repair | r17 trial |
+| Top clock skew at SS, routed | - | 109.7 ps (465.4 to 575.1 ps insertion), 72.3 ps at FF; r16: 366.3 ps | r28, `flow/skew.tcl` |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | 15.2 to 24.3 ps ahead at SS, -6.1 to +4.8 ps at FF (PASS); r16: 44.1 to 62.0 ps ahead | r28, `checks/port_skew.tcl` |
+| axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF (PASS) | r28, `checks/port_skew.tcl` |
+| Top registers' clock arrival from the tree's estimate to global route | - | snapshot +30.2 ps, merge unit +16.7 ps, register file +20.5 ps; r23: +122.0, +21.7 and +22.4 ps | r28 trial tree, global route |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
-| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 8.08% (r23), top 11.28% (r16 layout) | r12, r13; r17, r23, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.20% (r23), top 3.02% (r16 layout) | `check-floorplan`; r17, r23, `checks/spares.py` |
+| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 8.08% (r23), top 11.54% (r28) | r12, r13; r23, r28, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.20% (r23), top 2.92% (r28, a miss; r16: 3.02%) | `check-floorplan`; r23, r28, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF: 29.69% at TT, 32.59% at SS (default 700-cycle sweep period); 22.04% and 24.76% over a 65,536-cycle sweep period; a pipe alone 26.91% and 18.70% at TT | r16 layouts, r17, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
@@ -78,15 +81,20 @@ the pipe of r23.
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920 pass (r23), top 9 own chains (651 or 652, and 104 on axi_clk) pass (r16 layout) | r17, r23, `tests/scan/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | setup -185.0 ps at SS, hold -140.3 ps at FF; 6 of 6 mode and corner runs fail | r16 layouts, r17, `checks/flat_timing.tcl` |
+| Flat timing across the hierarchy, routed | 0 / 0 | function mode at SS: setup -52.0 ps (inside the pipes, r23's pipe before its ECO), hold -32.8 ps inside the top; across the pipe boundaries setup -38.9 ps, hold -16.0 ps (r16 and r17: setup -185.0 ps, hold -140.3 ps) | r28, `checks/flat_timing.tcl` |
 
 ## Status
 
 Signed off: nothing. The pipe of r23 routes clean, and after its ECO stage its `signoff run` is
 SIGNOFF OPEN: 25 checks pass, and three setup endpoints at -12.7 ps, 27 spare flops' clock slew and 9
-slew pins at FF stay open under their rows in [signoff/pending](signoff/pending). The top of record is still r16's (SIGNOFF FAIL in r17). Revision
-B's vote change has been made as a metal-only ECO on the routed pipe of r23 and proved equal to
-revision B's RTL with revision A's placement, base layers and clock tree unchanged (r24).
+slew pins at FF stay open under their rows in [signoff/pending](signoff/pending). The top of record is
+now r28, routed clean by `make` around that pipe's views (before the pipe's ECO) with its tree fed
+strip by strip below the band. Its `signoff run` passes routing, LVS, IR, macros and electrical, which
+failed in r17, and leaves setup at -21.1 ps on 2 endpoints, hold at -0.8 ps on one input, the clock
+slew of 23 pins and one port register's skew open. Revision B's vote change has been made as a
+metal-only ECO on the routed pipe of r23 and proved equal to revision B's RTL with revision A's
+placement, base layers and clock tree unchanged (r24), and the top's overrun flag has been made from
+spare cells on the placed top of r23 and proved equal to revision B's synthesis (r27).
 
 Closed:
 
@@ -113,6 +121,14 @@ Closed:
 - revision B's RTL and bench as patches (`eco/`, `make rev-b-function`), the reference model's
   revision switch, the interface and specification of both changes, and the review of revision B
   (rows RB1 to RB4 in [doc/design_review.rst](doc/design_review.rst));
+- the top's tree below the band (r28): sinks in the west column and the channels are fed strip by
+  strip from drop buffers in the band, so that no branch crosses a pipe; the snapshot's registers move
+  30.2 ps from the tree's estimate to global route (r23: 122.0 ps), the routed clk skew is 109.7 ps at
+  SS (r16: 366.3 ps), and the pipes and axi_clk meet the top's clk registers within 30 ps;
+- the top routed clean by `make` around the routed pipe's views (r28), with routing, LVS, IR drop,
+  macro views and electrical limits passing at sign-off;
+- revision B's top ECO script (`flow/eco_b_top.tcl`, r27), proved equal to revision B's synthesis on
+  the placed top of r23 and seen to fail on a swapped connection;
 - CI: `.ci/run` passed on a clean clone of `c6d4619` with an empty HOME (16 min 34 s); the later
   commits change only the README, run records and `runs/index.rst`.
 
@@ -122,41 +138,42 @@ How the layouts of record were made, and what has changed in the flow since:
   started with the synthesized netlist only, at the committed thread counts (8 for placement and
   routing, 4 for the other back-end stages); the run record names the commit of each stage. Its ECO
   stage was run by hand with `flow/eco.tcl` of `08f83c1` at 8 threads on a copy of the routed
-  database and finished with `flow/finish.tcl`, which `make final-pipe` now does itself
-  (`FINISH_FROM_ccs_pipe = 8_eco`).
-- the flow at this commit adds two changes to the pipe that r23 was built without: `vote_replace` and
-  `vote_stale` are kept through the timing-driven placement (so that the spares beside the revision B
-  logic are anchored on the gates that change), and a leaf buffer that drives a macro's clock pin is
-  sized to BUFx12f. `make` therefore builds a successor of r23, not r23 itself: r25, which routed clean
-  in 8 passes with 52 spare gates within 10 um of the revision B gates and the same timing as r23
-  before its ECO (-56.6 ps setup, -4.5 ps hold at FF); its ECO and sign-off run are not yet made.
-- top (r16): `flow/cts.tcl` of `ae3a84d` against the pipe's clock-tree views of r16, `flow/route.tcl`
-  without repair at global route (`GRT_REPAIR=0`, 4 threads, cap 20), then `flow/finish.tcl` with
-  the routed pipe's LEF and GDS of r16. That build folder went with the machine that held it.
+  database and finished with `flow/finish.tcl`. That ECO's database went with the machine that held
+  it; the routed pipe of r23 before its ECO is the one that the top of r28 holds.
+- the flow at this commit builds a successor of r23 (r25: `vote_replace` and `vote_stale` kept
+  through placement, macro leaves sized), which routed clean in 8 passes. Its ECO stage now has two
+  rounds, and its first round on r25's route stopped four times with DRT-1231 on scan-in pins of
+  untouched registers (r26), so `make` does not yet finish the pipe; a trial that kept 168 scan-only
+  neighbour nets routed stopped on the same pin.
+- top (r28): `make route-top` at `0f96092` around the routed pipe of r23 before its ECO, then the two
+  ECO rounds of `59327c8` and `flow/finish.tcl` by hand with the make rules' settings; `make` now
+  finishes the top from its second ECO round.
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
 - Pipe timing (r23 with its ECO): three setup endpoints of the I1 threshold compare at -12.7 ps. The
   ECO stage took them from -55.7 ps, with 307 cells and 9,927 nets routed again, but its repair
-  read +10.1 ps on its estimate. The compare's select fan-out and 128-entry read cross the whole
-  array, and the next step is a read restructured or duplicated by queue group.
+  read +10.1 ps on its estimate. The ECO stage's second round, which starts from the first round's
+  extraction, and its clocking of such registers one buffer later, have not yet run on the pipe (r26).
 - Pipe clock slew: 27 spare flops at 96.3 ps on the leaves that also drive the vote banks' 25 fF
-  clock pins, from a long wire to the macro's pin. Sizing those leaves' buffers (the next build)
-  brings the estimate to 69.9 ps; the macro pins need leaves of their own. Electrical: 9 pins at FF.
+  clock pins. The ECO stage now gives every macro clock pin a leaf buffer of its own (the first round
+  of r26 did so for 12 pins before its route stopped). Electrical: 9 pins at FF.
+- The pipe's ECO stage on r25's route stops with DRT-1231 on scan-in pins of untouched registers
+  (r26), so `make` does not finish the pipe.
 - Revision B resources: in the pipe of record 16 spare gates stand within 10 um of the gates that
   revision B changes, against 30, because `vote_replace` was gone from the placed pipe; the flow now
-  keeps the net, and r25 has 52. The top's revision B ECO is not written.
-- The top around the pipe of r23, built by `make` with the tree kept in the band, the M7 to M9 grid at
-  twice the metal and the status register's spare flops on clk, reached global route without overflow
-  (r23): every pipe copy's registers within 1.3 ps of the top's clk registers and axi_clk within 7.0 ps
-  after the tree, but the top's clk registers spread over 211.5 ps at SS, and at global route its hold
-  repair met 2,178 endpoints at up to -106.4 ps at FF and was stopped after 65 minutes. The tree has
-  to balance the snapshot's gated branches first. The top of record (r16) fails timing, LVS, routing,
-  DRC inside the pipes and IR (VDD 2.72%).
+  keeps the net, and r25 has 52. The top's revision B ECO (r27) is proved on the placed top of r23;
+  its reroute has not run on a routed top.
+- The top of r28: setup -21.1 ps at SS on 2 endpoints (an axi_clk register whose QN net carries six
+  hold buffers ahead of the read path's fan-out), output setup -5.6 ps on one pipe scan output, hold
+  -0.8 ps at FF on `time_base[0]`, clock slew up to 115.1 ps at TT on 23 registers of the strip
+  clusters, and `cfg_wdata[108]_reg` 55.8 ps after the mean against 47.15 ps. Its spares are 2.92% of
+  the cell area, and one of its scan chains ends on the first stage of a crossing.
 - Idle power misses 15% by far once the clock trees are in (22.04% at TT over one sweep period in
   r17); the clock tree ahead of the gates toggles in idle, and the RTL changes that the remedy needs
-  are not made.
-- Flat timing fails on the routed layouts of r16 (r17).
+  are not made. The ratio has not been measured on r28.
+- Flat timing fails on r28: setup -52.0 ps inside the pipes at SS (r23's pipe before its ECO), hold
+  -32.8 ps inside the top at SS, and -38.9 ps of setup and -16.0 ps of hold across the pipe boundaries.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
