@@ -115,10 +115,18 @@ Sign-off and the project's checks
     OPEN  clocks       13 of 16 items passed
           fail port_skew/func/SS/clk: 0.055785 ns (at most 0.04715), cfg_wdata[108]_reg/CLK
           fail slew/func/TT: 115.07 ps (at most 60), u_merge.input_data[196]_reg/CLK; 23 of 5313 pins over
-    FAIL  ir / routing / lvs / macros / electrical: nothing fails under the pending row: remove the row
+    ERROR equiv        5 of 6 items passed
+          error registers: 1 of 5241 registers' next states are undecided: spare_grid84_flop
+    FAIL  drc / ir / routing / lvs / macros / electrical: nothing fails under the pending row: remove the row
+          note (drc): the deck ran on 240 of the die's 1196 windows
+    OPEN  levels       ccs_pipe: no run of its own has judged this GDS
+    SIGNOFF FAIL ccs_top (not signed off): 19 passed; failed: equiv, macros, routing, ir, drc, lvs, electrical; open: slack, clocks, levels
 
-The VDD and VSS drops, the routing shorts, the LVS shorts and the macro views of r17 are gone, and no
-slew, capacitance or fanout limit is broken; their rows were removed. The check results of the
+The VDD and VSS drops, the routing and LVS shorts, the DRC markers inside the pipes and the macro
+views of r17 are gone, and no slew, capacitance or fanout limit is broken; their rows were removed.
+The undecided spare flop hangs on a leaf of clock gate ``_14146_``'s tree, with its scan input from
+another spare; why its next state is undecided has not been read. The run took 85 minutes, most of
+it in the deck. The check results of the
 project's own scripts on the same layout:
 
 .. list-table::

@@ -77,7 +77,7 @@ levels' final netlists and SPEF.
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF: 29.69% at TT, 32.59% at SS (default 700-cycle sweep period); 22.04% and 24.76% over a 65,536-cycle sweep period; a pipe alone 26.91% and 18.70% at TT | r16 layouts, r17, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, equiv, rtl, mutants, gatesim, ir, goals among them); slack (setup -12.7 ps on 3 endpoints), clocks (slew 96.3 ps on 27 pins) and electrical (9 pins over 320 ps at FF, worst 329.7 ps) open | r23 with its ECO, `signoff run signoff/ccs_pipe.toml --record` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (crossings among them); drc (116 markers, all inside pipes 0 and 3) and levels (the pipe's run fails) fail; macros, routing, ir (VSS 16.0%, VDD 2.72%), lvs, slack (setup -67.8 ps at SS, hold -140.3 ps at FF), clocks and electrical stay open under their rows | r16 layout with the pipe's corrected views, r17, `signoff run signoff/ccs_top.toml --record` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, among them drc, routing, lvs, ir, macros and electrical (whose only failures are the rows of r17 that now match nothing, removed); equiv leaves one spare flop's next state undecided; slack (setup -21.1 ps, hold -0.8 ps), clocks (slew 115.1 ps on 23 pins, one port register 55.8 ps) and levels stay open under their rows | r28 with the views of the pipe that it holds, `signoff run signoff/ccs_top.toml --record` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920 pass (r23), top 9 own chains (651 or 652, and 104 on axi_clk) pass (r16 layout) | r17, r23, `tests/scan/run.py` |
@@ -89,9 +89,9 @@ Signed off: nothing. The pipe of r23 routes clean, and after its ECO stage its `
 SIGNOFF OPEN: 25 checks pass, and three setup endpoints at -12.7 ps, 27 spare flops' clock slew and 9
 slew pins at FF stay open under their rows in [signoff/pending](signoff/pending). The top of record is
 now r28, routed clean by `make` around that pipe's views (before the pipe's ECO) with its tree fed
-strip by strip below the band. Its `signoff run` passes routing, LVS, IR, macros and electrical, which
-failed in r17, and leaves setup at -21.1 ps on 2 endpoints, hold at -0.8 ps on one input, the clock
-slew of 23 pins and one port register's skew open. Revision B's vote change has been made as a
+strip by strip below the band. Its `signoff run` passes DRC, routing, LVS, IR, macros and electrical,
+which failed in r17, and leaves setup at -21.1 ps on 2 endpoints, hold at -0.8 ps on one input, the
+clock slew of 23 pins, one port register's skew and one spare flop's undecided equivalence open. Revision B's vote change has been made as a
 metal-only ECO on the routed pipe of r23 and proved equal to revision B's RTL with revision A's
 placement, base layers and clock tree unchanged (r24), and the top's overrun flag has been made from
 spare cells on the placed top of r23 and proved equal to revision B's synthesis (r27).
@@ -125,8 +125,8 @@ Closed:
   strip from drop buffers in the band, so that no branch crosses a pipe; the snapshot's registers move
   30.2 ps from the tree's estimate to global route (r23: 122.0 ps), the routed clk skew is 109.7 ps at
   SS (r16: 366.3 ps), and the pipes and axi_clk meet the top's clk registers within 30 ps;
-- the top routed clean by `make` around the routed pipe's views (r28), with routing, LVS, IR drop,
-  macro views and electrical limits passing at sign-off;
+- the top routed clean by `make` around the routed pipe's views (r28), with DRC, routing, LVS, IR
+  drop, macro views and electrical limits passing at sign-off;
 - revision B's top ECO script (`flow/eco_b_top.tcl`, r27), proved equal to revision B's synthesis on
   the placed top of r23 and seen to fail on a swapped connection;
 - CI: `.ci/run` passed on a clean clone of `c6d4619` with an empty HOME (16 min 34 s); the later
