@@ -134,3 +134,22 @@ Weaknesses found
 * The proof holds ``scan_en`` at 0 and does not compare ``scan_out``. The spare flop stays in its scan
   chain, and no scan check ran on the edit.
 * ``signoff/pending`` has no rows for ``ccs_top_b``, so revision A's own misses will fail its run.
+
+On the routed top of r28
+------------------------
+
+Once the top of r28 was routed and finished, the script ran on its ``6_final.odb`` as it is, with
+the reroute (8 threads, ``flow/eco_b_top.tcl`` of ``c470a96``). It found the same cells by structure,
+although the ECO rounds of r28 had renamed one of the nets that it reads (``top space net10605``), and
+routed the 26 touched nets again::
+
+    eco_b: 12 spare gates and 1 spare flop used, 26 nets touched
+    eco_b: 26 nets routed again
+    eco_b: detailed route left 0 violations
+
+The detailed route took 3 passes and 10 minutes (1 violation after the second). ``make
+rev-b-equiv-top`` with ``ECO_B_TOP_START`` set to the same ``6_final.odb`` then proved the edited
+netlist equal to revision B's synthesis (11,694 points proven, 0 unproven), and the swapped edit
+failed on the same 2 points. Not run on it: the finish to GDS (it needs revision B's pipe, and the
+pipe that r28 holds has none), ``signoff run signoff/ccs_top_b.toml`` with its ``[frozen]`` table,
+and any timing of the edited top.

@@ -68,7 +68,7 @@ levels' final netlists and SPEF.
 | Top clock skew at SS, routed | - | 109.7 ps (465.4 to 575.1 ps insertion), 72.3 ps at FF; r16: 366.3 ps | r28, `flow/skew.tcl` |
 | Pipes' registers against the top's clk registers, routed | within 30 ps | 15.2 to 24.3 ps ahead at SS, -6.1 to +4.8 ps at FF (PASS); r16: 44.1 to 62.0 ps ahead | r28, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF (PASS) | r28, `checks/port_skew.tcl` |
-| Top registers' clock arrival from the tree's estimate to global route | - | snapshot +30.2 ps, merge unit +16.7 ps, register file +20.5 ps; r23: +122.0, +21.7 and +22.4 ps | r28 trial tree, global route |
+| Top registers' clock arrival from the tree's estimate to global route | - | snapshot +30.2 ps, merge unit +16.7 ps, register file +20.5 ps; r23: +122.0, +21.7 and +22.4 ps | `flow/cts.tcl` of `0f96092` on r23's placed top (r28 record) |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
 | SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 8.08% (r23), top 11.54% (r28) | r12, r13; r23, r28, `checks/slvt.py` |
@@ -80,6 +80,7 @@ levels' final netlists and SPEF.
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, among them drc, routing, lvs, ir, macros and electrical (whose only failures are the rows of r17 that now match nothing, removed); equiv leaves one spare flop's next state undecided; slack (setup -21.1 ps, hold -0.8 ps), clocks (slew 115.1 ps on 23 pins, one port register 55.8 ps) and levels stay open under their rows | r28 with the views of the pipe that it holds, `signoff run signoff/ccs_top.toml --record` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
+| Revision B of the top, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | 12 spare gates and one spare flop rewired; on the routed top of r28 the 26 touched nets route again with 0 violations, and the edited netlist is proved equal to revision B's synthesis (11,694 points; the same edit with two connections swapped fails on 2); its finish and `signoff run` are not made | r27, `make rev-b-equiv-top` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920 pass (r23), top 9 own chains (651 or 652, and 104 on axi_clk) pass (r16 layout) | r17, r23, `tests/scan/run.py` |
 | Flat timing across the hierarchy, routed | 0 / 0 | function mode at SS: setup -52.0 ps (inside the pipes, r23's pipe before its ECO), hold -32.8 ps inside the top; across the pipe boundaries setup -38.9 ps, hold -16.0 ps (r16 and r17: setup -185.0 ps, hold -140.3 ps) | r28, `checks/flat_timing.tcl` |
 
@@ -94,7 +95,8 @@ which failed in r17, and leaves setup at -21.1 ps on 2 endpoints, hold at -0.8 p
 clock slew of 23 pins, one port register's skew and one spare flop's undecided equivalence open. Revision B's vote change has been made as a
 metal-only ECO on the routed pipe of r23 and proved equal to revision B's RTL with revision A's
 placement, base layers and clock tree unchanged (r24), and the top's overrun flag has been made from
-spare cells on the placed top of r23 and proved equal to revision B's synthesis (r27).
+spare cells, rerouted clean on the routed top of r28 and proved equal to revision B's synthesis
+(r27).
 
 Closed:
 
@@ -128,9 +130,10 @@ Closed:
 - the top routed clean by `make` around the routed pipe's views (r28), with DRC, routing, LVS, IR
   drop, macro views and electrical limits passing at sign-off;
 - revision B's top ECO script (`flow/eco_b_top.tcl`, r27), proved equal to revision B's synthesis on
-  the placed top of r23 and seen to fail on a swapped connection;
-- CI: `.ci/run` passed on a clean clone of `c6d4619` with an empty HOME (16 min 34 s); the later
-  commits change only the README, run records and `runs/index.rst`.
+  the placed top of r23 and on the routed top of r28, where its 26 nets route again clean, and seen to
+  fail on a swapped connection;
+- CI: `.ci/run` passed on a clean clone of `ddc9822` with an empty HOME (13 min 41 s); the later
+  commits change only the README and run records.
 
 How the layouts of record were made, and what has changed in the flow since:
 
@@ -162,8 +165,9 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   (r26), so `make` does not finish the pipe.
 - Revision B resources: in the pipe of record 16 spare gates stand within 10 um of the gates that
   revision B changes, against 30, because `vote_replace` was gone from the placed pipe; the flow now
-  keeps the net, and r25 has 52. The top's revision B ECO (r27) is proved on the placed top of r23;
-  its reroute has not run on a routed top.
+  keeps the net, and r25 has 52. The top's revision B ECO (r27) routes clean on the routed top of r28
+  and is proved equal to revision B's synthesis there; its finish, `signoff run` and timing are not
+  made.
 - The top of r28: setup -21.1 ps at SS on 2 endpoints (an axi_clk register whose QN net carries six
   hold buffers ahead of the read path's fan-out), output setup -5.6 ps on one pipe scan output, hold
   -0.8 ps at FF on `time_base[0]`, clock slew up to 115.1 ps at TT on 23 registers of the strip
