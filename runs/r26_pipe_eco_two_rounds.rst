@@ -59,8 +59,13 @@ instead of 10,074) stopped at the same point on the same pin::
     [ERROR DRT-1231] Pin band_rates\[96\]_reg/SI does not have access point
 
 Keeping those nets routed did not help, though the chain nets that also drive logic were still dropped.
-The pin itself is the next thing to read: which access point the route of r25 used for it, and
-whether the ECO's pin access finds any.
+
+The three pins, read from r25's routed database: each is the SI pin of an SDFHx1 in MX orientation,
+0.129 x 0.101 um, and each has exactly one preferred access point stored from r25's route (on M2 for
+``band_rates[96]_reg``, on M1 for the other two). Two of them stand in the same column (x = 80.813
+um). A pin with a single access point loses it to any neighbour's wire or via next to it, so the next
+step is to drop, with the failing pin's net, every wire within a track or two of its one access point,
+or to route the ECO from the kept guides in full.
 
 Not run: the second round, the finish, the views and the pipe's sign-off. The I1 compare, the spare
 flops' clock slew and the 9 FF slew pins stay open at r23's figures.
