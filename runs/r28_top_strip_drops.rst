@@ -150,7 +150,9 @@ project's own scripts on the same layout:
    * - ``checks/flat_timing.tcl``, function mode at TT
      - FAIL, setup +85.7 ps, hold -18.4 ps, across the boundaries hold -13.8 ps
 
-The idle power ratio was not run on this layout.
+``checks/power_ratio.py`` on the same netlists and SPEF, at TT over one 65,536-cycle sweep period:
+the block idles at 21.64% of its full load against 15% (r17: 22.04%), a pipe alone at 18.65% and the
+top's own cells at 51.43%. SS and FF were not run.
 
 What is left
 ------------

@@ -74,7 +74,7 @@ levels' final netlists and SPEF.
 | SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 8.08% (r23), top 11.54% (r28) | r12, r13; r23, r28, `checks/slvt.py` |
 | Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.20% (r23), top 2.92% (r28, a miss; r16: 3.02%) | `check-floorplan`; r23, r28, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
-| Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF: 29.69% at TT, 32.59% at SS (default 700-cycle sweep period); 22.04% and 24.76% over a 65,536-cycle sweep period; a pipe alone 26.91% and 18.70% at TT | r16 layouts, r17, `checks/power_ratio.py` |
+| Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period at TT: 21.64% (a pipe alone 18.65%, the top's own cells 51.43%); r17 on r16's layouts: 22.04% (29.69% with the bench's default 700-cycle period) | r28, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, equiv, rtl, mutants, gatesim, ir, goals among them); slack (setup -12.7 ps on 3 endpoints), clocks (slew 96.3 ps on 27 pins) and electrical (9 pins over 320 ps at FF, worst 329.7 ps) open | r23 with its ECO, `signoff run signoff/ccs_pipe.toml --record` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, among them drc, routing, lvs, ir, macros and electrical (whose only failures are the rows of r17 that now match nothing, removed); equiv leaves one spare flop's next state undecided; slack (setup -21.1 ps, hold -0.8 ps), clocks (slew 115.1 ps on 23 pins, one port register 55.8 ps) and levels stay open under their rows | r28 with the views of the pipe that it holds, `signoff run signoff/ccs_top.toml --record` |
@@ -175,7 +175,7 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   the cell area, and one of its scan chains ends on the first stage of a crossing.
 - Idle power misses 15% by far once the clock trees are in (22.04% at TT over one sweep period in
   r17); the clock tree ahead of the gates toggles in idle, and the RTL changes that the remedy needs
-  are not made. The ratio has not been measured on r28.
+  are not made. On r28 the ratio is 21.64% at TT.
 - Flat timing fails on r28: setup -52.0 ps inside the pipes at SS (r23's pipe before its ECO), hold
   -32.8 ps inside the top at SS, and -38.9 ps of setup and -16.0 ps of hold across the pipe boundaries.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
