@@ -43,6 +43,11 @@ CLOCK_MIN_LAYER_ccs_top ?= M5
 CLOCK_LOCAL_UM_ccs_pipe ?= 10
 CLOCK_LOCAL_UM_ccs_top ?= 0
 
+# How the timing ECO routes: the dropped nets only, or every net on the kept global routes. The pipe routes
+# in full, since its incremental route stopped with DRT-1231 in both tries on r25's layout (r26, r29).
+ECO_ROUTE_ccs_pipe := full
+ECO_ROUTE_ccs_top := incremental
+
 PIPE_LATENCY := $(PIPE)/clock_latency.tcl
 PIPE_HANDOFF := $(PIPE)/views
 PIPE_HANDOFF_VIEWS := $(addprefix $(PIPE_HANDOFF)/ccs_pipe, .lef _slow.lib _typical.lib _fast.lib)
@@ -83,7 +88,8 @@ INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flo
 INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED)
-INPUTS_eco := flow/eco.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(SETUP_MARGIN_ccs_top)
+INPUTS_eco_ccs_pipe := flow/eco.tcl flow/eco_route.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(ECO_ROUTE_ccs_pipe)
+INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl
@@ -120,20 +126,32 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
 	  || (tail -20 $(@D)/route.log; exit 1)
 	grep "^route:\|GRT-0096\|DRT-0198" $(@D)/route.log
 
-# Timing ECO on the routed database, for the last violations
+# Timing ECO on the routed database, for the last violations. The repair and the detailed route run in
+# sessions of their own. The route reroutes the touched nets and their neighbours, and if that stops on a pin
+# without access (DRT-1231) it routes every net again on the kept global routes.
+
+eco_round = $(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
+	  REPAIRED_DB=$(@D)/$(1)_repaired.odb openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl \
+	  > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; exit 1); \
+	grep "^eco:" $(@D)/$(1).log; \
+	route() { $(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$(@D)/$(1)_repaired.odb OUT_DB=$@ \
+	  ECO_ROUTE=$$1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(@D)/$(1)_route_$$1.log 2>&1; }; \
+	if [ $(ECO_ROUTE_$*) = full ]; then \
+	  route full || (tail -20 $(@D)/$(1)_route_full.log; exit 1); log=$(@D)/$(1)_route_full.log; \
+	elif route incremental; then log=$(@D)/$(1)_route_incremental.log; \
+	elif grep -q "DRT-1231" $(@D)/$(1)_route_incremental.log; then \
+	  grep "DRT-1231" $(@D)/$(1)_route_incremental.log; \
+	  route full || (tail -20 $(@D)/$(1)_route_full.log; exit 1); log=$(@D)/$(1)_route_full.log; \
+	else tail -20 $(@D)/$(1)_route_incremental.log; exit 1; fi; \
+	grep "^eco:" $$log
+
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha
-	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ ECO_LOG=$(@D)/eco.log \
-	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(@D)/eco.log 2>&1 \
-	  || (tail -20 $(@D)/eco.log; exit 1)
-	grep "^eco:" $(@D)/eco.log
+	@$(call eco_round,eco)
 
 # A second round of the ECO on the first one's extraction. The first round times the nets that it reroutes
 # on their global routes, which read 23 ps better than sign-off's extraction on the I1 compare of r23.
 $(BUILD)/%/8_eco2.odb: $(BUILD)/%/8_eco.odb $(STAMPS)/eco_%.sha
-	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ ECO_LOG=$(@D)/eco2.log \
-	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl > $(@D)/eco2.log 2>&1 \
-	  || (tail -20 $(@D)/eco2.log; exit 1)
-	grep "^eco:" $(@D)/eco2.log
+	@$(call eco_round,eco2)
 
 # Fill, final database, DEF, GDS and the routed picture without the supply routing, from the routed database
 # or its ECO
