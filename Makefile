@@ -17,6 +17,14 @@ MAX_LAYER_ccs_top := M7
 PICTURE_SCALE_ccs_pipe := 5
 PICTURE_SCALE_ccs_top := 2
 
+# Spares as a share of the final cell area, and how much the other cells grow after placement (tree,
+# strips, hold repair, ECO). r28's top grew 1.20 times (3,218.7 to 3,854.9 um2), so 3.3% keeps 3% until
+# 1.32 times. The pipe keeps its share of 3.6% of the placed logic (flow/spares.py).
+SPARE_FINAL_SHARE_ccs_pipe :=
+SPARE_FINAL_SHARE_ccs_top := 0.033
+SPARE_GROWTH_ccs_pipe :=
+SPARE_GROWTH_ccs_top := 1.20
+
 # Register arrays laid out as one block a clock gate (flow/array_place.tcl): the gates' names, the gate's
 # cell, and the block as registers a row x blocks a grid row. The pipe's threshold array has 128 entries of
 # 20 registers, one to each value of the queue's low three bits in a grid row.
@@ -37,6 +45,7 @@ CORNER_fast := ff
 
 stage = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
   ARRAY_GATES="$(ARRAY_GATES_$*)" ARRAY_GATE_CELL=$(ARRAY_GATE_CELL) ARRAY_BLOCK=$(ARRAY_BLOCK) \
+  SPARE_FINAL_SHARE=$(SPARE_FINAL_SHARE_$*) SPARE_GROWTH=$(SPARE_GROWTH_$*) \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
 
 # Content stamps, so that a stage is redone when its inputs change and not when their dates do
@@ -48,7 +57,7 @@ INPUTS_pdn := flow/pdn.tcl flow/platform.tcl
 INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_pipe)/$(ARRAY_GATE_CELL)/$(ARRAY_BLOCK)
 INPUTS_gplace_ccs_top := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_top)
 INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/unit_picture.py flow/picture_png.py constraints/ccs_pipe_func.sdc
-INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/unit_picture.py flow/picture_png.py constraints/ccs_top_func.sdc
+INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/unit_picture.py flow/picture_png.py constraints/ccs_top_func.sdc setting:SPARES=$(SPARE_FINAL_SHARE_ccs_top)/$(SPARE_GROWTH_ccs_top)
 INPUTS_abstract := flow/abstract_lef.tcl flow/timing_model.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 
 $(STAMPS)/%.sha: FORCE

@@ -1,6 +1,7 @@
 # Spare cells
 import fnmatch
 import math
+import os
 
 import odb
 
@@ -10,6 +11,20 @@ SPARE_SHARE = 0.036
 GRID_GATES = ["NAND2x1", "NOR2x1", "OR2x2", "AO22x1", "INVx1", "BUFx2"]
 ECO_GATES = ["OR2x2", "AO22x1", "NAND2x1", "NOR2x1"]
 VT = "L"
+
+
+def spare_target(logic_area):
+    """Spare area to place, from SPARE_FINAL_SHARE and SPARE_GROWTH where the level sets them.
+
+    The share is of the final cell area, spares included. The growth is the final area of the other cells
+    over their area here, since the tree, its strips, hold repair and the ECO all come after this stage.
+    """
+    final_share = os.environ.get("SPARE_FINAL_SHARE", "")
+    if not final_share:
+        return SPARE_SHARE * logic_area
+    final_share = float(final_share)
+    growth = float(os.environ["SPARE_GROWTH"])
+    return final_share * growth * logic_area / (1.0 - final_share)
 
 
 def master(db, name):
@@ -156,7 +171,7 @@ def add_spares(block, anchors, ungated_first=True):
     # Clusters on a grid until the spares reach their share of the cell area
     cluster_area = sum(master(spares.db, kind).getWidth() * master(spares.db, kind).getHeight()
                        for kind in GRID_GATES + ["SDFHx1", "TIELOx1"])
-    clusters = max(1, math.ceil((SPARE_SHARE * logic_area - spares.area) / cluster_area))
+    clusters = max(1, math.ceil((spare_target(logic_area) - spares.area) / cluster_area))
 
     # Grid points over the core outside the macros, made denser until there are enough
     core = block.getCoreArea()
@@ -196,6 +211,12 @@ def add_spares(block, anchors, ungated_first=True):
     share = 100.0 * spares.area / logic_area
     print(f"spares: {placed} clusters on a {columns} x {rows} grid, {spares.count} cells, "
           f"{spares.area / dbu / dbu:.1f} um2, {share:.2f}% of {logic_area / dbu / dbu:.1f} um2")
+    if os.environ.get("SPARE_FINAL_SHARE", ""):
+        growth = float(os.environ["SPARE_GROWTH"])
+        final = 100.0 * spares.area / (spares.area + growth * logic_area)
+        floor = spares.area * 0.97 / (0.03 * logic_area)
+        print(f"spares: {final:.2f}% of the cell area once the other cells grow {growth:.2f} times, "
+              f"3% until they grow {floor:.2f} times")
     return spares
 
 
