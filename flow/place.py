@@ -41,15 +41,15 @@ tcl("check_constraints")
 tcl("unset_case_analysis [get_ports scan_en]")
 
 # Add spares, with ECO gates beside the revision B logic
-# At the top, each spare flop takes the clock of its nearest register, gated or not. On the port clock,
-# those in the history column and the channels were hung on the band's tree from far away (718 ps of
-# insertion and 100 ps of clock slew in r17).
+# Spare flops take the clock of the nearest register on a port's own net at both levels. On a gated leaf a
+# spare's next state follows the gate's enable and its own state, and equivalence left one such flop of r28's
+# top undecided (spare_grid84_flop, under gate _14146_). Sinks below the top's band now leave its tree and are
+# fed by strip (flow/cts.tcl), so the far hook-up of r17 (718 ps of insertion) no longer arises.
 if os.environ["DESIGN"] == "ccs_pipe":
     anchors = [("v4", ["*vote_replace", "*vote_stale"], 9, 0)]
-    ungated_first = True
 else:
     anchors = [("status", ["irq", "irq_reg", "*epoch_done*_reg", "*irq_enable*_reg"], 4, 4)]
-    ungated_first = False
+ungated_first = True
 added = spares.add_spares(design.getBlock(), anchors, ungated_first)
 tcl("global_connect")
 spares.freeze(added)
