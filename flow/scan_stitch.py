@@ -1,7 +1,9 @@
 # Scan chain stitching
+import fnmatch
 import json
 import os
 import sys
+import tomllib
 
 import odb
 from openroad import Design, Tech
@@ -12,6 +14,8 @@ in_db = os.environ.get("IN_DB", f"{out_dir}/5_place.odb")
 out_db = os.environ.get("OUT_DB", f"{out_dir}/6_scan.odb")
 
 MAX_CHAIN = 1000
+end_ungated = os.environ.get("SCAN_END_UNGATED", "0") == "1"
+END_REACH_UM = 40
 PORT_BUFFER = "BUFx2_ASAP7_75t_L"
 
 tech = Tech()
@@ -64,6 +68,51 @@ def feeds_clock_gate(net, depth=3):
             if output is not None and feeds_clock_gate(output, depth - 1):
                 return True
     return False
+
+
+def sources(net, depth=6):
+    """Flops and input ports that reach a net through at most depth combinational cells."""
+    flops, ports, pending, seen = [], [], [(net, 0)], set()
+    while pending:
+        net, level = pending.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        ports += [port.getName() for port in net.getBTerms() if port.getIoType() == "INPUT"]
+        term = driver(net)
+        if term is None:
+            continue
+        inst = term.getInst()
+        name = inst.getMaster().getName()
+        if name.startswith(("SDF", "DFF")):
+            flops.append(inst)
+            continue
+        if inst.getMaster().isBlock() or name.startswith("ICG") or level >= depth:
+            continue
+        pending += [(other.getNet(), level + 1) for other in inst.getITerms() if other.isInputSignal()]
+    return flops, ports
+
+
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def matches(name, patterns):
+    """A register by its instance name, its bus or its bit, as signoff's [[crossing]] names them."""
+    name = plain_name(name)
+    return any(fnmatch.fnmatchcase(name, pattern) or fnmatch.fnmatchcase(name, f"{pattern}_reg") or
+               fnmatch.fnmatchcase(name, f"{pattern}[[]*[]]_reg") for pattern in patterns)
+
+
+def crossing_entries():
+    """Names in the [[crossing]] entries of the level's sign-off configuration."""
+    path = f"signoff/{design_name}.toml"
+    if not os.path.isfile(path):
+        return [], []
+    with open(path, "rb") as file:
+        entries = tomllib.load(file).get("crossing", [])
+    return ([name for entry in entries for name in entry.get("from", [])],
+            [name for entry in entries for name in entry.get("to", [])])
 
 
 def serpentine(flops, descending):
@@ -146,6 +195,33 @@ for clock, members in sorted(flops.items()):
     spares = sum(1 for flop in members if flop.getName().startswith("spare_"))
     print(f"scan: {len(members)} flops on {clock}, {spares} of them spares, {len(plan[clock])} chains")
 
+# Find the first stages of crossings, which no chain may end on: the scan_out port behind the last flop
+# is a functional load that the scan enable does not hold off, so the first stage would feed more than
+# the next stage. A first stage takes data from a flop on another clock, from an input port whose other
+# flops are mostly on another clock (rst_n into the axi_clk domain), or from a [[crossing]] entry's source,
+# or sits in a synchronizer wrapper. A chain's first flop needs no such care, since scan_in reaches only
+# its SI.
+roots = {flop.getName(): clock for clock, members in flops.items() for flop in members}
+fan_in = {name: sources(block.findInst(name).findITerm("D").getNet()) for name in roots}
+port_clocks = {}
+for name, (_, ports) in fan_in.items():
+    for port in ports:
+        if port not in ("scan_en",) and not port.startswith("scan_in"):
+            port_clocks.setdefault(port, []).append(roots[name])
+port_clock = {port: max(set(clocks), key=clocks.count) for port, clocks in port_clocks.items()}
+crossing_from, crossing_to = crossing_entries()
+first_stages = set()
+for name, clock in roots.items():
+    source_flops, source_ports = fan_in[name]
+    if any(roots.get(source.getName(), clock) != clock for source in source_flops) or \
+            any(port_clock.get(port, clock) != clock for port in source_ports) or \
+            any(matches(source.getName(), crossing_from) for source in source_flops) or \
+            any(matches(port, crossing_from) for port in source_ports) or \
+            matches(name, crossing_to) or any("sync" in part for part in plain_name(name).split(".")[:-1]):
+        first_stages.add(name)
+print(f"scan: {len(first_stages)} flops are first stages of crossings "
+      f"({len(crossing_from) + len(crossing_to)} names in [[crossing]] entries)")
+
 record = {"design": design_name, "input": in_db, "chains": []}
 long_chains = 0
 for clock, ports in plan.items():
@@ -154,14 +230,38 @@ for clock, ports in plan.items():
         if not chain:
             raise SystemExit(f"scan: chain {port} on {clock} is empty")
 
-        # Keep a flop whose output reaches a clock gate off the end of the chain
-        if feeds_clock_gate(qn_net(chain[-1])):
+        # Keep a flop whose output reaches a clock gate, or a crossing's first stage, off the end of the chain
+        def end_ready(flop, ungated=False):
+            return not feeds_clock_gate(qn_net(flop)) and flop.getName() not in first_stages and \
+                (not ungated or any(True for _ in flop.findITerm("CLK").getNet().getBTerms()))
+        if end_ungated:
+            # Move the nearest flop on the clock port's own net to the end, within END_REACH_UM of the last flop,
+            # else the nearest flop that may end a chain. Sign-off takes the last flop as a port register of
+            # scan_out, and a gated tree's leaf was 55.8 ps after the mean (cfg_wdata[108]_reg on r28's top).
+            last_x, last_y = chain[-1].getLocation()
+            def distance(flop):
+                return abs(flop.getLocation()[0] - last_x) + abs(flop.getLocation()[1] - last_y)
+            for ungated, reach in ((True, END_REACH_UM * dbu), (False, None)):
+                if end_ready(chain[-1], ungated):
+                    break
+                candidates = [flop for flop in chain[:-1] if end_ready(flop, ungated) and
+                              (reach is None or distance(flop) <= reach)]
+                if candidates:
+                    chosen = min(candidates, key=distance)
+                    print(f"scan: chain {port} ends on {chosen.getName()} instead of {chain[-1].getName()}, "
+                          f"{distance(chosen) / dbu:.1f} um away")
+                    chain.remove(chosen)
+                    chain.append(chosen)
+                    break
+            else:
+                raise SystemExit(f"scan: every flop of chain {port} reaches a clock gate or starts a crossing")
+        elif not end_ready(chain[-1]):
             for index in range(len(chain) - 2, -1, -1):
-                if not feeds_clock_gate(qn_net(chain[index])):
+                if end_ready(chain[index]):
                     chain[index], chain[-1] = chain[-1], chain[index]
                     break
             else:
-                raise SystemExit(f"scan: every flop of chain {port} reaches a clock gate")
+                raise SystemExit(f"scan: every flop of chain {port} reaches a clock gate or starts a crossing")
 
         # Buffer the scan input port into the first flop
         scan_in = block.findBTerm(f"scan_in[{port}]")
