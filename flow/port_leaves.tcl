@@ -9,15 +9,16 @@
 
 proc port_path_registers {} {
   set block [ord::get_db_block]
-  # Sign-off times a chain's last flop to its scan_out port in the functional mode, so with PORT_SCAN_OUT=1
-  # that flop is a port register too (cfg_wdata[108]_reg, 55.8 ps after the mean on r28's top)
-  set with_scan_out [expr {[info exists ::env(PORT_SCAN_OUT)] && $::env(PORT_SCAN_OUT) eq "1"}]
+  # Sign-off times a chain's last flop to its scan_out port in the functional mode and counts the first flop,
+  # behind scan_in, as a port register too, so with PORT_SCAN=1 both are balanced (cfg_wdata[108]_reg, the end
+  # of a chain, read 55.8 ps after the mean on r28's top)
+  set with_scan [expr {[info exists ::env(PORT_SCAN)] && $::env(PORT_SCAN) eq "1"}]
   set registers [dict create]
   foreach direction {INPUT OUTPUT} {
     set nets {}
     foreach term [$block getBTerms] {
       set name [$term getName]
-      if {$name in {clk axi_clk} || ([string match scan_* $name] && !($with_scan_out && [string match scan_out* $name])) ||
+      if {$name in {clk axi_clk scan_en} || ([string match scan_* $name] && !$with_scan) ||
           [$term getNet] eq "NULL" || [$term getIoType] ne $direction} {
         continue
       }

@@ -255,7 +255,20 @@ for clock, ports in plan.items():
                     break
             else:
                 raise SystemExit(f"scan: every flop of chain {port} reaches a clock gate or starts a crossing")
-        elif not end_ready(chain[-1]):
+        # Likewise start the chain on the nearest flop on the clock port's own net, since scan_in reaches the
+        # first flop's SI and sign-off's port skew counts it too (u_snapshot.port_wdata[69]_reg, on the snapshot
+        # writer's strip, read 70.8 ps after the mean at the top's tree in build/hb)
+        if end_ungated and not end_ready(chain[0], True):
+            first_x, first_y = chain[0].getLocation()
+            candidates = [flop for flop in chain[1:-1] if end_ready(flop, True) and
+                          abs(flop.getLocation()[0] - first_x) + abs(flop.getLocation()[1] - first_y) <= END_REACH_UM * dbu]
+            if candidates:
+                chosen = min(candidates, key=lambda flop: abs(flop.getLocation()[0] - first_x) +
+                             abs(flop.getLocation()[1] - first_y))
+                print(f"scan: chain {port} starts on {chosen.getName()} instead of {chain[0].getName()}")
+                chain.remove(chosen)
+                chain.insert(0, chosen)
+        elif not end_ungated and not end_ready(chain[-1]):
             for index in range(len(chain) - 2, -1, -1):
                 if end_ready(chain[index]):
                     chain[index], chain[-1] = chain[-1], chain[index]
