@@ -33,6 +33,14 @@ MAX_WIRE_UM_ccs_top ?= 120
 PORT_SCAN_ccs_pipe := 0
 PORT_SCAN_ccs_top := 1
 
+# The top's strips below the band: registers a cluster and their span (half perimeter, um), a trunk buffer every
+# STRIP_TAP_UM down the strip, and the clock slew at SS on the placement estimate up to which a cluster's
+# buffer is kept small (the sign-off limit is 60 ps at TT)
+STRIP_CLUSTER_SINKS := 16
+STRIP_CLUSTER_UM := 20
+STRIP_TAP_UM := 50
+STRIP_SLEW_PS := 40
+
 # Clock gates with at most this many registers drive them without a tree (0: every gate gets a tree)
 SMALL_GATE_SINKS_ccs_pipe ?= 24
 SMALL_GATE_SINKS_ccs_top ?= 0
@@ -66,6 +74,7 @@ backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=const
   THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) SMALL_GATE_SPAN_UM=$(SMALL_GATE_SPAN_UM_$*) \
   GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN_$*) GRT_RC_CALIBRATED=$(GRT_RC_CALIBRATED) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
   SCAN_END_UNGATED=$(SCAN_END_UNGATED_$*) PORT_SCAN=$(PORT_SCAN_$*) \
+  STRIP_CLUSTER_SINKS=$(STRIP_CLUSTER_SINKS) STRIP_CLUSTER_UM=$(STRIP_CLUSTER_UM) STRIP_TAP_UM=$(STRIP_TAP_UM) STRIP_SLEW_PS=$(STRIP_SLEW_PS) \
   PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
 
@@ -92,7 +101,7 @@ skew-top: $(TOP)/6_final_skew.rpt
 INPUTS_scan_ccs_pipe := flow/scan_stitch.py
 INPUTS_scan_ccs_top := flow/scan_stitch.py setting:SCAN_END_UNGATED=$(SCAN_END_UNGATED_ccs_top)
 INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_pipe) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_pipe)/$(SMALL_GATE_SPAN_UM_ccs_pipe)
-INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top) setting:PORT_SCAN=$(PORT_SCAN_ccs_top)
+INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top) setting:PORT_SCAN=$(PORT_SCAN_ccs_top) setting:STRIP=$(STRIP_CLUSTER_SINKS)/$(STRIP_CLUSTER_UM)/$(STRIP_TAP_UM)/$(STRIP_SLEW_PS)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED)
 INPUTS_eco := flow/eco.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(SETUP_MARGIN_ccs_top)

@@ -37,6 +37,22 @@ proc split_loads {loads size} {
   return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [split_loads [lrange $sorted $half end] $size]]
 }
 
+# Split a list of {term x y} at the median of its longer side until every group has at most size loads
+# within span (half perimeter, dbu)
+proc cluster_loads {loads size span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $size && $dx + $dy <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [cluster_loads [lrange $sorted $half end] $size $span]]
+}
+
 # Number of clock gates above a clock net
 proc gate_depth {net} {
   set depth 0
@@ -451,11 +467,29 @@ if {[llength $hung_sinks]} {
     dict lappend groups [list [$root getName] $strip] [list $term $x $y]
   }
   set clusters 0
+  set taps_made 0
+  set cluster_insts {}
+  set cluster_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   dict for {key sinks} $groups {
     lassign $key root_name strip
     set root [$block findNet $root_name]
     lassign [lindex $strips $strip] left right
     set head_x [expr {($left + $right) / 2}]
+
+    # Cluster the strip's sinks by distance, at most STRIP_CLUSTER_SINKS within STRIP_CLUSTER_UM (half
+    # perimeter) a cluster. A split by count alone put 11 registers over 106.9 um on one BUFx8 (r28: 113.5 ps
+    # of clock slew at TT). Clusters hang from a trunk down the strip, a buffer every STRIP_TAP_UM, since one
+    # net from the strip's head to clusters 177 um away reached 95.2 ps of slew at their inputs (r28).
+    set groups_here [cluster_loads $sinks $::env(STRIP_CLUSTER_SINKS) [expr {$::env(STRIP_CLUSTER_UM) * $dbu}]]
+    set tap_step [expr {$::env(STRIP_TAP_UM) * $dbu}]
+    set levels {}
+    foreach group $groups_here {
+      set ys [lmap sink $group {lindex $sink 2}]
+      lappend levels [expr {max(0, int(($band_bottom - [tcl::mathop::+ {*}$ys] / double([llength $ys])) / $tap_step))}]
+    }
+
+    # A strip that fits one cluster next to the band hangs on its drop directly
+    set direct [expr {[llength $groups_here] == 1 && [lindex $levels 0] == 0}]
 
     # A gate whose registers all lie below the band drives the strip itself; otherwise a drop buffer
     # at the strip's head hangs from the nearest leaf
@@ -465,7 +499,9 @@ if {[llength $hung_sinks]} {
       set source [lindex [nearest_leaf $root $head_x $band_bottom "strip $strip of $root_name"] 0]
 
       # Feed from two levels above the leaf, since the drop and its clusters add two levels of their own
-      # (fed from leaves, the strips of r23's top came 57 to 82 ps after the mean)
+      # (fed from leaves, the strips of r23's top came 57 to 82 ps after the mean). A level more for each trunk
+      # buffer above the strip's mean sink made the snapshot writer's strip later, not earlier (+100.5 ps
+      # against +59.1 ps in build/hb), since the higher net's driver stood far from the strip's head.
       for {set level 0} {$level < 2 && $source ne $root} {incr level} {
         set driver [net_driver $source]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -482,28 +518,44 @@ if {[llength $hung_sinks]} {
       $drop setPlacementStatus PLACED
     }
 
-    # Cluster a large strip's sinks under buffers of their own
-    if {[llength $sinks] <= 16} {
-      foreach sink $sinks {
-        [lindex $sink 0] connect $feed
-      }
-    } else {
-      foreach group [split_loads $sinks 16] {
-        set xs [lmap sink $group {lindex $sink 1}]
-        set ys [lmap sink $group {lindex $sink 2}]
-        set cluster_name strip_cluster_$clusters
-        set cluster [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $cluster_name]
-        set cluster_net [odb::dbNet_create $block ${cluster_name}_net]
-        [$cluster findITerm A] connect $feed
-        [$cluster findITerm Y] connect $cluster_net
+    set taps [list $feed]
+    foreach group $groups_here level $levels {
+      if {$direct} {
         foreach sink $group {
-          [lindex $sink 0] connect $cluster_net
+          [lindex $sink 0] connect $feed
         }
-        $cluster setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        $cluster setPlacementStatus PLACED
-        incr clusters
+        if {$drop ne "NULL"} {
+          lappend cluster_insts $drop
+        }
+        continue
       }
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      while {[llength $taps] <= $level} {
+        set tap_name strip_tap_$taps_made
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $tap_name]
+        set tap_net [odb::dbNet_create $block ${tap_name}_net]
+        [$tap findITerm A] connect [lindex $taps end]
+        [$tap findITerm Y] connect $tap_net
+        $tap setLocation $head_x [expr {$band_bottom - ([llength $taps]) * $tap_step}]
+        $tap setPlacementStatus PLACED
+        lappend taps $tap_net
+        incr taps_made
+      }
+      set cluster_name strip_cluster_$clusters
+      set cluster [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cluster_cells 0]] $cluster_name]
+      set cluster_net [odb::dbNet_create $block ${cluster_name}_net]
+      [$cluster findITerm A] connect [lindex $taps $level]
+      [$cluster findITerm Y] connect $cluster_net
+      foreach sink $group {
+        [lindex $sink 0] connect $cluster_net
+      }
+      $cluster setLocation $x $y
+      $cluster setPlacementStatus PLACED
+      lappend cluster_insts $cluster
+      incr clusters
     }
     if {$drop ne "NULL"} {
       lappend drops [list $drop $root_name [lmap sink $sinks {lindex $sink 0}]]
@@ -514,7 +566,41 @@ if {[llength $hung_sinks]} {
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::env(MAX_WIRE_UM)
   detailed_placement
-  puts "cts: [llength $hung_sinks] sinks below the band fed in [dict size $groups] strips, [llength $drops] of them by drop buffers, with $clusters clusters"
+  puts "cts: [llength $hung_sinks] sinks below the band fed in [dict size $groups] strips, [llength $drops] of them by drop buffers, with $clusters clusters and $taps_made trunk buffers"
+
+  # Size each cluster on its load and wire: step its buffer up while its registers' clock slew on the
+  # placement estimate at SS is over STRIP_SLEW_PS
+  set_propagated_clock [all_clocks]
+  for {set round 0} {$round < [llength $cluster_cells]} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set worst 0.0
+    foreach cluster $cluster_insts {
+      set slew 0.0
+      foreach term [[[$cluster findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+          set pin [sta::get_port_pin_error pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+      }
+      set worst [expr {max($worst, $slew)}]
+      set step [lsearch $cluster_cells [[$cluster getMaster] getName]]
+      if {$slew > $::env(STRIP_SLEW_PS) && $step < [llength $cluster_cells] - 1} {
+        $cluster swapMaster [[ord::get_db] findMaster [lindex $cluster_cells [expr {$step + 1}]]]
+        incr resized
+      }
+    }
+    puts [format "cts: strip clusters, worst clock slew %.1f ps at SS, %d buffers stepped up" $worst $resized]
+    if {!$resized} {
+      break
+    }
+  }
+  set sizes {}
+  foreach cluster $cluster_insts {
+    dict incr sizes [[$cluster getMaster] getName]
+  }
+  puts "cts: strip cluster buffers: $sizes"
+  detailed_placement
 }
 
 set_propagated_clock [all_clocks]
@@ -545,7 +631,7 @@ set ::delay_index 0
 proc strip_latency {terms} {
   set values {}
   set clock ""
-  foreach term [lrange $terms 0 7] {
+  foreach term $terms {
     set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
     foreach name {clk axi_clk} {
       if {![catch {pin_latency $pin $name ss} value]} {
