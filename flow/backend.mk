@@ -16,6 +16,10 @@ SCAN_END_UNGATED_ccs_top := 1
 HOLD_MARGIN_ccs_pipe := 10
 HOLD_MARGIN_ccs_top := 5
 
+# Setup slack that hold repair keeps at the tree and at global route (ps); empty lets hold repair break setup
+HOLD_SETUP_MARGIN_ccs_pipe :=
+HOLD_SETUP_MARGIN_ccs_top := 10
+
 # Setup margin of the repair at global route (ps), and the signal layers' RC calibrated against r19's
 # extraction (flow/route.tcl)
 SETUP_MARGIN_ccs_pipe := 10
@@ -71,7 +75,7 @@ TOP_VIEW_ROOT := $(BUILD)/backend/top_views
 export PYTHON_EXE
 
 backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
-  THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) SMALL_GATE_SPAN_UM=$(SMALL_GATE_SPAN_UM_$*) \
+  THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) SMALL_GATE_SPAN_UM=$(SMALL_GATE_SPAN_UM_$*) \
   GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN_$*) GRT_RC_CALIBRATED=$(GRT_RC_CALIBRATED) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
   SCAN_END_UNGATED=$(SCAN_END_UNGATED_$*) PORT_SCAN=$(PORT_SCAN_$*) \
   STRIP_CLUSTER_SINKS=$(STRIP_CLUSTER_SINKS) STRIP_CLUSTER_UM=$(STRIP_CLUSTER_UM) STRIP_TAP_UM=$(STRIP_TAP_UM) STRIP_SLEW_PS=$(STRIP_SLEW_PS) \
@@ -101,9 +105,9 @@ skew-top: $(TOP)/6_final_skew.rpt
 INPUTS_scan_ccs_pipe := flow/scan_stitch.py
 INPUTS_scan_ccs_top := flow/scan_stitch.py setting:SCAN_END_UNGATED=$(SCAN_END_UNGATED_ccs_top)
 INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_pipe) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_pipe)/$(SMALL_GATE_SPAN_UM_ccs_pipe)
-INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top) setting:PORT_SCAN=$(PORT_SCAN_ccs_top) setting:STRIP=$(STRIP_CLUSTER_SINKS)/$(STRIP_CLUSTER_UM)/$(STRIP_TAP_UM)/$(STRIP_SLEW_PS)
+INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top) setting:PORT_SCAN=$(PORT_SCAN_ccs_top) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top) setting:STRIP=$(STRIP_CLUSTER_SINKS)/$(STRIP_CLUSTER_UM)/$(STRIP_TAP_UM)/$(STRIP_SLEW_PS)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
-INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED)
+INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top)
 INPUTS_eco := flow/eco.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(SETUP_MARGIN_ccs_top)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)

@@ -793,8 +793,14 @@ puts [format "cts: before repair, setup WNS %.1f ps, TNS %.1f ps at SS; hold WNS
   [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] [worst_slack -corner ff -min] [worst_slack -corner ss -min]]
 
 # Repair setup at SS, then hold at both corners. Scan paths are repaired too, since SI is timed in this mode.
+# With HOLD_SETUP_MARGIN set, hold repair keeps that much setup slack instead of being allowed to break setup.
+# Allowed, it put hold buffers for cfg_addr[2]_reg ahead of request_addr[2]_reg's inverter, which also starts
+# the read path to response_rdata, and left the top's tree at -96.9 ps of setup where setup repair alone
+# had met it (build/hb).
 repair_timing -setup -repair_tns 100 -max_passes 8
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 50
+set hold_setup [expr {[info exists ::env(HOLD_SETUP_MARGIN)] && $::env(HOLD_SETUP_MARGIN) ne "" ? \
+  [list -setup_margin $::env(HOLD_SETUP_MARGIN)] : {-allow_setup_violations}}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_setup -max_buffer_percent 50
 
 # Legalize
 detailed_placement

@@ -134,7 +134,10 @@ if {!$skip_global} {
   if {$repair && ([worst_slack -corner ss -max] < $::env(SETUP_MARGIN) || [worst_slack -corner ff -min] < 0 || [worst_slack -corner ss -min] < 0)} {
     repair_design
     repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 50
+    # Hold repair keeps HOLD_SETUP_MARGIN of setup slack where the level sets it (flow/cts.tcl)
+    set hold_setup [expr {[info exists ::env(HOLD_SETUP_MARGIN)] && $::env(HOLD_SETUP_MARGIN) ne "" ? \
+      [list -setup_margin $::env(HOLD_SETUP_MARGIN)] : {-allow_setup_violations}}]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_setup -max_buffer_percent 50
     detailed_placement
     check_placement -verbose
     if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
