@@ -127,7 +127,12 @@ if {$skewed} {
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 }
 puts "eco: $skewed capture registers clocked one buffer later"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 10
+# Hold repair keeps HOLD_SETUP_MARGIN of setup slack where the level sets it. Allowed to break setup at the
+# top, each round added hold buffers ahead of request_addr[3]_reg's inverter, which also starts the read path
+# (-21.1 ps in r28).
+set hold_setup [expr {[info exists ::env(HOLD_SETUP_MARGIN)] && $::env(HOLD_SETUP_MARGIN) ne "" ? \
+  [list -setup_margin $::env(HOLD_SETUP_MARGIN)] : {-allow_setup_violations}}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_setup -max_buffer_percent 10
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
