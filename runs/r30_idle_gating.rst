@@ -224,6 +224,12 @@ Function
    * - Four-state reset simulation
      - ``python3 tests/fourstate/run.py``
      - ``FOURSTATE PASS``
+   * - CI pieces
+     - ``make ci-model ci-docs ci-early-top ci-flow ci-early-pipe ci-floorplan THREADS=2
+       SIGNOFF_CORES=2``
+     - model tests PASS, documents PASS, early run on the synthesized top (lock, exceptions,
+       constrained, sdc) and on the pipe's global placement (the same and placement) pass, floorplan
+       check PASS with 169 clock gates on ``scan_en``
    * - Revision B's function
      - ``make rev-b-function REV_B_CORES=1``
      - vote pipeline bench PASS, revision B's bench PASS at the top (16 of 16) and the pipe (15
