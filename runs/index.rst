@@ -308,9 +308,9 @@ tree branch that crossed pipe 1 read 132.5 ps at global route against 40.1 ps on
 the sinks below the band taken off the tree and fed from drop buffers, the top routes clean by
 ``make`` around the pipe's views, and its two ECO rounds end at -21.1 ps of setup with hold met.
 
-Idle power by instance group on r28, and the RTL gating that followed, are recorded in
-`r30 <r30_idle_gating.rst>`_: the top's candidate input registers and pipe read data were clocked in
+Idle power by instance group on r28, and an RTL gating trial, are recorded in
+`r32 <r32_idle_gating_trial.rst>`_: the top's candidate input registers and pipe read data were clocked in
 every cycle, and in each pipe a register tree for the spare flops and valid bits took 1.0 of 4.1 mW
 in idle. With the registers that idle does not need gated (``5d57f96``), the block's ratio is
 projected at about 19.6% on r28's routed netlists, against 21.64% measured; no layout of that RTL has
-been built.
+been built, and the RTL is kept on the branch ``idle-gating``, not in main.

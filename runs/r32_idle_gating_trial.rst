@@ -1,10 +1,11 @@
-r30: gating the registers that idle does not need
+r32: gating the registers that idle does not need
 =================================================
 
 On r28 the block idles at 21.64% of its full sampling load at TT over one 65,536-cycle sweep period
 (``checks/power_ratio.py`` on the routed netlists of both levels with their SPEF), against 15%. A pipe
 alone reads 18.65% and the top's own cells 51.43%. This run finds where the idle power goes, gates in
-the RTL what idle does not need, and estimates the effect. The RTL of this run is ``5d57f96``.
+the RTL what idle does not need, and estimates the effect. The RTL of this run is ``5d57f96`` on the branch ``idle-gating``, which is not merged into main (see
+the last section).
 
 Cause
 -----
@@ -278,3 +279,14 @@ changed, but both scripts must be pointed at the new revision A netlist before t
 ``STATUS`` bits, ``response_rdata`` and the regfile's other top registers were left in their form
 because revision B's edit uses their next-state logic. ``eco/rtl.patch`` and ``eco/tb.patch`` apply
 (the vote hunk 20 lines later).
+
+Not merged
+----------
+
+The RTL of ``5d57f96`` stays on the branch ``idle-gating`` and main keeps the RTL frozen at
+``b4ea994``, for three reasons. Its projected ratio (about 19.6%) still misses 15%, so the flow side
+named above (spare flops that no clock reaches in idle, no delay buffers ahead of the root gates) must
+come with it. Revision B's scripts must first be pointed at the new netlist. And the layouts of r29
+(pipe) and r30 (top) that this stop judges are of ``b4ea994``, whose sign-off runs would fail
+equivalence against a new RTL. The bench case for the floor window, written from the specification by
+someone other than the RTL's author, is also still to come.
