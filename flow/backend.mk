@@ -155,18 +155,19 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
 # sessions of their own. The route reroutes the touched nets and their neighbours, and if that stops on a pin
 # without access (DRT-1231) it routes every net again on the kept global routes.
 
-eco_round = $(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
+eco_round = rm -f $(@D)/$(1)_route_*.log; \
+	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
 	  REPAIRED_DB=$(@D)/$(1)_repaired.odb openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl \
-	  > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; exit 1); \
+	  > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
 	grep "^eco:" $(@D)/$(1).log; \
 	route() { $(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$(@D)/$(1)_repaired.odb OUT_DB=$@ \
 	  ECO_ROUTE=$$1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(@D)/$(1)_route_$$1.log 2>&1; }; \
 	if [ $(ECO_ROUTE_$*) = full ]; then \
-	  route full || (tail -20 $(@D)/$(1)_route_full.log; exit 1); log=$(@D)/$(1)_route_full.log; \
+	  route full || { tail -20 $(@D)/$(1)_route_full.log; exit 1; }; log=$(@D)/$(1)_route_full.log; \
 	elif route incremental; then log=$(@D)/$(1)_route_incremental.log; \
 	elif grep -q "DRT-1231" $(@D)/$(1)_route_incremental.log; then \
 	  grep "DRT-1231" $(@D)/$(1)_route_incremental.log; \
-	  route full || (tail -20 $(@D)/$(1)_route_full.log; exit 1); log=$(@D)/$(1)_route_full.log; \
+	  route full || { tail -20 $(@D)/$(1)_route_full.log; exit 1; }; log=$(@D)/$(1)_route_full.log; \
 	else tail -20 $(@D)/$(1)_route_incremental.log; exit 1; fi; \
 	grep "^eco:" $$log
 

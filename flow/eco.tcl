@@ -37,6 +37,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
+# Route globally again where the round before routed every net in detail. On r29's pipe the second round's
+# repair could not build a tree from the stored global routes of a net (RSZ-0074, 1 of 4 pins reached).
+if {$stage ne "8_eco" && [file exists $out_dir/eco_route_full.log]} {
+  global_route -congestion_iterations 50
+  puts "eco: global routes rebuilt after the full route of the round before"
+}
+
 # Repair with the routed wires kept; only new and resized cells may move
 global_route -start_incremental
 
