@@ -92,7 +92,20 @@ repair_design
 if {![info exists ::env(SETUP_MARGIN)] || $::env(SETUP_MARGIN) eq ""} {
   set ::env(SETUP_MARGIN) 0
 }
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+# Repair setup, with sizing and threshold swaps alone where a net's global route gives no tree. In the second
+# round of r29 the pipe's repair stopped so (RSZ-0074, net _27890_ on the I1 compare), and with buffering, pin
+# swaps, buffer removal and sizing down left out it repaired the same endpoints.
+proc repair_setup {} {
+  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: setup repair stopped ($message), repaired again by sizing up and threshold swaps"
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+      -skip_pin_swap -skip_buffer_removal -skip_size_down
+  }
+}
+repair_setup
 
 # Clock late the few capture registers that repair leaves under the margin, by one buffer on the clock pin,
 # where the paths that they launch have room for it. The I1 compare into u_intake.valid1 and slot_select1
@@ -131,7 +144,7 @@ dict for {name clock_pin} $late_cells {
   puts "eco: $name clocked one $skew_buffer later"
 }
 if {$skewed} {
-  repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+  repair_setup
 }
 puts "eco: $skewed capture registers clocked one buffer later"
 # Hold repair keeps HOLD_SETUP_MARGIN of setup slack where the level sets it. Allowed to break setup at the
