@@ -994,6 +994,75 @@
     checkpoint("stale misses");
   endtask
 
+  // Floor trials
+  localparam int FLOOR_OFFSETS = 24;
+  localparam int FLOOR_FIRST = -7;
+  logic [103:0] floor_fill [KMAX];
+  logic [103:0] floor_filler;
+
+  // End a full list's epoch with time_base stepped offset cycles after a probe descriptor in pipe 0
+  // (before it if negative), and see whether the probe was offered. The probe's count is below
+  // the old floor and above 0.
+  task automatic floor_trial(input int offset, input bit followed, output bit offered);
+    logic [103:0] probe;
+    logic [31:0]  data;
+    int           probe_length;
+    string        label;
+
+    if (followed) label = $sformatf("floor offset %0d with samples behind", offset);
+    else label = $sformatf("floor offset %0d alone", offset);
+
+    // Fill the list from pipes 1 to 3
+    for (int i = 0; i < top_k; i++) begin
+      send(1 + i % 3, floor_fill[i], 6000 + 100 * i, 20'h100, 1 + i % 3);
+      steps(4);
+    end
+    steps(60);
+    if (lm_n != top_k || lm_floor() <= 28'd2000) mismatch($sformatf("%s: list model holds %0d entries, floor %0d", label, lm_n, lm_floor()));
+    check_read(A_FLOOR, 32'(lm_floor()), {label, " FLOOR before the epoch end"});
+
+    // Send the probe and end the epoch around it
+    do probe = rng_key(); while (sb_count[0][index_of(probe)] != 0 || index_of(probe) == index_of(floor_filler));
+    probe_length = 1000 + offset - FLOOR_FIRST;
+    sb_cand_exact[0] = 0;
+    irq_check = 0;
+    if (offset <= 0) begin
+      jump_time(epoch_step);
+      void'(model_epoch());
+      steps(-offset);
+    end
+    send(0, probe, probe_length, 20'h100, 4);
+    fork
+      begin
+        if (followed) for (int n = 0; n < span(12); n++) send(0, floor_filler, 1, 20'h100, 5);
+      end
+      begin
+        if (offset > 0) begin
+          steps(offset - 1);
+          jump_time(epoch_step);
+          // the probe cannot enter the ended list, whatever floor it met
+          lm_exact = 1;
+          void'(model_epoch());
+        end
+      end
+    join
+    steps(60);
+    wait_epoch(hm_sequence, label);
+
+    // A probe that met floor 0 is the only entry of the new list
+    reg_read(A_LIST_COUNT, data);
+    if (data > 1) mismatch($sformatf("%s: LIST_COUNT %0d after the epoch end, expected 0 or 1", label, data));
+    offered = (data == 1);
+    if (offered) begin
+      lm_candidate(0, index_of(probe), tag_of(probe), 7'd4, probe, 28'(probe_length));
+      sb_counter[0][C_CAND]++;
+    end
+    sb_cand_exact[0] = 1;
+    lm_exact = 1;
+    check_read(A_FLOOR, 32'(lm_floor()), {label, " FLOOR after the epoch end"});
+    clear_epoch_done();
+  endtask
+
   // Top-k list rules
   task automatic test_list();
     logic [31:0]  data;
@@ -1004,6 +1073,12 @@
     logic [31:0]  candidates;
     logic [31:0]  drops;
     int           used [512];
+    logic [103:0] resident;
+    bit           offered_alone [FLOOR_OFFSETS];
+    bit           offered_followed [FLOOR_OFFSETS];
+    int           last_alone;
+    int           last_followed;
+    bit           offered_again;
 
     congest_queues(0, 7);
     all_rates(16'hFFFF);
@@ -1181,6 +1256,54 @@
     end
     check_counters("grant trials");
     checkpoint("candidate for the departing index");
+
+    // The floor falls from a full list's last count to 0 around a probe of a smaller count in pipe
+    // 0, with the epoch end one cycle later in each trial. Each offset runs once with the probe
+    // alone, so that the FIFO is empty from its pop to its compare, and once with samples behind
+    // it that keep the FIFO busy. The compare takes the floor of its own cycle, so the last offset
+    // at which the probe is offered must be the same in both.
+    for (int i = 0; i < span(512); i++) used[i] = 0;
+    do resident = rng_key(); while (sb_count[0][index_of(resident)] != 0);
+    do floor_filler = rng_key(); while (index_of(floor_filler) != index_of(resident) || tag_of(floor_filler) == tag_of(resident));
+    for (int i = 0; i < top_k; i++) begin
+      do floor_fill[i] = rng_key();
+      while (used[index_of(floor_fill[i])] != 0 || sb_count[1 + i % 3][index_of(floor_fill[i])] != 0);
+      used[index_of(floor_fill[i])] = 1;
+    end
+    sparse_send(0, resident, 16000, 2);
+    snapshot("floor trial resident");
+    for (int step = 0; step < span(FLOOR_OFFSETS); step++) begin
+      floor_trial(FLOOR_FIRST + step, 0, offered_alone[step]);
+      floor_trial(FLOOR_FIRST + step, 1, offered_followed[step]);
+    end
+
+    // Compare the two sweeps
+    last_alone = FLOOR_FIRST - 1;
+    last_followed = FLOOR_FIRST - 1;
+    for (int step = 0; step < span(FLOOR_OFFSETS); step++) begin
+      if (offered_alone[step]) last_alone = FLOOR_FIRST + step;
+      if (offered_followed[step]) last_followed = FLOOR_FIRST + step;
+    end
+    $display("%s: floor falls around a probe: offered up to offset %0d alone, %0d with samples behind", test_name,
+             last_alone, last_followed);
+    for (int step = 0; step < span(FLOOR_OFFSETS); step++) begin
+      if (offered_alone[step] != (FLOOR_FIRST + step <= last_alone) || offered_followed[step] != (FLOOR_FIRST + step <= last_followed))
+        mismatch($sformatf("floor offset %0d: the probe is offered after an offset at which it was not", FLOOR_FIRST + step));
+      if (offered_alone[step] && !offered_followed[step])
+        mismatch($sformatf("floor offset %0d: probe offered alone, not offered with samples behind", FLOOR_FIRST + step));
+      if (!offered_alone[step] && offered_followed[step])
+        mismatch($sformatf("floor offset %0d: probe not offered alone, offered with samples behind", FLOOR_FIRST + step));
+    end
+    if (last_followed < FLOOR_FIRST || last_followed == FLOOR_FIRST + FLOOR_OFFSETS - 1)
+      mismatch($sformatf("floor trials: offsets %0d to %0d do not bracket the compare", FLOOR_FIRST,
+                         FLOOR_FIRST + FLOOR_OFFSETS - 1));
+
+    // A probe that met floor 0 is listed with its own count
+    floor_trial(0, 0, offered_again);
+    if (!offered_again) mismatch("floor offset 0 repeated: the probe was not offered");
+    snapshot("probe in the new list");
+    check_counters("floor trials");
+    checkpoint("floor behind the last sample");
   endtask
 
   // Epochs, history and interrupts
