@@ -2,6 +2,7 @@
 read_db $::env(IN_DB)
 source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
+source [file dirname [info script]]/eco_b_route.tcl
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,10 +79,7 @@ puts [format "eco_b: spares %s at %.1f um and %s at %.1f um" [$gate_a getName] [
   [$gate_b getName] [expr {$distance_b / double($dbu)}]]
 
 # Rewire with the routes kept, on the layers and margin of the routing stage, then route the touched nets again
-set max_layer $::env(MAX_LAYER)
-set_routing_layers -signal M2-$max_layer -clock M5-$max_layer
-set_global_routing_layer_adjustment M2-$max_layer 0.15
-global_route -start_incremental
+eco_b_route_start
 set touched [list $term_net $age_net]
 foreach gate [list $gate_a $gate_b] {
   $gate setDoNotTouch 0
@@ -105,19 +103,7 @@ set term_b_net [odb::dbNet_create $block eco_b_within_term]
 [$replace findITerm A1] disconnect
 [$replace findITerm A1] connect $term_b_net
 lappend touched $gated_net $term_b_net
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-puts "eco_b: [llength [lsort -unique $touched]] nets routed again"
-
-set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]
-detailed_route -output_drc $::env(OUT_DIR)/eco_b_drc.rpt -verbose 1 {*}$end_iter
-set violations [detailed_route_num_drvs]
-puts "eco_b: detailed route left $violations violations"
+eco_b_route_nets [lsort -unique $touched]
 
 write_db $::env(OUT_DB)
 puts "eco_b: wrote $::env(OUT_DB)"

@@ -10,6 +10,7 @@ if {!$logic_only} {
   source [file dirname [info script]]/platform.tcl
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
+  source [file dirname [info script]]/eco_b_route.tcl
 }
 
 # Revision B sets HIST_OVERRUN (STATUS bit 1) when a snapshot is taken while EPOCH_DONE or its pulse is
@@ -295,11 +296,7 @@ proc take_spare {kind pattern x0 y0} {
 
 # Start the incremental route before any connection changes, so that only the touched nets are rerouted
 if {!$logic_only} {
-  set max_layer $::env(MAX_LAYER)
-  set clock_min_layer [expr {[info exists ::env(CLOCK_MIN_LAYER)] && $::env(CLOCK_MIN_LAYER) ne "" ? $::env(CLOCK_MIN_LAYER) : "M5"}]
-  set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
-  set_global_routing_layer_adjustment M2-$max_layer [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : 0.15}]
-  global_route -start_incremental
+  eco_b_route_start
 }
 
 # Connect a spare gate's pins, its output to a new net, and free it from its tie net. Pins left out stay
@@ -374,19 +371,7 @@ puts "eco_b: [llength $used] spare gates and 1 spare flop used, [llength $touche
 
 # Route the touched nets again
 if {!$logic_only} {
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  puts "eco_b: [llength $touched] nets routed again"
-
-  set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]
-  detailed_route -output_drc $::env(OUT_DIR)/eco_b_drc.rpt -verbose 1 {*}$end_iter
-  set violations [detailed_route_num_drvs]
-  puts "eco_b: detailed route left $violations violations"
+  eco_b_route_nets $touched
 }
 
 write_db $::env(OUT_DB)
