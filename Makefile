@@ -138,10 +138,10 @@ clean:
 	rm -rf $(PIPE) $(TOP)
 
 include flow/backend.mk
+include eco/eco.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include ci.mk
-include eco/eco.mk
 
 .SECONDARY:
 .DELETE_ON_ERROR:

@@ -160,15 +160,13 @@ $(BUILD)/%/6_final_skew.rpt: $(BUILD)/%/6_final.odb $(STAMPS)/skew_%.sha
 $(PIPE_LATENCY): $(PIPE)/6_final_skew.rpt
 	test -f $@
 
-# Hand-off views of the routed pipe, one corner a session
+# Hand-off views of the routed pipe, one corner a session (folder of the level, view, corner)
+pipe_view = mkdir -p $(@D) && DESIGN=ccs_pipe OUT_DIR=$(1) VIEW_DIR=$(@D) VIEW=$(2) $(if $(3),CORNERS=$(3)) \
+  SDC_FILE=constraints/ccs_pipe_func.sdc THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/views.tcl \
+  > $(1)/views_$(2).log 2>&1 || (tail -20 $(1)/views_$(2).log; exit 1)
+
 $(PIPE_HANDOFF)/ccs_pipe.lef: $(PIPE)/6_final.odb $(STAMPS)/views_ccs_pipe.sha
-	mkdir -p $(@D)
-	DESIGN=ccs_pipe OUT_DIR=$(PIPE) VIEW_DIR=$(@D) VIEW=lef SDC_FILE=constraints/ccs_pipe_func.sdc \
-	  THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/views.tcl > $(PIPE)/views_lef.log 2>&1 \
-	  || (tail -20 $(PIPE)/views_lef.log; exit 1)
+	$(call pipe_view,$(PIPE),lef)
 
 $(PIPE_HANDOFF)/ccs_pipe_%.lib: $(PIPE)/6_final.odb $(STAMPS)/views_ccs_pipe.sha
-	mkdir -p $(@D)
-	DESIGN=ccs_pipe OUT_DIR=$(PIPE) VIEW_DIR=$(@D) VIEW=$* CORNERS=$(CORNER_$*) SDC_FILE=constraints/ccs_pipe_func.sdc \
-	  THREADS=$(BACKEND_THREADS) $(BACKEND_OPENROAD) flow/views.tcl > $(PIPE)/views_$*.log 2>&1 \
-	  || (tail -20 $(PIPE)/views_$*.log; exit 1)
+	$(call pipe_view,$(PIPE),$*,$(CORNER_$*))
