@@ -17,11 +17,12 @@ summary_line = printf "%-22s %-16s %.100s\n" "$(1)" "$(2)" "$(3)"
 summary_row = $(call summary_line,$(1),$(2),$(3)) >> $(SIGNOFF_SUMMARY)
 print_summary = echo; $(call summary_line,Check,Result,Figure); cat $(SIGNOFF_SUMMARY)
 
-# Run signoff on one level. OPEN passes on, since every miss then has its row in signoff/pending.
+# Run signoff on one level, with the folders of this build (configuration, vars). OPEN passes on, since every
+# miss then has its row in signoff/pending.
 define signoff_level
 echo "signoff: signoff run signoff/$(1).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES)"; \
 rm -f $(SIGNOFF_OUT)/$(1).status; \
-(signoff run signoff/$(1).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1) 2>&1; \
+(signoff run signoff/$(1).toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) $(addprefix -D ,$(2)) --out $(SIGNOFF_OUT)/$(1) 2>&1; \
   echo $$? > $(SIGNOFF_OUT)/$(1).status) | tee $(SIGNOFF_OUT)/$(1).log; \
 status=$$(cat $(SIGNOFF_OUT)/$(1).status 2>/dev/null || echo none); \
 verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/$(1).log | tail -1); \
@@ -55,13 +56,24 @@ fi; \
 $(call summary_row,$(1) $(2),$$result,$${figure:--})
 endef
 
+# Folders of each configuration's [vars]. Revision B's top is judged with revision B's pipe views and GDS.
+SIGNOFF_VARS_ccs_pipe := netlist_dir=$(PIPE) layout_dir=$(PIPE)
+SIGNOFF_VARS_ccs_top := netlist_dir=$(TOP) layout_dir=$(TOP) pipe_dir=$(PIPE)
+SIGNOFF_VARS_ccs_pipe_b := rev_b=$(REV_B) netlist_dir=$(REV_B_PIPE_SYNTH) layout_dir=$(REV_B_PIPE) a_layout_dir=$(PIPE)
+SIGNOFF_VARS_ccs_top_b := rev_b=$(REV_B) netlist_dir=$(REV_B_TOP_SYNTH) layout_dir=$(REV_B_TOP) a_layout_dir=$(TOP) \
+  pipe_b_dir=$(REV_B_PIPE)
+
 .PHONY: signoff
 
-signoff: final-pipe views-pipe skew-pipe final-top skew-top
+# Revision A's levels, then revision B's ECOs on them with revision B's synthesis for the proofs
+signoff: final-pipe views-pipe skew-pipe final-top skew-top \
+    final-b-pipe views-b-pipe final-b-top $(REV_B_PIPE_SYNTH)/1_synth.v $(REV_B_TOP_SYNTH)/1_synth.v
 	@mkdir -p $(SIGNOFF_CHECKS) && rm -f $(SIGNOFF_SUMMARY)
 
-	@$(call signoff_level,ccs_pipe)
-	@$(call signoff_level,ccs_top)
+	@$(call signoff_level,ccs_pipe,$(SIGNOFF_VARS_ccs_pipe))
+	@$(call signoff_level,ccs_top,$(SIGNOFF_VARS_ccs_top))
+	@$(call signoff_level,ccs_pipe_b,$(SIGNOFF_VARS_ccs_pipe_b))
+	@$(call signoff_level,ccs_top_b,$(SIGNOFF_VARS_ccs_top_b))
 
 	@$(call own_check,slvt,both,openroad -python -exit -no_splash checks/slvt.py $(PIPE)/6_final.odb $(TOP)/6_final.odb)
 	@$(call own_check,spares,both,openroad -python -exit -no_splash checks/spares.py $(PIPE)/6_final.odb $(TOP)/6_final.odb)
@@ -84,5 +96,5 @@ signoff: final-pipe views-pipe skew-pipe final-top skew-top
 	@$(call own_check,flat_timing,both,$(FLAT_TIMING_CMD))
 
 	@$(MAKE) --no-print-directory handoff || ($(call summary_row,handoff,FAIL,-); $(print_summary); exit 1)
-	@$(call summary_row,handoff,PASS,$(words $(call handoff_files,ccs_pipe) $(call handoff_files,ccs_top)) files in $(HANDOFF))
+	@$(call summary_row,handoff,PASS,$(words $(HANDOFF_FILES)) files in $(HANDOFF)/rev_a and rev_b)
 	@$(print_summary)

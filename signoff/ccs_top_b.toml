@@ -8,14 +8,12 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 # Revision B of the top: the patched RTL copy that make rev-b-rtl writes, its synthesis, and the layout that
-# the metal-only ECO writes on revision A's routed top. The pipes are revision B's, whose ECO leaves the
-# pipe's pins, outline and boundary timing as in revision A, so revision A's pipe views serve with B's GDS.
+# the metal-only ECO writes on revision A's routed top, judged with revision B's pipe views and GDS
 [vars]
 rev_b = "build/rev_b"
 netlist_dir = "build/rev_b/synth_ccs_top"
 layout_dir = "build/rev_b/ccs_top"
 a_layout_dir = "build/ccs_top"
-pipe_dir = "build/ccs_pipe"
 pipe_b_dir = "build/rev_b/ccs_pipe"
 
 [files]
@@ -75,9 +73,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ccs_pipe"
-lef = "$pipe_dir/views/ccs_pipe.lef"
+lef = "$pipe_b_dir/views/ccs_pipe.lef"
 gds = "$pipe_b_dir/6_final.gds"
-lib = { slow = "$pipe_dir/views/ccs_pipe_slow.lib", typical = "$pipe_dir/views/ccs_pipe_typical.lib", fast = "$pipe_dir/views/ccs_pipe_fast.lib" }
+lib = { slow = "$pipe_b_dir/views/ccs_pipe_slow.lib", typical = "$pipe_b_dir/views/ccs_pipe_typical.lib", fast = "$pipe_b_dir/views/ccs_pipe_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
