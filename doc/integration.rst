@@ -1,13 +1,61 @@
 Vyatka-CCS integration notes
 ============================
 
-Vyatka-CCS is delivered as one hard block, ``ccs_top``, 514.9 um by 222.5 um
-(r05). It contains four copies of the hardened pipe
-partition ``ccs_pipe`` and the top band, and it uses ASAP7 metal up to M9. It
-takes the four egress pipes' dequeue descriptors on its south edge and serves
-software over AXI4-Lite on its north edge. The ports and registers are given
-in Vyatka-CCS interface, and the behaviour behind them in Vyatka-CCS
-specification.
+Vyatka-CCS is delivered as one hard block, ``ccs_top``, 514.9 um by 222.5 um.
+It holds four copies of the hardened pipe partition ``ccs_pipe`` and the top
+band, and it uses ASAP7 metal up to M9. It takes the four egress pipes'
+dequeue descriptors on its south edge and serves software over AXI4-Lite on
+its north edge. The ports and registers are given in Vyatka-CCS interface, and
+the behaviour behind them in Vyatka-CCS specification.
+
+Two steppings ship. Revision B is a metal-only change of revision A, so both
+have the same outline, pins, placement, clock tree and front-end layers. You
+can place either in the same spot of the chip floorplan.
+
+
+What you receive
+----------------
+
+``make handoff`` writes one folder for each revision and level, and
+Vyatka-CCS hand-off views says how each file is made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Content
+   * - ``handoff/rev_a/ccs_top``, ``handoff/rev_b/ccs_top``
+     - the block: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and
+       the functional and shift SDC
+   * - ``handoff/rev_a/ccs_pipe``, ``handoff/rev_b/ccs_pipe``
+     - the pipe that the block holds, with the same set of views
+
+You place the block from its LEF and its GDS. The pipe's views are needed
+only where you time or check across the hierarchy: the top's netlist
+instantiates ``ccs_pipe`` and the SRAM macros as modules that it does not
+define, and the top's SPEF covers the top's own nets. For flat timing you read
+the pipe's netlist, and its SPEF once for each copy (``read_spef -path
+u_pipe0`` and so on). You must take the pipe's views from the same revision
+folder as the top's.
+
+
+The pipe's abstract and timing views
+------------------------------------
+
+The pipe's LEF blocks every layer that the pipe uses (M1 to M6) over its whole
+area, so nothing of the top routes through a pipe below M7. Its supply pins
+are its M6 straps. Revision B's pipe LEF is byte for byte revision A's, and
+the flow stops if it is not, because revision B's top reuses revision A's
+database.
+
+The pipe's Liberty models are written one corner to a session, in the
+functional mode, with the tree propagated and the wires extracted. The SDC is
+read without its driving cells, so the clock pin is modelled with an ideal
+edge. At the top the pipes' clock pins saw 84 to 89 ps of slew at SS on the clock
+tree of trial top_1917 (placement estimates), so timing from the models reads hold at the pipe's inputs and the
+pipe's output arrivals up to about 12 ps optimistic. The models carry no OCV
+derate. The project's flat timing check reads both netlists and does not
+share these errors.
 
 
 Clocks
@@ -29,14 +77,19 @@ Clocks
      - 10 ns
      - ``clk`` divided by two in the chip's clock controller
 
-You must deliver ``axi_clk`` as ``clk`` divided by two with rising edges
-aligned at the block's pins. The block times every transfer between the two as
-a synchronous single-period path and has no synchronizer, so the two clocks
-must never be treated as asynchronous at the chip level. Inside the block the
-``axi_clk`` tree is balanced to the top's ``clk`` leaves within 30 ps, and the
-top's tree drives each pipe's clock pin early by that pipe's insertion delay.
-Both clocks must run while either reset is low, because every reset is
-synchronous.
+You must deliver ``axi_clk`` at the block's pin as ``clk`` divided by two,
+with its rising edges aligned to those of ``clk`` at the pins. The block
+times every transfer between the two as a synchronous single-period path and
+has no synchronizer, so the two clocks must never be treated as asynchronous
+at the chip level, and any skew between the two pins comes out of the block's
+margins. Both clocks must run while either reset is low, because every reset
+is synchronous.
+
+Inside the block the ``axi_clk`` tree is balanced to the top's ``clk``
+registers (12.1 ps ahead at SS and 19.9 ps at FF on r28), and the top's tree
+drives each pipe's ``clk`` pin early by the pipe's own insertion (308.5 ps at
+SS and 184.6 ps at FF, r23), so that the pipes' registers see ``clk`` 15.2 to
+24.3 ps ahead of the top's at SS (r28). The pipe has one clock, ``clk``.
 
 
 Resets
@@ -45,21 +98,35 @@ Resets
 ``rst_n`` (on ``clk``) and ``axi_rst_n`` (on ``axi_clk``) are synchronous and
 active low, and each is registered where it enters. Drive both from registers
 in the chip's reset controller. ``rst_n`` must stay low for at least 8 ``clk``
-cycles.
+cycles. At power-up, assert both with both clocks running, and release them in
+either order.
 
-At power-up, assert both with both clocks running, and release them in either
-order. After ``rst_n`` is released, the block clears its vote tables and keeps
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until 160
-``clk`` cycles after its core reset ends, so the AXI master must wait for
-READY rather than count cycles. Either reset can also be asserted alone at any
-time. ``rst_n`` alone answers every accepted access (SLVERR if it was cut) and
-resets the core. ``axi_rst_n`` alone resets the AXI slave while sampling and
-the core registers go on. Vyatka-CCS specification (section Resets) gives the
-full behaviour of each.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - What the block does
+   * - ``rst_n``
+     - The AXI slave stops accepting at once, answers every access already
+       accepted (SLVERR if the reset cut its work), and the core, the pipes
+       and every register on ``clk`` reset. The pipes ignore descriptors
+       during the reset and the vote-table clear that follows it, and the
+       slave keeps its READY outputs low until 160 ``clk`` cycles after the
+       core reset ends, so the master must wait for READY rather than count
+       cycles.
+   * - ``axi_rst_n``
+     - The AXI slave resets, drops an access that it holds without a response
+       and drives ``irq`` low. Sampling goes on and the core registers keep
+       their values. ``irq`` returns after the reset if ``EPOCH_DONE`` and
+       ``IRQ_ENABLE`` are still set.
+
+The pipes' ``rst_n`` comes from a top register and is registered again in
+each pipe, so you never drive a pipe's reset yourself. Vyatka-CCS
+specification (section Resets) gives the full behaviour of each reset.
 
 
-Port timing
------------
+Port budgets
+------------
 
 .. list-table::
    :header-rows: 1
@@ -92,20 +159,22 @@ Port timing
 Delays count from the mean clock arrival at the block's registers. Every input
 is driven by BUFx4_ASAP7_75t_R and every output sees 10 fF. In shift mode
 every port has 3.0 ns in and out. ``irq`` is a level, active high, driven from
-an ``axi_clk`` flop, and it falls when software clears ``EPOCH_DONE``.
+an ``axi_clk`` register.
+
+Inside the block the pipe has budgets of its own, derived from the top's:
+450 ps on ``desc_*`` (the top's 400 ps and its port buffer), and 500 ps on
+every other input and output, each of which runs register to register across
+the boundary. You need them only if you time a pipe on its own.
 
 
 Floorplan and pins
 ------------------
 
 The pipes (113.2 um by 176.0 um each) stand in a row along the south edge,
-pipe 0 (``u_pipe0``) in the west, 11.23 um apart, all four in the same
-orientation (R0) so that their descriptor pins face south and their other pins
-face the top band. A 4.32 um strip below them holds the port buffers of the
-descriptors. The top band, 42.1 um tall, runs along the north edge, and the
-two history macros stand in a column at the west end, 10.06 um from pipe 0.
-The band's logic is placed in the west half of the band, near the history
-macros and the AXI pins. These figures come from the placed top (r05).
+pipe 0 (``u_pipe0``) in the west, 11.23 um apart, all in orientation R0. A
+4.32 um strip below them holds the descriptors' port buffers. The top band
+runs along the north edge, and the two history macros stand in a column at the
+west end.
 
 .. list-table::
    :header-rows: 1
@@ -124,97 +193,92 @@ macros and the AXI pins. These figures come from the placed top (r05).
 Signal routing inside the block uses M1 to M7. M8 and M9 carry power only.
 
 
-Power
------
+Power and IR drop
+-----------------
 
 The block's supply pins are the M9 straps of its M8 and M9 mesh, which you
-feed from the chip's bump array. Each pipe's supply pins are its M6 straps,
-which the top's M7 straps join.
+feed from the chip's bump array. The static IR-drop limit of 3% of the supply
+is shared between the levels, because their drops add: 1.0% inside each pipe,
+from the pipe's M6 supply pins, and 2.0% in the top, from the block's M9 pins
+to the pipes' pins. The drop in the chip's grid above the block's pins is
+yours and is not included. The grid is sized for full sampling load, taking
+4 mW per fakeram_256x64, 3 mW per fakeregfile_128x64 and 6 mW per
+fakeram_256x128.
 
-The static IR-drop limit of the block is 3% of the supply, shared as 1.0%
-inside each pipe and 2.0% in the top band's grid, measured from the block's
-supply pins. The drop in the chip's grid above those pins is not included. The
-grid is sized for full sampling load on all four pipes, taking 4 mW per
-fakeram_256x64, 3 mW per fakeregfile_128x64 and 6 mW per fakeram_256x128,
-which is 28 mW of macros in each pipe and 12 mW in the top, plus the cells.
-The target for idle standard-cell power is at most 15% of the full sampling
-load. The first measurement, on the synthesized pipe netlist without a clock
-tree, gave 32.15% at TT with the testbench's short sweep period (r08). The
-target is not met, and the figure is to be measured again over one realistic
-sweep period. No IR-drop run has been made.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Revision A
+     - Revision B
+   * - ``ccs_pipe``
+     - 1.0%
+     - 0.568% (r23 after its ECO)
+     - not measured
+   * - ``ccs_top``
+     - 2.0%
+     - 0.446% (r28)
+     - not measured
+
+The drops are static, from ``signoff run`` on the routed levels with ideal
+supplies at the pins. Revision B's grid, cells and places are revision A's
+(its ``frozen`` check passes on base layers and placement in r31), but its own
+drop has not been run yet.
+
+The target for idle standard-cell power (15% of full sampling load) is not
+met. The whole block reads 21.64% at TT over one sweep period (r28).
 
 
 Scan
 ----
 
-The block has full scan with 49 chains of at most 1,000 flops, and no chain
-mixes clocks.
+The block has full scan, and no chain mixes clocks. Each pipe has 10 chains of
+at most 920 flops on ``clk``, and the top has 8 chains on ``clk`` and 1 on
+``axi_clk``. ``scan_en`` = 1 selects shift, at 10 ns on both clocks, and holds
+every clock gate open. With ``scan_en`` = 0 the block is in functional mode.
+Only these two modes are constrained. Revision B rewires one spare flop of the
+top, which stays in its chain, so the chains are the same in both revisions.
+
+
+What differs between revisions A and B
+--------------------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Flops
-     - Clock
-   * - 10P to 10P + 9
-     - pipe P
-     - ``clk``
-   * - 40 to 47
-     - top band
-     - ``clk``
-   * - 48
-     - top band
-     - ``axi_clk``
+   * - Item
+     - Revision A
+     - Revision B
+   * - vote miss on an entry of age 15
+     - subtracts, counted in ``STALE_MISSES``
+     - replaces the entry, counted in ``STALE_MISSES`` and ``REPLACEMENTS``
+   * - ``STATUS`` bit 1
+     - reads 0
+     - ``HIST_OVERRUN``, sticky, write 1 to clear
+   * - layout
+     - routed database of record
+     - revision A's, with 2 spare NAND2 rewired in each pipe and 12 spare
+       gates and 1 spare flop rewired in the top
+   * - masks
+     - all
+     - metal and via masks differ, front-end layers equal revision A's
+   * - pins, outline, LEF, port budgets, clocks, resets
+     - as above
+     - as revision A
 
-``scan_en`` = 1 selects shift, at 10 ns on both clocks, and holds every clock
-gate open. With ``scan_en`` = 0 the block is in functional mode. Only these
-two modes are constrained.
-
-
-Hand-off views
---------------
-
-``make handoff`` builds every view below from the final databases, and
-Vyatka-CCS hand-off views describes each file. Revision B, the metal-only ECO,
-will be built the same way. No view has been built from a routed database
-yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Use
-   * - GDS
-     - layout, with the pipes and macros in place
-   * - LEF
-     - abstract with pins, obstructions and the M9 supply pins
-   * - Liberty
-     - timing model at the slow, typical and fast corners, one corner per file
-   * - netlist
-     - Verilog netlist after routing
-   * - SPEF
-     - parasitics at each corner
-   * - SDC
-     - constraints for the functional and shift modes
-
-Revision B changes only metal and via masks, so its front-end layers are
-those of revision A. Its pins, outline, clock tree and port timing are those
-of revision A as well. Two things differ at the ports: a miss on a vote
-entry of age 15 replaces it (so ``REPLACEMENTS`` and ``CANDIDATES`` count
-more than in revision A on the same traffic), and ``STATUS`` bit 1 is the
-sticky ``HIST_OVERRUN`` flag, cleared by a write of 1 (Vyatka-CCS interface).
-Software can tell the revisions apart only by that flag.
+Software can tell the steppings apart only by ``HIST_OVERRUN`` or by
+``REPLACEMENTS`` counting a stale miss (Vyatka-CCS interface, section
+Revision B).
 
 
-Not yet provided
-----------------
+Status
+------
 
-The RTL is frozen, and the reference model, the testbench, the flow to GDS
-with its make targets, the hand-off views and sign-off exist for both levels.
-The pipe is routed (r23) and its sign-off run leaves only slack, clock slew
-and electrical misses open. The top has not yet been routed around that
-pipe, and no level is signed off, so the hand-off views of record and their
-IR-drop shares are not yet provided. Revision B's RTL and bench exist as
-patches, and its pipe change has been made on the routed pipe of r23 and
-proved equal to revision B's RTL; the top's revision B change is not yet
-made.
+Neither revision is signed off. Revision A's pipe (r23) and top (r28) runs are
+SIGNOFF OPEN and SIGNOFF FAIL, and the misses stand in the project's pending
+list with their figures. Revision B's runs on those layouts (r31, without the
+function group, IR drop and DRC) are SIGNOFF FAIL at both levels. The
+metal-only rules are met there, and every timing, clock and equivalence miss
+is also revision A's. The views of record will be those of the first
+``make signoff`` that passes.

@@ -53,7 +53,11 @@ Building and running
 
 The targets write into ``$(BUILD)/rev_b``. Set ``BUILD`` to a folder of your
 own while a physical run uses ``build/``, for example
-``make BUILD=/tmp/ccs rev-b-function``.
+``make BUILD=/tmp/ccs rev-b-function``. The patched copy, the synthesis, the
+ECOs, their finish and the pipe's views are files with content stamps, so
+each is made again only when its inputs change. ``make signoff`` builds and
+judges revision B after revision A, and ``make handoff`` writes both
+revisions' views (Vyatka-CCS hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +83,19 @@ own while a physical run uses ``build/``, for example
    * - ``rev-b-function``
      - all of the above
    * - ``rev-b-synth-pipe``, ``rev-b-synth-top``
-     - synthesizes revision B's pipe or top with ``flow/synth.tcl``
-   * - ``eco-b-pipe``, ``eco-b-top``
-     - runs the level's ECO on revision A's ``6_final.odb`` and finishes it
-       with ``flow/finish.tcl`` and ``KEEP_FILL=1``. The top takes revision
-       B's pipe GDS and makes it first if it is missing.
+     - synthesizes revision B's pipe or top with ``flow/synth.tcl`` into
+       ``synth_ccs_pipe/`` or ``synth_ccs_top/``
+   * - ``eco-b-pipe`` (also ``final-b-pipe``)
+     - runs the pipe's ECO on revision A's ``6_final.odb`` into
+       ``ccs_pipe/8_eco_b.odb`` and finishes it with ``flow/finish.tcl`` and
+       ``KEEP_FILL=1`` (database, DEF, netlist, SPEF, GDS)
+   * - ``views-b-pipe``
+     - writes revision B's pipe LEF and one Liberty model a corner into
+       ``ccs_pipe/views/``, as ``views-pipe`` does for revision A
+   * - ``eco-b-top`` (also ``final-b-top``)
+     - checks that revision B's pipe LEF equals revision A's, runs the top's
+       ECO on revision A's ``6_final.odb`` with revision B's pipe views, and
+       finishes it with revision B's pipe GDS
    * - ``rev-b-equiv-top``
      - runs the top's ECO with ``ECO_B_LOGIC_ONLY=1`` on
        ``ECO_B_TOP_START`` (default ``$(TOP)/7_cts.odb``), proves the netlist
@@ -353,12 +365,10 @@ Open points
   net at placement, and the tree builder then chooses their leaves. The top's
   ECO therefore follows the chosen flop's clock back to the ``clk`` port and
   stops if no flop qualifies.
-* No routed top exists yet, so ``make eco-b-top`` and the reroute part of
-  ``flow/eco_b_top.tcl`` have not run, and ``signoff/ccs_top_b.toml`` has not
-  judged a layout. The logical edit and its proof ran on r23's placed top
-  with its tree (r27).
-* ``signoff/ccs_top_b.toml`` has no rows in ``signoff/pending``, so every
-  revision A miss of the top will fail it too until the rows are listed.
+* ``signoff/pending`` has no rows under ``ccs_pipe_b`` or ``ccs_top_b``, so
+  every revision A miss that revision B inherits fails their runs, and
+  ``make signoff`` stops at ``ccs_pipe_b`` until the rows are listed (run
+  record r31).
 * Two NOR2 in series on the V4 loop cost more than the one gate for which
   revision A keeps 80 ps of slack at SS.
 * ``rev-b-bench`` runs ``design`` and ``bench`` only. Coverage, mutants and
