@@ -1,32 +1,65 @@
 Vyatka-CCS hand-off views
 =========================
 
-Vyatka-CCS reaches chip integration as two hardened levels. ``ccs_pipe`` is
-the pipe partition, placed four times as ``u_pipe0`` to ``u_pipe3``, and
-``ccs_top`` is the block that holds those four copies and the top band. Each
-level gets its own set of views, written from the final database that the
-finish stage leaves in ``build/<level>/6_final.odb``. You read the top's views
-for the block as a whole, and the pipe's views wherever the top's netlist or
-parasitics reach into a pipe.
+Vyatka-CCS reaches chip integration as two hardened levels in two revisions.
+``ccs_pipe`` is the pipe partition, placed four times as ``u_pipe0`` to
+``u_pipe3``, and ``ccs_top`` is the block that holds those four copies and the
+top band. Revision A is built from the frozen RTL through the whole flow.
+Revision B is a metal-only ECO of revision A's final databases, made by
+``flow/eco_b_pipe.tcl`` and ``flow/eco_b_top.tcl``. Each revision and level
+gets its own set of views, written from that level's final database. You read
+the top's views for the block as a whole, and the pipe's views of the same
+revision wherever the top's netlist or parasitics reach into a pipe.
 
 
 Building the views
 ------------------
 
 The targets build each level to GDS through the flow first if its final
-database is missing or out of date. Run::
+database is missing or out of date, revision B after revision A. Run::
 
-    make handoff            # both levels
-    make handoff-pipe       # ccs_pipe only
-    make handoff-top        # ccs_top only, after the pipe's views
+    make handoff              # both revisions, both levels
+    make handoff-a            # revision A, pipe and top
+    make handoff-b            # revision B, pipe and top
+    make handoff-b-pipe       # one level of one revision (also -a-pipe, -a-top, -b-top)
 
-The files go to ``build/handoff/<level>/``, and each OpenROAD session writes
-its log to ``build/handoff/work/``. Every file is made from real inputs (the
-final database, the finish stage's GDS and the SDC files) and from a content
-stamp of ``flow/views.tcl``, ``flow/platform.tcl`` and the functional SDC, so
-a second run redoes nothing. When the files are complete, the target prints
-one line for each with its size and a count of the header it must hold, and
-fails on a file that is missing, empty or lacks that header.
+The files go to ``build/handoff/rev_a/<level>/`` and
+``build/handoff/rev_b/<level>/`` under the same names, and each OpenROAD
+session writes its log to ``build/handoff/work/rev_<revision>/``. Every file
+is made from real inputs (the final database, the finish stage's GDS and the
+SDC files) and from a content stamp of ``flow/views.tcl``,
+``flow/platform.tcl`` and the functional SDC, so a second run redoes nothing.
+When a level's files are complete, the target prints one line for each with
+its size and a count of the header it must hold, and fails on a file that is
+missing, empty or lacks that header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - Final database
+     - Made by
+   * - ``ccs_pipe``, A
+     - ``build/ccs_pipe/6_final.odb``
+     - ``make final-pipe``, from the pipe's second ECO round
+   * - ``ccs_top``, A
+     - ``build/ccs_top/6_final.odb``
+     - ``make final-top``, around revision A's pipe views
+   * - ``ccs_pipe``, B
+     - ``build/rev_b/ccs_pipe/6_final.odb``
+     - ``make final-b-pipe``: the pipe's ECO on revision A's final pipe, then
+       the finish stage with revision A's fill kept
+   * - ``ccs_top``, B
+     - ``build/rev_b/ccs_top/6_final.odb``
+     - ``make final-b-top``: the top's ECO on revision A's final top, then the
+       finish stage with revision B's pipe views and GDS
+
+Revision B's finish writes the same files as revision A's (database, DEF,
+netlist, SPEF, GDS and a routed picture). Revision B's pipe views for its top
+(``make views-b-pipe``, in ``build/rev_b/ccs_pipe/views/``) are written as
+revision A's are, one corner to a session, from the SDC without its driving
+cells. The top's database carries revision A's pipe abstract, so the top's
+ECO stops unless revision B's pipe LEF equals revision A's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +67,12 @@ fails on a file that is missing, empty or lacks that header.
    * - Make variable
      - Default
      - Meaning
-   * - ``HANDOFF_FROM_ccs_pipe``, ``HANDOFF_FROM_ccs_top``
+   * - ``HANDOFF_FROM_a_ccs_pipe``, ``HANDOFF_FROM_a_ccs_top``
      - ``build/ccs_pipe``, ``build/ccs_top``
-     - folder that holds the level's database and ``6_final.gds``
+     - folder that holds revision A's database and ``6_final.gds``
+   * - ``HANDOFF_FROM_b_ccs_pipe``, ``HANDOFF_FROM_b_ccs_top``
+     - ``build/rev_b/ccs_pipe``, ``build/rev_b/ccs_top``
+     - the same for revision B
    * - ``HANDOFF_STAGE``
      - ``6_final``
      - database stage the views are written from
@@ -48,101 +84,28 @@ fails on a file that is missing, empty or lacks that header.
 Delivered files
 ---------------
 
+Each of the four folders ``rev_a/ccs_pipe``, ``rev_a/ccs_top``,
+``rev_b/ccs_pipe`` and ``rev_b/ccs_top`` holds eleven files, named after the
+level (``ccs_pipe`` below).
+
 .. list-table::
    :header-rows: 1
 
-   * - File in ``build/handoff/``
-     - Level
+   * - File
      - Corner
-     - Made by
-   * - ``ccs_pipe/ccs_pipe.gds``
-     - ``ccs_pipe``
+   * - ``ccs_pipe.gds``, ``ccs_pipe.lef``, ``ccs_pipe.v``
      - all
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe.lef``
-     - ``ccs_pipe``
-     - all
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe.v``
-     - ``ccs_pipe``
-     - all
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_slow.lib``
-     - ``ccs_pipe``
+   * - ``ccs_pipe_slow.lib``, ``ccs_pipe_slow.spef``
      - SS, 0.63 V, 100 C
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_typical.lib``
-     - ``ccs_pipe``
+   * - ``ccs_pipe_typical.lib``, ``ccs_pipe_typical.spef``
      - TT, 0.70 V, 25 C
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_fast.lib``
-     - ``ccs_pipe``
+   * - ``ccs_pipe_fast.lib``, ``ccs_pipe_fast.spef``
      - FF, 0.77 V, 0 C
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_slow.spef``
-     - ``ccs_pipe``
-     - SS
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_typical.spef``
-     - ``ccs_pipe``
-     - TT
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_fast.spef``
-     - ``ccs_pipe``
-     - FF
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_func.sdc``
-     - ``ccs_pipe``
+   * - ``ccs_pipe_func.sdc``, ``ccs_pipe_shift.sdc``
      - all
-     - ``make handoff-pipe``
-   * - ``ccs_pipe/ccs_pipe_shift.sdc``
-     - ``ccs_pipe``
-     - all
-     - ``make handoff-pipe``
-   * - ``ccs_top/ccs_top.gds``
-     - ``ccs_top``
-     - all
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top.lef``
-     - ``ccs_top``
-     - all
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top.v``
-     - ``ccs_top``
-     - all
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_slow.lib``
-     - ``ccs_top``
-     - SS, 0.63 V, 100 C
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_typical.lib``
-     - ``ccs_top``
-     - TT, 0.70 V, 25 C
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_fast.lib``
-     - ``ccs_top``
-     - FF, 0.77 V, 0 C
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_slow.spef``
-     - ``ccs_top``
-     - SS
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_typical.spef``
-     - ``ccs_top``
-     - TT
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_fast.spef``
-     - ``ccs_top``
-     - FF
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_func.sdc``
-     - ``ccs_top``
-     - all
-     - ``make handoff-top``
-   * - ``ccs_top/ccs_top_shift.sdc``
-     - ``ccs_top``
-     - all
-     - ``make handoff-top``
+
+The SDC files are the same in both revisions, because revision B changes no
+port, clock or mode.
 
 
 What each view holds
@@ -194,31 +157,44 @@ SDC
    from the mean clock arrival at the registers, so they can only be read
    where that file is installed.
 
-The pipe's LEF and Liberty must be the views that the top was built against,
-which ``make views-pipe`` writes to ``build/ccs_pipe/views/``. The
-``handoff-pipe`` target writes its own and compares each with that copy byte
-for byte (``cmp``), and it fails on any difference.
+The pipe's LEF and Liberty must be the views that the top of the same
+revision was built against: ``build/ccs_pipe/views/`` (``make views-pipe``)
+for revision A and ``build/rev_b/ccs_pipe/views/`` (``make views-b-pipe``)
+for revision B. The pipe's hand-off target writes its own and compares each
+with that copy byte for byte (``cmp``), and it fails on any difference.
 
 
 Sign-off before hand-off
 ------------------------
 
-``make signoff`` builds every level to GDS through the flow's own targets
-(``final-pipe``, ``views-pipe``, ``skew-pipe``, ``final-top``, ``skew-top``),
-then runs in this order:
+``make signoff`` builds both revisions of every level to GDS through the
+flow's own targets (``final-pipe``, ``views-pipe``, ``skew-pipe``,
+``final-top`` and ``skew-top``, then ``final-b-pipe``, ``views-b-pipe`` and
+``final-b-top``, and revision B's synthesis of each level for the
+equivalence proofs), then runs in this order:
 
 #. ``signoff run signoff/ccs_pipe.toml --record`` into ``build/signoff/ccs_pipe``
-#. the same for ``ccs_top``
+#. the same for ``ccs_top``, ``ccs_pipe_b`` and ``ccs_top_b``
 #. the project's own checks, as described in Project checks: ``slvt``,
    ``spares``, ``power_ratio``, ``port_skew`` on each level, ``fourstate``,
    the scan shift simulation on each level (key ``scan_shift``) and
-   ``checks/flat_timing.tcl`` (key ``flat_timing``)
-#. ``make handoff``
+   ``checks/flat_timing.tcl`` (key ``flat_timing``), all on revision A
+#. ``make handoff``, both revisions
+
+Each ``signoff run`` gets the folders of the build through ``-D``, so a build
+folder other than ``build`` is judged where it is. Revision B's
+configurations compare their layouts with revision A's final databases in
+their ``[frozen]`` tables, and ``ccs_top_b`` is judged with revision B's pipe
+views and GDS. Its ``levels`` check finds ``ccs_pipe_b``'s run beside its own
+folder.
 
 A ``signoff`` verdict of PASS or OPEN lets the target go on, and any other
-verdict or exit code stops it. An own check that fails stops the target unless
-``signoff/pending`` holds a row under its key, and that row is then printed.
-An own check that passes while its row is still there is reported as
+verdict or exit code stops it. Revision B's configurations have names of
+their own, so a row of ``ccs_pipe`` or ``ccs_top`` in ``signoff/pending`` does
+not cover them: each of revision B's misses needs its own row under
+``ccs_pipe_b`` or ``ccs_top_b``. An own check that fails stops the target
+unless ``signoff/pending`` holds a row under its key, and that row is then
+printed. An own check that passes while its row is still there is reported as
 ``PASS, row stale``. At the end, and wherever the target stops, it prints a
 table of every step with its result and figure. The logs of the own checks
 and that table are in ``build/signoff/checks/``.
@@ -284,88 +260,46 @@ five ran on the clock tree database of run pipe_1902
    * - file listing
      - an empty ``ccs_top_fast.spef``, then one without ``*D_NET``
      - ``handoff: FAIL ... ccs_top_fast.spef is missing, empty or has no D_NET``
+   * - revision B's pipe LEF equals revision A's
+     - a copy of revision B's pipe LEF with its ``SIZE`` changed (r31)
+     - ``cmp``: ``... ccs_pipe.lef differ: byte 164, line 11``, and the top's
+       ECO does not start
 
 On the same database, the slow model written with ``set_driving_cell`` active
 had its clock-to-output arcs 45 to 47 ps later at the smallest load, and its
 hold checks 38 to 42 ps larger, than the model written without it.
 
 
-Results so far
---------------
+Results
+-------
 
-No level has been finished yet, so no complete set has been built from
-``6_final.odb``. The targets were run with the make variables pointed at
-trial databases in a scratch folder: the clock tree databases of runs
-pipe_1902 and top_1917 (``7_cts.odb``), and the detailed route of top_1917
-(``build/backend/fb_top/8_route.odb``, 0 violations left by the router).
-Neither trial has a GDS, so the kit's cell library GDS stood in for the copy
-and its header check.
+``make handoff-b handoff-a`` (``HANDOFF_THREADS=3``) wrote all 44 files in r31's build folder, from
+revision B's layouts of that run and from revision A's top of r28 and the pipe that it holds (r23
+before its ECO stage): 11 minutes for revision B and 10 for revision A. Every header check passed,
+and each pipe view equalled the one that its revision's top was built with.
 
 .. list-table::
    :header-rows: 1
 
-   * - Input
-     - Result
-   * - pipe_1902, ``7_cts.odb``
-     - LEF, netlist and SDC written. The LEF and the three Liberty models
-       equal those in ``build/backend/pipe_1902/views_cts``. The netlist
-       leaves out 30 physical-only masters. The Liberty and SPEF step stops,
-       as it must, because the database has no wires.
-   * - top_1917, ``8_route.odb``
-     - LEF, netlist, three Liberty models and three SPEF files written
-       (27,532 nets each), with the pipe models of pipe_1902 in place of a
-       routed pipe's. The SPEF files differ only in their ``*DATE`` line.
-       ``irq`` has a clock-to-output of 573.5 ps at SS, 411.3 ps at TT and
-       316.7 ps at FF at the smallest load. A second ``make handoff-top``
-       redid nothing, also after ``flow/views.tcl`` was touched.
+   * - Files
+     - Revision A
+     - Revision B
+   * - pipe SPEF (each corner)
+     - 48,100 nets
+     - 48,102 nets (the two new ECO nets)
+   * - top SPEF (each corner)
+     - 27,175 nets
+     - 27,187 nets (the 12 outputs of the spare gates)
+   * - top Liberty at SS, TT, FF
+     - setup WNS -0.2, 110.6, 170.3 ps; hold WNS 13.1, -4.7, -7.7 ps
+     - setup WNS -0.3, 110.6, 170.3 ps; hold WNS 13.0, -4.6, -7.7 ps
+   * - LEF and SDC
+     - written
+     - equal to revision A's at both levels
 
-The ``cmp`` against the top's pipe views has not yet failed on a real
-difference, and the pipe's Liberty and SPEF have not yet been written from a
-routed pipe.
-
-``make signoff`` was rehearsed on the clock tree databases of pipe_1902 and
-top_1917 with ``SIGNOFF_ARGS=--only=lock`` and PARTIAL allowed, and with a
-copy of the pending list that also held a row for ``spares``. Every step ran,
-in 10 minutes, and the table ended as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Figure
-   * - ``signoff`` on each level
-     - PARTIAL
-     - lock passed, nothing else run
-   * - slvt
-     - PASS
-     - 11.46%
-   * - spares
-     - FAIL, pending
-     - pipe 2.76% and top 2.54% of cell area, below 3%
-   * - power_ratio
-     - FAIL, pending
-     - no ``6_final.v`` in the trial folders
-   * - port_skew, each level
-     - FAIL, pending
-     - no ``6_final.spef`` in the trial folders
-   * - fourstate
-     - PASS
-     - no unknown control output
-   * - scan_shift
-     - PASS, row stale
-     - pipe 10 chains, top 9 chains
-   * - flat_timing
-     - FAIL, pending
-     - no final netlist to read
-   * - handoff
-     - PASS
-     - 22 files, with stand-in Liberty and SPEF for the unrouted trials
-
-The stops were seen too. With the default verdicts, the PARTIAL verdict
-stopped the target after the pipe's run, with the real pending list the
-``spares`` failure stopped it, and ``SIGNOFF_ARGS=--only=nosuch`` stopped it
-at the pipe's run with ``SIGNOFF ERROR`` and exit 2.
+The Liberty models of the two revisions differ slightly at both levels: the pipe's only in the clock
+pin's largest tree delay (0.002 ps), the top's in 1,153 table values of the slow model, by about
+0.1 ps.
 
 
 Limits

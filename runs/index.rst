@@ -259,6 +259,16 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after 8 passes and after each ECO round
      - -
 
+   * - `r31 <r31_rev_b_chain.rst>`_
+     - revision B of both levels by make on r28's top and the pipe that it holds (r23 before its ECO)
+     - both ECOs routed and finished, views and hand-off written; signoff without function, IR and DRC
+     - -55.7 (pipe), -21.2 (top), flow's extraction; A's -55.7 and -21.1
+     - -158.1 (pipe), -29.0 (top)
+     - -3.2 (pipe), +4.6 (top)
+     - -
+     - 0 router after each ECO
+     - -
+
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
@@ -307,3 +317,8 @@ The top's tree fed strip by strip below the band is recorded in `r28 <r28_top_st
 tree branch that crossed pipe 1 read 132.5 ps at global route against 40.1 ps on its estimate; with
 the sinks below the band taken off the tree and fed from drop buffers, the top routes clean by
 ``make`` around the pipe's views, and its two ECO rounds end at -21.1 ps of setup with hold met.
+
+Revision B built by ``make`` on revision A's layouts is recorded in `r31 <r31_rev_b_chain.rst>`_: both
+ECOs route clean and keep placement, base layers, clock tree, pins and outline, the pipe's edit is
+proved equal to revision B's synthesis and RTL, and every timing miss that signoff finds is revision
+A's.
