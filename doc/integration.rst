@@ -215,7 +215,7 @@ fakeram_256x128.
    * - ``ccs_pipe``
      - 1.0%
      - 0.568% (r23 after its ECO)
-     - not measured
+     - 0.568% (r31, r23's pipe before its ECO)
    * - ``ccs_top``
      - 2.0%
      - 0.446% (r28)
@@ -223,8 +223,8 @@ fakeram_256x128.
 
 The drops are static, from ``signoff run`` on the routed levels with ideal
 supplies at the pins. Revision B's grid, cells and places are revision A's
-(its ``frozen`` check passes on base layers and placement in r31), but its own
-drop has not been run yet.
+(its ``frozen`` check passes on base layers and placement in r31). Revision
+B's top drop has not been run yet.
 
 The target for idle standard-cell power (15% of full sampling load) is not
 met. The whole block reads 21.64% at TT over one sweep period (r28).

@@ -177,9 +177,9 @@ pin's largest tree delay (0.002 ps), the top's in 1,153 table values of the slow
 What failed or was not run
 --------------------------
 
-* The function group (bench, coverage, mutants, gatesim), macros, grid, power, ir and drc were not
-  run on either revision B level, so revision B's IR drop is not measured and neither run is a whole
-  sign-off run. ``make rev-b-function`` (eco/README) is the only simulation of revision B's RTL.
+* A later ``--only power,ir`` run on the pipe passed: 85.8 mW, IR drop 0.568% against 1.0%. The
+  function group, macros, grid and drc were not run on either level, nor power and ir on the top, so
+  neither is a whole sign-off run. ``make rev-b-function`` (eco/README) is the only simulation of revision B's RTL.
 * ``goals`` and ``record`` fail in both runs only because of that: the bench figures were not measured,
   and ``runs/signoff.csv`` gets revision B's rows from the first run with ``--record``, as ``make
   signoff`` gives it.
