@@ -259,6 +259,16 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after 8 passes and after each ECO round
      - -
 
+   * - `r31 <r31_rev_b_chain.rst>`_
+     - revision B of both levels by make on r28's top and the pipe that it holds (r23 before its ECO)
+     - both ECOs routed and finished, views and hand-off written; signoff without function, IR and DRC
+     - -55.7 (pipe), -21.2 (top), flow's extraction; A's -55.7 and -21.1
+     - -158.1 (pipe), -29.0 (top)
+     - -3.2 (pipe), +4.6 (top)
+     - -
+     - 0 router after each ECO
+     - -
+
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
 pipe reads -87.3 ps and the top -53.8 ps of setup WNS at SS, both globally route with no overflow, and
@@ -314,3 +324,8 @@ every cycle, and in each pipe a register tree for the spare flops and valid bits
 in idle. With the registers that idle does not need gated (``5d57f96``), the block's ratio is
 projected at about 19.6% on r28's routed netlists, against 21.64% measured; no layout of that RTL has
 been built, and the RTL is kept on the branch ``idle-gating``, not in main.
+
+Revision B built by ``make`` on revision A's layouts is recorded in `r31 <r31_rev_b_chain.rst>`_: both
+ECOs route clean and keep placement, base layers, clock tree, pins and outline, the pipe's edit is
+proved equal to revision B's synthesis and RTL, and every timing miss that signoff finds is revision
+A's.
