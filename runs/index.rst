@@ -258,6 +258,24 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after 8 passes and after each ECO round
      - -
+   * - `r29 <r29_pipe_eco_full_route.rst>`_
+     - ccs_pipe, r25's route, ECO stage of 6cb0ea4 by make (two rounds, each a full route on the kept global routes)
+     - routed, two ECO rounds, finished, views
+     - +5.6 (flow's extraction; -56.6 before the ECO)
+     - 0.0
+     - +6.9
+     - 0
+     - 0 router after each ECO round
+     - -
+   * - `r30 <r30_top_cluster_fixes.rst>`_
+     - ccs_top by make at ddb555e around r28's pipe: strip clusters by distance, chain ends on port nets, spare flops on port nets, hold repair keeping setup
+     - routed, two ECO rounds, finished
+     - +5.4 (flow's extraction; -18.4 in sign-off on one input path)
+     - 0.0
+     - +4.7
+     - 0
+     - 0 router after its passes and after each ECO round
+     - -
 
    * - `r31 <r31_rev_b_chain.rst>`_
      - revision B of both levels by make on r28's top and the pipe that it holds (r23 before its ECO)
@@ -329,3 +347,11 @@ Revision B built by ``make`` on revision A's layouts is recorded in `r31 <r31_re
 ECOs route clean and keep placement, base layers, clock tree, pins and outline, the pipe's edit is
 proved equal to revision B's synthesis and RTL, and every timing miss that signoff finds is revision
 A's.
+
+The pipe's ECO stage routed in full in sessions of its own is recorded in `r29 <r29_pipe_eco_full_route.rst>`_:
+both rounds route clean and take the pipe from -56.6 ps to +5.6 ps of setup with hold met, and its
+sign-off run passes slack and electrical.
+
+The top with its strip clusters, chain ends and spare flops fixed is recorded in `r30 <r30_top_cluster_fixes.rst>`_:
+two ECO rounds end at +5.4 ps in the flow, equivalence is proved for every register, the spares
+reach 3.20% and all nine chains shift.

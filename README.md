@@ -22,7 +22,9 @@ the die edge. The same layout's signal routing without the supply grid is in
 [doc/images/ccs_pipe_signal_routes_r23.png](doc/images/ccs_pipe_signal_routes_r23.png). The top of r28,
 routed by `make` around that pipe's views and finished after its two ECO rounds, is drawn by unit in
 [doc/images/ccs_top_units_r28.png](doc/images/ccs_top_units_r28.png) and without its supply routing in
-[doc/images/ccs_top_signal_routes_r28.png](doc/images/ccs_top_signal_routes_r28.png).
+[doc/images/ccs_top_signal_routes_r28.png](doc/images/ccs_top_signal_routes_r28.png). The top of r30
+(the same pipe, the strip clusters and chain ends fixed) is drawn without its supply routing in
+[doc/images/ccs_top_signal_routes_r30.png](doc/images/ccs_top_signal_routes_r30.png).
 
 ## RTL freeze
 
@@ -35,12 +37,15 @@ and in the run record.
 The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
-pipe figures are those of r23 after its ECO stage, timed on its extracted wires by its `signoff run`
-(recorded in [runs/signoff.csv](runs/signoff.csv)) and by the flow, unless the row says otherwise. Routed top
-figures are those of r28: the top routed by `make` at `0f96092` around the routed pipe of r23 before
-its ECO stage, with two ECO rounds (`flow/eco.tcl` of `59327c8`, run by hand with the settings of the
-make rule), timed by its `signoff run` on the views of that pipe and by the project's checks on both
-levels' final netlists and SPEF.
+pipe figures are those of r29 (r25's route taken through both ECO rounds, finish, views and skew by
+`make` at `6cb0ea4`), timed on its extracted wires by its `signoff run` (recorded in
+[runs/signoff.csv](runs/signoff.csv)) and by the flow, unless the row says otherwise. Routed top
+figures are those of r30: the top built by `make` at `ddb555e` around the routed pipe of r23 before
+its ECO stage (the pipe that r28's top held), with two ECO rounds, timed by its `signoff run`
+(without drc, mutants and coverage) on the views of that pipe and by the project's checks. Rows that
+name r28 or r23 were not measured again on r29 and r30. The databases of r29 and r30 went with the
+machine that held them; r33, the rebuild of both levels by `make` from a clean build folder, was
+started at `cf1df77` on the replacement machine and is recorded in the run table when it ends.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -55,48 +60,46 @@ levels' final netlists and SPEF.
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -56.2 ps, hold -5.8 ps at FF, around the routed pipe's views (r16: -28.3 ps against the pipe's clock-tree views) | r28 |
-| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | setup -12.7 ps on 3 endpoints (the I1 threshold compare), hold passes (+8.5 ps), signoff on the pipe after its ECO stage; before the ECO -55.7 ps and -3.2 ps; r19: -138.0 ps and -75.7 ps | r23 |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -21.1 ps on 2 endpoints, output setup -5.6 ps, hold -0.8 ps at FF on one input (signoff, after two ECO rounds); before the ECO -35.6 ps and -11.9 ps (flow); r17: -67.8 ps and -140.3 ps | r28 |
-| Detailed-route violations | 0 | pipe 0 after 7 passes (40 min at 8 threads; r19: 14 passes, 72 min); top 0 after 8 passes (33 min) and after each ECO round (r16: 2 after 21 passes) | pipe r23, top r28 |
+| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met: slack passes in signoff (no pending row matched; flow's figures +5.6 ps setup, TNS 0, hold +6.9 ps at FF); before the ECO -56.6 ps and -4.5 ps; r23 after its ECO: -12.7 ps; r19: -138.0 ps and -75.7 ps | r29 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -18.4 ps at SS on 1 of 11,725 endpoints (input `time_base[10]` to `time_base_q[10]_reg`, axi_clk), hold met (signoff, after two ECO rounds; flow +5.4 ps and +4.7 ps); before the ECO -19.1 ps and -17.9 ps (flow); r28: -21.1 ps and -0.8 ps; r17: -67.8 ps and -140.3 ps | r30 |
+| Detailed-route violations | 0 | pipe 0 after each of the ECO stage's two full routes (8 passes each, 34 and 32 min at 8 threads; r19: 14 passes, 72 min); top 0 after its passes and after each ECO round (r16: 2 after 21 passes) | pipe r29, top r30 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
 | axi_clk against clk registers at the top | within 30 ps | -4.6 ps (tree against the pipe's clock-tree views) | r16 |
-| Pipe clock skew at SS and FF, routed | - | 78.8 ps (277.4 to 356.1 ps insertion, mean 308.5) at SS, 52.1 ps at FF; r19: 249.1 ps | r23, `flow/skew.tcl` |
-| Pipe clock slew at TT, routed | 60 ps | 96.3 ps on 27 of 9,193 register clock pins (spare flops on the leaves of the vote banks' clock pins); the threshold entries' 2,560 pins are within the limit (r19: 489.6 ps on 2,608 pins) | r23 with its ECO, signoff clocks |
+| Pipe clock skew at SS and FF, routed | - | 74.2 ps (288.4 to 362.6 ps insertion) at SS; r23: 78.8 ps; r19: 249.1 ps | r29, `flow/skew.tcl` |
+| Pipe clock slew at TT, routed | 60 ps | met (signoff clocks passes with no pending row matched); r23: 96.3 ps on 27 of 9,193 pins; r19: 489.6 ps on 2,608 pins | r29, signoff clocks |
 | Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 26.6 ps (signoff clocks); r19: 57.4 ps | r23 with its ECO |
-| Top clock skew at SS, routed | - | 109.7 ps (465.4 to 575.1 ps insertion), 72.3 ps at FF; r16: 366.3 ps | r28, `flow/skew.tcl` |
-| Pipes' registers against the top's clk registers, routed | within 30 ps | 15.2 to 24.3 ps ahead at SS, -6.1 to +4.8 ps at FF (PASS); r16: 44.1 to 62.0 ps ahead | r28, `checks/port_skew.tcl` |
+| Top clock skew at SS, routed | - | 164.3 ps (the west column's strip, whose drop hangs 90 um from its buffer); r28: 109.7 ps; r16: 366.3 ps | r30, `flow/skew.tcl` |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | worst 9.9 ps at SS, 14.7 ps at FF (PASS); r28: 24.3 ps; r16: 44.1 to 62.0 ps ahead | r30, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF (PASS) | r28, `checks/port_skew.tcl` |
 | Top registers' clock arrival from the tree's estimate to global route | - | snapshot +30.2 ps, merge unit +16.7 ps, register file +20.5 ps; r23: +122.0, +21.7 and +22.4 ps | `flow/cts.tcl` of `0f96092` on r23's placed top (r28 record) |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
-| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 8.08% (r23), top 11.54% (r28) | r12, r13; r23, r28, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.20% (r23), top 2.92% (r28, a miss; r16: 3.02%) | `check-floorplan`; r23, r28, `checks/spares.py` |
+| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 8.08% (r23), top 10.89% (r30) | r12, r13; r23, r30, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.20% (r23), top 3.20% (r30; r28: 2.92%, a miss) | `check-floorplan`; r23, r30, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period at TT: 21.64% (a pipe alone 18.65%, the top's own cells 51.43%); r17 on r16's layouts: 22.04% (29.69% with the bench's default 700-cycle period) | r28, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (routing, drc, lvs, equiv, rtl, mutants, gatesim, ir, goals among them); slack (setup -12.7 ps on 3 endpoints), clocks (slew 96.3 ps on 27 pins) and electrical (9 pins over 320 ps at FF, worst 329.7 ps) open | r23 with its ECO, `signoff run signoff/ccs_pipe.toml --record` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, among them drc, routing, lvs, ir, macros and electrical (whose only failures are the rows of r17 that now match nothing, removed); equiv leaves one spare flop's next state undecided; slack (setup -21.1 ps, hold -0.8 ps), clocks (slew 115.1 ps on 23 pins, one port register 55.8 ps) and levels stay open under their rows | r28 with the views of the pipe that it holds, `signoff run signoff/ccs_top.toml --record` |
+| Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL only on stale rows: 25 checks pass (routing, drc, lvs, equiv, rtl, mutants, gatesim, ir, goals among them), and slack, clocks and electrical failed only because their pending rows matched nothing, so the rows were removed; a run without those rows has not been made, so the pipe is not signed off | r29, `signoff run signoff/ccs_pipe.toml --record` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (run without drc, mutants and coverage): 22 checks pass; equiv failed only on its stale row (removed; every register's next state proved); slack (one input path at -18.4 ps), clocks (slew 68.6 ps on 1 of 5,331 pins) and levels (the held pipe is r23 before its ECO, which has no sign-off run of its own) open under their rows; r28's drc passed, r30's was not run | r30 with the views of the pipe that it holds, `signoff run signoff/ccs_top.toml` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
 | Revision B of the top, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | 12 spare gates and one spare flop rewired; on the routed top of r28 the 26 touched nets route again with 0 violations, and the edited netlist is proved equal to revision B's synthesis (11,694 points; the same edit with two connections swapped fails on 2); its finish and `signoff run` are not made | r27, `make rev-b-equiv-top` |
-| Scan shift through every chain, routed netlists | pass | pipe 10 chains of 919 and 920 pass (r23), top 9 own chains (651 or 652, and 104 on axi_clk) pass (r16 layout) | r17, r23, `tests/scan/run.py` |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains pass (r29), top 9 of 9 chains pass (r30) | r29, r30, `tests/scan/run.py` |
 | Flat timing across the hierarchy, routed | 0 / 0 | function mode at SS: setup -52.0 ps (inside the pipes, r23's pipe before its ECO), hold -32.8 ps inside the top; across the pipe boundaries setup -38.9 ps, hold -16.0 ps (r16 and r17: setup -185.0 ps, hold -140.3 ps) | r28, `checks/flat_timing.tcl` |
 
 ## Status
 
-Signed off: nothing. The pipe of r23 routes clean, and after its ECO stage its `signoff run` is
-SIGNOFF OPEN: 25 checks pass, and three setup endpoints at -12.7 ps, 27 spare flops' clock slew and 9
-slew pins at FF stay open under their rows in [signoff/pending](signoff/pending). The top of record is
-now r28, routed clean by `make` around that pipe's views (before the pipe's ECO) with its tree fed
-strip by strip below the band. Its `signoff run` passes DRC, routing, LVS, IR, macros and electrical,
-which failed in r17, and leaves setup at -21.1 ps on 2 endpoints, hold at -0.8 ps on one input, the
-clock slew of 23 pins, one port register's skew and one spare flop's undecided equivalence open. Revision B's vote change has been made as a
-metal-only ECO on the routed pipe of r23 and proved equal to revision B's RTL with revision A's
-placement, base layers and clock tree unchanged (r24), and the top's overrun flag has been made from
-spare cells, rerouted clean on the routed top of r28 and proved equal to revision B's synthesis
-(r27).
+Signed off: nothing. The pipe of record is r29: r25's route taken by `make` through the ECO stage's
+two full-route rounds, finish, views and skew. Its `signoff run` (with `--record`) passed 25 checks,
+and slack, clocks and electrical failed only because their pending rows matched nothing; the rows
+are removed, but the run that would show SIGNOFF PASS without them has not been made. The top of
+record is r30, built by `make` around the pipe that r28's top held (r23 before its ECO), not around
+r29: its sign-off run (without drc, mutants and coverage) leaves one input path at -18.4 ps, one
+clock pin's slew at 68.6 ps and the levels rule open. Revision B is built by `make` on r28's top
+and the pipe it holds (r31): both ECOs route clean and keep everything that `[frozen]` judges. The
+machine that held r29 and r30 was replaced; r33 rebuilds both levels from a clean build folder.
 
 Closed:
 
@@ -132,52 +135,40 @@ Closed:
 - revision B's top ECO script (`flow/eco_b_top.tcl`, r27), proved equal to revision B's synthesis on
   the placed top of r23 and on the routed top of r28, where its 26 nets route again clean, and seen to
   fail on a swapped connection;
+- the pipe's ECO stage as a stage of `make` (r29): repair and detailed route in sessions of their
+  own, full routes on the kept global routes, a sizing-only retry where a global route gives no tree;
+  two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
+- revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
+  [doc/handoff.rst](doc/handoff.rst));
 - CI: `.ci/run` passed on a clean clone of `ddc9822` with an empty HOME (13 min 41 s); the later
   commits change only the README and run records.
 
-How the layouts of record were made, and what has changed in the flow since:
+How the layouts of record were made:
 
-- pipe (r23): `make route-pipe`, then `make final-pipe views-pipe skew-pipe`, from a build folder that
-  started with the synthesized netlist only, at the committed thread counts (8 for placement and
-  routing, 4 for the other back-end stages); the run record names the commit of each stage. Its ECO
-  stage was run by hand with `flow/eco.tcl` of `08f83c1` at 8 threads on a copy of the routed
-  database and finished with `flow/finish.tcl`. That ECO's database went with the machine that held
-  it; the routed pipe of r23 before its ECO is the one that the top of r28 holds.
-- the flow at this commit builds a successor of r23 (r25: `vote_replace` and `vote_stale` kept
-  through placement, macro leaves sized), which routed clean in 8 passes. Its ECO stage now has two
-  rounds, and its first round on r25's route stopped four times with DRT-1231 on scan-in pins of
-  untouched registers (r26), so `make` does not yet finish the pipe; a trial that kept 168 scan-only
-  neighbour nets routed stopped on the same pin.
-- top (r28): `make route-top` at `0f96092` around the routed pipe of r23 before its ECO, then the two
-  ECO rounds of `59327c8` and `flow/finish.tcl` by hand with the make rules' settings; `make` now
-  finishes the top from its second ECO round.
+- pipe (r29): r25's route (`make route-pipe` at the commit named in its record, 8 routing threads),
+  then `make final-pipe views-pipe skew-pipe` at `6cb0ea4`. The flow at `ddb555e` repeats r25's tree
+  byte for byte and its final detailed placement up to three mirrored cells (r29 record); a stage's
+  stamps were rewritten only where the record gives the reason.
+- top (r30): `make final-top skew-top` at `ddb555e` around r28's pipe, with the pipe's views marked
+  old (`make -o`), so the top does not hold the pipe of record.
+- revision B (r31): `make` on r28's top and the pipe that it holds; not rebuilt on r29 or r30.
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- Pipe timing (r23 with its ECO): three setup endpoints of the I1 threshold compare at -12.7 ps. The
-  ECO stage took them from -55.7 ps, with 307 cells and 9,927 nets routed again, but its repair
-  read +10.1 ps on its estimate. The ECO stage's second round, which starts from the first round's
-  extraction, and its clocking of such registers one buffer later, have not yet run on the pipe (r26).
-- Pipe clock slew: 27 spare flops at 96.3 ps on the leaves that also drive the vote banks' 25 fF
-  clock pins. The ECO stage now gives every macro clock pin a leaf buffer of its own (the first round
-  of r26 did so for 12 pins before its route stopped). Electrical: 9 pins at FF.
-- The pipe's ECO stage on r25's route stops with DRT-1231 on scan-in pins of untouched registers
-  (r26), so `make` does not finish the pipe.
-- Revision B resources: in the pipe of record 16 spare gates stand within 10 um of the gates that
-  revision B changes, against 30, because `vote_replace` was gone from the placed pipe; the flow now
-  keeps the net, and r25 has 52. The top's revision B ECO (r27) routes clean on the routed top of r28
-  and is proved equal to revision B's synthesis there; its finish, `signoff run` and timing are not
-  made.
-- The top of r28: setup -21.1 ps at SS on 2 endpoints (an axi_clk register whose QN net carries six
-  hold buffers ahead of the read path's fan-out), output setup -5.6 ps on one pipe scan output, hold
-  -0.8 ps at FF on `time_base[0]`, clock slew up to 115.1 ps at TT on 23 registers of the strip
-  clusters, and `cfg_wdata[108]_reg` 55.8 ps after the mean against 47.15 ps. Its spares are 2.92% of
-  the cell area, and one of its scan chains ends on the first stage of a crossing.
-- Idle power misses 15% by far once the clock trees are in (22.04% at TT over one sweep period in
-  r17); the clock tree ahead of the gates toggles in idle, and the RTL changes that the remedy needs
-  are not made. On r28 the ratio is 21.64% at TT.
-- Flat timing fails on r28: setup -52.0 ps inside the pipes at SS (r23's pipe before its ECO), hold
-  -32.8 ps inside the top at SS, and -38.9 ps of setup and -16.0 ps of hold across the pipe boundaries.
+- A top built by `make` around the pipe of record, and both levels from one clean `make signoff`
+  (r33 started on a new machine; its figures are not in this README).
+- The pipe's sign-off without the removed rows (r29 had every check pass; not rerun).
+- The top of r30: setup -18.4 ps at SS on the input path `time_base[10]` to `time_base_q[10]_reg`
+  (axi_clk), clock slew 68.6 ps at TT on `u_snapshot.port_wdata[153]_reg`, routed clk skew 164.3 ps
+  from the west column's strip; its drc, mutants and coverage were not run in its sign-off.
+- Idle power: 21.64% at TT on r28 against 15%. The RTL gating of the registers that idle does not
+  need is on the branch `idle-gating` (r32: projected to about 19.6%, still a miss), not merged; the
+  flow's part (spare flops off ungated leaves, root gates without delay buffers ahead of them) is not
+  made, and revision B's scripts name cells of the current netlist.
+- Flat timing fails on r28 (setup -52.0 ps inside the pipes, hold -32.8 ps inside the top at SS);
+  not run on r29 with r30.
+- Revision B on the pipe and top of record, and its sign-off with `--record` (r31 rows in
+  signoff/pending).
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
