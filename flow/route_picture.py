@@ -9,7 +9,8 @@ import tempfile
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-folder = os.path.dirname(os.path.abspath(def_file))
+def_path = os.path.abspath(def_file)  # before the chdir below, so that a relative path works
+folder = os.path.dirname(def_path)
 technology = pya.Technology.create_technology("route_picture")
 technology.load(os.path.join(folder, "klayout.lyt"))
 options = technology.load_layout_options
@@ -21,7 +22,7 @@ config.paths_relative_to_cwd = False
 layout = pya.Layout()
 cwd = os.getcwd()
 os.chdir(folder)
-layout.read(os.path.abspath(def_file), options)
+layout.read(def_path, options)
 os.chdir(cwd)
 scratch = os.path.join(tempfile.mkdtemp(), "routed.oas")
 layout.write(scratch)

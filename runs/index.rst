@@ -286,6 +286,15 @@ produce the figure. The record of each run is in the file named in the first col
      - -
      - 0 router after each ECO
      - -
+   * - `r33 <r33_clean_rebuild.rst>`_
+     - ccs_pipe by make at cf1df77 from an empty build folder (synthesis to GDS, views, skew)
+     - routed, two ECO rounds, finished, views
+     - +6.7 (flow's extraction; -82.8 before the ECO)
+     - 0.0
+     - +9.5
+     - 0
+     - 0 router after its passes and after each ECO round
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -1,5 +1,5 @@
 r30: the top with the strip clusters, chain ends and spare flops fixed
-=====================================================================
+======================================================================
 
 r30 is the top built by ``make final-top skew-top`` at ``ddb555e`` around r28's pipe (r23's routed
 pipe before its ECO, its views and insertion marked old with ``make -o``), with r28's synthesis. The

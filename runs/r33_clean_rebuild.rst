@@ -1,0 +1,66 @@
+r33: both levels rebuilt by make from an empty build folder
+===========================================================
+
+The machine that held r29 and r30 was replaced, and with it every database. r33 is the rebuild from
+committed files: ``make views-pipe skew-pipe`` at ``cf1df77`` in an empty build folder, then ``make
+final-top skew-top`` around that pipe's views, at the committed thread counts (8 for placement and
+routing, 4 for the other back-end stages). It is the first pipe that ``make`` has taken from RTL to GDS
+in one go, and the first top built around the pipe that it holds after that pipe's ECO stage.
+
+Pipe
+----
+
+The pipe ran from synthesis to its finish in 74 minutes (11:07 to 12:21 UTC). The finish's routed
+picture then stopped the rule: ``flow/route_picture.py`` made the DEF's path absolute after changing
+into its folder, so a relative build path was read twice::
+
+    ERROR: RuntimeError: Unable to open file: /var/cache/vyatka-ccs/build/ccs_pipe//build/ccs_pipe/6_final.def
+
+The path is now made absolute first, and the finish, views and skew were run again by ``make`` (the
+finish's database is the same: its figures below repeat to the tenth of a picosecond).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's figures)
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Other
+   * - placed
+     - +40.5 / 0.0
+     - -14.6 (before hold repair)
+     - 44,099 cells, SLVT 8.4%; spares 3.60% of 6,446.9 um2
+   * - tree, after repair
+     - +2.9 / 0.0
+     - +7.8
+     - trees under 129 small gates taken out, 2 kept
+   * - global route, after repair
+     - -27.5 / -105.6
+     - +5.1
+     - no overflow
+   * - detailed route
+     - -82.8 / -246.6 (extracted)
+     - 0.0
+     - 0 violations, 15 min at 8 threads
+   * - ECO round 1 (285 cells), full route
+     - -1.2 / -1.2
+     - -22.8
+     - 0 violations
+   * - ECO round 2 (79 cells), full route
+     - +6.7 / 0.0
+     - +9.5
+     - 0 violations
+   * - finish (extracted)
+     - +6.7 / 0.0
+     - +9.5
+     - 0 unplaced cells, 0 open supply pins
+
+Routed clock skew (``flow/skew.tcl``): 86.1 ps at SS (288.4 to 374.4 ps insertion, mean 310.7 ps) and
+65.8 ps at FF. r29's was 74.2 ps at SS.
+
+r33 is not r29: its first ECO round sized or added 285 cells against r29's 337, so the route before
+the ECO already differed. r29 was r25's route, made at an earlier commit, taken through the ECO stage
+of ``6cb0ea4``; r33 is the flow of ``cf1df77`` throughout, and it replaces r29 as the pipe of record.
+
+Its sign-off run (``signoff run signoff/ccs_pipe.toml --record -j 6``) and the top are reported below
+as far as they ran.
