@@ -64,3 +64,15 @@ of ``6cb0ea4``; r33 is the flow of ``cf1df77`` throughout, and it replaces r29 a
 
 Its sign-off run (``signoff run signoff/ccs_pipe.toml --record -j 6``) and the top are reported below
 as far as they ran.
+
+Pipe sign-off
+-------------
+
+``signoff run signoff/ccs_pipe.toml --record -j 6 -D netlist_dir=build/ccs_pipe -D
+layout_dir=build/ccs_pipe`` on r33 took 11.5 minutes::
+
+    SIGNOFF PASS ccs_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+slack passed 36 of 36 items, clocks 10 of 10, electrical 13 of 13, drc 3 of 3, lvs 7 of 7. The
+figures are recorded in ``runs/signoff.csv`` (setup slack 6.683 ps, hold 9.501 ps, cell area
+7,266.67 um2, wire length 422,313 um). This is the first level to be signed off.

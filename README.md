@@ -37,15 +37,15 @@ and in the run record.
 The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
-pipe figures are those of r29 (r25's route taken through both ECO rounds, finish, views and skew by
-`make` at `6cb0ea4`), timed on its extracted wires by its `signoff run` (recorded in
-[runs/signoff.csv](runs/signoff.csv)) and by the flow, unless the row says otherwise. Routed top
+pipe figures are those of r33: the pipe built by `make views-pipe skew-pipe` from an empty build
+folder at `cf1df77` (its routed picture's rule rerun at `eaa8c83`, which changes only that script),
+timed on its extracted wires by its `signoff run` (recorded in [runs/signoff.csv](runs/signoff.csv))
+and by the flow, unless the row says otherwise. Routed top
 figures are those of r30: the top built by `make` at `ddb555e` around the routed pipe of r23 before
 its ECO stage (the pipe that r28's top held), with two ECO rounds, timed by its `signoff run`
 (without drc, mutants and coverage) on the views of that pipe and by the project's checks. Rows that
 name r28 or r23 were not measured again on r29 and r30. The databases of r29 and r30 went with the
-machine that held them; r33, the rebuild of both levels by `make` from a clean build folder, was
-started at `cf1df77` on the replacement machine and is recorded in the run table when it ends.
+machine that held them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -60,15 +60,15 @@ started at `cf1df77` on the replacement machine and is recorded in the run table
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -56.2 ps, hold -5.8 ps at FF, around the routed pipe's views (r16: -28.3 ps against the pipe's clock-tree views) | r28 |
-| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met: slack passes in signoff (no pending row matched; flow's figures +5.6 ps setup, TNS 0, hold +6.9 ps at FF); before the ECO -56.6 ps and -4.5 ps; r23 after its ECO: -12.7 ps; r19: -138.0 ps and -75.7 ps | r29 |
+| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met: setup +6.7 ps, hold +9.5 ps (signoff slack passes, 36 of 36 items); before the ECO -82.8 ps and 0.0 ps; r29: +5.6 ps and +6.9 ps; r19: -138.0 ps and -75.7 ps | r33 |
 | Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -18.4 ps at SS on 1 of 11,725 endpoints (input `time_base[10]` to `time_base_q[10]_reg`, axi_clk), hold met (signoff, after two ECO rounds; flow +5.4 ps and +4.7 ps); before the ECO -19.1 ps and -17.9 ps (flow); r28: -21.1 ps and -0.8 ps; r17: -67.8 ps and -140.3 ps | r30 |
-| Detailed-route violations | 0 | pipe 0 after each of the ECO stage's two full routes (8 passes each, 34 and 32 min at 8 threads; r19: 14 passes, 72 min); top 0 after its passes and after each ECO round (r16: 2 after 21 passes) | pipe r29, top r30 |
+| Detailed-route violations | 0 | pipe 0 after its route (15 min at 8 threads) and after each of the ECO stage's two full routes (r19: 14 passes, 72 min); top 0 after its passes and after each ECO round (r16: 2 after 21 passes) | pipe r33, top r30 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
 | axi_clk against clk registers at the top | within 30 ps | -4.6 ps (tree against the pipe's clock-tree views) | r16 |
-| Pipe clock skew at SS and FF, routed | - | 74.2 ps (288.4 to 362.6 ps insertion) at SS; r23: 78.8 ps; r19: 249.1 ps | r29, `flow/skew.tcl` |
-| Pipe clock slew at TT, routed | 60 ps | met (signoff clocks passes with no pending row matched); r23: 96.3 ps on 27 of 9,193 pins; r19: 489.6 ps on 2,608 pins | r29, signoff clocks |
+| Pipe clock skew at SS and FF, routed | - | 86.1 ps (288.4 to 374.4 ps insertion, mean 310.7) at SS, 65.8 ps at FF; r29: 74.2 ps; r19: 249.1 ps | r33, `flow/skew.tcl` |
+| Pipe clock slew at TT, routed | 60 ps | met (signoff clocks, 10 of 10 items); r23: 96.3 ps on 27 of 9,193 pins; r19: 489.6 ps on 2,608 pins | r33, signoff clocks |
 | Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 26.6 ps (signoff clocks); r19: 57.4 ps | r23 with its ECO |
 | Top clock skew at SS, routed | - | 164.3 ps (the west column's strip, whose drop hangs 90 um from its buffer); r28: 109.7 ps; r16: 366.3 ps | r30, `flow/skew.tcl` |
 | Pipes' registers against the top's clk registers, routed | within 30 ps | worst 9.9 ps at SS, 14.7 ps at FF (PASS); r28: 24.3 ps; r16: 44.1 to 62.0 ps ahead | r30, `checks/port_skew.tcl` |
@@ -81,7 +81,7 @@ started at `cf1df77` on the replacement machine and is recorded in the run table
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period at TT: 21.64% (a pipe alone 18.65%, the top's own cells 51.43%); r17 on r16's layouts: 22.04% (29.69% with the bench's default 700-cycle period) | r28, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | SIGNOFF FAIL only on stale rows: 25 checks pass (routing, drc, lvs, equiv, rtl, mutants, gatesim, ir, goals among them), and slack, clocks and electrical failed only because their pending rows matched nothing, so the rows were removed; a run without those rows has not been made, so the pipe is not signed off | r29, `signoff run signoff/ccs_pipe.toml --record` |
+| Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r33, `signoff run signoff/ccs_pipe.toml --record -j 6` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (run without drc, mutants and coverage): 22 checks pass; equiv failed only on its stale row (removed; every register's next state proved); slack (one input path at -18.4 ps), clocks (slew 68.6 ps on 1 of 5,331 pins) and levels (the held pipe is r23 before its ECO, which has no sign-off run of its own) open under their rows; r28's drc passed, r30's was not run | r30 with the views of the pipe that it holds, `signoff run signoff/ccs_top.toml` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
@@ -91,15 +91,14 @@ started at `cf1df77` on the replacement machine and is recorded in the run table
 
 ## Status
 
-Signed off: nothing. The pipe of record is r29: r25's route taken by `make` through the ECO stage's
-two full-route rounds, finish, views and skew. Its `signoff run` (with `--record`) passed 25 checks,
-and slack, clocks and electrical failed only because their pending rows matched nothing; the rows
-are removed, but the run that would show SIGNOFF PASS without them has not been made. The top of
-record is r30, built by `make` around the pipe that r28's top held (r23 before its ECO), not around
-r29: its sign-off run (without drc, mutants and coverage) leaves one input path at -18.4 ps, one
-clock pin's slew at 68.6 ps and the levels rule open. Revision B is built by `make` on r28's top
-and the pipe it holds (r31): both ECOs route clean and keep everything that `[frozen]` judges. The
-machine that held r29 and r30 was replaced; r33 rebuilds both levels from a clean build folder.
+Signed off: `ccs_pipe`. r33, the pipe built by `make` from an empty build folder at `cf1df77`, gives
+SIGNOFF PASS in `signoff run signoff/ccs_pipe.toml --record` (28 checks pass), with no pending row
+for it. The top is not signed off: the top of record is r30, built by `make` around the pipe that
+r28's top held (r23 before its ECO), whose sign-off run (without drc, mutants and coverage) leaves
+one input path at -18.4 ps, one clock pin's slew at 68.6 ps and the levels rule open. The top around
+r33's pipe was being built by `make` when these figures were written (run record r33). Revision B is
+built by `make` on r28's top and the pipe it holds (r31): both ECOs route clean and keep everything
+that `[frozen]` judges; it is not rebuilt on r33.
 
 Closed:
 
@@ -135,6 +134,7 @@ Closed:
 - revision B's top ECO script (`flow/eco_b_top.tcl`, r27), proved equal to revision B's synthesis on
   the placed top of r23 and on the routed top of r28, where its 26 nets route again clean, and seen to
   fail on a swapped connection;
+- the pipe signed off (r33): SIGNOFF PASS from a build by `make` in an empty folder;
 - the pipe's ECO stage as a stage of `make` (r29): repair and detailed route in sessions of their
   own, full routes on the kept global routes, a sizing-only retry where a global route gives no tree;
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
@@ -145,19 +145,17 @@ Closed:
 
 How the layouts of record were made:
 
-- pipe (r29): r25's route (`make route-pipe` at the commit named in its record, 8 routing threads),
-  then `make final-pipe views-pipe skew-pipe` at `6cb0ea4`. The flow at `ddb555e` repeats r25's tree
-  byte for byte and its final detailed placement up to three mirrored cells (r29 record); a stage's
-  stamps were rewritten only where the record gives the reason.
+- pipe (r33): `make views-pipe skew-pipe` at `cf1df77` from an empty build folder, at the committed
+  thread counts; the finish's picture rule failed on a relative path and was rerun at `eaa8c83`
+  (r33 record). r29, r25's route through the ECO stage, is replaced by it.
 - top (r30): `make final-top skew-top` at `ddb555e` around r28's pipe, with the pipe's views marked
   old (`make -o`), so the top does not hold the pipe of record.
 - revision B (r31): `make` on r28's top and the pipe that it holds; not rebuilt on r29 or r30.
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- A top built by `make` around the pipe of record, and both levels from one clean `make signoff`
-  (r33 started on a new machine; its figures are not in this README).
-- The pipe's sign-off without the removed rows (r29 had every check pass; not rerun).
+- A top built by `make` around the pipe of record and signed off, and both levels and revision B
+  from one clean `make signoff`.
 - The top of r30: setup -18.4 ps at SS on the input path `time_base[10]` to `time_base_q[10]_reg`
   (axi_clk), clock slew 68.6 ps at TT on `u_snapshot.port_wdata[153]_reg`, routed clk skew 164.3 ps
   from the west column's strip; its drc, mutants and coverage were not run in its sign-off.
