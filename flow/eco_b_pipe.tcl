@@ -53,7 +53,22 @@ if {[pin_net $decrement B] ne $term_net || [pin_net $decrement C] ne $within_net
 if {[llength [$term_net getITerms]] != 3} {
   error "eco_b: [$term_net getName] has [expr {[llength [$term_net getITerms]] - 1}] loads, not 2"
 }
-if {[pin_net $stale_gate B] ne $miss_inverted} {
+# The net ahead of any buffers that repair put on it (r33's placement buffered the miss term to vote_stale)
+proc unbuffered {net} {
+  while 1 {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [pin_net $driver A]
+  }
+}
+if {[unbuffered [pin_net $stale_gate B]] ne [unbuffered $miss_inverted]} {
   error "eco_b: vote_stale's NOR2 does not take the miss term of the AOI21"
 }
 set age_net [pin_net $stale_gate A]

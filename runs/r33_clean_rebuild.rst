@@ -76,3 +76,23 @@ layout_dir=build/ccs_pipe`` on r33 took 11.5 minutes::
 slack passed 36 of 36 items, clocks 10 of 10, electrical 13 of 13, drc 3 of 3, lvs 7 of 7. The
 figures are recorded in ``runs/signoff.csv`` (setup slack 6.683 ps, hold 9.501 ps, cell area
 7,266.67 um2, wire length 422,313 um). This is the first level to be signed off.
+
+Revision B's pipe on r33
+------------------------
+
+``make final-b-pipe views-b-pipe`` on r33 stopped twice:
+
+* ``flow/eco_b_pipe.tcl`` checks the netlist's structure before it rewires, and stopped with
+  ``eco_b: vote_stale's NOR2 does not take the miss term of the AOI21``. In r33 placement's repair
+  put a buffer (``place5431``) on the miss term ``_36800_`` between its inverter and vote_stale's NOR2,
+  so the NOR2 takes ``net5431``. The check now compares the two nets ahead of any buffers; the same
+  cells as before were found (``_44284_``, ``_69829_``, spare NAND2 gates at 1.7 and 2.3 um).
+* Its incremental detailed route of the 5 touched nets then stopped at once::
+
+      [ERROR DRT-1231] Pin u_intake.g_threshold\[53\].value\[6\]_reg/SE does not have access point
+      [ERROR DRT-1231] Pin u_intake.g_threshold\[77\].value\[11\]_reg/SE does not have access point
+
+  These are registers that the ECO does not touch, as in revision A's ECO stage on r25 (r26, r29),
+  where the fix was a full route on the kept global routes in a session of its own. Revision B's
+  script has no such fallback yet, and a full route would route every net again; it was not tried in
+  this run for lack of time. Revision B on r33 is open.
