@@ -96,3 +96,52 @@ Revision B's pipe on r33
   where the fix was a full route on the kept global routes in a session of its own. Revision B's
   script has no such fallback yet, and a full route would route every net again; it was not tried in
   this run for lack of time. Revision B on r33 is open.
+
+Top
+---
+
+``make final-top skew-top`` around r33's pipe views (flow's figures; 14:04 to 15:06 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - placed
+     - +1.1 / 0.0
+     - -27.7 (before hold repair)
+   * - tree, after repair
+     - -1.4 / -1.4
+     - -1.9
+   * - global route, after repair (no overflow)
+     - -43.9 / -130.5 (scan_in[0] into u_pipe0)
+     - -3.3
+   * - detailed route (0 violations)
+     - -21.5 / -50.8
+     - -15.1
+   * - ECO round 1 (236 cells), incremental route, 0 violations
+     - +10.4 / 0.0
+     - +1.1
+   * - ECO round 2 (14 cells), 0 violations; finish
+     - +10.1 / 0.0
+     - +4.2
+
+Routed skew (``flow/skew.tcl``): clk 181.3 ps at SS (446.2 to 627.5 ps), 129.8 ps at FF; axi_clk 14.2 ps
+at SS. The project's checks on r33's pair: ``checks/port_skew.tcl`` CHECK PASS (top 10.8 ps, pipe),
+``tests/scan/run.py`` SCAN PASS on the pipe's 10 chains and the top's 9, ``checks/slvt.py`` 11.11%,
+``checks/spares.py`` 3.20%, all PASS. Flat timing and idle power were not run on r33.
+
+``signoff run signoff/ccs_top.toml --record -j 8`` on r33, as far as it had run when this record was
+written (about 23 minutes; drc, levels, goals and record had not ended, and the session had to stop):
+
+* slack failed only on its pending row: ``nothing fails under the pending row ccs_top:slack: remove
+  the row``; the row is removed, so setup and hold at every corner pass at the top.
+* electrical fails: 28 pins over the 320 ps slew limit at SS, worst ``_21545_/B2`` at 371.7 ps, the
+  loads of ``net3708`` (a BUFx10 from placement's repair driving 48 inputs of the merge unit's list
+  read). The ECO stage repairs timing only; a design-rule repair after the route is open.
+* clocks is OPEN under its row: clock slew 68.6 ps at TT on 9 pins of the band's tree builder leaves,
+  and one port register (``spare_grid79_flop``, a chain end) 52.2 ps after the mean against 47.15 ps.
+* lock, design, bench, size, structure, equiv, crossings, coverage, placement, gatesim, grid,
+  parasitics, corners, power, macros, rtl, exceptions, constrained, sdc, lvs, ir, routing and mutants
+  pass.

@@ -24,7 +24,9 @@ routed by `make` around that pipe's views and finished after its two ECO rounds,
 [doc/images/ccs_top_units_r28.png](doc/images/ccs_top_units_r28.png) and without its supply routing in
 [doc/images/ccs_top_signal_routes_r28.png](doc/images/ccs_top_signal_routes_r28.png). The top of r30
 (the same pipe, the strip clusters and chain ends fixed) is drawn without its supply routing in
-[doc/images/ccs_top_signal_routes_r30.png](doc/images/ccs_top_signal_routes_r30.png).
+[doc/images/ccs_top_signal_routes_r30.png](doc/images/ccs_top_signal_routes_r30.png). r33's levels
+without their supply routing: [pipe](doc/images/ccs_pipe_signal_routes_r33.png),
+[top](doc/images/ccs_top_signal_routes_r33.png).
 
 ## RTL freeze
 
@@ -41,9 +43,9 @@ pipe figures are those of r33: the pipe built by `make views-pipe skew-pipe` fro
 folder at `cf1df77` (its routed picture's rule rerun at `eaa8c83`, which changes only that script),
 timed on its extracted wires by its `signoff run` (recorded in [runs/signoff.csv](runs/signoff.csv))
 and by the flow, unless the row says otherwise. Routed top
-figures are those of r30: the top built by `make` at `ddb555e` around the routed pipe of r23 before
-its ECO stage (the pipe that r28's top held), with two ECO rounds, timed by its `signoff run`
-(without drc, mutants and coverage) on the views of that pipe and by the project's checks. Rows that
+figures are those of r33: the top built by `make final-top skew-top` at `eaa8c83` around r33's pipe
+views, with two ECO rounds, timed by its `signoff run` (stopped before drc, levels, goals and record
+ended) and by the project's checks; rows that name r30 are of the top built around r23's pipe. Rows that
 name r28 or r23 were not measured again on r29 and r30. The databases of r29 and r30 went with the
 machine that held them.
 
@@ -61,7 +63,7 @@ machine that held them.
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -56.2 ps, hold -5.8 ps at FF, around the routed pipe's views (r16: -28.3 ps against the pipe's clock-tree views) | r28 |
 | Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met: setup +6.7 ps, hold +9.5 ps (signoff slack passes, 36 of 36 items); before the ECO -82.8 ps and 0.0 ps; r29: +5.6 ps and +6.9 ps; r19: -138.0 ps and -75.7 ps | r33 |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | setup -18.4 ps at SS on 1 of 11,725 endpoints (input `time_base[10]` to `time_base_q[10]_reg`, axi_clk), hold met (signoff, after two ECO rounds; flow +5.4 ps and +4.7 ps); before the ECO -19.1 ps and -17.9 ps (flow); r28: -21.1 ps and -0.8 ps; r17: -67.8 ps and -140.3 ps | r30 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | met: signoff slack failed only on its stale pending row (removed); flow +10.1 ps setup, +4.2 ps hold after two ECO rounds; before the ECO -21.5 ps and -15.1 ps; r30: -18.4 ps on one input; r17: -67.8 ps and -140.3 ps | r33 (top around r33's pipe) |
 | Detailed-route violations | 0 | pipe 0 after its route (15 min at 8 threads) and after each of the ECO stage's two full routes (r19: 14 passes, 72 min); top 0 after its passes and after each ECO round (r16: 2 after 21 passes) | pipe r33, top r30 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
@@ -70,33 +72,34 @@ machine that held them.
 | Pipe clock skew at SS and FF, routed | - | 86.1 ps (288.4 to 374.4 ps insertion, mean 310.7) at SS, 65.8 ps at FF; r29: 74.2 ps; r19: 249.1 ps | r33, `flow/skew.tcl` |
 | Pipe clock slew at TT, routed | 60 ps | met (signoff clocks, 10 of 10 items); r23: 96.3 ps on 27 of 9,193 pins; r19: 489.6 ps on 2,608 pins | r33, signoff clocks |
 | Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 26.6 ps (signoff clocks); r19: 57.4 ps | r23 with its ECO |
-| Top clock skew at SS, routed | - | 164.3 ps (the west column's strip, whose drop hangs 90 um from its buffer); r28: 109.7 ps; r16: 366.3 ps | r30, `flow/skew.tcl` |
-| Pipes' registers against the top's clk registers, routed | within 30 ps | worst 9.9 ps at SS, 14.7 ps at FF (PASS); r28: 24.3 ps; r16: 44.1 to 62.0 ps ahead | r30, `checks/port_skew.tcl` |
+| Top clock skew at SS, routed | - | 181.3 ps (446.2 to 627.5 ps), 129.8 ps at FF; r30: 164.3 ps (the west column's strip); r28: 109.7 ps | r33, `flow/skew.tcl` |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | worst 10.8 ps (CHECK PASS); r30: 9.9 ps at SS; r16: 44.1 to 62.0 ps ahead | r33, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF (PASS) | r28, `checks/port_skew.tcl` |
 | Top registers' clock arrival from the tree's estimate to global route | - | snapshot +30.2 ps, merge unit +16.7 ps, register file +20.5 ps; r23: +122.0, +21.7 and +22.4 ps | `flow/cts.tcl` of `0f96092` on r23's placed top (r28 record) |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
-| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pipe 8.08% (r23), top 10.89% (r30) | r12, r13; r23, r30, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pipe 3.20% (r23), top 3.20% (r30; r28: 2.92%, a miss) | `check-floorplan`; r23, r30, `checks/spares.py` |
+| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 11.11% (r33; r30's top 10.89%) | r12, r13; r33, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.20% (r33, CHECK PASS; r28's top: 2.92%, a miss) | `check-floorplan`; r33, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period at TT: 21.64% (a pipe alone 18.65%, the top's own cells 51.43%); r17 on r16's layouts: 22.04% (29.69% with the bench's default 700-cycle period) | r28, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r33, `signoff run signoff/ccs_pipe.toml --record -j 6` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL (run without drc, mutants and coverage): 22 checks pass; equiv failed only on its stale row (removed; every register's next state proved); slack (one input path at -18.4 ps), clocks (slew 68.6 ps on 1 of 5,331 pins) and levels (the held pipe is r23 before its ECO, which has no sign-off run of its own) open under their rows; r28's drc passed, r30's was not run | r30 with the views of the pipe that it holds, `signoff run signoff/ccs_top.toml` |
+| Sign-off, top | SIGNOFF PASS | not reached: the run was stopped at the session's end before drc, levels, goals and record ended; 23 checks had passed (equiv, lvs, routing, ir, gatesim, mutants, coverage among them); slack failed only on its stale row (removed); electrical fails (28 pins over 320 ps at SS, worst 371.7 ps on one buffered net of the merge unit's list read); clocks open (slew 68.6 ps on 9 pins at TT, one chain-end port register 52.2 ps) | r33, `signoff run signoff/ccs_top.toml --record -j 8` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
 | Revision B of the top, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | 12 spare gates and one spare flop rewired; on the routed top of r28 the 26 touched nets route again with 0 violations, and the edited netlist is proved equal to revision B's synthesis (11,694 points; the same edit with two connections swapped fails on 2); its finish and `signoff run` are not made | r27, `make rev-b-equiv-top` |
-| Scan shift through every chain, routed netlists | pass | pipe 10 chains pass (r29), top 9 of 9 chains pass (r30) | r29, r30, `tests/scan/run.py` |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both) | r33, `tests/scan/run.py` |
 | Flat timing across the hierarchy, routed | 0 / 0 | function mode at SS: setup -52.0 ps (inside the pipes, r23's pipe before its ECO), hold -32.8 ps inside the top; across the pipe boundaries setup -38.9 ps, hold -16.0 ps (r16 and r17: setup -185.0 ps, hold -140.3 ps) | r28, `checks/flat_timing.tcl` |
 
 ## Status
 
 Signed off: `ccs_pipe`. r33, the pipe built by `make` from an empty build folder at `cf1df77`, gives
 SIGNOFF PASS in `signoff run signoff/ccs_pipe.toml --record` (28 checks pass), with no pending row
-for it. The top is not signed off: the top of record is r30, built by `make` around the pipe that
-r28's top held (r23 before its ECO), whose sign-off run (without drc, mutants and coverage) leaves
-one input path at -18.4 ps, one clock pin's slew at 68.6 ps and the levels rule open. The top around
-r33's pipe was being built by `make` when these figures were written (run record r33). Revision B is
+for it. The top is not signed off: r33's top, built by `make` around that pipe, meets setup and hold at
+every corner in sign-off, and its routing, LVS, IR, equivalence and function checks pass, but 28
+pins exceed the slew limit on one buffered net, 9 clock pins of the band's tree exceed 60 ps and one
+chain-end port register lies 52.2 ps from the mean; its drc, levels and goals had not ended when the
+session stopped. Revision B is
 built by `make` on r28's top and the pipe it holds (r31): both ECOs route clean and keep everything
 that `[frozen]` judges; it is not rebuilt on r33.
 
@@ -140,7 +143,8 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst));
-- CI: `.ci/run` passed on a clean clone of `ddc9822` with an empty HOME (13 min 41 s); the later
+- CI: `.ci/run` passed on a clean clone of `4adcc47` with an empty HOME (10 min 52 s; the later
+  commits change only records, the README and signoff/pending); before that `.ci/run` passed on a clean clone of `ddc9822` with an empty HOME (13 min 41 s); the later
   commits change only the README and run records.
 
 How the layouts of record were made:
@@ -148,17 +152,18 @@ How the layouts of record were made:
 - pipe (r33): `make views-pipe skew-pipe` at `cf1df77` from an empty build folder, at the committed
   thread counts; the finish's picture rule failed on a relative path and was rerun at `eaa8c83`
   (r33 record). r29, r25's route through the ECO stage, is replaced by it.
-- top (r30): `make final-top skew-top` at `ddb555e` around r28's pipe, with the pipe's views marked
-  old (`make -o`), so the top does not hold the pipe of record.
+- top (r33): `make final-top skew-top` at `eaa8c83` around r33's pipe, in the same build folder.
 - revision B (r31): `make` on r28's top and the pipe that it holds; not rebuilt on r29 or r30.
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
 - A top built by `make` around the pipe of record and signed off, and both levels and revision B
   from one clean `make signoff`.
-- The top of r30: setup -18.4 ps at SS on the input path `time_base[10]` to `time_base_q[10]_reg`
-  (axi_clk), clock slew 68.6 ps at TT on `u_snapshot.port_wdata[153]_reg`, routed clk skew 164.3 ps
-  from the west column's strip; its drc, mutants and coverage were not run in its sign-off.
+- The top of r33: 28 pins over 320 ps on `net3708` (no design-rule repair after the route), clock
+  slew 68.6 ps at TT on 9 band leaves, `spare_grid79_flop` 52.2 ps from the mean, routed clk skew
+  181.3 ps; its drc, levels and goals not yet run to the end.
+- Revision B on r33: the pipe's ECO script stops in its incremental route with DRT-1231 on untouched
+  registers (r33 record); revision B's layouts are still those of r31.
 - Idle power: 21.64% at TT on r28 against 15%. The RTL gating of the registers that idle does not
   need is on the branch `idle-gating` (r32: projected to about 19.6%, still a miss), not merged; the
   flow's part (spare flops off ungated leaves, root gates without delay buffers ahead of them) is not
