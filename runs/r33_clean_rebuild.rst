@@ -145,3 +145,9 @@ written (about 23 minutes; drc, levels, goals and record had not ended, and the 
 * lock, design, bench, size, structure, equiv, crossings, coverage, placement, gatesim, grid,
   parasitics, corners, power, macros, rtl, exceptions, constrained, sdc, lvs, ir, routing and mutants
   pass.
+
+The run then ended (drc after 1,907 s)::
+
+    SIGNOFF FAIL ccs_top (not signed off): 25 passed; failed: slack, electrical, levels; open: clocks
+
+drc and goals pass; levels failed only on its stale pending row, which is removed with slack's.

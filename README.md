@@ -84,7 +84,7 @@ machine that held them.
 | Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period at TT: 21.64% (a pipe alone 18.65%, the top's own cells 51.43%); r17 on r16's layouts: 22.04% (29.69% with the bench's default 700-cycle period) | r28, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r33, `signoff run signoff/ccs_pipe.toml --record -j 6` |
-| Sign-off, top | SIGNOFF PASS | not reached: the run was stopped at the session's end before drc, levels, goals and record ended; 23 checks had passed (equiv, lvs, routing, ir, gatesim, mutants, coverage among them); slack failed only on its stale row (removed); electrical fails (28 pins over 320 ps at SS, worst 371.7 ps on one buffered net of the merge unit's list read); clocks open (slew 68.6 ps on 9 pins at TT, one chain-end port register 52.2 ps) | r33, `signoff run signoff/ccs_top.toml --record -j 8` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (drc, goals, equiv, lvs, routing, ir, gatesim, mutants, coverage among them); slack and levels failed only on their stale pending rows (both removed); 23 checks had passed (equiv, lvs, routing, ir, gatesim, mutants, coverage among them); slack failed only on its stale row (removed); electrical fails (28 pins over 320 ps at SS, worst 371.7 ps on one buffered net of the merge unit's list read); clocks open (slew 68.6 ps on 9 pins at TT, one chain-end port register 52.2 ps) | r33, `signoff run signoff/ccs_top.toml --record -j 8` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
 | Revision B of the top, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | 12 spare gates and one spare flop rewired; on the routed top of r28 the 26 touched nets route again with 0 violations, and the edited netlist is proved equal to revision B's synthesis (11,694 points; the same edit with two connections swapped fails on 2); its finish and `signoff run` are not made | r27, `make rev-b-equiv-top` |
@@ -98,8 +98,7 @@ SIGNOFF PASS in `signoff run signoff/ccs_pipe.toml --record` (28 checks pass), w
 for it. The top is not signed off: r33's top, built by `make` around that pipe, meets setup and hold at
 every corner in sign-off, and its routing, LVS, IR, equivalence and function checks pass, but 28
 pins exceed the slew limit on one buffered net, 9 clock pins of the band's tree exceed 60 ps and one
-chain-end port register lies 52.2 ps from the mean; its drc, levels and goals had not ended when the
-session stopped. Revision B is
+chain-end port register lies 52.2 ps from the mean; its drc and goals pass, and slack and levels failed only on their stale rows (removed). Revision B is
 built by `make` on r28's top and the pipe it holds (r31): both ECOs route clean and keep everything
 that `[frozen]` judges; it is not rebuilt on r33.
 
@@ -161,7 +160,7 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   from one clean `make signoff`.
 - The top of r33: 28 pins over 320 ps on `net3708` (no design-rule repair after the route), clock
   slew 68.6 ps at TT on 9 band leaves, `spare_grid79_flop` 52.2 ps from the mean, routed clk skew
-  181.3 ps; its drc, levels and goals not yet run to the end.
+  181.3 ps.
 - Revision B on r33: the pipe's ECO script stops in its incremental route with DRT-1231 on untouched
   registers (r33 record); revision B's layouts are still those of r31.
 - Idle power: 21.64% at TT on r28 against 15%. The RTL gating of the registers that idle does not
