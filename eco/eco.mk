@@ -77,7 +77,7 @@ final-b-pipe: $(REV_B_PIPE)/6_final.gds
 views-b-pipe: $(REV_B_PIPE_VIEW_FILES)
 
 INPUTS_rev_b_synth := flow/synth.tcl flow/clock_gate_map.v
-INPUTS_eco_b_ccs_pipe := flow/eco_b_pipe.tcl flow/eco_b_route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
+INPUTS_eco_b_ccs_pipe := flow/eco_b_pipe.tcl flow/eco_b_route.tcl flow/eco_b_detail.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 INPUTS_final_b := flow/finish.tcl flow/route_picture.py flow/platform.tcl
 INPUTS_views_b := $(INPUTS_views)
 
@@ -86,14 +86,28 @@ $(REV_B)/synth_%/1_synth.v: $(REV_B)/design.json $(STAMPS)/rev_b_synth_%.sha
 	DESIGN=$* OUT_DIR=$(@D) RTL_DIR=$(REV_B)/rtl yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	grep -A3 "Number of cells" $(@D)/synth_stat.rpt | head -4
 
+# The detailed route of an ECO's touched nets, in sessions of its own (flow/eco_b_detail.tcl). A try that
+# stops on pins without access (DRT-1231) is followed by one that also reroutes those pins' nets; any other
+# stop, or a fourth such stop, fails the stage.
+eco_b_detail = logs=; for try in 1 2 3 4; do \
+	  DESIGN=$(1) OUT_DIR=$(@D) IN_DB=$(@D)/8_eco_b_edit.odb OUT_DB=$@ ACCESS_LOGS="$$logs" $(2) \
+	    MAX_LAYER=$(MAX_LAYER_$(1)) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$(1)) DRT_END_ITER=$(DRT_END_ITER) THREADS=$(ROUTE_THREADS) \
+	    openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_b_detail.tcl > $(@D)/eco_b_detail_$$try.log 2>&1 \
+	    && { grep "^eco_b:" $(@D)/eco_b_detail_$$try.log; break; }; \
+	  grep "DRT-1231" $(@D)/eco_b_detail_$$try.log || { tail -20 $(@D)/eco_b_detail_$$try.log; exit 1; }; \
+	  if [ $$try = 4 ]; then echo "eco_b: the detailed route stopped on pin access in 4 tries"; exit 1; fi; \
+	  logs="$$logs $(@D)/eco_b_detail_$$try.log"; \
+	done
+
 # The pipe's ECO routes on the layers and margin of revision A's routing stage
 $(REV_B_PIPE)/8_eco_b.odb: $(PIPE)/6_final.odb $(STAMPS)/eco_b_ccs_pipe.sha
 	mkdir -p $(@D)
-	DESIGN=ccs_pipe OUT_DIR=$(@D) IN_DB=$< OUT_DB=$@ SDC_FILE=constraints/ccs_pipe_func.sdc \
+	DESIGN=ccs_pipe OUT_DIR=$(@D) IN_DB=$< OUT_DB=$(@D)/8_eco_b_edit.odb SDC_FILE=constraints/ccs_pipe_func.sdc \
 	  MAX_LAYER=$(MAX_LAYER_ccs_pipe) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_ccs_pipe) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
 	  THREADS=$(ROUTE_THREADS) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_b_pipe.tcl > $(@D)/eco_b.log 2>&1 \
 	  || (tail -20 $(@D)/eco_b.log; exit 1)
 	grep "^eco_b:" $(@D)/eco_b.log
+	@$(call eco_b_detail,ccs_pipe)
 
 # Finish an ECO level as revision A's finish does, with the start's fill kept
 $(REV_B)/%/6_final.gds: $(REV_B)/%/8_eco_b.odb $(STAMPS)/final_b_%.sha
@@ -164,18 +178,20 @@ rev-b-equiv-top: $(REV_B_TOP_SYNTH)/1_synth.v
 eco-b-top: $(REV_B_TOP)/6_final.gds
 final-b-top: $(REV_B_TOP)/6_final.gds
 
-INPUTS_eco_b_ccs_top := flow/eco_b_top.tcl flow/eco_b_route.tcl flow/platform.tcl constraints/ccs_top_func.sdc \
+INPUTS_eco_b_ccs_top := flow/eco_b_top.tcl flow/eco_b_route.tcl flow/eco_b_detail.tcl flow/platform.tcl constraints/ccs_top_func.sdc \
   setting:ROUTE=$(GRT_ADJUSTMENT)/$(CLOCK_MIN_LAYER_ccs_top)/$(DRT_END_ITER)
 
 $(REV_B_TOP)/8_eco_b.odb: $(TOP)/6_final.odb $(REV_B_PIPE_VIEW_FILES) $(STAMPS)/eco_b_ccs_top.sha | $(REV_B_TOP_VIEW_ROOT)/ccs_pipe/abstract
 	cmp $(REV_B_PIPE_VIEWS)/ccs_pipe.lef $(PIPE_HANDOFF)/ccs_pipe.lef
 	mkdir -p $(@D)
-	DESIGN=ccs_top OUT_DIR=$(@D) IN_DB=$< OUT_DB=$@ SDC_FILE=constraints/ccs_top_func.sdc BUILD_DIR=$(REV_B_TOP_VIEW_ROOT) \
+	DESIGN=ccs_top OUT_DIR=$(@D) IN_DB=$< OUT_DB=$(@D)/8_eco_b_edit.odb SDC_FILE=constraints/ccs_top_func.sdc \
+	  BUILD_DIR=$(REV_B_TOP_VIEW_ROOT) \
 	  MAX_LAYER=$(MAX_LAYER_ccs_top) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_ccs_top) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
 	  DRT_END_ITER=$(DRT_END_ITER) THREADS=$(ROUTE_THREADS) \
 	  openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_b_top.tcl > $(@D)/eco_b.log 2>&1 \
 	  || (tail -20 $(@D)/eco_b.log; exit 1)
 	grep "^eco_b:" $(@D)/eco_b.log
+	@$(call eco_b_detail,ccs_top,BUILD_DIR=$(REV_B_TOP_VIEW_ROOT))
 
 $(REV_B_TOP_VIEW_ROOT)/ccs_pipe/abstract:
 	mkdir -p $(@D)

@@ -350,53 +350,6 @@ if {$small_gate_sinks > 0} {
   puts "cts: trees under $collapsed clock gates of at most $small_gate_sinks registers taken out, $removed buffers removed; $spread kept, their registers spread over more than $small_gate_span um"
 }
 
-# Find the driver of a net
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-  return NULL
-}
-
-# True when a net hangs from the given net through buffers only, no clock gate between
-proc below_through_buffers {net root} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq $root} {
-      return 1
-    }
-    set term [net_driver $net]
-    if {$term eq "NULL" || ![string match BUF* [[[$term getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$term getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
-# Leaf nets of the ungated register tree, with their drivers' positions
-proc register_leaves {root} {
-  set leaves {}
-  set seen {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set term [net_driver $net]
-    if {$term ne "NULL" && [below_through_buffers $net $root]} {
-      lassign [[$term getInst] getLocation] x y
-      lappend leaves [list $net $x $y]
-    }
-  }
-  return $leaves
-}
-
 # The leaf net of a root's register tree nearest to a point, as {net distance}
 proc nearest_leaf {root x y what} {
   set best ""

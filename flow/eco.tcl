@@ -84,9 +84,82 @@ foreach entry [macro_clock_pins] {
 }
 global_connect
 puts "eco: $macro_leaves macro clock pins moved to leaf buffers of their own"
+# Settings that only some levels give, empty elsewhere
+proc level_setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+# Port registers back near the mean arrival on the extracted wires (PORT_ECO_PS, in ps). r33's top left a
+# chain end (spare_grid79_flop) 52.2 ps after the mean in sign-off against 5% of the period, where the tree's
+# balancing on the placement estimate had put it within 25 ps. A moved register's nets are routed again.
+set ::port_registers_moved {}
+if {[level_setting PORT_ECO_PS] ne ""} {
+  source [file dirname [info script]]/port_leaves.tcl
+  foreach clock [dict keys [register_latencies]] {
+    balance_port_registers $clock ss [level_setting PORT_ECO_PS] 40.0
+  }
+}
+
+# Clock leaves whose register pins see more than CLOCK_SLEW_SS_PS of slew at SS are driven by the next larger
+# buffer. Sign-off's limit is 60 ps at TT; the buffers' output slew at SS is 1.45 times that at TT (BUFx12f,
+# LVT tables), and r33's top had 9 pins of its band's tree at 68.6 ps at TT.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
+  set limit [level_setting CLOCK_SLEW_SS_PS]
+  set seen {}
+  set resized 0
+  set largest {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set size [lsearch $clock_sizes [[[$driver getInst] getMaster] getName]]
+    if {$size < 0} {
+      continue
+    }
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    if {$size == [llength $clock_sizes] - 1} {
+      lappend largest [format "%s %.1f" [[$driver getInst] getName] $worst]
+      continue
+    }
+    replace_cell [[$driver getInst] getName] [lindex $clock_sizes [expr {$size + 1}]]
+    puts [format "eco: clock leaf %s at %.1f ps at SS, its driver %s sized up" [$net getName] $worst \
+      [[$driver getInst] getName]]
+    incr resized
+  }
+  puts "eco: $resized clock leaf drivers sized up for slew over $limit ps at SS, [llength $largest] already the largest"
+  foreach entry [lrange $largest 0 9] {
+    puts "eco: clock leaf driver at the largest size: $entry ps"
+  }
+}
+
 # Slew and capacitance first: the routed pipe of r19 had 32 spare flops' SE pins behind one BUFx24 at 636 ps
-# of slew, a net whose routed length the global route's estimate had not shown
-repair_design
+# of slew, a net whose routed length the global route's estimate had not shown. DRV_MARGIN (percent) repairs
+# short of the limits: r33's top ended with a placement buffer's 48 loads at 371.7 ps at SS in sign-off, over
+# the 320 ps limit, where the flow's own extraction had read it within it.
+if {[level_setting DRV_MARGIN] ne ""} {
+  repair_design -slew_margin [level_setting DRV_MARGIN] -cap_margin [level_setting DRV_MARGIN]
+} else {
+  repair_design
+}
 # The setup margin covers the estimate of the rerouted nets, which read 12 ps better than their extraction
 # after the ECO of r23
 if {![info exists ::env(SETUP_MARGIN)] || $::env(SETUP_MARGIN) eq ""} {
@@ -157,6 +230,14 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+}
+# Registers moved to another leaf keep their master: their nets are routed again too
+foreach name [lsort -unique $::port_registers_moved] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lsearch -exact $touched $inst] < 0} {
     $inst setPlacementStatus PLACED
     lappend touched $inst
   }

@@ -10,7 +10,8 @@ proc eco_b_route_start {} {
   global_route -start_incremental
 }
 
-# Route the touched nets again, globally and then in detail
+# Route the touched nets again globally. Their detailed route runs in a session of its own
+# (flow/eco_b_detail.tcl), so that it can be tried again when it stops on a pin without access.
 proc eco_b_route_nets {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -19,9 +20,5 @@ proc eco_b_route_nets {nets} {
     }
   }
   global_route -end_incremental
-  puts "eco_b: [llength $nets] nets routed again"
-
-  set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]
-  detailed_route -output_drc $::env(OUT_DIR)/eco_b_drc.rpt -verbose 1 {*}$end_iter
-  puts "eco_b: detailed route left [detailed_route_num_drvs] violations"
+  puts "eco_b: [llength $nets] nets routed again globally"
 }

@@ -114,6 +114,7 @@ proc balance_port_registers {clock corner limit_ps reach_um} {
     if {$best ne "NULL"} {
       $term disconnect
       $term connect $best
+      lappend ::port_registers_moved $name
       incr moved
     } else {
       lappend stuck [format "%s %.1f" $name [expr {$own - $mean}]]
