@@ -77,7 +77,7 @@ ECO_ROUTE_ccs_top := incremental
 PORT_ECO_PS_ccs_pipe :=
 PORT_ECO_PS_ccs_top := 30
 CLOCK_SLEW_SS_PS_ccs_pipe :=
-CLOCK_SLEW_SS_PS_ccs_top := 78
+CLOCK_SLEW_SS_PS_ccs_top := 70
 DRV_MARGIN_ccs_pipe :=
 DRV_MARGIN_ccs_top := 20
 
