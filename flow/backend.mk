@@ -102,7 +102,7 @@ backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=const
 .PHONY: scan-pipe cts-pipe route-pipe final-pipe views-pipe skew-pipe
 .PHONY: scan-top cts-top route-top final-top skew-top eco-pipe eco-top
 
-eco-pipe: $(PIPE)/8_eco2.odb
+eco-pipe: $(PIPE)/$(FINISH_FROM_ccs_pipe).odb
 eco-top: $(TOP)/8_eco.odb
 
 scan-pipe: $(PIPE)/6_scan.odb
@@ -193,7 +193,12 @@ $(BUILD)/%/8_eco2.odb: $(BUILD)/%/8_eco.odb $(STAMPS)/eco_%.sha
 
 # Fill, final database, DEF, GDS and the routed picture without the supply routing, from the routed database
 # or its ECO
-FINISH_FROM_ccs_pipe ?= 8_eco2
+# A third round on the second one's extraction. r34's pipe, the flow of r33 rebuilt on another machine, left
+# its second round at -3.7 ps on the I1 compare (r33: +6.7 ps), since each round routes every net again.
+$(BUILD)/%/8_eco3.odb: $(BUILD)/%/8_eco2.odb $(STAMPS)/eco_%.sha
+	@$(call eco_round,eco3)
+
+FINISH_FROM_ccs_pipe ?= 8_eco3
 FINISH_FROM_ccs_top ?= 8_eco2
 .SECONDEXPANSION:
 $(BUILD)/%/6_final.gds: $(BUILD)/%/$$(FINISH_FROM_$$*).odb $(STAMPS)/final_%.sha
