@@ -290,3 +290,6 @@ come with it. Revision B's scripts must first be pointed at the new netlist. And
 (pipe) and r30 (top) that this stop judges are of ``b4ea994``, whose sign-off runs would fail
 equivalence against a new RTL. The bench case for the floor window, written from the specification by
 someone other than the RTL's author, is also still to come.
+
+The branch ``idle-gating`` was kept only in the checkout of the machine that made it, and went with
+that machine (found missing at the start of r34); its RTL changes would have to be made again.

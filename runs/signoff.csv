@@ -8,18 +8,18 @@ ccs_pipe,bench_sample_drops,0
 ccs_pipe,bench_update_permille,1000
 ccs_pipe,bench_window_end_ns,4880
 ccs_pipe,bench_window_start_ns,2977
-ccs_pipe,cell_area_um2,7266.67
+ccs_pipe,cell_area_um2,7267.23
 ccs_pipe,core_area_um2,19380
 ccs_pipe,die_area_um2,19924.9
 ccs_pipe,excepted_endpoints,0
 ccs_pipe,exceptions,2
-ccs_pipe,hold_slack_ns,0.009501
+ccs_pipe,hold_slack_ns,0.009451
 ccs_pipe,period_ns,0.943
-ccs_pipe,power_mw,85.9288
-ccs_pipe,setup_slack_ns,0.006683
+ccs_pipe,power_mw,85.9492
+ccs_pipe,setup_slack_ns,0.008601
 ccs_pipe,synth_cells,43255
 ccs_pipe,timed_endpoints,38288
-ccs_pipe,wire_length_um,422313
+ccs_pipe,wire_length_um,422314
 ccs_top,bench_cycles,12989
 ccs_top,bench_idle_end_ns,2952
 ccs_top,bench_idle_start_ns,689

@@ -163,10 +163,11 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   181.3 ps.
 - Revision B on r33: the pipe's ECO script stops in its incremental route with DRT-1231 on untouched
   registers (r33 record); revision B's layouts are still those of r31.
-- Idle power: 21.64% at TT on r28 against 15%. The RTL gating of the registers that idle does not
-  need is on the branch `idle-gating` (r32: projected to about 19.6%, still a miss), not merged; the
-  flow's part (spare flops off ungated leaves, root gates without delay buffers ahead of them) is not
-  made, and revision B's scripts name cells of the current netlist.
+- Idle power: 21.64% at TT on r28 against 15%, after the one-hot threshold read (r09), the registered
+  root-gate enables and cloned gates (r12, r14) and r32's RTL gating of the registers that idle does
+  not need (projected to about 19.6%, still a miss). r32's RTL was kept on a local branch that went
+  with the machine that held it and was never merged; the r32 record describes it. The flow's part
+  (spare flops off ungated leaves, root gates without delay buffers ahead of them) is not made.
 - Flat timing fails on r28 (setup -52.0 ps inside the pipes, hold -32.8 ps inside the top at SS);
   not run on r29 with r30.
 - Revision B on the pipe and top of record, and its sign-off with `--record` (r31 rows in
