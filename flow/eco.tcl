@@ -2,7 +2,21 @@
 read_db $::env(IN_DB)
 source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+
+# Settings that only some levels give, empty elsewhere
+proc level_setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+# The SDC's port budgets count from the register nearest the mean arrival (at_mean_arrival), which is chosen
+# when the SDC is read. Read before the extracted wires, it was chosen on wireless arrivals: on r34's top it
+# sat 50 ps before the mean at FF, hold repair delayed time_base[*] for that, and sign-off, which chooses on
+# its extracted wires, then read -48.1 ps of setup at SS on time_base[10]. With ECO_SDC_ON_WIRES=1 the SDC
+# is read once the extracted wires are.
+set sdc_on_wires [expr {[level_setting ECO_SDC_ON_WIRES] eq "1"}]
+if {!$sdc_on_wires} {
+  read_constraints $::env(SDC_FILE)
+}
 set block [ord::get_db_block]
 set out_dir $::env(OUT_DIR)
 set stage [file rootname [file tail $::env(OUT_DB)]]
@@ -28,6 +42,9 @@ exec openroad -exit -no_splash -threads $::env(THREADS) [file dirname [info scri
   > $out_dir/${stage}_extract.log 2>@1
 unset ::env(SPEF_FILE)
 read_routed_spef $start_spef
+if {$sdc_on_wires} {
+  read_constraints $::env(SDC_FILE)
+}
 report_slack "routed"
 
 # Record every cell and its master, and each net's pins, to find what the repair touched
@@ -84,11 +101,6 @@ foreach entry [macro_clock_pins] {
 }
 global_connect
 puts "eco: $macro_leaves macro clock pins moved to leaf buffers of their own"
-# Settings that only some levels give, empty elsewhere
-proc level_setting {name} {
-  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
-}
-
 # Port registers back near the mean arrival on the extracted wires (PORT_ECO_PS, in ps). r33's top left a
 # chain end (spare_grid79_flop) 52.2 ps after the mean in sign-off against 5% of the period, where the tree's
 # balancing on the placement estimate had put it within 25 ps. A moved register's nets are routed again.

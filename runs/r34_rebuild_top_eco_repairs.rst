@@ -85,3 +85,18 @@ layout_dir=build/ccs_pipe --out build/signoff/ccs_pipe`` on r34's pipe took abou
 
 slack 36 of 36 items, clocks 10 of 10, electrical 13 of 13, drc 3 of 3, lvs 7 of 7; its figures are in
 ``runs/signoff.csv``. r34's pipe replaces r33's as the pipe of record.
+
+Revision B's pipe on r34
+------------------------
+
+``make final-b-pipe views-b-pipe`` on r34's routed pipe. The edit (``flow/eco_b_pipe.tcl``) found
+``~count_within`` at ``_14852_`` and the age term at ``_38506_``, used ``spare_v4_34_nand2x1`` (1.7 um)
+and ``spare_v4_22_nand2x1`` (2.3 um), and routed its 5 nets again globally. The first detailed route
+stopped as on r33::
+
+    [ERROR DRT-1231] Pin u_intake.g_threshold\[53\].value\[6\]_reg/SE does not have access point
+
+The second try, in a session of its own, dropped the wires of that pin's net (``net7882``) as well and
+routed with 0 violations; 6 nets were routed again in all. The finish reads +8.6 ps setup and +9.5 ps
+hold, as revision A, and the views give +201.6 ps setup and +16.8 ps hold at TT, +253.6 and +9.5 ps at
+FF.

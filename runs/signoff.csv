@@ -20,6 +20,27 @@ ccs_pipe,setup_slack_ns,0.008601
 ccs_pipe,synth_cells,43255
 ccs_pipe,timed_endpoints,38288
 ccs_pipe,wire_length_um,422314
+ccs_pipe_b,bench_cycles,12989
+ccs_pipe_b,bench_idle_end_ns,2952
+ccs_pipe_b,bench_idle_start_ns,689
+ccs_pipe_b,bench_idle_sweep_period,700
+ccs_pipe_b,bench_intake_permille,1000
+ccs_pipe_b,bench_sample_drops,0
+ccs_pipe_b,bench_update_permille,1000
+ccs_pipe_b,bench_window_end_ns,4880
+ccs_pipe_b,bench_window_start_ns,2977
+ccs_pipe_b,cell_area_um2,7267.23
+ccs_pipe_b,core_area_um2,19380
+ccs_pipe_b,die_area_um2,19924.9
+ccs_pipe_b,excepted_endpoints,0
+ccs_pipe_b,exceptions,2
+ccs_pipe_b,hold_slack_ns,0.009451
+ccs_pipe_b,period_ns,0.943
+ccs_pipe_b,power_mw,85.9496
+ccs_pipe_b,setup_slack_ns,0.008606
+ccs_pipe_b,synth_cells,43480
+ccs_pipe_b,timed_endpoints,38288
+ccs_pipe_b,wire_length_um,422326
 ccs_top,bench_cycles,12989
 ccs_top,bench_idle_end_ns,2952
 ccs_top,bench_idle_start_ns,689
