@@ -43,6 +43,19 @@ proc driver {net} {
   return NULL
 }
 
+# The driver of a net through any buffers that repair put on it (on r34's top, placement's repair put
+# place3930, a BUFx5, between link_clear's inverter and the read bit's AOI21)
+proc logic_driver {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set inst [driver $net]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [pin_net $inst A]
+  }
+  return NULL
+}
+
 proc plain_name {name} {
   return [string map {\\ {}} $name]
 }
@@ -214,7 +227,7 @@ set read_gate [driver [pin_net $read_bit D]]
 if {$read_gate eq "NULL" || ![string match AOI21* [[$read_gate getMaster] getName]]} {
   error "eco_b: response_rdata\[1\]'s next state is not an AOI21"
 }
-set clear_driver [driver [pin_net $read_gate B]]
+set clear_driver [logic_driver [pin_net $read_gate B]]
 if {$clear_driver eq "NULL" || ![string match INV* [[$clear_driver getMaster] getName]] ||
     [pin_net $clear_driver A] ne $link_ready} {
   error "eco_b: [$read_gate getName]/B is not link_clear"

@@ -100,3 +100,93 @@ The second try, in a session of its own, dropped the wires of that pin's net (``
 routed with 0 violations; 6 nets were routed again in all. The finish reads +8.6 ps setup and +9.5 ps
 hold, as revision A, and the views give +201.6 ps setup and +16.8 ps hold at TT, +253.6 and +9.5 ps at
 FF.
+
+Top, first build
+----------------
+
+``make final-top skew-top`` around r34's pipe views, from 19:26 UTC (flow's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - placed
+     - -51.5 / -55.2
+     - -31.7 (before hold repair)
+   * - tree, after repair
+     - -10.2 / -25.9
+     - -3.0
+   * - global route, after repair (no overflow)
+     - -20.9 / -38.4
+     - -1.4
+   * - detailed route (0 violations)
+     - -39.2 / -58.4
+     - -16.9
+   * - ECO round 1 (445 cells), incremental route, 0 violations
+     - +0.2 / 0.0
+     - -7.6
+   * - ECO round 2 (60 cells), incremental route, 0 violations; finish
+     - -0.5 / -0.6
+     - -7.5
+
+The ECO's new steps on this top: no port register was found further than 30 ps from the mean at SS,
+no clock leaf over 70 ps at SS, so neither moved nor sized anything; the design-rule repair ran with
+its 20% margin. Routed skew (``flow/skew.tcl``): clk 150.9 ps at SS (455.7 to 606.5 ps, mean 499.9),
+109.6 ps at FF (mean 299.4); axi_clk 16.2 ps.
+
+The flow's hold miss at FF was ``time_base[5]`` into ``time_base_q[5]_reg`` (-7.5 ps), whose input
+delay counted from ``spare_grid125_flop``'s clock pin at 250.0 ps, 49 ps before the mean at FF. The
+SDC's ``at_mean_arrival`` chooses that register when the SDC is read, and the ECO stage read it before
+the extracted wires, so the choice was made on arrivals without wires.
+
+``signoff run signoff/ccs_top.toml --record -j 8`` on this top, stopped after 750 s (before drc) once
+slack had failed, since the cause was found:
+
+* slack fails: setup -48.1 ps at SS in function, ``time_base[10]`` to ``time_base_q[10]_reg/D`` (2 of
+  11,725 endpoints, -66.1 ps in all); hold -0.13 ps at FF, ``spare_grid82_flop/QN`` to
+  ``time_base_q[5]_reg/SI`` in function and shift. The time_base inputs carry the flow's hold repair
+  for the misplaced reference.
+* electrical and clocks fail only on their pending rows (nothing fails under them): the slew limit at
+  SS, the clock slew at TT and the port registers' skew are met on this layout. Both rows are removed.
+* lock, design, bench, size, structure, equiv, coverage, crossings, placement, gatesim, grid,
+  parasitics, corners, power, sdc, macros, ir and lvs pass; drc, routing, mutants, levels, goals and
+  record had not ended.
+
+The fix (``3ca3aec``): with ``ECO_SDC_ON_WIRES=1`` (the top) the ECO stage reads the SDC after the
+extracted wires. The pipe's setting is empty and its ECO unchanged.
+
+Top, ECO stage again from the routed database
+---------------------------------------------
+
+The ECO rounds, the finish and the skew report were run again from the first build's
+``8_route.odb`` at ``3ca3aec``. They were run by the commands that ``make -n`` prints for those
+targets, not by ``make`` itself: the changed ``flow/eco.tcl`` is also an input of the pipe's ECO stage,
+so ``make`` would have redone the pipe's three rounds and then the whole top, for a change whose
+setting is empty for the pipe (``make -o`` on the pipe's files did not stop that: a first try started
+the pipe's ECO and a second rebuilt the top's floorplan before each was stopped; the top's floorplan
+database was rewritten, its later databases were not). A clean ``make`` builds the same steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (the ECO's own figures, SDC read on the extracted wires)
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - detailed route, as the first build
+     - -8.2 / -8.2
+     - -16.9
+   * - ECO round 1 (237 cells), incremental route, 0 violations
+     - +18.7 / 0.0
+     - -8.0
+   * - ECO round 2 (19 cells), incremental route, 0 violations
+     - see sign-off below
+     - see sign-off below
+
+The route sessions and the finish still read the SDC before their extraction, so the figures that
+they print (-21.0 ps setup, -12.0 ps hold at FF after the finish) count the port budgets from a
+reference chosen without wires; they are not the layout's timing, which sign-off gives below. That
+ordering in ``flow/eco_route.tcl`` and ``flow/finish.tcl`` is a known weakness of the flow's reports
+and is not changed here. Routed skew (``flow/skew.tcl``): clk 147.1 ps at SS (455.7 to 602.8 ps, mean
+499.3), 106.6 ps at FF; axi_clk 16.2 ps at SS.
