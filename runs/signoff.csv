@@ -50,15 +50,15 @@ ccs_top,bench_sample_drops,0
 ccs_top,bench_update_permille,1000
 ccs_top,bench_window_end_ns,4880
 ccs_top,bench_window_start_ns,2977
-ccs_top,cell_area_um2,4013.1
+ccs_top,cell_area_um2,3934.82
 ccs_top,core_area_um2,113072
 ccs_top,die_area_um2,114565
 ccs_top,excepted_endpoints,0
 ccs_top,exceptions,2
-ccs_top,hold_slack_ns,0.004219
+ccs_top,hold_slack_ns,0.004427
 ccs_top,period_ns,0.943
-ccs_top,power_mw,370.208
-ccs_top,setup_slack_ns,0.010108
+ccs_top,power_mw,370.314
+ccs_top,setup_slack_ns,0.017628
 ccs_top,synth_cells,18251
 ccs_top,timed_endpoints,23630
-ccs_top,wire_length_um,392003
+ccs_top,wire_length_um,391608
