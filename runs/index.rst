@@ -295,6 +295,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after its passes and after each ECO round
      - -
+   * - `r34 <r34_rebuild_top_eco_repairs.rst>`_
+     - both levels by make from an empty build folder on a new machine; the pipe's third ECO round; the top's ECO with repairs after the route and its SDC read on extracted wires; revision B of both
+     - pipe, top and revision B's pipe signed off (SIGNOFF PASS); revision B's top see record
+     - pipe +8.6, top +17.6 (sign-off)
+     - 0.0
+     - pipe +9.5, top +4.4 (sign-off)
+     - 0
+     - 0 router after its passes and after each ECO round, both revisions
+     - pipe 7,267.2, top 3,934.8 (sign-off)
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -190,3 +190,46 @@ reference chosen without wires; they are not the layout's timing, which sign-off
 ordering in ``flow/eco_route.tcl`` and ``flow/finish.tcl`` is a known weakness of the flow's reports
 and is not changed here. Routed skew (``flow/skew.tcl``): clk 147.1 ps at SS (455.7 to 602.8 ps, mean
 499.3), 106.6 ps at FF; axi_clk 16.2 ps at SS.
+
+Top sign-off
+------------
+
+``signoff run signoff/ccs_top.toml --record -j 8 -D netlist_dir=build/ccs_top -D
+layout_dir=build/ccs_top -D pipe_dir=build/ccs_pipe`` on the rerun top (21:23 to 22:00 UTC, drc
+2,130 s)::
+
+    SIGNOFF PASS ccs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+setup +17.6 ps and hold +4.4 ps (slack 36 of 36 items), clocks 16 of 16, electrical 13 of 13, drc 3 of
+3, lvs 7 of 7, levels and goals pass; the figures are in ``runs/signoff.csv``. No row of
+``signoff/pending`` names ``ccs_top``.
+
+Revision B's top on r34
+-----------------------
+
+``flow/eco_b_top.tcl`` stopped on r34's top at its structural check::
+
+    Error: eco_b_top.tcl, 221 eco_b: _24268_/B is not link_clear
+
+Placement's repair had put ``place3930`` (a BUFx5) between link_clear's inverter and the read bit's
+AOI21. The check now follows buffers (``99837fc``); the logical edit alone then went through on the
+routed top, and the ECO by the recipe's commands of ``make final-b-top`` used 12 spare gates and one
+spare flop, routed its 26 nets again globally and in detail with 0 violations at the first try (no pin
+named by DRT-1231), and finished.
+
+Project checks on r34's pair
+----------------------------
+
+* ``checks/slvt.py``: CHECK PASS 11.71%. ``checks/spares.py``: CHECK PASS 3.20%.
+* ``checks/port_skew.tcl``: pipe CHECK PASS, top CHECK PASS 10.5 ps.
+* ``tests/scan/run.py``: SCAN PASS on the pipe's 10 chains and the top's 9.
+  ``tests/fourstate/run.py``: FOURSTATE PASS.
+* ``checks/power_ratio.py`` (65,536-cycle sweep period, SAIF, routed netlists and SPEF): CHECK FAIL,
+  22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%; idle 21.64 mW against 95.91 mW),
+  25.31% at SS, 22.40% at FF. r28 read 21.64% at TT.
+* ``checks/flat_timing.tcl`` (2 threads): CHECK FAIL, 5 of 6 runs. Function at SS: setup -16.2 ps from
+  ``scan_in[1]`` into ``u_pipe0/cfg_wdata_in[20]_reg``, the first flop of a chain, timed in function
+  mode across the pipe boundary; hold -5.2 ps from ``time_base[11]``. Function at TT passes (+109.9 ps,
+  +0.5 ps). Function at FF: hold -0.8 ps on 4 endpoints across the pipe boundaries. Shift at SS, TT and
+  FF: 52,802 unconstrained endpoints, which the check fails; the cause was not looked into in this run.
+  r28: 6 of 6 failed, setup -52.0 ps.

@@ -9,24 +9,20 @@ software over AXI4-Lite. The block is built in ASAP7 at 1.06 GHz as two levels: 
 once and placed four times, and `ccs_top`, which holds the top band, the two history memories and the
 four pipes.
 
-![ccs_pipe routed, by unit](doc/images/ccs_pipe_units_r23.png)
+![ccs_pipe routed, by unit](doc/images/ccs_pipe_units_r34.png)
 
-The picture shows the routed pipe of r23 before its ECO stage (RTL `b4ea994`, built by `make` at
-`b625576`), drawn by
-`flow/unit_picture.py` from its final database: the vote pipeline in blue, intake and the threshold
-array in green (the 128 dark blocks at the south west are the array's entries, each a clock gate
-among its 20 registers), the rings in cyan, the configuration registers in purple, the candidate
-buffer in brown, the FIFO in pink, buffers and the clock tree in grey, spares in red, clock gates in
-orange and the eight macros in dark grey. Input pins are marked green and output pins purple outside
-the die edge. The same layout's signal routing without the supply grid is in
-[doc/images/ccs_pipe_signal_routes_r23.png](doc/images/ccs_pipe_signal_routes_r23.png). The top of r28,
-routed by `make` around that pipe's views and finished after its two ECO rounds, is drawn by unit in
-[doc/images/ccs_top_units_r28.png](doc/images/ccs_top_units_r28.png) and without its supply routing in
-[doc/images/ccs_top_signal_routes_r28.png](doc/images/ccs_top_signal_routes_r28.png). The top of r30
-(the same pipe, the strip clusters and chain ends fixed) is drawn without its supply routing in
-[doc/images/ccs_top_signal_routes_r30.png](doc/images/ccs_top_signal_routes_r30.png). r33's levels
-without their supply routing: [pipe](doc/images/ccs_pipe_signal_routes_r33.png),
-[top](doc/images/ccs_top_signal_routes_r33.png).
+The picture shows the routed pipe of r34 (RTL `b4ea994`, built by `make` from an empty build folder
+and signed off), drawn by `flow/unit_picture.py` from its final database: the vote pipeline in blue,
+intake and the threshold array in green (the 128 dark blocks at the south west are the array's
+entries, each a clock gate among its 20 registers), the rings in cyan, the configuration registers in
+purple, the candidate buffer in brown, the FIFO in pink, buffers and the clock tree in grey, spares in
+red, clock gates in orange and the eight macros in dark grey. Input pins are marked green and output
+pins purple outside the die edge. The same layout's signal routing without the supply grid is in
+[doc/images/ccs_pipe_signal_routes_r34.png](doc/images/ccs_pipe_signal_routes_r34.png). The top of
+r34, routed around that pipe and signed off, is drawn by unit in
+[doc/images/ccs_top_units_r34.png](doc/images/ccs_top_units_r34.png) and without its supply routing in
+[doc/images/ccs_top_signal_routes_r34.png](doc/images/ccs_top_signal_routes_r34.png). Earlier
+layouts' pictures (r23, r28, r30, r33) stay in doc/images for their run records.
 
 ## RTL freeze
 
@@ -39,15 +35,14 @@ and in the run record.
 The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
 README unless the run record says otherwise. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
-pipe figures are those of r33: the pipe built by `make views-pipe skew-pipe` from an empty build
-folder at `cf1df77` (its routed picture's rule rerun at `eaa8c83`, which changes only that script),
-timed on its extracted wires by its `signoff run` (recorded in [runs/signoff.csv](runs/signoff.csv))
-and by the flow, unless the row says otherwise. Routed top
-figures are those of r33: the top built by `make final-top skew-top` at `eaa8c83` around r33's pipe
-views, with two ECO rounds, timed by its `signoff run` (stopped before drc, levels, goals and record
-ended) and by the project's checks; rows that name r30 are of the top built around r23's pipe. Rows that
-name r28 or r23 were not measured again on r29 and r30. The databases of r29 and r30 went with the
-machine that held them.
+figures are those of r34 ([runs/r34_rebuild_top_eco_repairs.rst](runs/r34_rebuild_top_eco_repairs.rst)),
+unless the row names another run: the pipe built by `make views-pipe skew-pipe` from an empty build
+folder, with its third ECO round and finish at `83d9f28`; the top built by `make final-top skew-top`
+around that pipe, with its ECO rounds, finish and skew report run again from its routed database at
+`3ca3aec` by the recipe's commands (the record says why not by `make`); revision B of both levels on
+them, the top's at `99837fc`. Each level was timed on its extracted wires by its `signoff run`
+(recorded in [runs/signoff.csv](runs/signoff.csv)) and by the project's checks. Rows that name r33 or
+earlier were not measured again on r34; r33's databases went with the machine that held them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -62,45 +57,45 @@ machine that held them.
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -56.2 ps, hold -5.8 ps at FF, around the routed pipe's views (r16: -28.3 ps against the pipe's clock-tree views) | r28 |
-| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met: setup +6.7 ps, hold +9.5 ps (signoff slack passes, 36 of 36 items); before the ECO -82.8 ps and 0.0 ps; r29: +5.6 ps and +6.9 ps; r19: -138.0 ps and -75.7 ps | r33 |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | met: signoff slack failed only on its stale pending row (removed); flow +10.1 ps setup, +4.2 ps hold after two ECO rounds; before the ECO -21.5 ps and -15.1 ps; r30: -18.4 ps on one input; r17: -67.8 ps and -140.3 ps | r33 (top around r33's pipe) |
-| Detailed-route violations | 0 | pipe 0 after its route (15 min at 8 threads) and after each of the ECO stage's two full routes (r19: 14 passes, 72 min); top 0 after its passes and after each ECO round (r16: 2 after 21 passes) | pipe r33, top r30 |
+| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met: setup +8.6 ps, hold +9.5 ps (signoff slack passes, 36 of 36 items); before the ECO -87.3 ps and -0.9 ps, three ECO rounds; r33: +6.7 ps and +9.5 ps after two; r19: -138.0 ps and -75.7 ps | r34 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | met: setup +17.6 ps, hold +4.4 ps (signoff slack passes, 36 of 36 items); r34's first ECO, with the SDC read before the extracted wires: setup -48.1 ps on time_base[10]; r33: met; r17: -67.8 ps and -140.3 ps | r34 |
+| Detailed-route violations | 0 | pipe 0 after its route (15 min 52 s at 8 threads) and after each of the ECO stage's three full routes (r19: 14 passes, 72 min); top 0 after its passes and after each ECO round (r16: 2 after 21 passes); revision B 0 at both levels | r34 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
 | Pipe port registers from the mean clock arrival at SS | 47.2 ps (5% of the period) | +30.1 ps | r12 |
 | axi_clk against clk registers at the top | within 30 ps | -4.6 ps (tree against the pipe's clock-tree views) | r16 |
-| Pipe clock skew at SS and FF, routed | - | 86.1 ps (288.4 to 374.4 ps insertion, mean 310.7) at SS, 65.8 ps at FF; r29: 74.2 ps; r19: 249.1 ps | r33, `flow/skew.tcl` |
-| Pipe clock slew at TT, routed | 60 ps | met (signoff clocks, 10 of 10 items); r23: 96.3 ps on 27 of 9,193 pins; r19: 489.6 ps on 2,608 pins | r33, signoff clocks |
+| Pipe clock skew at SS and FF, routed | - | 103.4 ps (291.0 to 394.4 ps insertion, mean 312.8) at SS, 81.9 ps at FF; r33: 86.1 ps; r19: 249.1 ps | r34, `flow/skew.tcl` |
+| Pipe clock slew at TT, routed | 60 ps | met (signoff clocks, 10 of 10 items); r23: 96.3 ps on 27 of 9,193 pins; r19: 489.6 ps on 2,608 pins | r34, signoff clocks |
 | Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 26.6 ps (signoff clocks); r19: 57.4 ps | r23 with its ECO |
-| Top clock skew at SS, routed | - | 181.3 ps (446.2 to 627.5 ps), 129.8 ps at FF; r30: 164.3 ps (the west column's strip); r28: 109.7 ps | r33, `flow/skew.tcl` |
-| Pipes' registers against the top's clk registers, routed | within 30 ps | worst 10.8 ps (CHECK PASS); r30: 9.9 ps at SS; r16: 44.1 to 62.0 ps ahead | r33, `checks/port_skew.tcl` |
+| Top clock skew at SS, routed | - | 147.1 ps (455.7 to 602.8 ps), 106.6 ps at FF; top clock slew, port registers and slew limits met in signoff (clocks 16 of 16, electrical 13 of 13); r33: 181.3 ps, 9 band leaves at 68.6 ps at TT; r28: 109.7 ps | r34, `flow/skew.tcl`, signoff |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | worst 10.5 ps (CHECK PASS); r33: 10.8 ps; r16: 44.1 to 62.0 ps ahead | r34, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF (PASS) | r28, `checks/port_skew.tcl` |
 | Top registers' clock arrival from the tree's estimate to global route | - | snapshot +30.2 ps, merge unit +16.7 ps, register file +20.5 ps; r23: +122.0, +21.7 and +22.4 ps | `flow/cts.tcl` of `0f96092` on r23's placed top (r28 record) |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
-| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 11.11% (r33; r30's top 10.89%) | r12, r13; r33, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.20% (r33, CHECK PASS; r28's top: 2.92%, a miss) | `check-floorplan`; r33, `checks/spares.py` |
+| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 11.71% (r33: 11.11%) | r12, r13; r34, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.20% (CHECK PASS; r28's top: 2.92%, a miss) | `check-floorplan`; r34, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
-| Idle standard-cell power against full load | at most 15% | whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period at TT: 21.64% (a pipe alone 18.65%, the top's own cells 51.43%); r17 on r16's layouts: 22.04% (29.69% with the bench's default 700-cycle period) | r28, `checks/power_ratio.py` |
+| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r33, `signoff run signoff/ccs_pipe.toml --record -j 6` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (drc, goals, equiv, lvs, routing, ir, gatesim, mutants, coverage among them); slack and levels failed only on their stale pending rows (both removed); 23 checks had passed (equiv, lvs, routing, ir, gatesim, mutants, coverage among them); slack failed only on its stale row (removed); electrical fails (28 pins over 320 ps at SS, worst 371.7 ps on one buffered net of the merge unit's list read); clocks open (slew 68.6 ps on 9 pins at TT, one chain-end port register 52.2 ps) | r33, `signoff run signoff/ccs_top.toml --record -j 8` |
+| Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
-| Revision B of the pipe, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | equiv and rtl pass against revision B's RTL and synthesis, frozen passes (placement, base layers, clock tree, pins, outline, ports), 0 cells added, removed, resized or moved, 6 nets rerouted, +16.4 ps on the changed paths at SS | r24, `signoff run signoff/ccs_pipe_b.toml --only equiv,rtl,frozen,goals` |
-| Revision B of the top, metal-only | equivalent to revision B's RTL, nothing added, moved or resized | 12 spare gates and one spare flop rewired; on the routed top of r28 the 26 touched nets route again with 0 violations, and the edited netlist is proved equal to revision B's synthesis (11,694 points; the same edit with two connections swapped fails on 2); its finish and `signoff run` are not made | r27, `make rev-b-equiv-top` |
-| Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both) | r33, `tests/scan/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | function mode at SS: setup -52.0 ps (inside the pipes, r23's pipe before its ECO), hold -32.8 ps inside the top; across the pipe boundaries setup -38.9 ps, hold -16.0 ps (r16 and r17: setup -185.0 ps, hold -140.3 ps) | r28, `checks/flat_timing.tcl` |
+| Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
+| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | 12 spare gates and one spare flop rewired, 26 nets routed again with 0 violations; its first `signoff run` failed only on the stale pending rows of r31 (equiv, slack, clocks: nothing failed under them), which were removed; the verdict of its second run is in the r34 record | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
+| Flat timing across the hierarchy, routed | 0 / 0 | missed: 5 of 6 runs fail; function at SS setup -16.2 ps (scan_in[1] into u_pipe0's first chain flop), hold -5.2 ps (time_base[11]); function at FF hold -0.8 ps on 4 endpoints across the pipe boundaries; shift at every corner: 52,802 unconstrained endpoints, which the check fails; function at TT passes; r28: setup -52.0 ps | r34, `checks/flat_timing.tcl` |
 
 ## Status
 
-Signed off: `ccs_pipe`. r33, the pipe built by `make` from an empty build folder at `cf1df77`, gives
-SIGNOFF PASS in `signoff run signoff/ccs_pipe.toml --record` (28 checks pass), with no pending row
-for it. The top is not signed off: r33's top, built by `make` around that pipe, meets setup and hold at
-every corner in sign-off, and its routing, LVS, IR, equivalence and function checks pass, but 28
-pins exceed the slew limit on one buffered net, 9 clock pins of the band's tree exceed 60 ps and one
-chain-end port register lies 52.2 ps from the mean; its drc and goals pass, and slack and levels failed only on their stale rows (removed). Revision B is
-built by `make` on r28's top and the pipe it holds (r31): both ECOs route clean and keep everything
-that `[frozen]` judges; it is not rebuilt on r33.
+Signed off: `ccs_pipe`, `ccs_top` and revision B's `ccs_pipe_b` (r34). On a replaced machine, the
+pipe was built by `make` from an empty build folder and gives SIGNOFF PASS (28 checks); the top, built
+around it, gives SIGNOFF PASS (29 checks) after its ECO stage was made to read the SDC on the extracted
+wires; revision B's pipe, the metal-only ECO on the signed-off pipe, gives SIGNOFF PASS (29 checks).
+Revision B's top, built on the signed-off top, failed its first sign-off run only on stale pending rows (removed); its second run's verdict is in the r34 record. Not met: idle power (22.56% at TT against 15%) and flat timing across the hierarchy (5 of
+6 runs fail), each a row in signoff/pending. One `make signoff` from a clean checkout has not been run
+end to end: the levels were built by `make` targets in one build folder and signed off one by one, and
+the top's ECO rounds were rerun by the recipe's commands (r34 record).
 
 Closed:
 
@@ -136,42 +131,49 @@ Closed:
 - revision B's top ECO script (`flow/eco_b_top.tcl`, r27), proved equal to revision B's synthesis on
   the placed top of r23 and on the routed top of r28, where its 26 nets route again clean, and seen to
   fail on a swapped connection;
-- the pipe signed off (r33): SIGNOFF PASS from a build by `make` in an empty folder;
+- the pipe signed off (r33, and again on the rebuilt r34): SIGNOFF PASS from a build by `make` in an
+  empty folder;
+- the top signed off (r34): SIGNOFF PASS, after the ECO stage's repairs after the route at the top
+  (design rules with a 20% margin, port registers and clock leaves checked on the extracted wires) and
+  its SDC read on the extracted wires;
+- revision B's pipe signed off (r34): SIGNOFF PASS on the signed-off pipe, its detailed route retried
+  in a session of its own with the nets of the pins that DRT-1231 names (`flow/eco_b_detail.tcl`);
 - the pipe's ECO stage as a stage of `make` (r29): repair and detailed route in sessions of their
   own, full routes on the kept global routes, a sizing-only retry where a global route gives no tree;
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst));
-- CI: `.ci/run` passed on a clean clone of `4adcc47` with an empty HOME (10 min 52 s; the later
-  commits change only records, the README and signoff/pending); before that `.ci/run` passed on a clean clone of `ddc9822` with an empty HOME (13 min 41 s); the later
-  commits change only the README and run records.
+- CI: `.ci/run` passed on a clean clone of `6b75296` with an empty HOME (12 min 17 s); the later commits change only records, the README and signoff/pending.
 
 How the layouts of record were made:
 
-- pipe (r33): `make views-pipe skew-pipe` at `cf1df77` from an empty build folder, at the committed
-  thread counts; the finish's picture rule failed on a relative path and was rerun at `eaa8c83`
-  (r33 record). r29, r25's route through the ECO stage, is replaced by it.
-- top (r33): `make final-top skew-top` at `eaa8c83` around r33's pipe, in the same build folder.
-- revision B (r31): `make` on r28's top and the pipe that it holds; not rebuilt on r29 or r30.
+- pipe (r34): `make views-pipe skew-pipe` from an empty build folder (17:19 UTC), then the third ECO
+  round, finish, views and skew by the same target at `83d9f28`, at the committed thread counts.
+- top (r34): `make final-top skew-top` around that pipe; its ECO rounds, finish and skew again from its
+  routed database at `3ca3aec` by the recipe's commands, since `make` would have redone the pipe's ECO
+  for a change that is off for the pipe.
+- revision B (r34): the pipe by `make final-b-pipe views-b-pipe`; the top by the recipe's commands of
+  `make final-b-top` at `99837fc`, for the same reason.
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- A top built by `make` around the pipe of record and signed off, and both levels and revision B
-  from one clean `make signoff`.
-- The top of r33: 28 pins over 320 ps on `net3708` (no design-rule repair after the route), clock
-  slew 68.6 ps at TT on 9 band leaves, `spare_grid79_flop` 52.2 ps from the mean, routed clk skew
-  181.3 ps.
-- Revision B on r33: the pipe's ECO script stops in its incremental route with DRT-1231 on untouched
-  registers (r33 record); revision B's layouts are still those of r31.
-- Idle power: 21.64% at TT on r28 against 15%, after the one-hot threshold read (r09), the registered
-  root-gate enables and cloned gates (r12, r14) and r32's RTL gating of the registers that idle does
-  not need (projected to about 19.6%, still a miss). r32's RTL was kept on a local branch that went
-  with the machine that held it and was never merged; the r32 record describes it. The flow's part
-  (spare flops off ungated leaves, root gates without delay buffers ahead of them) is not made.
-- Flat timing fails on r28 (setup -52.0 ps inside the pipes, hold -32.8 ps inside the top at SS);
-  not run on r29 with r30.
-- Revision B on the pipe and top of record, and its sign-off with `--record` (r31 rows in
-  signoff/pending).
+- Both levels and revision B from one clean `make signoff` at one commit, and release 1.0 from it.
+- Idle power: 22.56% at TT on r34 (25.31% at SS) against 15%, a target missed after three attempts:
+  the one-hot threshold read (r09), the registered root-gate enables and cloned gates (r12, r14) and
+  r32's RTL gating of the registers that idle does not need (projected to about 19.6%, still a miss).
+  Its cause is measured (r32): the clock tree ahead of the gates and the top's own cells, which idle
+  at 54% of their full load. r32's RTL was kept on a local branch that went with the machine that held
+  it and was never merged; the r32 record describes it. The flow's part (spare flops off ungated
+  leaves, root gates without delay buffers ahead of them) is not made.
+- Flat timing on r34: function at SS setup -16.2 ps on `scan_in[1]` into a pipe's first chain flop
+  and hold -5.2 ps on `time_base[11]`; function at FF hold -0.8 ps on 4 endpoints across the pipe
+  boundaries; the shift runs fail on 52,802 unconstrained endpoints, not looked into. Each level's own
+  sign-off passes.
+- The flow's route and finish sessions read the SDC before their extraction, so their printed slack
+  counts port budgets from a reference register chosen without wires (r34: -21.0 ps at the top's
+  finish where sign-off reads +17.6 ps); only the ECO stage reads it on the wires.
+- r34's pipe route differs from r33's from the global route's repair on, at the same flow and thread
+  count on another machine (cause not found), so a rebuild may need its third ECO round, as r34 did.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
