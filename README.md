@@ -158,6 +158,8 @@ How the layouts of record were made:
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
 - Both levels and revision B from one clean `make signoff` at one commit, and release 1.0 from it.
+- The hand-off views (`make handoff`) were not written from r34's layouts; the figures in
+  [doc/handoff.rst](doc/handoff.rst) are r31's.
 - Idle power: 22.56% at TT on r34 (25.31% at SS) against 15%, a target missed after three attempts:
   the one-hot threshold read (r09), the registered root-gate enables and cloned gates (r12, r14) and
   r32's RTL gating of the registers that idle does not need (projected to about 19.6%, still a miss).
