@@ -297,7 +297,7 @@ produce the figure. The record of each run is in the file named in the first col
      - -
    * - `r34 <r34_rebuild_top_eco_repairs.rst>`_
      - both levels by make from an empty build folder on a new machine; the pipe's third ECO round; the top's ECO with repairs after the route and its SDC read on extracted wires; revision B of both
-     - pipe, top and revision B's pipe signed off (SIGNOFF PASS); revision B's top see record
+     - all four configurations signed off (SIGNOFF PASS): ccs_pipe, ccs_top, ccs_pipe_b, ccs_top_b
      - pipe +8.6, top +17.6 (sign-off)
      - 0.0
      - pipe +9.5, top +4.4 (sign-off)

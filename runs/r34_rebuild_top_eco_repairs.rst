@@ -233,3 +233,24 @@ Project checks on r34's pair
   +0.5 ps). Function at FF: hold -0.8 ps on 4 endpoints across the pipe boundaries. Shift at SS, TT and
   FF: 52,802 unconstrained endpoints, which the check fails; the cause was not looked into in this run.
   r28: 6 of 6 failed, setup -52.0 ps.
+
+Revision B's sign-off
+---------------------
+
+``signoff run signoff/ccs_pipe_b.toml --record -j 6`` (revision B's synthesis as the netlist, r34's
+pipe as revision A's layout): the first run failed only on the five pending rows of r31, under which
+nothing failed (slack, clocks, electrical, goals, record); with them removed::
+
+    SIGNOFF PASS ccs_pipe_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+0 cells added, removed, resized or moved, 6 nets rerouted, setup +8.6 ps, hold +9.5 ps.
+
+``signoff run signoff/ccs_top_b.toml --record`` (revision B's top synthesis, r34's top as revision
+A's layout, revision B's pipe): the first run (``-j 6``) failed only on r31's six pending rows (equiv,
+slack, clocks, levels, goals, record; nothing failed under any of them). With them removed, a second run
+(``-j 7``, 22:01 to 22:41 UTC)::
+
+    SIGNOFF PASS ccs_top_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps. The figures
+of both are in ``runs/signoff.csv``.

@@ -62,3 +62,24 @@ ccs_top,setup_slack_ns,0.017628
 ccs_top,synth_cells,18251
 ccs_top,timed_endpoints,23630
 ccs_top,wire_length_um,391608
+ccs_top_b,bench_cycles,12989
+ccs_top_b,bench_idle_end_ns,2952
+ccs_top_b,bench_idle_start_ns,689
+ccs_top_b,bench_idle_sweep_period,700
+ccs_top_b,bench_intake_permille,1000
+ccs_top_b,bench_sample_drops,0
+ccs_top_b,bench_update_permille,1000
+ccs_top_b,bench_window_end_ns,4880
+ccs_top_b,bench_window_start_ns,2977
+ccs_top_b,cell_area_um2,3934.82
+ccs_top_b,core_area_um2,113072
+ccs_top_b,die_area_um2,114565
+ccs_top_b,excepted_endpoints,0
+ccs_top_b,exceptions,2
+ccs_top_b,hold_slack_ns,0.004512
+ccs_top_b,period_ns,0.943
+ccs_top_b,power_mw,370.317
+ccs_top_b,setup_slack_ns,0.010165
+ccs_top_b,synth_cells,18183
+ccs_top_b,timed_endpoints,23632
+ccs_top_b,wire_length_um,391953

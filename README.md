@@ -82,17 +82,17 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
-| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | 12 spare gates and one spare flop rewired, 26 nets routed again with 0 violations; its first `signoff run` failed only on the stale pending rows of r31 (equiv, slack, clocks: nothing failed under them), which were removed; the verdict of its second run is in the r34 record | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
+| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
 | Flat timing across the hierarchy, routed | 0 / 0 | missed: 5 of 6 runs fail; function at SS setup -16.2 ps (scan_in[1] into u_pipe0's first chain flop), hold -5.2 ps (time_base[11]); function at FF hold -0.8 ps on 4 endpoints across the pipe boundaries; shift at every corner: 52,802 unconstrained endpoints, which the check fails; function at TT passes; r28: setup -52.0 ps | r34, `checks/flat_timing.tcl` |
 
 ## Status
 
-Signed off: `ccs_pipe`, `ccs_top` and revision B's `ccs_pipe_b` (r34). On a replaced machine, the
+Signed off: `ccs_pipe`, `ccs_top`, and revision B's `ccs_pipe_b` and `ccs_top_b` (r34). On a replaced machine, the
 pipe was built by `make` from an empty build folder and gives SIGNOFF PASS (28 checks); the top, built
 around it, gives SIGNOFF PASS (29 checks) after its ECO stage was made to read the SDC on the extracted
 wires; revision B's pipe, the metal-only ECO on the signed-off pipe, gives SIGNOFF PASS (29 checks).
-Revision B's top, built on the signed-off top, failed its first sign-off run only on stale pending rows (removed); its second run's verdict is in the r34 record. Not met: idle power (22.56% at TT against 15%) and flat timing across the hierarchy (5 of
+Revision B's top, the metal-only ECO on the signed-off top, gives SIGNOFF PASS (30 checks), so all four configurations are signed off on r34. Not met: idle power (22.56% at TT against 15%) and flat timing across the hierarchy (5 of
 6 runs fail), each a row in signoff/pending. One `make signoff` from a clean checkout has not been run
 end to end: the levels were built by `make` targets in one build folder and signed off one by one, and
 the top's ECO rounds were rerun by the recipe's commands (r34 record).
