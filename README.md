@@ -143,7 +143,7 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst));
-- CI: `.ci/run` passed on a clean clone of `6b75296` with an empty HOME (12 min 17 s); the later commits change only records, the README and signoff/pending.
+- CI: `.ci/run` passed on a clean clone of `bac929c` with an empty HOME (8 min 45 s), and before that on `6b75296` (12 min 17 s); the later commits change only the README.
 
 How the layouts of record were made:
 
