@@ -107,7 +107,9 @@ Closed:
   bars and 100% line and branch coverage at both levels, all in CI;
 - constraints by level and mode, scan chains stitched by location at both levels, and the make
   targets of every stage to GDS (`flow/backend.mk`), the hand-off views (`make handoff`) and `make
-  signoff`, which runs `signoff` on the pipe and then the top and the project's own checks, and stops
+  signoff`, which builds both revisions, runs `signoff` on each of the four configurations and the
+  project's own checks, each a target of its own (`signoff-ccs_pipe` and so on, so that `make -j`
+  runs them side by side as soon as their layouts exist), prints one summary row an item, and fails
   on any failure without a row in `signoff/pending`;
 - the project's own checks ([checks/README.rst](checks/README.rst)): SLVT share, spares, idle power
   ratio (now over one sweep period of 65,536 cycles by default, at TT, SS and FF), port-register and
