@@ -256,6 +256,40 @@ proc measure {} {
   }
   set_propagated_clock [all_clocks]
 
+  # Shift mode holds scan_en at 1. OpenSTA passes no rising edge through a clock gate whose SE pin is
+  # held at 1, which leaves every register behind a gate without a timed path (52,802 unconstrained
+  # endpoints in r34). scan_en reaches only the scan flops' and the clock gates' SE pins (through
+  # buffers), so hold the scan flops' SE pins at 1 instead of the port: each flop shifts from SI as
+  # before, and each gate passes the clock with its SE pin left free, as an open gate does.
+  if {$mode eq "shift"} {
+    set scan_en [get_ports -quiet scan_en]
+    if {$scan_en eq ""} {
+      verdict 0 - "shift mode: no scan_en port"
+    }
+    unset_case_analysis $scan_en
+    set flop_se {}
+    set gate_se 0
+    set other {}
+    foreach pin [get_pins -hierarchical */SE] {
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match SDFH* $ref]} {
+        lappend flop_se $pin
+      } elseif {[string match ICG* $ref]} {
+        incr gate_se
+      } else {
+        lappend other "[get_full_name $pin] ($ref)"
+      }
+    }
+    if {[llength $other]} {
+      verdict 0 - "shift mode: SE pins of cells that are neither scan flops nor clock gates: [lrange $other 0 4]"
+    }
+    if {![llength $flop_se]} {
+      verdict 0 - "shift mode: no scan flop's SE pin found"
+    }
+    set_case_analysis 1 $flop_se
+    puts "flat_timing: shift mode holds the SE pins of [llength $flop_se] scan flops at 1 in place of the scan_en port; $gate_se clock gates' SE pins left free"
+  }
+
   # Carry the pipe's macro derate, which is in the pipe's SDC and not the top's. The ring and vote macros have a
   # typical view only, so their delays carry 10% at every corner.
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]

@@ -48,6 +48,15 @@ CASES = [
                                           "FLAT_REPORT=build/flat/cases/open_output.rpt",
                                           "sta", "-no_splash", "-exit", "checks/flat_timing.tcl"],
      "1 unconstrained endpoints"),
+    ("flat timing shift mode without scan_en", ["env", "FLAT_CORNER=SS", "FLAT_MODE=shift", "FLAT_THREADS=1",
+                                                "FLAT_TOP_NETLIST=tests/cases/checks/flat/top.v",
+                                                "FLAT_PIPE_NETLIST=tests/cases/checks/flat/pipe.v",
+                                                "FLAT_TOP_SPEF=tests/cases/checks/flat/top.spef",
+                                                "FLAT_PIPE_SPEF=tests/cases/checks/flat/pipe.spef",
+                                                "FLAT_SDC=tests/cases/checks/flat/func.sdc",
+                                                "FLAT_REPORT=build/flat/cases/shift_no_scan_en.rpt",
+                                                "sta", "-no_splash", "-exit", "checks/flat_timing.tcl"],
+     "shift mode: no scan_en port"),
     ("port skew pipe late against the top", ["sh", "-c",
                                              "CASE_DB=build/flat/cases/skew_top.odb openroad -exit -no_splash -threads 1 "
                                              "tests/cases/checks/skew/make_case.tcl && "
