@@ -41,7 +41,7 @@ missing, empty or lacks that header.
      - Made by
    * - ``ccs_pipe``, A
      - ``build/ccs_pipe/6_final.odb``
-     - ``make final-pipe``, from the pipe's second ECO round
+     - ``make final-pipe``, from the pipe's third ECO round
    * - ``ccs_top``, A
      - ``build/ccs_top/6_final.odb``
      - ``make final-top``, around revision A's pipe views
@@ -171,15 +171,20 @@ Sign-off before hand-off
 flow's own targets (``final-pipe``, ``views-pipe``, ``skew-pipe``,
 ``final-top`` and ``skew-top``, then ``final-b-pipe``, ``views-b-pipe`` and
 ``final-b-top``, and revision B's synthesis of each level for the
-equivalence proofs), then runs in this order:
+equivalence proofs), and runs each of these as a target of its own, which
+starts as soon as the layouts that it reads exist, so that ``make -j`` runs
+them side by side:
 
-#. ``signoff run signoff/ccs_pipe.toml --record`` into ``build/signoff/ccs_pipe``
-#. the same for ``ccs_top``, ``ccs_pipe_b`` and ``ccs_top_b``
-#. the project's own checks, as described in Project checks: ``slvt``,
-   ``spares``, ``power_ratio``, ``port_skew`` on each level, ``fourstate``,
-   the scan shift simulation on each level (key ``scan_shift``) and
-   ``checks/flat_timing.tcl`` (key ``flat_timing``), all on revision A
-#. ``make handoff``, both revisions
+#. ``signoff-ccs_pipe``: ``signoff run signoff/ccs_pipe.toml --record`` into
+   ``build/signoff/ccs_pipe``, and the same for ``ccs_top``, ``ccs_pipe_b``
+   and ``ccs_top_b``
+#. the project's own checks, as described in Project checks:
+   ``signoff-slvt``, ``signoff-spares``, ``signoff-power_ratio`` (TT, then SS
+   and FF), ``signoff-port_skew_pipe`` and ``signoff-port_skew_top``,
+   ``signoff-fourstate``, the scan shift simulation on each level
+   (``signoff-scan_pipe``, ``signoff-scan_top``, key ``scan_shift``) and
+   ``signoff-flat_timing``, all on revision A
+#. ``signoff-handoff``: ``make handoff``, both revisions
 
 Each ``signoff run`` gets the folders of the build through ``-D``, so a build
 folder other than ``build`` is judged where it is. Revision B's
@@ -195,9 +200,13 @@ not cover them: each of revision B's misses needs its own row under
 ``ccs_pipe_b`` or ``ccs_top_b``. An own check that fails stops the target
 unless ``signoff/pending`` holds a row under its key, and that row is then
 printed. An own check that passes while its row is still there is reported as
-``PASS, row stale``. At the end, and wherever the target stops, it prints a
-table of every step with its result and figure. The logs of the own checks
-and that table are in ``build/signoff/checks/``.
+``PASS, row stale``. Each target writes its own row of the summary into
+``build/signoff/checks/rows/``; at the end ``make signoff`` prints the table
+of every step with its result and figure, ``NOT RUN`` for a step that has no
+row, into ``build/signoff/checks/summary.txt`` too, and fails if any row is
+missing. ``make signoff-summary`` prints the table at any time. With ``make
+-k``, the other steps go on when one stops. The logs of the own checks are in
+``build/signoff/checks/``.
 
 .. list-table::
    :header-rows: 1
