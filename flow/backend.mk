@@ -73,12 +73,14 @@ ECO_ROUTE_ccs_top := incremental
 # The ECO stage's own repairs after the route, on the extracted wires (flow/eco.tcl): port registers further
 # than PORT_ECO_PS (ps) from the mean moved to a leaf nearer it, clock leaves over CLOCK_SLEW_SS_PS (ps at SS)
 # driven by a larger buffer, and design rules repaired with DRV_MARGIN (percent). Empty: not done. The pipe
-# passed sign-off without them (r33), the top did not.
+# passed sign-off without them (r33), the top did not. The pipe's slew was marginal without DRV_MARGIN: 318.1 ps
+# at SS against 320 in r34's sign-off, and 8 pins at up to 326.4 ps at FF in r35's, where repair_design without
+# a margin had left them, so the pipe repairs with the top's 20% too.
 PORT_ECO_PS_ccs_pipe :=
 PORT_ECO_PS_ccs_top := 30
 CLOCK_SLEW_SS_PS_ccs_pipe :=
 CLOCK_SLEW_SS_PS_ccs_top := 70
-DRV_MARGIN_ccs_pipe :=
+DRV_MARGIN_ccs_pipe := 20
 DRV_MARGIN_ccs_top := 20
 # 1: the ECO reads the SDC after the extracted wires, so that its port budgets count from the register that
 # sign-off would choose (flow/eco.tcl gives r34's reason); the pipe passed sign-off reading it before them
@@ -129,7 +131,7 @@ INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flo
 INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top) setting:PORT_SCAN=$(PORT_SCAN_ccs_top) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top) setting:STRIP=$(STRIP_CLUSTER_SINKS)/$(STRIP_CLUSTER_UM)/$(STRIP_TAP_UM)/$(STRIP_SLEW_PS)
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top)
-INPUTS_eco_ccs_pipe := flow/eco.tcl flow/eco_route.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(ECO_ROUTE_ccs_pipe)
+INPUTS_eco_ccs_pipe := flow/eco.tcl flow/eco_route.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(ECO_ROUTE_ccs_pipe) setting:ECO_REPAIR=$(DRV_MARGIN_ccs_pipe)
 INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/platform.tcl flow/clock_util.tcl flow/port_leaves.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)/$(HOLD_SETUP_MARGIN_ccs_top) setting:ECO_REPAIR=$(PORT_ECO_PS_ccs_top)/$(CLOCK_SLEW_SS_PS_ccs_top)/$(DRV_MARGIN_ccs_top)/$(ECO_SDC_ON_WIRES_ccs_top)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
