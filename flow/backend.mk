@@ -79,7 +79,7 @@ ECO_ROUTE_ccs_top := incremental
 PORT_ECO_PS_ccs_pipe :=
 PORT_ECO_PS_ccs_top := 30
 CLOCK_SLEW_SS_PS_ccs_pipe :=
-CLOCK_SLEW_SS_PS_ccs_top := 70
+CLOCK_SLEW_SS_PS_ccs_top := 55
 DRV_MARGIN_ccs_pipe := 20
 DRV_MARGIN_ccs_top := 20
 # 1: the ECO reads the SDC after the extracted wires, so that its port budgets count from the register that

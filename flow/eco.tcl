@@ -115,7 +115,9 @@ if {[level_setting PORT_ECO_PS] ne ""} {
 # Clock leaves whose register pins see more than CLOCK_SLEW_SS_PS of slew at SS are driven by the next larger
 # buffer. Sign-off's limit is 60 ps at TT; the buffers' output slew at SS is 1.45 times that at TT (BUFx12f,
 # LVT tables) and a wire's share of it the same at both, so the limit at SS lies between 60 and 87 ps. r33's
-# top had 9 pins of its band's tree at 68.6 ps at TT.
+# top had 9 pins of its band's tree at 68.6 ps at TT. Where the wire gives most of the slew, SS reads barely
+# more than TT: r35's top passed this step at 70 ps and failed sign-off on a leaf at 64.7 ps at SS and 61.3 ps
+# at TT, so the top's threshold (flow/backend.mk) lies under the TT limit.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
   set limit [level_setting CLOCK_SLEW_SS_PS]
