@@ -282,10 +282,11 @@ hold checks 38 to 42 ps larger, than the model written without it.
 Results
 -------
 
-``make handoff-b handoff-a`` (``HANDOFF_THREADS=3``) wrote all 44 files in r31's build folder, from
-revision B's layouts of that run and from revision A's top of r28 and the pipe that it holds (r23
-before its ECO stage): 11 minutes for revision B and 10 for revision A. Every header check passed,
-and each pipe view equalled the one that its revision's top was built with.
+``make signoff`` of r35 (a clean clone of ``9fb6579``, an empty build folder) ran ``make handoff``
+as its last step, from 02:40 to 02:53 UTC, and wrote all 44 files from r35's layouts of both
+revisions. Every header check passed, and each pipe view equalled the one that its revision's top was
+built with. None of r35's four layouts passed sign-off (r35 record), so these are not views of a
+signed-off block; the views of record will be those of the first ``make signoff`` that passes.
 
 .. list-table::
    :header-rows: 1
@@ -294,21 +295,25 @@ and each pipe view equalled the one that its revision's top was built with.
      - Revision A
      - Revision B
    * - pipe SPEF (each corner)
-     - 48,100 nets
-     - 48,102 nets (the two new ECO nets)
+     - 48,169 nets
+     - 48,171 nets (the two new ECO nets)
    * - top SPEF (each corner)
-     - 27,175 nets
-     - 27,187 nets (the 12 outputs of the spare gates)
-   * - top Liberty at SS, TT, FF
-     - setup WNS -0.2, 110.6, 170.3 ps; hold WNS 13.1, -4.7, -7.7 ps
-     - setup WNS -0.3, 110.6, 170.3 ps; hold WNS 13.0, -4.6, -7.7 ps
+     - 26,335 nets
+     - 26,347 nets (the 12 outputs of the spare gates)
+   * - pipe GDS, top GDS
+     - 86.1 MB, 192.5 MB
+     - 86.1 MB, 192.5 MB
+   * - top Liberty at SS, TT, FF (the views session's own figures)
+     - setup WNS 23.6, 126.4, 171.7 ps; hold WNS 6.6, 8.6, 2.3 ps
+     - setup WNS -0.3, 126.4, 171.7 ps; hold WNS 6.6, 8.7, 2.5 ps
    * - LEF and SDC
      - written
      - equal to revision A's at both levels
 
-The Liberty models of the two revisions differ slightly at both levels: the pipe's only in the clock
-pin's largest tree delay (0.002 ps), the top's in 1,153 table values of the slow model, by about
-0.1 ps.
+The views sessions read the SDC before their extraction, so their printed slack is not sign-off's
+(revision A's top: +12.2 ps setup at SS in sign-off); revision B's -0.3 ps at SS equals the setup miss
+that revision B's top sign-off found (-0.29 ps, r35 record); the two paths were not compared. r31's hand-off run, on older layouts, wrote the same
+44 files.
 
 
 Limits

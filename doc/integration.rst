@@ -214,20 +214,20 @@ fakeram_256x128.
      - Revision B
    * - ``ccs_pipe``
      - 1.0%
-     - 0.568% (r23 after its ECO)
-     - 0.568% (r31, r23's pipe before its ECO)
+     - 0.568% (r35; r34: 0.568%)
+     - 0.568% (r35)
    * - ``ccs_top``
      - 2.0%
-     - 0.446% (r28)
-     - not measured
+     - 1.107% (r35, VSS; VDD 1.097%)
+     - 1.107% (r35)
 
-The drops are static, from ``signoff run`` on the routed levels with ideal
-supplies at the pins. Revision B's grid, cells and places are revision A's
-(its ``frozen`` check passes on base layers and placement in r31). Revision
-B's top drop has not been run yet.
+The drops are static, from ``signoff run`` on the routed levels of r35 with ideal supplies at the
+pins (the ``ir`` check passed at every configuration of r35, though the runs failed on other checks).
+Revision B's grid, cells and places are revision A's (its ``frozen`` check passes on base layers and
+placement), so its drops equal revision A's.
 
 The target for idle standard-cell power (15% of full sampling load) is not
-met. The whole block reads 21.64% at TT over one sweep period (r28).
+met. The whole block reads 22.48% at TT over one sweep period (r35; r34: 22.56%).
 
 
 Scan
@@ -275,10 +275,9 @@ Revision B).
 Status
 ------
 
-Neither revision is signed off. Revision A's pipe (r23) and top (r28) runs are
-SIGNOFF OPEN and SIGNOFF FAIL, and the misses stand in the project's pending
-list with their figures. Revision B's runs on those layouts (r31, without the
-function group, IR drop and DRC) are SIGNOFF FAIL at both levels. The
-metal-only rules are met there, and every timing, clock and equivalence miss
-is also revision A's. The views of record will be those of the first
-``make signoff`` that passes.
+Revision A and revision B were signed off on the layouts of r34 (SIGNOFF PASS at ``ccs_pipe``,
+``ccs_top``, ``ccs_pipe_b`` and ``ccs_top_b``). The first ``make signoff`` from a clean checkout (r35)
+built another layout, on which no configuration passed: the pipe missed the slew limit on 8 pins at
+FF, the top the clock slew limit on 3 pins at TT, and revision B's top also missed setup by 0.3 ps.
+The flow has been changed for the first two; the release views will be those of the first clean
+``make signoff`` that passes, and the views that r35 wrote are not signed off.

@@ -304,6 +304,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after its passes and after each ECO round, both revisions
      - pipe 7,267.2, top 3,934.8 (sign-off)
+   * - `r35 <r35_clean_make_signoff.rst>`_
+     - both revisions of both levels, the own checks and the hand-off by one ``make -k -j4 signoff`` from a clean clone of 9fb6579, empty build folder
+     - all four configurations SIGNOFF FAIL: pipe electrical (8 pins 326.4 ps at FF), top clocks (3 pins 61.3 ps at TT) and levels, revision B the same and the top's slack -0.3 ps; fixes tried on its layouts (a1911b6, 9a1b19e)
+     - pipe +3.8, top +12.2 (sign-off)
+     - 0.0
+     - pipe +9.6, top +4.5 (sign-off)
+     - 0
+     - 0 router after its passes and after each ECO round, both revisions
+     - pipe 7,270.8, top 3,927.2 (sign-off)
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -76,7 +76,7 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 11.71% (r33: 11.11%) | r12, r13; r34, `checks/slvt.py` |
 | Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.20% (CHECK PASS; r28's top: 2.92%, a miss) | `check-floorplan`; r34, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
-| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py` |
+| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
@@ -84,7 +84,8 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
 | Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | missed: 5 of 6 runs fail; function at SS setup -16.2 ps (scan_in[1] into u_pipe0's first chain flop), hold -5.2 ps (time_base[11]); function at FF hold -0.8 ps on 4 endpoints across the pipe boundaries; shift at every corner: 52,802 unconstrained endpoints, which the check fails; function at TT passes; r28: setup -52.0 ps | r34, `checks/flat_timing.tcl` |
+| Flat timing across the hierarchy, routed | 0 / 0 | missed: 2 of 6 runs fail, both hold from the top's input ports whose flat budgets count from a pipe register: function at SS -6.4 ps (time_base[11]), at FF -2.6 ps (desc0_* into u_pipe0, 46 endpoints); shift passes at SS, TT and FF (+6.6, +4.9, +0.7 ps, 0 unconstrained endpoints); function setup at SS +3.7 ps; r34 with the same check: 3 of 6, setup -16.2 ps; r34 before the check's shift fix: 52,802 unconstrained endpoints in shift | r35, `checks/flat_timing.tcl` of `0b59d9e` |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed: ccs_pipe FAIL (electrical: 8 pins at 326.4 ps at FF against 320), ccs_top FAIL (clocks: 3 pins at 61.3 ps at TT against 60; levels), ccs_pipe_b FAIL (electrical), ccs_top_b FAIL (clocks; slack -0.3 ps at SS); own checks: fourstate, port skew, scan, SLVT 11.67%, spares 3.20% pass; power and flat timing fail on their pending rows; handoff 44 files | r35, `make -k -j4 signoff` at `9fb6579` |
 
 ## Status
 
@@ -92,10 +93,25 @@ Signed off: `ccs_pipe`, `ccs_top`, and revision B's `ccs_pipe_b` and `ccs_top_b`
 pipe was built by `make` from an empty build folder and gives SIGNOFF PASS (28 checks); the top, built
 around it, gives SIGNOFF PASS (29 checks) after its ECO stage was made to read the SDC on the extracted
 wires; revision B's pipe, the metal-only ECO on the signed-off pipe, gives SIGNOFF PASS (29 checks).
-Revision B's top, the metal-only ECO on the signed-off top, gives SIGNOFF PASS (30 checks), so all four configurations are signed off on r34. Not met: idle power (22.56% at TT against 15%) and flat timing across the hierarchy (5 of
-6 runs fail), each a row in signoff/pending. One `make signoff` from a clean checkout has not been run
-end to end: the levels were built by `make` targets in one build folder and signed off one by one, and
-the top's ECO rounds were rerun by the recipe's commands (r34 record).
+Revision B's top, the metal-only ECO on the signed-off top, gives SIGNOFF PASS (30 checks), so all four
+configurations are signed off on r34. r34 was built by `make` targets in one build folder and signed
+off one configuration at a time, with the top's ECO rounds rerun by the recipe's commands (r34 record).
+
+Not released. The first `make signoff` from a clean clone ([r35](runs/r35_clean_make_signoff.rst), at
+`9fb6579`, `make -k -j4 SIGNOFF_CORES=6 signoff` in an empty build folder, 23:24 to 03:15 UTC, 3 h 51 min)
+built both revisions of both levels, the own checks and all 44 hand-off files, but no configuration
+gave SIGNOFF PASS: its route differed from r34's (placement already differed in three cells'
+orientation), and on that layout the pipe failed `electrical` (8 pins at up to 326.4 ps of slew at FF
+against 320), the top failed `clocks` (3 pins at 61.3 ps of clock slew at TT against 60) and `levels`
+(the pipe's verdict), revision B's pipe the pipe's `electrical`, and revision B's top its `clocks`
+and `slack` (setup -0.3 ps at SS on a clock gate's enable path whose net revision B taps). Slack, drc,
+lvs, ir and the rest passed at both levels of revision A. The two causes in revision A have fixes,
+each tried on r35's layouts: the pipe's ECO stage repairs design rules with a 20% margin (`a1911b6`;
+the trial passed `electrical` and `slack`), and the top's sizes clock leaves over 55 ps at SS instead
+of 70 (`9a1b19e`). Those commits change the ECO stage of both levels, so the next clean `make signoff`
+rebuilds both from there; it was not run in this session. No v1.0 tag was made. Not met either:
+idle power (22.48% at TT on r35 against 15%) and flat timing across the hierarchy (2 of 6 runs on r35
+with the corrected check), each a row in signoff/pending.
 
 Closed:
 
@@ -159,9 +175,18 @@ How the layouts of record were made:
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- Both levels and revision B from one clean `make signoff` at one commit, and release 1.0 from it.
-- The hand-off views (`make handoff`) were not written from r34's layouts; the figures in
-  [doc/handoff.rst](doc/handoff.rst) are r31's.
+- One clean `make signoff` with SIGNOFF PASS at every configuration, and release 1.0 (tag v1.0)
+  from it: r35 (at `9fb6579`) failed as above; the fixes `a1911b6` and `9a1b19e` are tried on r35's
+  layouts but not yet in a clean run. Revision B's top also needs setup margin in revision A on the
+  paths whose nets it taps: on r35 it lost 12.5 ps on `_05824_` (the snapshot start term, one more
+  load and 17.8 um more wire), where r34's top had 17.6 ps to spare and r35's 12.2 ps.
+- Placement and routing do not repeat from one clean build to the next on this machine at the
+  committed thread counts (r35 against r34: three cells mirrored after detailed placement, another
+  route from there; cause not found), so the figures of a rebuild differ from the README's, and the
+  ECO stage's margins are what keep it inside the limits.
+- The hand-off views were written by `make handoff` in r35 (44 files, every header check passed,
+  each pipe view equal to its top's), from layouts that are not signed off; the figures in
+  [doc/handoff.rst](doc/handoff.rst) are r35's.
 - Idle power: 22.56% at TT on r34 (25.31% at SS) against 15%, a target missed after three attempts:
   the one-hot threshold read (r09), the registered root-gate enables and cloned gates (r12, r14) and
   r32's RTL gating of the registers that idle does not need (projected to about 19.6%, still a miss).
@@ -169,15 +194,16 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   at 54% of their full load. r32's RTL was kept on a local branch that went with the machine that held
   it and was never merged; the r32 record describes it. The flow's part (spare flops off ungated
   leaves, root gates without delay buffers ahead of them) is not made.
-- Flat timing on r34: function at SS setup -16.2 ps on `scan_in[1]` into a pipe's first chain flop
-  and hold -5.2 ps on `time_base[11]`; function at FF hold -0.8 ps on 4 endpoints across the pipe
-  boundaries; the shift runs fail on 52,802 unconstrained endpoints, not looked into. Each level's own
-  sign-off passes.
+- Flat timing: on r35 with the corrected check (`0b59d9e`, the shift runs now time every flop behind a
+  clock gate) 2 of 6 runs fail, both on hold from the top's input ports: `time_base[11]` into
+  `time_base_q[11]_reg` at SS (-6.4 ps) and `desc0_*` into `u_pipe0`'s intake registers at FF (-2.6
+  ps, 46 endpoints). In the flat session the SDC's port budgets count from a register in a pipe,
+  since the pipes' registers are most of the design, while the top's sign-off counts from one of the
+  top's and passes these paths. The shift runs pass at every corner. On r34 the same check gave 3 of
+  6 (function SS setup -16.2 ps on `scan_in[1]`, hold -5.2 ps; FF hold -0.8 ps in both modes).
 - The flow's route and finish sessions read the SDC before their extraction, so their printed slack
   counts port budgets from a reference register chosen without wires (r34: -21.0 ps at the top's
   finish where sign-off reads +17.6 ps); only the ECO stage reads it on the wires.
-- r34's pipe route differs from r33's from the global route's repair on, at the same flow and thread
-  count on another machine (cause not found), so a rebuild may need its third ECO round, as r34 did.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
