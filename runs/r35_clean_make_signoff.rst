@@ -125,9 +125,11 @@ times that at TT; this leaf passed that test.
 
 Fix, tried on r35's top: a third ECO round with ``CLOCK_SLEW_SS_PS=55`` on r35's ``8_eco2.odb`` sized
 up five leaf drivers, among them ``clkbuf_3_5__f_u_snapshot.writer_clk`` (64.7 ps), and 79 cells in
-all; its incremental route stopped with DRT-1231 on ``u_merge.update_entry[30]_reg/SE``, as the stage's
-recipe allows for, and the full route that the recipe then runs is recorded below. The top's threshold
-is now 55 ps (``flow/backend.mk``).
+all (4 threads, in a scratch folder, by the stage's own commands); its incremental route stopped with
+DRT-1231 on ``u_merge.update_entry[30]_reg/SE``, and the full route that the stage's recipe then runs
+(8 threads) left 0 violations at +10.0 ps setup and +4.4 ps hold. ``signoff run --only
+clocks,slack,electrical`` on its finish passed all three: clock slew 53.0 ps at TT on the same pin
+(against 60), setup +8.3 ps, hold +4.4 ps. The top's threshold is now 55 ps (``9a1b19e``).
 
 Revision B's top: ``make final-b-top`` on r35's top (12 spare gates and one spare flop rewired, 0
 violations after its detailed route). Its sign-off::

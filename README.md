@@ -108,7 +108,7 @@ and `slack` (setup -0.3 ps at SS on a clock gate's enable path whose net revisio
 lvs, ir and the rest passed at both levels of revision A. The two causes in revision A have fixes,
 each tried on r35's layouts: the pipe's ECO stage repairs design rules with a 20% margin (`a1911b6`;
 the trial passed `electrical` and `slack`), and the top's sizes clock leaves over 55 ps at SS instead
-of 70 (`9a1b19e`). Those commits change the ECO stage of both levels, so the next clean `make signoff`
+of 70 (`9a1b19e`; the trial passed `clocks` at 53.0 ps, `slack` and `electrical`). Those commits change the ECO stage of both levels, so the next clean `make signoff`
 rebuilds both from there; it was not run in this session. No v1.0 tag was made. Not met either:
 idle power (22.48% at TT on r35 against 15%) and flat timing across the hierarchy (2 of 6 runs on r35
 with the corrected check), each a row in signoff/pending.
@@ -161,7 +161,7 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst));
-- CI: `.ci/run` passed on a clean clone of `bac929c` with an empty HOME (8 min 45 s), and before that on `6b75296` (12 min 17 s); the later commits change only the README.
+- CI: `.ci/run` passed on a clean clone of `e68ae86` with an empty HOME (9 min 29 s); the later commits change only the README and the r35 record.
 
 How the layouts of record were made:
 
