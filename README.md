@@ -103,8 +103,8 @@ built both revisions of both levels, the own checks and all 44 hand-off files, b
 gave SIGNOFF PASS: its route differed from r34's (placement already differed in three cells'
 orientation), and on that layout the pipe failed `electrical` (8 pins at up to 326.4 ps of slew at FF
 against 320), the top failed `clocks` (3 pins at 61.3 ps of clock slew at TT against 60) and `levels`
-(the pipe's verdict), revision B's pipe the pipe's `electrical`, and revision B's top its `clocks`
-and `slack` (setup -0.3 ps at SS on a clock gate's enable path whose net revision B taps). Slack, drc,
+(the pipe's verdict), revision B's pipe the pipe's `electrical`, and revision B's top its `clocks`,
+`levels` and `slack` (setup -0.3 ps at SS on a clock gate's enable path whose net revision B taps). Slack, drc,
 lvs, ir and the rest passed at both levels of revision A. The two causes in revision A have fixes,
 each tried on r35's layouts: the pipe's ECO stage repairs design rules with a 20% margin (`a1911b6`;
 the trial passed `electrical` and `slack`), and the top's sizes clock leaves over 55 ps at SS instead
@@ -178,8 +178,9 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - One clean `make signoff` with SIGNOFF PASS at every configuration, and release 1.0 (tag v1.0)
   from it: r35 (at `9fb6579`) failed as above; the fixes `a1911b6` and `9a1b19e` are tried on r35's
   layouts but not yet in a clean run. Revision B's top also needs setup margin in revision A on the
-  paths whose nets it taps: on r35 it lost 12.5 ps on `_05824_` (the snapshot start term, one more
-  load and 17.8 um more wire), where r34's top had 17.6 ps to spare and r35's 12.2 ps.
+  paths whose nets it taps: on r35 a path through `_05824_` (the snapshot start term, which revision B
+  gives one more load and 17.8 um more wire) ends at -0.3 ps, where revision A's worst setup slack
+  anywhere is +12.2 ps (r34's: +17.6 ps, and its revision B passed).
 - Placement and routing do not repeat from one clean build to the next on this machine at the
   committed thread counts (r35 against r34: three cells mirrored after detailed placement, another
   route from there; cause not found), so the figures of a rebuild differ from the README's, and the
