@@ -314,7 +314,7 @@ if {!$logic_only} {
 
 # Connect a spare gate's pins, its output to a new net, and free it from its tie net. Pins left out stay
 # on the tie net, so an AO22 with only A1 and A2 given is an AND2. The gate is taken from the status
-# cluster nearest the drivers of its inputs, or from every spare nearest a given load.
+# cluster nearest the drivers of its inputs, or from every spare nearest a given cell (a load or a driver).
 set touched {}
 proc gate {kind output connections {load NULL}} {
   global block touched
@@ -363,8 +363,11 @@ lappend touched [$data getNet] $flag_next $flag
 $data disconnect
 $data connect $flag_next
 
-# Build the read term, inverted
-set start_space_n [gate NAND2x1 eco_b_start_space_n [list A $start B $top_space]]
+# Build the read term, inverted. start also drives clock gates' enables with little setup slack, so its
+# NAND2 is the spare nearest start's driver, from every spare: on r35's top the status cluster's NAND2 lay
+# 31 um away, added 17.8 um of wire to start (_05824_) and left a gate's enable at -0.3 ps at SS, where a
+# grid spare lay 4.4 um from the driver
+set start_space_n [gate NAND2x1 eco_b_start_space_n [list A $start B $top_space] [driver $start]]
 set read_reset_n [gate OR2x2 eco_b_read_reset_n [list A $start_space_n B $reset_inverted]]
 set read_flag [gate AO22x1 eco_b_read_flag [list A1 $write_inverted A2 $flag]]
 set read_word_n [gate NAND2x1 eco_b_read_word_n [list A $status_word B $read_flag]]

@@ -25,11 +25,11 @@ gds = "$layout_dir/6_final.gds"
 [frozen]
 start = "$a_layout_dir/6_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline", "ports"]
-reason = "revision B is a metal-only ECO on revision A's routed top, made from the spare cells beside the status register"
+reason = "revision B is a metal-only ECO on revision A's routed top, made from the spare cells beside the status register and two of the spare grid's"
 
-# The ECO adds, removes, resizes and moves no cell. It touches 26 nets: the 12 outputs of the spare gates,
-# the 12 existing nets that gain their pins (the spare flop's output and the read bit's hold term among
-# them) and two spare tie nets. The limit leaves 14 more for neighbours that the detailed router moves, the
+# The ECO adds, removes, resizes and moves no cell. It touches 27 nets (r35's top, logic-only run): the 12
+# outputs of the spare gates, the 12 existing nets that gain their pins (the spare flop's output and the
+# read bit's hold term among them) and three spare tie nets. The limit leaves 14 more for neighbours that the detailed router moves, the
 # margin of the pipe's ECO.
 [[goal]]
 figure = "cells_added"
