@@ -212,3 +212,39 @@ What r35 leaves
   there for that.
 * The configuration of record stays r34's (all four configurations SIGNOFF PASS), which was built by
   ``make`` targets and the top's ECO recipe commands, not by one ``make signoff``.
+
+Trials on r35's layouts after the run
+-------------------------------------
+
+Two more changes were tried on r35's routed databases in a scratch copy of its build folder, each by
+the stage's own commands:
+
+* **Revision B's top, the start term's spare** (``45c3651``). r35's revision B missed setup by 0.3 ps
+  on a clock gate's enable through ``_05824_`` (the start term), which the ECO's NAND2 of start and
+  the top-space decode loaded with a spare from the status cluster 31 um away (17.8 um of added
+  wire). The NAND2 is now the spare nearest start's driver, from every spare: on r35's top that is
+  ``spare_grid49_nand2x1``, 4.4 um from the driver. ``make final-b-top`` and
+  ``make signoff-ccs_top_b`` on r35's revision A (12 spare gates and one spare flop, 27 nets
+  touched, 0 router violations)::
+
+      SIGNOFF FAIL ccs_top_b (not signed off): 27 passed; failed: clocks, levels; ...
+      setup_slack_ns=0.011562 hold_slack_ns=0.004504
+
+  slack, electrical, frozen, goals (cells added, removed, resized and moved 0) and lvs pass; setup is
+  +11.6 ps against revision A's +12.2 ps, so the edit no longer sets the worst path. clocks and levels
+  fail as revision A's (r35's top clock slew of 61.3 ps at TT, and the pipe's verdict).
+* **Flat timing with the top's port budget references** (``d41170d``). The check now loads the top as
+  its sign-off does in a session of its own, takes the registers that ``at_mean_arrival`` chose there
+  (for example ``u_snapshot.shadow_entry[837]_reg/CLK`` for clk at SS and ``irq_reg/CLK`` for axi_clk)
+  and reads the SDC with those as reference pins. On r35's netlists and SPEF (4 threads)::
+
+      CHECK FAIL flat_timing -9.6ps 2 of 6 runs failed: func FF -5.0ps, shift FF -9.6ps
+
+  function SS passes (+6.6 ps; it failed by -6.4 ps on ``time_base[11]`` with pipe registers as the
+  reference), TT and the shift runs at SS and TT pass. Both misses are hold at FF on ``desc0_*`` into
+  ``u_pipe0``'s intake registers (78 and 166 endpoints); the other pipes' descriptor inputs pass
+  (``u_pipe1`` +6.3 ps, ``u_pipe3`` +1.0 ps in shift at FF). On the worst path the top's reference
+  register is clocked at 271.6 ps and ``u_pipe0/u_intake.g_slot[1].queue[0]_reg``, behind its slot's
+  clock gate, at 351.5 ps; the descriptor crosses the top's input buffer and five hold buffers in the
+  pipe, and arrives 5.0 ps early. The top's sign-off, which times these inputs against the pipe's
+  Liberty view, passes them.
