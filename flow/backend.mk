@@ -65,8 +65,13 @@ CLOCK_MIN_LAYER_ccs_top ?= M5
 CLOCK_LOCAL_UM_ccs_pipe ?= 10
 CLOCK_LOCAL_UM_ccs_top ?= 0
 
-# How the timing ECO routes: the dropped nets only, or every net on the kept global routes. The pipe routes
-# in full, since its incremental route stopped with DRT-1231 in both tries on r25's layout (r26, r29).
+# How the timing ECO routes: the dropped nets only, or every net on the kept global routes. An incremental
+# route that stops on a pin without access (DRT-1231) is tried again with that pin's net dropped too, up to
+# four tries, and only then is every net routed again: both of r36's top rounds stopped on an untouched
+# register's SE pin and routed all 23,000 nets again; the retry, tried on r36's top and pipe, routed after
+# one more try with 0 violations. The pipe routes in full, since its incremental route stopped with DRT-1231
+# in both tries on r25's layout (r26, r29, before the retry), and two incremental rounds on r36's pipe closed
+# it no better than full ones (-75.4 and -98.4 ps).
 ECO_ROUTE_ccs_pipe := full
 ECO_ROUTE_ccs_top := incremental
 
@@ -179,14 +184,21 @@ eco_round = rm -f $(@D)/$(1)_route_*.log; \
 	  > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
 	grep "^eco:" $(@D)/$(1).log; \
 	route() { $(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$(@D)/$(1)_repaired.odb OUT_DB=$@ \
-	  ECO_ROUTE=$$1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(@D)/$(1)_route_$$1.log 2>&1; }; \
-	if [ $(ECO_ROUTE_$*) = full ]; then \
-	  route full || { tail -20 $(@D)/$(1)_route_full.log; exit 1; }; log=$(@D)/$(1)_route_full.log; \
-	elif route incremental; then log=$(@D)/$(1)_route_incremental.log; \
-	elif grep -q "DRT-1231" $(@D)/$(1)_route_incremental.log; then \
-	  grep "DRT-1231" $(@D)/$(1)_route_incremental.log; \
-	  route full || { tail -20 $(@D)/$(1)_route_full.log; exit 1; }; log=$(@D)/$(1)_route_full.log; \
-	else tail -20 $(@D)/$(1)_route_incremental.log; exit 1; fi; \
+	  ECO_ROUTE=$$1 ACCESS_LOGS="$$2" openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl > $$3 2>&1; }; \
+	log=; \
+	if [ $(ECO_ROUTE_$*) = incremental ]; then \
+	  logs=; for try in 1 2 3 4; do \
+	    try_log=$(@D)/$(1)_route_incremental_$$try.log; \
+	    if route incremental "$$logs" $$try_log; then log=$$try_log; break; fi; \
+	    grep "DRT-1231" $$try_log || { tail -20 $$try_log; exit 1; }; \
+	    logs="$$logs $$try_log"; \
+	  done; \
+	  [ -n "$$log" ] || echo "eco: 4 incremental tries stopped on pin access, every net routed again"; \
+	fi; \
+	if [ -z "$$log" ]; then \
+	  route full "" $(@D)/$(1)_route_full.log || { tail -20 $(@D)/$(1)_route_full.log; exit 1; }; \
+	  log=$(@D)/$(1)_route_full.log; \
+	fi; \
 	grep "^eco:" $$log
 
 $(BUILD)/%/8_eco.odb: $(BUILD)/%/8_route.odb $(STAMPS)/eco_%.sha

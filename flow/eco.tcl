@@ -56,7 +56,11 @@ foreach inst [$block getInsts] {
 
 # Route globally again where the round before routed every net in detail. On r29's pipe the second round's
 # repair could not build a tree from the stored global routes of a net (RSZ-0074, 1 of 4 pins reached).
-if {$stage ne "8_eco" && [file exists $out_dir/eco_route_full.log]} {
+set previous_round ""
+if {[regexp {^8_eco(\d+)$} $stage -> round]} {
+  set previous_round [expr {$round == 2 ? "eco" : "eco[expr {$round - 1}]"}]
+}
+if {$previous_round ne "" && [file exists $out_dir/${previous_round}_route_full.log]} {
   global_route -congestion_iterations 50
   puts "eco: global routes rebuilt after the full route of the round before"
 }
