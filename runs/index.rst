@@ -313,6 +313,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after its passes and after each ECO round, both revisions
      - pipe 7,270.8, top 3,927.2 (sign-off)
+   * - `r36 <r36_release_make_signoff.rst>`_
+     - both revisions of both levels, the own checks and the hand-off by one ``make -k -j4 signoff`` from a clean clone of 45c3651 (r35's three fixes), empty build folder
+     - all four configurations SIGNOFF FAIL: pipe slack (-92.0 ps, the threshold read's broadcast after each full ECO route) and electrical (322.3 ps at FF), top electrical (330.8 ps at SS) and levels, revision B's top hold -2.0 ps on the new flag path; top clocks and slack pass
+     - pipe -92.0, top +13.5 (sign-off)
+     - -272.8 (pipe, flow)
+     - pipe +5.3, top +2.8 (sign-off)
+     - 0
+     - 0 router after its passes and after each ECO round, both revisions
+     - pipe 7,274.6, top 3,915.4 (sign-off)
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -76,7 +76,7 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 11.71% (r33: 11.11%) | r12, r13; r34, `checks/slvt.py` |
 | Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.20% (CHECK PASS; r28's top: 2.92%, a miss) | `check-floorplan`; r34, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
-| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF |
+| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF; r36: 22.50% TT |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
@@ -84,8 +84,8 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
 | Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | missed: 2 of 6 runs fail, both hold from the top's input ports whose flat budgets count from a pipe register: function at SS -6.4 ps (time_base[11]), at FF -2.6 ps (desc0_* into u_pipe0, 46 endpoints); shift passes at SS, TT and FF (+6.6, +4.9, +0.7 ps, 0 unconstrained endpoints); function setup at SS +3.7 ps; r34 with the same check: 3 of 6, setup -16.2 ps; r34 before the check's shift fix: 52,802 unconstrained endpoints in shift | r35, `checks/flat_timing.tcl` of `0b59d9e` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed: ccs_pipe FAIL (electrical: 8 pins at 326.4 ps at FF against 320), ccs_top FAIL (clocks: 3 pins at 61.3 ps at TT against 60; levels), ccs_pipe_b FAIL (electrical), ccs_top_b FAIL (clocks; slack -0.3 ps at SS); own checks: fourstate, port skew, scan, SLVT 11.67%, spares 3.20% pass; power and flat timing fail on their pending rows; handoff 44 files | r35, `make -k -j4 signoff` at `9fb6579` |
+| Flat timing across the hierarchy, routed | 0 / 0 | missed: with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r36 and r35, `checks/flat_timing.tcl` of `d41170d` |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed twice. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r36, r35, `make -k -j4 signoff` |
 
 ## Status
 
@@ -97,21 +97,24 @@ Revision B's top, the metal-only ECO on the signed-off top, gives SIGNOFF PASS (
 configurations are signed off on r34. r34 was built by `make` targets in one build folder and signed
 off one configuration at a time, with the top's ECO rounds rerun by the recipe's commands (r34 record).
 
-Not released. The first `make signoff` from a clean clone ([r35](runs/r35_clean_make_signoff.rst), at
-`9fb6579`, `make -k -j4 SIGNOFF_CORES=6 signoff` in an empty build folder, 23:24 to 03:15 UTC, 3 h 51 min)
-built both revisions of both levels, the own checks and all 44 hand-off files, but no configuration
-gave SIGNOFF PASS: its route differed from r34's (placement already differed in three cells'
-orientation), and on that layout the pipe failed `electrical` (8 pins at up to 326.4 ps of slew at FF
-against 320), the top failed `clocks` (3 pins at 61.3 ps of clock slew at TT against 60) and `levels`
-(the pipe's verdict), revision B's pipe the pipe's `electrical`, and revision B's top its `clocks`,
-`levels` and `slack` (setup -0.3 ps at SS on a clock gate's enable path whose net revision B taps). Slack, drc,
-lvs, ir and the rest passed at both levels of revision A. The two causes in revision A have fixes,
-each tried on r35's layouts: the pipe's ECO stage repairs design rules with a 20% margin (`a1911b6`;
-the trial passed `electrical` and `slack`), and the top's sizes clock leaves over 55 ps at SS instead
-of 70 (`9a1b19e`; the trial passed `clocks` at 53.0 ps, `slack` and `electrical`). Those commits change the ECO stage of both levels, so the next clean `make signoff`
-rebuilds both from there; it was not run in this session. No v1.0 tag was made. Not met either:
-idle power (22.48% at TT on r35 against 15%) and flat timing across the hierarchy (2 of 6 runs on r35
-with the corrected check), each a row in signoff/pending.
+Not released. Two `make signoff` runs from a clean clone have been made, and neither gave SIGNOFF PASS
+everywhere, so no v1.0 tag was made. r36 ([record](runs/r36_release_make_signoff.rst), at `45c3651`,
+`make -k -j4 SIGNOFF_CORES=6 signoff` in an empty build folder from 03:53 UTC, with scratch trials
+beside it) failed at the pipe on `slack` (setup -92.0 ps at SS on the I1 compare into
+`u_intake.slot_select1`) and `electrical` (3 pins at 322.3 ps at FF), at the top on `electrical` (2
+pins at 330.8 ps at SS) and `levels`, at revision B's pipe as the pipe, and at revision B's top on
+the top's `electrical`, `levels` and `slack` (hold -2.0 ps at FF into the new flag's spare flop). The top's `clocks` passed (the 55 ps leaf threshold of `9a1b19e`), and its `slack` (+13.5 /
++2.8 ps), drc, lvs, ir and the rest passed. Both levels' misses come from the ECO stage: each of the
+pipe's three rounds ended at +10 ps or better on its repair's estimate and at -85 to -107 ps after its
+full route, on a 40-load broadcast of the threshold read whose far loads see 92.5 ps of wire and 279
+ps of slew; the top's two rounds fell back to full routes after DRT-1231 on untouched registers' SE
+pins, and the two slew violations, which the ECO's own report listed after round 1, were not mended
+by round 2's repair. r35
+([record](runs/r35_clean_make_signoff.rst), at `9fb6579`) failed at all four configurations on other
+few-picosecond misses (pipe slew at FF, top clock slew at TT, revision B's top -0.3 ps on a tapped
+net); their fixes (`a1911b6`, `9a1b19e`, `45c3651`) were in r36, and the top's two passed there. Not
+met either: idle power (22.50% at TT on r36 against 15%) and flat timing across the hierarchy (5 of 6
+runs on r36), each a row in signoff/pending.
 
 Closed:
 
@@ -161,7 +164,7 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst));
-- CI: `.ci/run` passed on a clean clone of `e68ae86` with an empty HOME (9 min 29 s); the later commits change only the README and the r35 record.
+- CI: `.ci/run` passed on a clean clone of `335ed6f` with an empty HOME (10 min 43 s); the later commits change the ECO's detailed route retry (`flow/eco_route.tcl`, `flow/backend.mk`, `flow/eco.tcl`), the README, the run records and signoff/pending, and were checked again as the last step before the stop (see the last commit).
 
 How the layouts of record were made:
 
@@ -176,18 +179,23 @@ How the layouts of record were made:
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
 - One clean `make signoff` with SIGNOFF PASS at every configuration, and release 1.0 (tag v1.0)
-  from it: r35 (at `9fb6579`) failed as above; the fixes `a1911b6` and `9a1b19e` are tried on r35's
-  layouts but not yet in a clean run. Revision B's top also needs setup margin in revision A on the
-  paths whose nets it taps: on r35 a path through `_05824_` (the snapshot start term, which revision B
-  gives one more load and 17.8 um more wire) ends at -0.3 ps, where revision A's worst setup slack
-  anywhere is +12.2 ps (r34's: +17.6 ps, and its revision B passed).
+  from it: r35 and r36 failed as above. What r36 leaves: the pipe's I1 compare runs through a
+  40-load broadcast of the threshold read's decode bit whose routed wire the ECO's estimate does not
+  see, so each full route brings it back below -80 ps (two more incremental rounds on r36's pipe in a
+  scratch folder ended at -75.4 and -98.4 ps); the next attempt splits such broadcasts by location
+  before the route and is judged on the routed extraction. At the top, two pins over the slew limit
+  (330.8 ps at SS) stood in the ECO's own report after round 1 and round 2's repair, with its 20%
+  margin, did not mend them (cause not traced); a trial of round 2 with the incremental route retried
+  after DRT-1231 instead of a full route (`flow/eco_route.tcl`, committed after r36) routed with one
+  retry and left the same two pins (329.0 ps). Revision B's new flag path from `request_wdata[1]_reg`
+  missed hold by 2.0 ps at FF on r36 (r35's trial: hold met); revision A needs hold margin on it,
+  since revision B may add no buffer.
 - Placement and routing do not repeat from one clean build to the next on this machine at the
   committed thread counts (r35 against r34: three cells mirrored after detailed placement, another
   route from there; cause not found), so the figures of a rebuild differ from the README's, and the
   ECO stage's margins are what keep it inside the limits.
-- The hand-off views were written by `make handoff` in r35 (44 files, every header check passed,
-  each pipe view equal to its top's), from layouts that are not signed off; the figures in
-  [doc/handoff.rst](doc/handoff.rst) are r35's.
+- The hand-off views were written by `make handoff` in r35 and r36 from layouts that are not signed
+  off; the figures in [doc/handoff.rst](doc/handoff.rst) are r35's.
 - Idle power: 22.56% at TT on r34 (25.31% at SS) against 15%, a target missed after three attempts:
   the one-hot threshold read (r09), the registered root-gate enables and cloned gates (r12, r14) and
   r32's RTL gating of the registers that idle does not need (projected to about 19.6%, still a miss).
@@ -195,13 +203,15 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   at 54% of their full load. r32's RTL was kept on a local branch that went with the machine that held
   it and was never merged; the r32 record describes it. The flow's part (spare flops off ungated
   leaves, root gates without delay buffers ahead of them) is not made.
-- Flat timing: on r35 with the corrected check (`0b59d9e`, the shift runs now time every flop behind a
-  clock gate) 2 of 6 runs fail, both on hold from the top's input ports: `time_base[11]` into
-  `time_base_q[11]_reg` at SS (-6.4 ps) and `desc0_*` into `u_pipe0`'s intake registers at FF (-2.6
-  ps, 46 endpoints). In the flat session the SDC's port budgets count from a register in a pipe,
-  since the pipes' registers are most of the design, while the top's sign-off counts from one of the
-  top's and passes these paths. The shift runs pass at every corner. On r34 the same check gave 3 of
-  6 (function SS setup -16.2 ps on `scan_in[1]`, hold -5.2 ps; FF hold -0.8 ps in both modes).
+- Flat timing: the check now counts the top's port budgets from the registers that the top's own
+  session chooses (`d41170d`; in a flat session the SDC's own choice fell on pipe registers). On r36
+  5 of 6 runs fail: function setup at SS -88.9 ps inside the pipes (the pipe's own miss), and hold
+  -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top, a boundary
+  that each level's own sign-off passes. On r35 the same check gave 2 of 6, hold at FF into
+  `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift). The boundary misses are a few
+  picoseconds of hold that flat timing sees and the top's sign-off, with the pipe as its Liberty view,
+  does not (the difference inside the view was not traced); the levels need that margin at their
+  ports.
 - The flow's route and finish sessions read the SDC before their extraction, so their printed slack
   counts port budgets from a reference register chosen without wires (r34: -21.0 ps at the top's
   finish where sign-off reads +17.6 ps); only the ECO stage reads it on the wires.
