@@ -135,7 +135,11 @@ drivers over 55 ps at SS were sized up in round 1 (the threshold of ``9a1b19e``)
 Both of the top's rounds fell back to a full route after DRT-1231 on an untouched register's SE pin.
 The two slew violations were already in round 1's own report (``wire6309/A`` 329.00 ps,
 ``u_snapshot.port_wdata[169]_reg/D`` 327.77 ps), and round 2's repair, with its 20% design-rule margin,
-did not mend them; why its session did not act on them was not traced. A trial of round 2 on r36's
+did not mend them. ``wire6309/A`` is the only load of ``net4343``, driven by ``place4343`` (BUFx10) 117 um
+to the east at the same height (x 142.6 against 25.8 um, y 128.5 um), a net that crosses pipe 0 from
+the channel east of it to the history column west of it, where no buffer can stand; at 117 um it is
+just under the top's 120 um limit of wire length at the tree stage (``MAX_WIRE_UM_ccs_top``). Why the
+ECO's repair neither sized its driver up nor moved a buffer to the net's ends was not traced. A trial of round 2 on r36's
 ``8_eco`` in a scratch folder, with the incremental route retried after DRT-1231 (the named pin's net
 dropped too, as revision B's route does), routed after one retry (``list_entry[686]_reg/SE``) with 0
 violations, +20.9 / +2.7 ps, and the same two pins (328.99 and 327.90 ps). The retry was committed
