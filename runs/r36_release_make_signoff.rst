@@ -137,7 +137,7 @@ The two slew violations were already in round 1's own report (``wire6309/A`` 329
 ``u_snapshot.port_wdata[169]_reg/D`` 327.77 ps), and round 2's repair, with its 20% design-rule margin,
 did not mend them. ``wire6309/A`` is the only load of ``net4343``, driven by ``place4343`` (BUFx10) 117 um
 to the east at the same height (x 142.6 against 25.8 um, y 128.5 um), a net that crosses pipe 0 from
-the channel east of it to the history column west of it, where no buffer can stand; at 117 um it is
+the channel east of it (x 140.8 to 152.1 um) to the strip between it and the history column (x 17.6 to 27.6 um), and no buffer can stand over the pipe; at 117 um it is
 just under the top's 120 um limit of wire length at the tree stage (``MAX_WIRE_UM_ccs_top``). Why the
 ECO's repair neither sized its driver up nor moved a buffer to the net's ends was not traced. A trial of round 2 on r36's
 ``8_eco`` in a scratch folder, with the incremental route retried after DRT-1231 (the named pin's net

@@ -186,7 +186,7 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   before the route and is judged on the routed extraction. At the top, two pins over the slew limit
   (330.8 ps at SS) stood in the ECO's own report after round 1 and round 2's repair, with its 20%
   margin, did not mend them; `wire6309/A` ends a 117 um net that crosses pipe 0 from the channel
-  east of it to the history column, where no buffer can stand, just under the tree stage's 120 um
+  east of it to the strip beside the history column, and no buffer can stand over the pipe; it is just under the tree stage's 120 um
   wire limit (why the repair left it was not traced); a trial of round 2 with the incremental route retried
   after DRT-1231 instead of a full route (`flow/eco_route.tcl`, committed after r36) routed with one
   retry and left the same two pins (329.0 ps). Revision B's new flag path from `request_wdata[1]_reg`
