@@ -12,20 +12,10 @@ foreach name {FLAT_CORNER FLAT_SDC FLAT_TOP_DB FLAT_TOP_SPEF FLAT_PIPE_VIEW FLOW
   }
 }
 set corner $::env(FLAT_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 suppress_message STA 1111
 suppress_message STA 1212
-set libraries {}
-foreach vt {L R SL} {
-  lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_256x128} {
-  lappend libraries $lib_dir/$macro.lib
-}
+source [file dirname [info script]]/kit_liberty.tcl
+set libraries [kit_liberty_files $corner]
 lappend libraries $::env(FLAT_PIPE_VIEW)
 foreach file [concat $libraries [list $::env(FLAT_TOP_DB) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC)]] {
   if {![file isfile $file]} {

@@ -186,18 +186,8 @@ proc measure {} {
   if {![info exists ::env(FLOW_HOME)]} {
     verdict 0 - "set FLOW_HOME to the flow's installation, which holds the ASAP7 platform"
   }
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  set libraries {}
-  foreach vt {L R SL} {
-    lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-  }
-  foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_256x128} {
-    lappend libraries $lib_dir/$macro.lib
-  }
+  source [file join $root checks kit_liberty.tcl]
+  set libraries [kit_liberty_files $corner]
   # The FF RVT SIMPLE view has extra XOR arcs (1111) and the kit's views time some groups from output pins (1212).
   suppress_msg 1111 1212
   foreach library $libraries {

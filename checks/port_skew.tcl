@@ -51,18 +51,8 @@ set views {SS slow TT typical FF fast}
 if {![dict exists $views $corner]} {
   verdict 0 - "PORT_SKEW_CORNER must be one of [dict keys $views], not $corner"
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {L R SL} {
-  lappend libraries $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-  lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_256x128} {
-  lappend libraries $lib_dir/$macro.lib
-}
+source [file dirname [info script]]/kit_liberty.tcl
+set libraries [kit_liberty_files $corner]
 if {[info exists ::env(PORT_SKEW_LIBS)]} {
   lappend libraries {*}$::env(PORT_SKEW_LIBS)
 } elseif {$level eq "ccs_top"} {

@@ -77,7 +77,7 @@ final-b-pipe: $(REV_B_PIPE)/6_final.gds
 views-b-pipe: $(REV_B_PIPE_VIEW_FILES)
 
 INPUTS_rev_b_synth := flow/synth.tcl flow/clock_gate_map.v
-INPUTS_eco_b_ccs_pipe := flow/eco_b_pipe.tcl flow/eco_b_route.tcl flow/eco_b_detail.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
+INPUTS_eco_b_ccs_pipe := flow/eco_b_pipe.tcl flow/eco_b_route.tcl flow/eco_b_detail.tcl flow/access_nets.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc
 INPUTS_final_b := flow/finish.tcl flow/route_picture.py flow/platform.tcl
 INPUTS_views_b := $(INPUTS_views)
 
@@ -178,7 +178,7 @@ rev-b-equiv-top: $(REV_B_TOP_SYNTH)/1_synth.v
 eco-b-top: $(REV_B_TOP)/6_final.gds
 final-b-top: $(REV_B_TOP)/6_final.gds
 
-INPUTS_eco_b_ccs_top := flow/eco_b_top.tcl flow/eco_b_route.tcl flow/eco_b_detail.tcl flow/platform.tcl constraints/ccs_top_func.sdc \
+INPUTS_eco_b_ccs_top := flow/eco_b_top.tcl flow/eco_b_route.tcl flow/eco_b_detail.tcl flow/access_nets.tcl flow/platform.tcl constraints/ccs_top_func.sdc \
   setting:ROUTE=$(GRT_ADJUSTMENT)/$(CLOCK_MIN_LAYER_ccs_top)/$(DRT_END_ITER)
 
 $(REV_B_TOP)/8_eco_b.odb: $(TOP)/6_final.odb $(REV_B_PIPE_VIEW_FILES) $(STAMPS)/eco_b_ccs_top.sha | $(REV_B_TOP_VIEW_ROOT)/ccs_pipe/abstract

@@ -12,33 +12,8 @@ set max_layer $::env(MAX_LAYER)
 set clock_min_layer [expr {[info exists ::env(CLOCK_MIN_LAYER)] && $::env(CLOCK_MIN_LAYER) ne "" ? $::env(CLOCK_MIN_LAYER) : "M5"}]
 set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 
-set dropped {}
-foreach log [expr {[info exists ::env(ACCESS_LOGS)] ? $::env(ACCESS_LOGS) : ""}] {
-  set file [open $log]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
-      continue
-    }
-    set cut [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco_b: no instance for the pin $pin_name in $log"
-    }
-    set term [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      error "eco_b: no net on the pin $pin_name in $log"
-    }
-    set net [$term getNet]
-    if {[lsearch -exact $dropped [$net getName]] < 0} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend dropped [$net getName]
-      puts "eco_b: $pin_name had no access point, its net [$net getName] routed again"
-    }
-  }
-  close $file
-}
+source [file dirname [info script]]/access_nets.tcl
+set dropped [drop_unreachable_nets $block eco_b]
 puts "eco_b: [llength $dropped] more nets routed again for pin access"
 
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne "" ? [list -droute_end_iter $::env(DRT_END_ITER)] : {}}]

@@ -30,33 +30,8 @@ if {$::env(ECO_ROUTE) eq "full"} {
   # revision B's detailed route does (flow/eco_b_detail.tcl), each try drops the wires of the nets on the
   # pins that the tries before could not reach (ACCESS_LOGS, their logs), so that the router lays them again
   # on their kept global routes.
-  set access_dropped {}
-  foreach log [expr {[info exists ::env(ACCESS_LOGS)] ? $::env(ACCESS_LOGS) : ""}] {
-    set file [open $log]
-    foreach line [split [read $file] "\n"] {
-      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
-        continue
-      }
-      set cut [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for the pin $pin_name in $log"
-      }
-      set term [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-        error "eco: no net on the pin $pin_name in $log"
-      }
-      set net [$term getNet]
-      if {[lsearch -exact $access_dropped [$net getName]] < 0} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        lappend access_dropped [$net getName]
-        puts "eco: $pin_name had no access point, its net [$net getName] routed again"
-      }
-    }
-    close $file
-  }
+  source [file dirname [info script]]/access_nets.tcl
+  set access_dropped [drop_unreachable_nets $block eco]
   puts "eco: incremental route of the dropped nets, [llength $access_dropped] more for pin access"
 }
 
