@@ -164,7 +164,7 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst));
-- CI: `.ci/run` passed on a clean clone of `335ed6f` with an empty HOME (10 min 43 s); the later commits change the ECO's detailed route retry (`flow/eco_route.tcl`, `flow/backend.mk`, `flow/eco.tcl`), the README, the run records and signoff/pending, and were checked again as the last step before the stop (see the last commit).
+- CI: `.ci/run` passed on a clean clone of `96ad48c` with an empty HOME (8 min 43 s); the later commit changes only this line.
 
 How the layouts of record were made:
 
