@@ -14,7 +14,10 @@ SCAN_END_UNGATED_ccs_top := 1
 
 # Hold margin in ps, and how far setup may miss at global route before detailed routing is not started
 HOLD_MARGIN_ccs_pipe := 10
-HOLD_MARGIN_ccs_top := 5
+# The top's 10 ps: flat timing of r36 read hold 2.4 ps (TT) and 3.5 ps (FF) short on paths out of u_pipe1 into the
+# top's registers, and r35's 5.0 ps short into u_pipe0's inputs, where the top's own sign-off, on the pipe's
+# timing views, passed them with the top's earlier 5 ps margin
+HOLD_MARGIN_ccs_top := 10
 
 # Setup slack that hold repair keeps at the tree and at global route (ps); empty lets hold repair break setup
 HOLD_SETUP_MARGIN_ccs_pipe :=
@@ -24,6 +27,11 @@ HOLD_SETUP_MARGIN_ccs_top := 10
 # extraction (flow/route.tcl)
 SETUP_MARGIN_ccs_pipe := 10
 SETUP_MARGIN_ccs_top := 10
+# Setup margin of the ECO stage's repair on the extracted wires (ps). The nets that a round changes are timed
+# on placement estimates, which the routes that follow exceed where they detour: in a trial of the pipe with
+# r36's placement, a round that ended at +10.1 ps on its estimate read -29.2 ps on its extraction.
+ECO_SETUP_MARGIN_ccs_pipe := 25
+ECO_SETUP_MARGIN_ccs_top := 10
 GRT_RC_CALIBRATED := 1
 SETUP_STOP ?= 150
 
@@ -58,6 +66,8 @@ GRT_ADJUSTMENT ?= 0.15
 GRT_LAYER_ADJUSTMENTS_ccs_pipe :=
 GRT_LAYER_ADJUSTMENTS_ccs_top :=
 GRT_REPAIR ?= 1
+# Global routes that put timing-critical nets on the low-resistance layers (flow/route.tcl gives r36's figures)
+GRT_RESISTANCE_AWARE ?= 1
 
 # Lowest layer of the clock nets' routes, and the largest gated net (half perimeter, um) left to the signal layers
 CLOCK_MIN_LAYER_ccs_pipe ?= M5
@@ -69,10 +79,12 @@ CLOCK_LOCAL_UM_ccs_top ?= 0
 # route that stops on a pin without access (DRT-1231) is tried again with that pin's net dropped too, up to
 # four tries, and only then is every net routed again: both of r36's top rounds stopped on an untouched
 # register's SE pin and routed all 23,000 nets again; the retry, tried on r36's top and pipe, routed after
-# one more try with 0 violations. The pipe routes in full, since its incremental route stopped with DRT-1231
-# in both tries on r25's layout (r26, r29, before the retry), and two incremental rounds on r36's pipe closed
-# it no better than full ones (-75.4 and -98.4 ps).
-ECO_ROUTE_ccs_pipe := full
+# one more try with 0 violations. The pipe routed in full from r29 to r36, since its incremental route had
+# stopped with DRT-1231 in both tries on r25's layout (r26, r29, before the retry). Each full route moved
+# the pipe's I1 compare by tens of picoseconds (r36: -84.8 to -107 ps after rounds that each ended at +10
+# ps on their estimate), so the pipe now routes only what the round drops, as the top does, on the
+# extraction of the round before.
+ECO_ROUTE_ccs_pipe := incremental
 ECO_ROUTE_ccs_top := incremental
 
 # The ECO stage's own repairs after the route, on the extracted wires (flow/eco.tcl): port registers further
@@ -103,7 +115,7 @@ export PYTHON_EXE
 
 backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
   THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) SMALL_GATE_SPAN_UM=$(SMALL_GATE_SPAN_UM_$*) \
-  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) SETUP_MARGIN=$(SETUP_MARGIN_$*) GRT_RC_CALIBRATED=$(GRT_RC_CALIBRATED) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
+  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) SETUP_MARGIN=$(SETUP_MARGIN_$*) GRT_RC_CALIBRATED=$(GRT_RC_CALIBRATED) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
   SCAN_END_UNGATED=$(SCAN_END_UNGATED_$*) PORT_SCAN=$(PORT_SCAN_$*) \
   PORT_ECO_PS=$(PORT_ECO_PS_$*) CLOCK_SLEW_SS_PS=$(CLOCK_SLEW_SS_PS_$*) DRV_MARGIN=$(DRV_MARGIN_$*) ECO_SDC_ON_WIRES=$(ECO_SDC_ON_WIRES_$*) \
   STRIP_CLUSTER_SINKS=$(STRIP_CLUSTER_SINKS) STRIP_CLUSTER_UM=$(STRIP_CLUSTER_UM) STRIP_TAP_UM=$(STRIP_TAP_UM) STRIP_SLEW_PS=$(STRIP_SLEW_PS) \
@@ -134,10 +146,10 @@ INPUTS_scan_ccs_pipe := flow/scan_stitch.py
 INPUTS_scan_ccs_top := flow/scan_stitch.py setting:SCAN_END_UNGATED=$(SCAN_END_UNGATED_ccs_top)
 INPUTS_cts_ccs_pipe := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_pipe) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_pipe) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_pipe)/$(SMALL_GATE_SPAN_UM_ccs_pipe)
 INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow/skew.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:HOLD_MARGIN=$(HOLD_MARGIN_ccs_top) setting:GATE_CLONE=$(GATE_CLONE) setting:MAX_WIRE_UM=$(MAX_WIRE_UM_ccs_top) setting:SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_ccs_top)/$(SMALL_GATE_SPAN_UM_ccs_top) setting:PORT_SCAN=$(PORT_SCAN_ccs_top) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top) setting:STRIP=$(STRIP_CLUSTER_SINKS)/$(STRIP_CLUSTER_UM)/$(STRIP_TAP_UM)/$(STRIP_SLEW_PS)
-INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED)
-INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top)
-INPUTS_eco_ccs_pipe := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(ECO_ROUTE_ccs_pipe) setting:ECO_REPAIR=$(DRV_MARGIN_ccs_pipe)
-INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl flow/port_leaves.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)/$(HOLD_SETUP_MARGIN_ccs_top) setting:ECO_REPAIR=$(PORT_ECO_PS_ccs_top)/$(CLOCK_SLEW_SS_PS_ccs_top)/$(DRV_MARGIN_ccs_top)/$(ECO_SDC_ON_WIRES_ccs_top)
+INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED) setting:GRT_REPAIR_DRV=$(GRT_RESISTANCE_AWARE)/$(DRV_MARGIN_ccs_pipe)
+INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED) setting:GRT_REPAIR_DRV=$(GRT_RESISTANCE_AWARE)/$(DRV_MARGIN_ccs_top) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top)
+INPUTS_eco_ccs_pipe := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_pipe)/$(ECO_ROUTE_ccs_pipe) setting:ECO_REPAIR=$(DRV_MARGIN_ccs_pipe)/$(GRT_RESISTANCE_AWARE)
+INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl flow/port_leaves.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)/$(HOLD_SETUP_MARGIN_ccs_top) setting:ECO_REPAIR=$(PORT_ECO_PS_ccs_top)/$(CLOCK_SLEW_SS_PS_ccs_top)/$(DRV_MARGIN_ccs_top)/$(ECO_SDC_ON_WIRES_ccs_top)/$(GRT_RESISTANCE_AWARE)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl
@@ -179,7 +191,7 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
 # without access (DRT-1231) it routes every net again on the kept global routes.
 
 eco_round = rm -f $(@D)/$(1)_route_*.log; \
-	$(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
+	$(backend) SETUP_MARGIN=$(ECO_SETUP_MARGIN_$*) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
 	  REPAIRED_DB=$(@D)/$(1)_repaired.odb openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl \
 	  > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
 	grep "^eco:" $(@D)/$(1).log; \

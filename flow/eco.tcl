@@ -47,6 +47,17 @@ if {$sdc_on_wires} {
 }
 report_slack "routed"
 
+# Nets that the repair changes are timed on placement estimates, and every other net on the extraction. With
+# no source set, the resizer timed its changed nets with no wire at all (EST-0027): on r36's pipe the third
+# round's repair_design read the I1 compare at -8.4 ps where the extraction read -84.8, and the round ended
+# at -92.0 after its route; with placement estimates the same repair read -68.6 ps. The resistance and
+# capacitance per um are the medians per um of half perimeter over the 4,327 signal nets longer than 20 um
+# of the extracted pipe in a trial of r36's placement with the resistance-aware global route: 0.216 fF
+# (the platform's estimate 0.173), and 36.5 ohm for nets of 40 to 100 um, 40.8 ohm for 20 to 40 um.
+set_wire_rc -signal -resistance 3.80e-02 -capacitance 2.16e-01
+est::set_parasitics_src placement
+report_slack "routed, the nets that repair changes to be estimated on placement"
+
 # Record every cell and its master, and each net's pins, to find what the repair touched
 set before {}
 foreach inst [$block getInsts] {
@@ -61,7 +72,7 @@ if {[regexp {^8_eco(\d+)$} $stage -> round]} {
   set previous_round [expr {$round == 2 ? "eco" : "eco[expr {$round - 1}]"}]
 }
 if {$previous_round ne "" && [file exists $out_dir/${previous_round}_route_full.log]} {
-  global_route -congestion_iterations 50
+  global_route -congestion_iterations 50 {*}[expr {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE) eq "1" ? "-resistance_aware" : ""}]
   puts "eco: global routes rebuilt after the full route of the round before"
 }
 
@@ -293,8 +304,10 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 
-# Then drop the wires of the nets on every cell within 1 um of an added or resized one, which the detailed
-# route then routes again on their guides. Left routed, such wires can take a neighbour's pin access: the
+# Then drop the wires of the signal nets on every cell within 1 um of an added or resized one, which the
+# detailed route then routes again on their guides. Clock nets are kept: in a trial of the incremental route
+# on the pipe of r36's flow, a neighbour's clock trunk routed again gave its leaf buffer 84.5 ps at FF and
+# spare flops 36.3 ps of hold miss on their scan path. Left routed, such wires can take a neighbour's pin access: the
 # ECO of r19 stopped with DRT-1231 on a threshold register's D pin beside new hold buffers. This comes after
 # the incremental global route: destroyed before it, the 19,000 neighbours' nets held that route for over
 # 25 minutes in r19.
@@ -331,7 +344,7 @@ foreach inst $touched {
         }
         foreach term [$other getITerms] {
           set net [$term getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $nets [$net getName]]} {
             dict set nets [$net getName] $net
             dict set neighbours [$net getName] $net
           }

@@ -98,11 +98,17 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
   }
 }
 
+# Layer assignment by resistance (GRT_RESISTANCE_AWARE=1): the router puts the nets on timing-critical
+# paths on the low-resistance layers. On r36's placed and clocked layouts the global routes read setup at
+# -59.1 ps (pipe) and -56.0 ps (top) at SS before repair with it, against -100.5 and -98.9 ps without, where
+# the pipe's I1 compare ran on M2 and M3 while M6 was 5% used.
+set ::resistance_aware [expr {[info exists ::env(GRT_RESISTANCE_AWARE)] && $::env(GRT_RESISTANCE_AWARE) eq "1" ? "-resistance_aware" : ""}]
+
 # A database that already holds its global routes (SKIP_GLOBAL=1) goes straight to detailed routing
 set skip_global [expr {[info exists ::env(SKIP_GLOBAL)] && $::env(SKIP_GLOBAL)}]
 if {!$skip_global} {
   # Route globally. The router stops with an error while any overflow is left.
-  if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/congestion.rpt} message]} {
+  if {[catch {global_route -congestion_iterations 50 {*}$::resistance_aware -verbose -congestion_report_file $out_dir/congestion.rpt} message]} {
     write_db $out_dir/8_groute_failed.odb
     error "route: global route left overflow ($message), see $out_dir/congestion.rpt"
   }
@@ -132,7 +138,14 @@ if {!$skip_global} {
   # with GRT-0228 (an edge usage of 65535) during repair on this design, so the whole design is rerouted.
   set repair [expr {[info exists ::env(GRT_REPAIR)] ? $::env(GRT_REPAIR) : 1}]
   if {$repair && ([worst_slack -corner ss -max] < $::env(SETUP_MARGIN) || [worst_slack -corner ff -min] < 0 || [worst_slack -corner ss -min] < 0)} {
-    repair_design
+    # Design rules with DRV_MARGIN (percent) short of the limits, on the global routes: these follow a net
+    # round a pipe that the placement's straight line crosses. On r36's top such a net (net4343, 118 um
+    # across pipe 0) read 318.8 ps of slew at its load on the global routes and 330.8 ps in sign-off.
+    if {[info exists ::env(DRV_MARGIN)] && $::env(DRV_MARGIN) ne ""} {
+      repair_design -slew_margin $::env(DRV_MARGIN) -cap_margin $::env(DRV_MARGIN)
+    } else {
+      repair_design
+    }
     repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
     # Hold repair keeps HOLD_SETUP_MARGIN of setup slack where the level sets it (flow/cts.tcl)
     set hold_setup [expr {[info exists ::env(HOLD_SETUP_MARGIN)] && $::env(HOLD_SETUP_MARGIN) ne "" ? \
@@ -140,7 +153,7 @@ if {!$skip_global} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_setup -max_buffer_percent 50
     detailed_placement
     check_placement -verbose
-    if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
+    if {[catch {global_route -congestion_iterations 50 {*}$::resistance_aware -verbose -congestion_report_file $out_dir/congestion_repair.rpt} message]} {
       write_db $out_dir/8_groute_failed.odb
       error "route: global route after repair left overflow ($message)"
     }
