@@ -269,9 +269,15 @@ count 15,356, no candidate), and A's netlist with one OR2 on the
 the module's, and this simulation is no proof. The ECO's equivalence and RTL
 checks against revision B's RTL decide.
 
-Top. The edit uses 12 spare gates and one spare flop of revision A's top.
-Eleven gates and the flop come from the cluster beside the status register,
-and the last AO22 from the grid cluster nearest ``response_rdata[1]_reg``.
+Top. The edit uses 13 spare gates and one spare flop of revision A's top.
+Ten gates and the flop come from the cluster beside the status register; the
+start term's NAND2 is the spare nearest the driver of ``start``, the last AO22
+comes from the grid cluster nearest ``response_rdata[1]_reg``, and a grid
+BUFx2 nearest ``request_wdata[1]_reg`` delays write data bit 1 on its way to
+the clear. Without that buffer the flag's D missed hold by 2.0 ps at FF in
+r36's revision B (from ``request_wdata[1]_reg`` in ``axi_clk`` through three
+gates); the buffer changes no function, and the edit with it was proved
+equal to revision B's synthesis on r36's top with its tree (11,694 points).
 The spare ``SDFHx1`` gives only QN, so the flop holds the flag's complement
 and QN is ``HIST_OVERRUN`` itself. An AO22 whose B pins stay on the tie net
 is an AND2.
@@ -291,9 +297,12 @@ is an AND2.
    * - ``eco_b_strobe_n``
      - NAND2
      - ``~(write strobe & STATUS word)``
+   * - ``eco_b_wdata1_delayed``
+     - BUFx2
+     - ``~request_wdata[1]``, delayed for hold
    * - ``eco_b_clear_n``
      - OR2
-     - ``eco_b_strobe_n | ~request_wdata[1]``
+     - ``eco_b_strobe_n | eco_b_wdata1_delayed``
    * - ``eco_b_hold_n``
      - NAND2
      - ``~(flag & eco_b_clear_n)``

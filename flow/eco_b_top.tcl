@@ -352,7 +352,10 @@ proc gate {kind output connections {load NULL}} {
 set pending_inverted [gate AO22x1 eco_b_pending_n [list A1 $status_inverted A2 $done_inverted]]
 set set_inverted [gate OR2x2 eco_b_set_n [list A $snapshot_inverted B $pending_inverted]]
 set strobe_inverted [gate NAND2x1 eco_b_strobe_n [list A $write_strobe B $status_word]]
-set clear_inverted [gate OR2x2 eco_b_clear_n [list A $strobe_inverted B $wdata1_inverted]]
+# Write data bit 1 reaches the clear through a spare BUFx2 taken nearest its register: from axi_clk's
+# request_wdata[1]_reg through the three gates alone, the flag missed hold by 2.0 ps at FF in r36
+set wdata1_delayed [gate BUFx2 eco_b_wdata1_delayed [list A $wdata1_inverted] $wdata1_register]
+set clear_inverted [gate OR2x2 eco_b_clear_n [list A $strobe_inverted B $wdata1_delayed]]
 set hold_inverted [gate NAND2x1 eco_b_hold_n [list A $flag B $clear_inverted]]
 set flag_next [gate AO22x1 eco_b_overrun_next_n [list A1 $set_inverted A2 $hold_inverted B1 $reset_inverted B2 $reset_inverted]]
 

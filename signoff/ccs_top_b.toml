@@ -25,12 +25,12 @@ gds = "$layout_dir/6_final.gds"
 [frozen]
 start = "$a_layout_dir/6_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "outline", "ports"]
-reason = "revision B is a metal-only ECO on revision A's routed top, made from the spare cells beside the status register and two of the spare grid's"
+reason = "revision B is a metal-only ECO on revision A's routed top, made from the spare cells beside the status register and three of the spare grid's"
 
-# The ECO adds, removes, resizes and moves no cell. It touches 27 nets (r35's top, logic-only run): the 12
-# outputs of the spare gates, the 12 existing nets that gain their pins (the spare flop's output and the
-# read bit's hold term among them) and three spare tie nets. The limit leaves 14 more for neighbours that the detailed router moves, the
-# margin of the pipe's ECO.
+# The ECO adds, removes, resizes and moves no cell. It touches 29 nets (r36's top, logic-only run): the 13
+# outputs of the spare gates, the existing nets that gain their pins (the spare flop's output and the read
+# bit's hold term among them) and the spare tie nets that they leave. The limit leaves 11 more for
+# neighbours that the detailed router moves, the margin of the pipe's ECO.
 [[goal]]
 figure = "cells_added"
 max = 0
