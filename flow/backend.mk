@@ -229,7 +229,10 @@ $(BUILD)/%/8_eco3.odb: $(BUILD)/%/8_eco2.odb $(STAMPS)/eco_%.sha
 	@$(call eco_round,eco3)
 
 FINISH_FROM_ccs_pipe ?= 8_eco3
-FINISH_FROM_ccs_top ?= 8_eco2
+# The top takes a third round too: in a trial of the top of r36 with the flow of 7292e92, round 2 left 4 pins
+# of a 29-load net (load_slew9948, rerouted as a neighbour) at up to 322.1 ps of slew at SS against 320 ps,
+# where round 1 had left 297.1 ps
+FINISH_FROM_ccs_top ?= 8_eco3
 .SECONDEXPANSION:
 $(BUILD)/%/6_final.gds: $(BUILD)/%/$$(FINISH_FROM_$$*).odb $(STAMPS)/final_%.sha
 	$(backend) IN_DB=$< $(BACKEND_OPENROAD) flow/finish.tcl > $(@D)/finish.log 2>&1 \
