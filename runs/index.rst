@@ -322,6 +322,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after its passes and after each ECO round, both revisions
      - pipe 7,274.6, top 3,915.4 (sign-off)
+   * - `r37 <r37_eco_estimate_trials.rst>`_
+     - trials on r36's layouts in scratch folders: the ECO's repair estimates, resistance-aware global routes, the pipe routed and its ECO (T2), the top routed and its ECO (T3)
+     - pipe: ECO round 1 of an incremental trial; top: ECO round 2; the cause of r36's misses found (the ECO timed its changed nets with no wire, EST-0027), fixes 7292e92, 50d9873, 9a8fbcc
+     - pipe -29.2, top +17.2 (flow, after round 1 and 2)
+     - -82.9 (pipe, flow)
+     - pipe -36.3 (a clock trunk rerouted as a neighbour), top +5.1 (flow)
+     - 0
+     - 0 router after every route of both trials
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the
