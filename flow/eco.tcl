@@ -325,6 +325,14 @@ foreach inst [$block getInsts] {
   }
 }
 set margin [$block getDbUnitsPerMicron]
+# At the top only nets of at most 4 pins are dropped as neighbours. In a trial of r36's top with
+# incremental routes (r37), nets of 29 loads routed again as neighbours read 297 ps of slew after round 1,
+# 322 ps after round 2 and up to 357.8 ps at SS after round 3, against 320 ps, while each round's repair
+# found only 2 to 7 nets over its 20% margin; with at most 4 pins the worst slew stayed at 276 ps after
+# rounds 1 and 2. A pin that a kept wire leaves without access is handled by the route's retry
+# (flow/eco_route.tcl). The pipe drops every neighbour's net, as in r38, where its three incremental rounds
+# took it from -61.1 to +13.2 ps and it passed sign-off.
+set neighbour_pins [expr {$::env(DESIGN) eq "ccs_top" ? 4 : 1000000}]
 set neighbours {}
 foreach inst $touched {
   set box [$inst getBBox]
@@ -344,7 +352,8 @@ foreach inst $touched {
         }
         foreach term [$other getITerms] {
           set net [$term getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $nets [$net getName]]} {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $nets [$net getName]]
+              && [llength [$net getITerms]] + [llength [$net getBTerms]] <= $neighbour_pins} {
             dict set nets [$net getName] $net
             dict set neighbours [$net getName] $net
           }
