@@ -323,11 +323,11 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after its passes and after each ECO round, both revisions
      - pipe 7,274.6, top 3,915.4 (sign-off)
    * - `r37 <r37_eco_estimate_trials.rst>`_
-     - trials on r36's layouts in scratch folders: the ECO's repair estimates, resistance-aware global routes, the pipe routed and its ECO (T2), the top routed and its ECO (T3)
-     - pipe: ECO round 1 of an incremental trial; top: ECO round 2; the cause of r36's misses found (the ECO timed its changed nets with no wire, EST-0027), fixes 7292e92, 50d9873, 9a8fbcc
-     - pipe -29.2, top +17.2 (flow, after round 1 and 2)
+     - trials on r36's layouts in scratch folders: the ECO's repair estimates, resistance-aware global routes, the pipe routed and its ECO (T2), the top routed and its ECO (T3), and again with only small neighbours' nets rerouted (T4)
+     - pipe: ECO round 1 of an incremental trial; top: ECO round 2; the cause of r36's misses found (the ECO timed its changed nets with no wire, EST-0027), fixes 7292e92, 50d9873, 9a8fbcc, 95481bd; T3's third round left slew up to 347.0 ps at SS, T4's none over 320 ps
+     - pipe -29.2, top +10.6 (flow, T2 round 1, T4 round 3)
      - -82.9 (pipe, flow)
-     - pipe -36.3 (a clock trunk rerouted as a neighbour), top +5.1 (flow)
+     - pipe -36.3 (a clock trunk rerouted as a neighbour), top +9.7 (flow, T4)
      - 0
      - 0 router after every route of both trials
      - -

@@ -5,7 +5,7 @@ r37 is a set of trials in scratch folders on the databases of r36 (the release r
 made to find why each of the pipe's ECO rounds ended at +10 ps on its repair's estimate and at -85
 to -107 ps after its route, and why the top's two slew pins stayed. Each trial ran one stage or one
 round by the commands of ``make``'s recipe, on a copy of r36's input database; the flow changes that
-came out of them are ``7292e92``, ``50d9873`` and ``9a8fbcc``. Thread counts are given with each
+came out of them are ``7292e92``, ``50d9873``, ``9a8fbcc`` and ``95481bd``. Thread counts are given with each
 trial; where they differ from the committed ones (8 for routing), routes differ from what ``make``
 would give.
 
@@ -166,7 +166,42 @@ After round 2, four pins of ``net9933`` read over 320 ps of slew at SS (``_20169
 ``_20167_/B2``, ``_20159_/B2``, ``_20152_/B2`` down to 320.6 ps) and three at FF: 29 loads driven by
 ``load_slew9948`` (BUFx16f, made by round 1's repair), which read 297.1 ps after round 1 and was
 routed again in round 2 as a neighbour of a repaired cell. The top now takes a third round
-(``9a8fbcc``).
+(``9a8fbcc``). Round 3 of the same trial (6 threads, with the ECO of ``9a8fbcc``) ended at +21.7 ps
+of setup and +8.5 ps of hold at FF, but with more than 19 pins over 320 ps at SS, up to 347.0 ps
+(``_21079_/B2``) and 357.8 ps at FF: its repair had found only 2 nets over its margin, and 1,864
+neighbours' nets were routed again.
+
+Trial of the top with small neighbours (T4)
+-------------------------------------------
+
+T3's routed top, three ECO rounds again at 6 threads, with only the neighbours' nets of at most 4
+pins dropped (the rest left routed; pins left without access go to the route's retry):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Worst slew at SS (ps)
+   * - routed (as T3)
+     - -1.8
+     - -13.7
+     - -
+   * - 1 (675 nets and 5,620 neighbours; two route tries)
+     - +11.6
+     - -0.3
+     - 276.3 (T3: 297.1)
+   * - 2
+     - +10.8
+     - +8.1
+     - 276.3 (T3: 322.1)
+   * - 3
+     - +10.6
+     - +9.7
+     - none over 320 (T3: 347.0)
+
+The top's ECO now drops only such neighbours (``95481bd``); the pipe keeps every neighbour.
 
 Revision B's flag path
 ----------------------
