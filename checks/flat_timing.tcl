@@ -115,6 +115,10 @@ proc top_reference_sdc {sdc corner report_file} {
   set ::env(FLAT_PIPE_VIEW) [string map [list "{view}" $view] \
     [setting FLAT_PIPE_VIEW $root/build/ccs_pipe/views/ccs_pipe_{view}.lib]]
   set ::env(FLAT_TOP_DB) [setting FLAT_TOP_DB $root/build/ccs_top/6_final.odb]
+  # The reference session reads the top's own extraction, as the flat session below does. make's recipe
+  # left it unset, and r38's check failed in all six runs on that alone.
+  set ::env(FLAT_TOP_SPEF) [string map [list "{corner}" [string tolower $corner]] \
+    [setting FLAT_TOP_SPEF $root/build/ccs_top/6_final.spef]]
   set ::env(FLAT_SDC) $sdc
   if {[catch {exec openroad -exit -no_splash -threads 1 $root/checks/flat_reference.tcl 2>@1} output]} {
     verdict 0 - "the top's reference session failed: [lrange [split [string trim $output] \n] end-4 end]"
