@@ -331,6 +331,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after every route of both trials
      - -
+   * - `r38 <r38_release_make_signoff.rst>`_
+     - both revisions of both levels by ``make -k -j4 signoff`` from a clean clone of 9a8fbcc (r37's fixes), the top's flow/eco.tcl replaced by 95481bd's before its ECO stage
+     - ccs_pipe, ccs_pipe_b and ccs_top SIGNOFF PASS; ccs_top_b stopped by the out-of-memory killer after 22 checks passed; flat timing and power fail (pending)
+     - pipe +13.2, top +17.1 (sign-off)
+     - 0.0
+     - pipe +7.6, top +8.6 (sign-off)
+     - 0
+     - 0 router after its passes and after each ECO round, both levels
+     - pipe 7,273.9, top 4,095.3 (sign-off)
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -76,7 +76,7 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 11.71% (r33: 11.11%) | r12, r13; r34, `checks/slvt.py` |
 | Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.20% (CHECK PASS; r28's top: 2.92%, a miss) | `check-floorplan`; r34, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
-| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF; r36: 22.50% TT |
+| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF; r36: 22.50% TT; r38: 22.39% TT, 25.16% SS |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
 | Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
@@ -84,8 +84,8 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
 | Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | missed: with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r36 and r35, `checks/flat_timing.tcl` of `d41170d` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed twice. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r36, r35, `make -k -j4 signoff` |
+| Flat timing across the hierarchy, routed | 0 / 0 | missed: r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r38, r36 and r35, `checks/flat_timing.tcl` |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed three times. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (its rerun unfinished); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r38, r36, r35, `make -k -j4 signoff` |
 
 ## Status
 
@@ -97,24 +97,18 @@ Revision B's top, the metal-only ECO on the signed-off top, gives SIGNOFF PASS (
 configurations are signed off on r34. r34 was built by `make` targets in one build folder and signed
 off one configuration at a time, with the top's ECO rounds rerun by the recipe's commands (r34 record).
 
-Not released. Two `make signoff` runs from a clean clone have been made, and neither gave SIGNOFF PASS
-everywhere, so no v1.0 tag was made. r36 ([record](runs/r36_release_make_signoff.rst), at `45c3651`,
-`make -k -j4 SIGNOFF_CORES=6 signoff` in an empty build folder from 03:53 UTC, with scratch trials
-beside it) failed at the pipe on `slack` (setup -92.0 ps at SS on the I1 compare into
-`u_intake.slot_select1`) and `electrical` (3 pins at 322.3 ps at FF), at the top on `electrical` (2
-pins at 330.8 ps at SS) and `levels`, at revision B's pipe as the pipe, and at revision B's top on
-the top's `electrical`, `levels` and `slack` (hold -2.0 ps at FF into the new flag's spare flop). The top's `clocks` passed (the 55 ps leaf threshold of `9a1b19e`), and its `slack` (+13.5 /
-+2.8 ps), drc, lvs, ir and the rest passed. Both levels' misses come from the ECO stage: each of the
-pipe's three rounds ended at +10 ps or better on its repair's estimate and at -85 to -107 ps after its
-full route, on a 40-load broadcast of the threshold read whose far loads see 92.5 ps of wire and 279
-ps of slew; the top's two rounds fell back to full routes after DRT-1231 on untouched registers' SE
-pins, and the two slew violations, which the ECO's own report listed after round 1, were not mended
-by round 2's repair. r35
-([record](runs/r35_clean_make_signoff.rst), at `9fb6579`) failed at all four configurations on other
-few-picosecond misses (pipe slew at FF, top clock slew at TT, revision B's top -0.3 ps on a tapped
-net); their fixes (`a1911b6`, `9a1b19e`, `45c3651`) were in r36, and the top's two passed there. Not
-met either: idle power (22.50% at TT on r36 against 15%) and flat timing across the hierarchy (5 of 6
-runs on r36), each a row in signoff/pending.
+Not released. Three `make signoff` runs from a clean clone have been made, and none gave SIGNOFF PASS
+everywhere as one run of one commit, so no v1.0 tag was made. r38 ([record](runs/r38_release_make_signoff.rst),
+a clean clone of `9a8fbcc` from 10:19 UTC, `make -k -j4 SIGNOFF_CORES=6 signoff`) took r37's fixes
+([record](runs/r37_eco_estimate_trials.rst)): the ECO stage had timed the nets that its repair changed
+with no wire at all (EST-0027), so each of r36's rounds ended at +10 ps on its estimate and far below
+after its route; it now times them on calibrated placement estimates, routes only what it drops, and
+leaves neighbours' clock nets routed; both levels route globally with resistance-aware layers. In r38
+the pipe's three ECO rounds went from -61.1 ps to +13.2 ps, and `ccs_pipe` and `ccs_pipe_b` gave
+**SIGNOFF PASS** (27 and 28 checks; setup +13.2 ps at SS, hold +7.6 ps at FF). Before the top's ECO
+stage began, `flow/eco.tcl` in the clone was replaced by that of `95481bd` (at the top, only
+neighbours' nets of at most 4 pins are routed again; r37's trial T4), so r38 is not a run of one
+commit. `ccs_top` gave **SIGNOFF PASS** (28 checks: slack with setup +17.1 ps at SS and hold +8.6 ps at FF, electrical, clocks, drc, lvs, levels and goals among them). Revision B's top (`ccs_top_b`) passed every check that its sign-off reached (frozen, equiv, slack with the new flag path, electrical, clocks, 22 checks) until the machine's out-of-memory killer stopped it at about 13:55 UTC, while the top's sign-off, a flat-timing run by hand and a CI rehearsal ran beside it; a second run of it (`signoff run signoff/ccs_top_b.toml -j 4`, own output folder) was started at 14:08 and had not ended when this README was written.
 
 Closed:
 
@@ -164,7 +158,7 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst));
-- CI: `.ci/run` passed on a clean clone of `96ad48c` with an empty HOME (8 min 43 s); the later commit changes only this line.
+- CI: `.ci/run` passed on a clean clone of `bf1206c` with an empty HOME (14 min 58 s, beside r38's sign-off); the later commits change only documents, which CI's document check reads (run on them before each commit).
 
 How the layouts of record were made:
 
@@ -179,19 +173,14 @@ How the layouts of record were made:
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
 - One clean `make signoff` with SIGNOFF PASS at every configuration, and release 1.0 (tag v1.0)
-  from it: r35 and r36 failed as above. What r36 leaves: the pipe's I1 compare runs through a
-  40-load broadcast of the threshold read's decode bit whose routed wire the ECO's estimate does not
-  see, so each full route brings it back below -80 ps (two more incremental rounds on r36's pipe in a
-  scratch folder ended at -75.4 and -98.4 ps); the next attempt splits such broadcasts by location
-  before the route and is judged on the routed extraction. At the top, two pins over the slew limit
-  (330.8 ps at SS) stood in the ECO's own report after round 1 and round 2's repair, with its 20%
-  margin, did not mend them; `wire6309/A` ends a 117 um net that crosses pipe 0 from the channel
-  east of it to the strip beside the history column, and no buffer can stand over the pipe; it is just under the tree stage's 120 um
-  wire limit (why the repair left it was not traced); a trial of round 2 with the incremental route retried
-  after DRT-1231 instead of a full route (`flow/eco_route.tcl`, committed after r36) routed with one
-  retry and left the same two pins (329.0 ps). Revision B's new flag path from `request_wdata[1]_reg`
-  missed hold by 2.0 ps at FF on r36 (r35's trial: hold met); revision A needs hold margin on it,
-  since revision B may add no buffer.
+  from it: r35 and r36 failed; r38 passed the pipe and revision B's pipe but is not a run of one
+  commit (the top's ECO script was replaced during the run, see its record) and revision B's top's
+  sign-off was stopped by the machine's out-of-memory killer. The next step is `make signoff` from a
+  clean clone of the current commit, early in a session, with nothing else beside it.
+- The flow's route, ECO-route and finish sessions read the SDC before their extraction, so at the top
+  they print setup about 45 ps worse than the next session that reads it on the wires, as sign-off does
+  (r38: -31.5 ps after round 3 on the ECO route's reading, +16.5 ps on round 3's own reading of round
+  2's result). Only the ECO stage reads it on the wires.
 - Placement and routing do not repeat from one clean build to the next on this machine at the
   committed thread counts (r35 against r34: three cells mirrored after detailed placement, another
   route from there; cause not found), so the figures of a rebuild differ from the README's, and the
@@ -213,10 +202,13 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift). The boundary misses are a few
   picoseconds of hold that flat timing sees and the top's sign-off, with the pipe as its Liberty view,
   does not (the difference inside the view was not traced); the levels need that margin at their
-  ports.
-- The flow's route and finish sessions read the SDC before their extraction, so their printed slack
-  counts port budgets from a reference register chosen without wires (r34: -21.0 ps at the top's
-  finish where sign-off reads +17.6 ps); only the ECO stage reads it on the wires.
+  ports. In r38 the check, run by `make`, failed all six runs without timing anything: its reference
+  session was not given the top's extraction (fixed in `bf1206c`). Run again by hand with the fix on
+  r38's netlists and SPEF, four runs finished and failed: function at SS -30.2 ps of setup and -1.0 ps
+  of hold across the pipe boundaries, hold -4.0 ps at TT and -5.5 ps at FF, shift at SS -1.0 ps; the
+  shift runs at TT and FF were stopped to free memory. The top's raised hold margin (10 ps) did not
+  close the boundary hold, and the -30.2 ps of setup, which both levels' own sign-off pass, was not
+  traced.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
