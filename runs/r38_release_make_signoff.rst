@@ -108,7 +108,9 @@ Sign-off and own checks
      - stopped: 22 checks had passed (frozen, equiv, slack, electrical, clocks, power and others) when
        the kernel's out-of-memory killer ended the signoff process (13 GB) at about 13:55 UTC, while the
        top's sign-off, flat timing by hand and CI's rehearsal ran beside it. A second run with its own
-       output folder started at 14:08 UTC and had not ended when this record was written.
+       output folder started at 14:08 UTC; by 14:28 it had passed 25 checks (design, equiv, frozen, slack,
+       electrical, clocks, lvs, ir, routing among them), with drc and mutants still running when this
+       record was written.
    * - own checks
      - fourstate, port skew (pipe 312.6 ps insertion, top 19.8 ps), scan (pipe 10 chains, top 9), SLVT
        10.62% and spares 3.19% pass; power 22.39% at TT and 25.16% at SS fail (pending row); flat timing

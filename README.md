@@ -108,7 +108,7 @@ the pipe's three ECO rounds went from -61.1 ps to +13.2 ps, and `ccs_pipe` and `
 **SIGNOFF PASS** (27 and 28 checks; setup +13.2 ps at SS, hold +7.6 ps at FF). Before the top's ECO
 stage began, `flow/eco.tcl` in the clone was replaced by that of `95481bd` (at the top, only
 neighbours' nets of at most 4 pins are routed again; r37's trial T4), so r38 is not a run of one
-commit. `ccs_top` gave **SIGNOFF PASS** (28 checks: slack with setup +17.1 ps at SS and hold +8.6 ps at FF, electrical, clocks, drc, lvs, levels and goals among them). Revision B's top (`ccs_top_b`) passed every check that its sign-off reached (frozen, equiv, slack with the new flag path, electrical, clocks, 22 checks) until the machine's out-of-memory killer stopped it at about 13:55 UTC, while the top's sign-off, a flat-timing run by hand and a CI rehearsal ran beside it; a second run of it (`signoff run signoff/ccs_top_b.toml -j 4`, own output folder) was started at 14:08 and had not ended when this README was written.
+commit. `ccs_top` gave **SIGNOFF PASS** (28 checks: slack with setup +17.1 ps at SS and hold +8.6 ps at FF, electrical, clocks, drc, lvs, levels and goals among them). Revision B's top (`ccs_top_b`) passed every check that its sign-off reached (frozen, equiv, slack with the new flag path, electrical, clocks, 22 checks) until the machine's out-of-memory killer stopped it at about 13:55 UTC, while the top's sign-off, a flat-timing run by hand and a CI rehearsal ran beside it; a second run of it (`signoff run signoff/ccs_top_b.toml -j 4`, own output folder) was started at 14:08 and by 14:28 had passed 25 checks (lvs, slack, frozen, equiv among them) with drc and mutants still running; it had not ended when this README was written.
 
 Closed:
 
