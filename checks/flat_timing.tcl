@@ -347,6 +347,52 @@ proc measure {} {
     puts "flat_timing: shift mode holds the SE pins of [llength $flop_se] scan flops at 1 in place of the scan_en port; $gate_se clock gates' SE pins left free"
   }
 
+  # In function mode the top's SDC holds the scan inputs at a constant, in place of a false path, so that
+  # their paths (r38: -30.2 ps at SS from scan_in[0] across the die into u_pipe0) are not timed. That stands
+  # only if a scan input reaches nothing but SI pins of scan flops whose SE is held at 0, so that each flop's
+  # multiplexer selects D. Trace every scan input's fanout through the flat netlist and check each endpoint.
+  if {$mode eq "func"} {
+    set scan_inputs {}
+    foreach port [get_ports -quiet scan_in*] {
+      if {[regexp {^scan_in\[\d+\]$} [get_full_name $port]]} {
+        lappend scan_inputs $port
+      }
+    }
+    if {[llength $scan_inputs]} {
+      set from_pins {}
+      foreach port $scan_inputs {
+        lappend from_pins [sta::get_port_pin $port]
+      }
+      set ends [get_fanout -from $from_pins -endpoints_only -flat -trace_arcs all]
+      set held 0
+      set bad {}
+      foreach pin $ends {
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+          lappend bad "$name (a port)"
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set ref [get_property $cell ref_name]
+        if {![string match SDFH* $ref] || [get_property $pin lib_pin_name] ne "SI"} {
+          lappend bad "$name ($ref)"
+          continue
+        }
+        set se [get_pins -quiet [get_full_name $cell]/SE]
+        set value [expr {$se eq "" ? "none" : [sta::pin_sim_logic_value $se]}]
+        if {$value ne "0"} {
+          lappend bad "$name (SE at $value)"
+          continue
+        }
+        incr held
+      }
+      if {[llength $bad] || !$held} {
+        verdict 0 - "function mode: the scan inputs reach [llength $bad] pins that are not SI pins of scan flops with SE at 0 ($held are), first: [lrange $bad 0 4]"
+      }
+      puts "flat_timing: function mode: the [llength $scan_inputs] scan inputs reach $held SI pins of scan flops with SE at 0, and nothing else"
+    }
+  }
+
   # Carry the pipe's macro derate, which is in the pipe's SDC and not the top's. The ring and vote macros have a
   # typical view only, so their delays carry 10% at every corner.
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
@@ -492,5 +538,6 @@ proc measure {} {
 }
 
 if {[catch measure message]} {
+  puts stderr $::errorInfo
   verdict 0 - "stopped: $message"
 }

@@ -22,6 +22,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# The pipe's timing views carry one clock-to-output table an arc, the longest path at the view's corner:
+# write_timing_model merges the shortest into it. On r38's pipe at FF, cand_tag[15] read 247.2 ps on the
+# longest path and 236.3 on the shortest (both underated), so with the early derate above the top read
+# that output's hold 10 to 18 ps later than flat timing of both netlists did (-5.5 ps flat, +12.5 ps at the
+# top). 0.90 on the views' arcs takes the view's 249 ps back to the flat 224.5. Held only where a view is
+# read: flat timing reads the pipes' netlists, which carry their own derate.
+if {[llength [get_lib_cells -quiet */ccs_pipe]]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */ccs_pipe]
+}
+
 # Scan enable held low so that the scan flops capture D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
@@ -78,3 +88,10 @@ set_input_delay {*}$axi_outside -max 400 [get_ports {scan_in[48]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[48]}]
 set_output_delay {*}$axi_outside -max 400 [get_ports {scan_out[48]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[48]}]
+
+# The scan inputs carry no data in this mode: with scan_en at 0 every scan flop's multiplexer selects D, and
+# checks/flat_timing.tcl shows in this mode that each scan input reaches only SI pins of scan flops whose SE
+# is at 0. Their paths are timed in shift mode; here they are held at a constant in place of a false path,
+# which would leave the chains' first SI pins unconstrained. The ports lie at the north east and pipe 0 at the
+# west, so in r38 scan_in[0] reached u_pipe0 at 1,350 ps against 1,320 (flat timing at SS).
+set_case_analysis 0 [get_ports {scan_in[*]}]

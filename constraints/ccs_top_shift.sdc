@@ -20,6 +20,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# The pipe's timing views carry one clock-to-output table an arc, the longest path at the view's corner:
+# write_timing_model merges the shortest into it. On r38's pipe at FF, cand_tag[15] read 247.2 ps on the
+# longest path and 236.3 on the shortest (both underated), so with the early derate above the top read
+# that output's hold 10 to 18 ps later than flat timing of both netlists did (-5.5 ps flat, +12.5 ps at the
+# top). 0.90 on the views' arcs takes the view's 249 ps back to the flat 224.5. Held only where a view is
+# read: flat timing reads the pipes' netlists, which carry their own derate.
+if {[llength [get_lib_cells -quiet */ccs_pipe]]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */ccs_pipe]
+}
+
 # Scan enable held high so that every flop shifts from SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -330,5 +330,21 @@ outputs up to about 12 ps early. Flat timing across the hierarchy
 (``checks/flat_timing.tcl``) reads both netlists and does not share this
 error.
 
+Each output arc holds one clock-to-output table, that of the longest path
+(``write_timing_model`` merges the shortest into it). On r38's pipe at FF,
+``cand_tag[15]`` read 247.2 ps on the longest path and 236.3 ps on the
+shortest, underated, and the model gave 249 ps where flat timing read 224.5 ps
+with the early derate of 0.95: the top's sign-off read that output's hold into
+``u_merge`` at +12.5 ps and flat timing at -5.5 ps. The top's SDC derates the
+pipe models' arcs by 0.90 on the early side (only where a model is read; flat
+timing reads the netlists).
+
 Input checks in the models are scalar, so they do not follow the slew at the
 pipe's input pins, and the models carry no OCV derate, as described above.
+In r38 the top fed ``u_pipe0/scan_in[0]`` at 219.3 ps of slew at SS, the
+first buffer inside took 101.1 ps where the model, written at a slew of 0,
+allowed about 30, and flat timing read -30.2 ps where the top's session read
++86.7 ps. A trial (T39) that took setup at a slew limit of 60 ps (SS) and
+stated it as ``max_transition`` on each input made the top's ECO buffer 217
+nets and lost 78 ps of setup on ``floor_count`` into ``u_pipe3``, so it was not
+adopted; flat timing remains the guard for the pipes' inputs.

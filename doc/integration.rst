@@ -54,8 +54,13 @@ read without its driving cells, so the clock pin is modelled with an ideal
 edge. At the top the pipes' clock pins saw 84 to 89 ps of slew at SS on the clock
 tree of trial top_1917 (placement estimates), so timing from the models reads hold at the pipe's inputs and the
 pipe's output arrivals up to about 12 ps optimistic. The models carry no OCV
-derate. The project's flat timing check reads both netlists and does not
-share these errors.
+derate. ``write_timing_model`` also keeps one clock-to-output table an arc, that
+of the longest path, so a fast model gives hold at the level above too late: on
+r38's pipe at FF the model gave ``cand_tag[15]`` 249 ps where flat timing read
+224.5 ps with the early derate. The top's SDC therefore derates the pipe
+models' arcs by 0.90 on the early side, in place of 0.95 (trial T39b). The
+project's flat timing check reads both netlists and does not share these
+errors.
 
 
 Clocks
@@ -237,7 +242,11 @@ The block has full scan, and no chain mixes clocks. Each pipe has 10 chains of
 at most 920 flops on ``clk``, and the top has 8 chains on ``clk`` and 1 on
 ``axi_clk``. ``scan_en`` = 1 selects shift, at 10 ns on both clocks, and holds
 every clock gate open. With ``scan_en`` = 0 the block is in functional mode.
-Only these two modes are constrained. Revision B rewires one spare flop of the
+Only these two modes are constrained. In the functional SDC the scan inputs
+are held at a constant: with ``scan_en`` = 0 each scan flop selects D, so a
+scan input carries no data and may toggle without effect, and its timing is
+that of the shift mode (the project's flat timing check shows that each scan
+input reaches only SI pins of scan flops). Revision B rewires one spare flop of the
 top, which stays in its chain, so the chains are the same in both revisions.
 
 
