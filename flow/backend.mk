@@ -190,10 +190,16 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/7_cts.odb $(STAMPS)/route_%.sha
 # sessions of their own. The route reroutes the touched nets and their neighbours, and if that stops on a pin
 # without access (DRT-1231) it routes every net again on the kept global routes.
 
-eco_round = rm -f $(@D)/$(1)_route_*.log; \
-	$(backend) SETUP_MARGIN=$(ECO_SETUP_MARGIN_$*) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
-	  REPAIRED_DB=$(@D)/$(1)_repaired.odb openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl \
-	  > $(@D)/$(1).log 2>&1 || { tail -20 $(@D)/$(1).log; exit 1; }; \
+# A repair session stopped by a signal (r40: a segmentation fault in buffer removal) runs once more without
+# buffer removal; its first log is kept as NAME_signal.log.
+eco_round = rm -f $(@D)/$(1)_route_*.log $(@D)/$(1)_signal.log; \
+	repair() { $(backend) SETUP_MARGIN=$(ECO_SETUP_MARGIN_$*) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$< OUT_DB=$@ \
+	  REPAIRED_DB=$(@D)/$(1)_repaired.odb ECO_SKIP_BUFFER_REMOVAL=$$1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl \
+	  > $(@D)/$(1).log 2>&1; }; \
+	repair 0 || { status=$$?; tail -20 $(@D)/$(1).log; [ $$status -gt 128 ] || exit 1; \
+	  mv $(@D)/$(1).log $(@D)/$(1)_signal.log; \
+	  echo "eco: repair stopped by signal $$((status - 128)), run again without buffer removal"; \
+	  repair 1 || { tail -20 $(@D)/$(1).log; exit 1; }; }; \
 	grep "^eco:" $(@D)/$(1).log; \
 	route() { $(backend) THREADS=$(ROUTE_THREADS) DRT_END_ITER=$(DRT_END_ITER) IN_DB=$(@D)/$(1)_repaired.odb OUT_DB=$@ \
 	  ECO_ROUTE=$$1 ACCESS_LOGS="$$2" openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl > $$3 2>&1; }; \

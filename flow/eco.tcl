@@ -198,8 +198,15 @@ if {![info exists ::env(SETUP_MARGIN)] || $::env(SETUP_MARGIN) eq ""} {
 # Repair setup, with sizing and threshold swaps alone where a net's global route gives no tree. In the second
 # round of r29 the pipe's repair stopped so (RSZ-0074, net _27890_ on the I1 compare), and with buffering, pin
 # swaps, buffer removal and sizing down left out it repaired the same endpoints.
+# ECO_SKIP_BUFFER_REMOVAL=1 leaves buffer removal out: in the third round of r40's pipe it stopped the session
+# with a segmentation fault (rsz::Resizer::stitchTrees under UnbufferMove), and make's recipe then runs the
+# round again with it set.
 proc repair_setup {} {
-  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)} message]} {
+  set skip [expr {[info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] && $::env(ECO_SKIP_BUFFER_REMOVAL) eq "1" ? "-skip_buffer_removal" : ""}]
+  if {$skip ne ""} {
+    puts "eco: setup repair without buffer removal"
+  }
+  if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) {*}$skip} message]} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
