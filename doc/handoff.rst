@@ -282,6 +282,18 @@ hold checks 38 to 42 ps larger, than the model written without it.
 Results
 -------
 
+Release 1.0's views are those of r38's layouts (all four configurations signed off, the last in a
+run of its own; r38 and r40 records). r38's ``make signoff`` did not reach ``make handoff`` (revision
+B's top's sign-off was stopped by the out-of-memory killer), so ``make handoff`` was run on r38's build
+folder after r40, from 17:05 UTC, with every layout stage's output marked up to date (``make -o``) so
+that nothing was rebuilt. It wrote all 44 files (exit 0); every header check passed and each pipe view
+equalled the one in the build folder. The pipe's views in that folder had been written again from the
+same databases by the same script at 17:03 (a first attempt without the ``-o`` marks, stopped when it
+began to redo revision B's pipe ECO, whose output files were left as they were), so the equality with
+the views that r38's top was built with rests on the script repeating, as it did in r35. Revision A's
+pipe SPEF has 48,136 nets and the top's 28,514; revision B's 48,138 and 28,527. The views sessions read
+the SDC before their extraction, so the top's printed slack is not sign-off's (below).
+
 ``make signoff`` of r35 (a clean clone of ``9fb6579``, an empty build folder) ran ``make handoff``
 as its last step, from 02:40 to 02:53 UTC, and wrote all 44 files from r35's layouts of both
 revisions. Every header check passed, and each pipe view equalled the one that its revision's top was

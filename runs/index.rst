@@ -340,6 +340,24 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after its passes and after each ECO round, both levels
      - pipe 7,273.9, top 4,095.3 (sign-off)
+   * - `r39 <r39_boundary_view_trials.rst>`_
+     - probes and trials on r38's layouts in scratch folders: the pipe views' clock-to-output and input checks against flat timing; one more ECO round on r38's top with views limited to a slew at each input (T39) and with the SDC fixes of eb580a9 alone (T39b)
+     - causes of r38's flat misses found (a view keeps the longest clock-to-output path; scan inputs timed across the die in function mode); T39 not adopted (-41.5 ps flat on a floor_count broadcast); T39b: flat timing 6 of 6 pass, the top's timing checks of signoff pass
+     - top +16.9 (sign-off slack on T39b), flat +16.6 at SS
+     - 0.0
+     - top +9.5 (sign-off on T39b), flat +2.7
+     - 0
+     - 0 router after each trial round
+     - -
+   * - `r40 <r40_release_make_signoff.rst>`_
+     - both revisions of both levels by ``make -k -j4 signoff`` from a clean clone of 48a54e4, empty build folder, nothing beside it; then ccs_top_b of r38 signed off on r38's build folder
+     - stopped in the pipe's third ECO round (segmentation fault in repair_timing's buffer removal, 255aebb); the layout parted from r38's at the tree's optimize_mirroring; r38's ccs_top_b SIGNOFF PASS (29 checks)
+     - pipe -24.5 (flow, round 2); r38's ccs_top_b +17.0 (sign-off)
+     - -69.9 (pipe, flow)
+     - pipe +9.3 (flow); r38's ccs_top_b +0.7 (sign-off)
+     - 0
+     - 0 router after rounds 1 and 2
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

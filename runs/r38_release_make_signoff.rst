@@ -123,3 +123,13 @@ passes these paths; the cause of the 30 ps was not traced.
 
 No tag was made: r38 is not one commit's run, and revision B's top was not signed off in it.
 
+
+Later
+-----
+
+After r40 stopped, revision B's top of r38 was signed off in a run of its own on r38's build folder
+(``signoff run signoff/ccs_top_b.toml --record -j 8``, 16:18:59 to 16:51:12 UTC on the day of r40):
+**SIGNOFF PASS**, 29 checks (drc, lvs, mutants, frozen, equiv among them), setup +17.0 ps at SS, hold
++0.7 ps at FF; not applicable: lock (a clone), antenna, rebuilt, faults, record. So each of r38's four
+configurations has passed its sign-off, ccs_top_b in a second run. The causes of the flat timing misses
+above were traced in r39.

@@ -32,16 +32,17 @@ and in the run record.
 
 ## Targets and results
 
-The RTL of every figure below is that of `b4ea994`; the flow is that of the commit that carries this
-README unless the run record says otherwise. Placed figures use ideal clocks and estimated
+The RTL of every figure below is that of `b4ea994`. Release 1.0 is r38's layouts (see Status): the
+rows of routed timing, sign-off and own checks give r38's figures first; the flow of `eb580a9` and
+later (the top's SDCs, the ECO's retry) has not yet built a layout by `make`. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
-figures are those of r34 ([runs/r34_rebuild_top_eco_repairs.rst](runs/r34_rebuild_top_eco_repairs.rst)),
-unless the row names another run: the pipe built by `make views-pipe skew-pipe` from an empty build
+figures without a run named first are those of r34 ([runs/r34_rebuild_top_eco_repairs.rst](runs/r34_rebuild_top_eco_repairs.rst)): the pipe built by `make views-pipe skew-pipe` from an empty build
 folder, with its third ECO round and finish at `83d9f28`; the top built by `make final-top skew-top`
 around that pipe, with its ECO rounds, finish and skew report run again from its routed database at
 `3ca3aec` by the recipe's commands (the record says why not by `make`); revision B of both levels on
 them, the top's at `99837fc`. Each level was timed on its extracted wires by its `signoff run`
-(recorded in [runs/signoff.csv](runs/signoff.csv)) and by the project's checks. Rows that name r33 or
+and by the project's checks; [runs/signoff.csv](runs/signoff.csv) holds the figures that r38's four
+sign-off runs recorded (`--record`, the last of them revision B's top after r40). Rows that name r33 or
 earlier were not measured again on r34; r33's databases went with the machine that held them.
 
 | Target | Required | Measured | Run |
@@ -57,8 +58,8 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Placed setup WNS at SS, top | -47 ps or better | -24.3 ps (one endpoint, AXI read crossing) | r13 |
 | Setup WNS at SS after the clock tree and repair, pipe | 0 | +3.9 ps, hold +6.4 ps at FF | r12 |
 | Setup WNS at SS after the clock tree and repair, top | 0 | -56.2 ps, hold -5.8 ps at FF, around the routed pipe's views (r16: -28.3 ps against the pipe's clock-tree views) | r28 |
-| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met: setup +8.6 ps, hold +9.5 ps (signoff slack passes, 36 of 36 items); before the ECO -87.3 ps and -0.9 ps, three ECO rounds; r33: +6.7 ps and +9.5 ps after two; r19: -138.0 ps and -75.7 ps | r34 |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | met: setup +17.6 ps, hold +4.4 ps (signoff slack passes, 36 of 36 items); r34's first ECO, with the SDC read before the extracted wires: setup -48.1 ps on time_base[10]; r33: met; r17: -67.8 ps and -140.3 ps | r34 |
+| Setup and hold after routing, pipe (SS / FF) | 0 / 0 | met in r38: setup +13.2 ps, hold +7.6 ps (signoff slack), three ECO rounds from -61.1 ps; r34: setup +8.6 ps, hold +9.5 ps (signoff slack passes, 36 of 36 items); before the ECO -87.3 ps and -0.9 ps, three ECO rounds; r33: +6.7 ps and +9.5 ps after two; r19: -138.0 ps and -75.7 ps | r34 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | met in r38: setup +17.1 ps, hold +8.6 ps (signoff slack); r34: setup +17.6 ps, hold +4.4 ps (signoff slack passes, 36 of 36 items); r34's first ECO, with the SDC read before the extracted wires: setup -48.1 ps on time_base[10]; r33: met; r17: -67.8 ps and -140.3 ps | r34 |
 | Detailed-route violations | 0 | pipe 0 after its route (15 min 52 s at 8 threads) and after each of the ECO stage's three full routes (r19: 14 passes, 72 min); top 0 after its passes and after each ECO round (r16: 2 after 21 passes); revision B 0 at both levels | r34 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock skew at SS, clock tree | - | 64.6 ps (315.1 to 379.7 ps insertion) | r12 |
@@ -68,47 +69,53 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Pipe clock slew at TT, routed | 60 ps | met (signoff clocks, 10 of 10 items); r23: 96.3 ps on 27 of 9,193 pins; r19: 489.6 ps on 2,608 pins | r34, signoff clocks |
 | Pipe port registers from the mean clock arrival at SS, routed | 47.2 ps | 26.6 ps (signoff clocks); r19: 57.4 ps | r23 with its ECO |
 | Top clock skew at SS, routed | - | 147.1 ps (455.7 to 602.8 ps), 106.6 ps at FF; top clock slew, port registers and slew limits met in signoff (clocks 16 of 16, electrical 13 of 13); r33: 181.3 ps, 9 band leaves at 68.6 ps at TT; r28: 109.7 ps | r34, `flow/skew.tcl`, signoff |
-| Pipes' registers against the top's clk registers, routed | within 30 ps | worst 10.5 ps (CHECK PASS); r33: 10.8 ps; r16: 44.1 to 62.0 ps ahead | r34, `checks/port_skew.tcl` |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | r38: 19.8 ps (CHECK PASS); r34: worst 10.5 ps (CHECK PASS); r33: 10.8 ps; r16: 44.1 to 62.0 ps ahead | r34, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF (PASS) | r28, `checks/port_skew.tcl` |
 | Top registers' clock arrival from the tree's estimate to global route | - | snapshot +30.2 ps, merge unit +16.7 ps, register file +20.5 ps; r23: +122.0, +21.7 and +22.4 ps | `flow/cts.tcl` of `0f96092` on r23's placed top (r28 record) |
 | Partition starting utilization | 54% | 53.9% | `make check-floorplan` on r12 |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | `make check-floorplan` on r13 |
-| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 11.71% (r33: 11.11%) | r12, r13; r34, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.20% (CHECK PASS; r28's top: 2.92%, a miss) | `check-floorplan`; r34, `checks/spares.py` |
+| SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 10.62% in r38 (r34: 11.71%, r33: 11.11%) | r12, r13; r38, r34, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.19% in r38 (CHECK PASS; r34: 3.20%; r28's top: 2.92%, a miss) | `check-floorplan`; r38, r34, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF; r36: 22.50% TT; r38: 22.39% TT, 25.16% SS |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
+| Sign-off, pipe | SIGNOFF PASS | r38: SIGNOFF PASS, 27 checks (lock not applicable in a clone); r34: SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
+| Sign-off, top | SIGNOFF PASS | r38: SIGNOFF PASS, 28 checks (drc, lvs, mutants, levels, goals among them); r34: SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
-| Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
-| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
-| Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | missed: r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r38, r36 and r35, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed three times. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (its rerun unfinished); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r38, r36, r35, `make -k -j4 signoff` |
+| Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r38: SIGNOFF PASS, 28 checks; r34: SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
+| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r38: SIGNOFF PASS, 29 checks (drc, lvs, mutants, frozen, equiv among them; setup +17.0 ps, hold +0.7 ps), in a second run on r38's build folder after the first was stopped by the out-of-memory killer (r40 record); 13 spare gates and one spare flop, 29 nets; r34: SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r38 and r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
+| Flat timing across the hierarchy, routed | 0 / 0 | missed on the layouts of record; both classes traced in r39 and fixed in the top's SDCs (`eb580a9`), shown only on a trial top (r39 T39b, one ECO round on r38's top): 6 of 6 runs pass, worst hold +2.7 ps at SS, setup +16.6 ps at SS. r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r39, r38, r36 and r35, `checks/flat_timing.tcl` |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed four times. r40 (clean clone of `48a54e4`, nothing beside it): stopped in the pipe's third ECO round by a segmentation fault in repair_timing's buffer removal (the recipe retries without it since `255aebb`); its layout had parted from r38's at the tree stage's mirroring. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (SIGNOFF PASS, 29 checks, in a run of its own after r40); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r40, r38, r36, r35, `make -k -j4 signoff` |
 
 ## Status
 
-Signed off: `ccs_pipe`, `ccs_top`, and revision B's `ccs_pipe_b` and `ccs_top_b` (r34). On a replaced machine, the
-pipe was built by `make` from an empty build folder and gives SIGNOFF PASS (28 checks); the top, built
-around it, gives SIGNOFF PASS (29 checks) after its ECO stage was made to read the SDC on the extracted
-wires; revision B's pipe, the metal-only ECO on the signed-off pipe, gives SIGNOFF PASS (29 checks).
-Revision B's top, the metal-only ECO on the signed-off top, gives SIGNOFF PASS (30 checks), so all four
-configurations are signed off on r34. r34 was built by `make` targets in one build folder and signed
-off one configuration at a time, with the top's ECO rounds rerun by the recipe's commands (r34 record).
+Release 1.0 is tagged `v1.0` on `95481bd`, the flow that built r38's layouts, and it ships those
+layouts. It is **not signed off as one run of one commit**: r38 ([record](runs/r38_release_make_signoff.rst))
+was `make -k -j4 SIGNOFF_CORES=6 signoff` from a clean clone of `9a8fbcc` whose `flow/eco.tcl` was
+replaced by `95481bd`'s before the top's ECO stage (the pipe's code path is the same in both), and its
+revision B top was signed off in a second run after the first was stopped by the out-of-memory
+killer. On those layouts every configuration gives **SIGNOFF PASS**: `ccs_pipe` (27 checks; setup
++13.2 ps at SS, hold +7.6 ps at FF), `ccs_pipe_b` (28), `ccs_top` (28; +17.1 ps, +8.6 ps) and
+`ccs_top_b` (29; +17.0 ps, +0.7 ps). Own checks on r38: four-state, port skew, scan shift, SLVT 10.62%
+and spares 3.19% pass; idle power (22.39% at TT against 15%) and flat timing fail, each on its row in
+[signoff/pending](signoff/pending). `make handoff` wrote all 44 hand-off files of both revisions from
+r38's build folder ([doc/handoff.rst](doc/handoff.rst)).
 
-Not released. Three `make signoff` runs from a clean clone have been made, and none gave SIGNOFF PASS
-everywhere as one run of one commit, so no v1.0 tag was made. r38 ([record](runs/r38_release_make_signoff.rst),
-a clean clone of `9a8fbcc` from 10:19 UTC, `make -k -j4 SIGNOFF_CORES=6 signoff`) took r37's fixes
-([record](runs/r37_eco_estimate_trials.rst)): the ECO stage had timed the nets that its repair changed
-with no wire at all (EST-0027), so each of r36's rounds ended at +10 ps on its estimate and far below
-after its route; it now times them on calibrated placement estimates, routes only what it drops, and
-leaves neighbours' clock nets routed; both levels route globally with resistance-aware layers. In r38
-the pipe's three ECO rounds went from -61.1 ps to +13.2 ps, and `ccs_pipe` and `ccs_pipe_b` gave
-**SIGNOFF PASS** (27 and 28 checks; setup +13.2 ps at SS, hold +7.6 ps at FF). Before the top's ECO
-stage began, `flow/eco.tcl` in the clone was replaced by that of `95481bd` (at the top, only
-neighbours' nets of at most 4 pins are routed again; r37's trial T4), so r38 is not a run of one
-commit. `ccs_top` gave **SIGNOFF PASS** (28 checks: slack with setup +17.1 ps at SS and hold +8.6 ps at FF, electrical, clocks, drc, lvs, levels and goals among them). Revision B's top (`ccs_top_b`) passed every check that its sign-off reached (frozen, equiv, slack with the new flag path, electrical, clocks, 22 checks) until the machine's out-of-memory killer stopped it at about 13:55 UTC, while the top's sign-off, a flat-timing run by hand and a CI rehearsal ran beside it; a second run of it (`signoff run signoff/ccs_top_b.toml -j 4`, own output folder) was started at 14:08 and by 14:28 had passed 25 checks (lvs, slack, frozen, equiv among them) with drc and mutants still running; it had not ended when this README was written.
+The release bar of one `make signoff` from a clean clone with SIGNOFF PASS everywhere has been missed
+four times (r35, r36, r38, r40). r40 ([record](runs/r40_release_make_signoff.rst)), from a clean clone
+of `48a54e4` with nothing beside it, stopped in the pipe's third ECO round on a segmentation fault in
+`repair_timing`'s buffer removal (the recipe now retries such a round without it, `255aebb`), and its
+layout had already parted from r38's at the clock-tree stage's mirroring, from identical placed
+databases. The layouts do not repeat from one clean build to the next, so a rebuild of `v1.0` gives
+other figures than these.
+
+Flat timing's misses on r38 were traced (r39, [record](runs/r39_boundary_view_trials.rst)): the pipe's
+fast view keeps the longest clock-to-output path, so the top read hold out of the pipes about 12 ps too
+late, and the scan inputs were timed in function mode across the die. `eb580a9` derates the views'
+arcs at the top and holds the scan inputs constant in function mode, with a proof in the check; one
+ECO round on r38's top with it passed all six flat runs and the top's sign-off timing checks. That
+fix comes after `v1.0` and has not yet built a layout by `make`.
 
 Closed:
 
@@ -157,7 +164,7 @@ Closed:
   own, full routes on the kept global routes, a sizing-only retry where a global route gives no tree;
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
-  [doc/handoff.rst](doc/handoff.rst));
+  [doc/handoff.rst](doc/handoff.rst)), written for release 1.0 from r38's layouts (44 files);
 - CI: `.ci/run` passed on a clean clone of `bf1206c` with an empty HOME (14 min 58 s, beside r38's sign-off); the later commits change only documents, which CI's document check reads (run on them before each commit).
 
 How the layouts of record were made:
@@ -172,43 +179,39 @@ How the layouts of record were made:
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- One clean `make signoff` with SIGNOFF PASS at every configuration, and release 1.0 (tag v1.0)
-  from it: r35 and r36 failed; r38 passed the pipe and revision B's pipe but is not a run of one
-  commit (the top's ECO script was replaced during the run, see its record) and revision B's top's
-  sign-off was stopped by the machine's out-of-memory killer. The next step is `make signoff` from a
-  clean clone of the current commit, early in a session, with nothing else beside it.
+- One clean `make signoff` with SIGNOFF PASS at every configuration: missed four times (r35, r36,
+  r38, r40); `v1.0` ships r38's layouts, which are not one commit's clean run (see Status). The next
+  step is `make signoff` from a clean clone of the current commit, early in a session, with nothing
+  else beside it; it will be the first layout built with `eb580a9` and `255aebb`.
+- Placement and routing do not repeat from one clean build to the next. r40 against r38: identical
+  placed and scan-stitched databases (same MD5), then the clock-tree stage's `optimize_mirroring`
+  mirrored 19,445 cells where r38 mirrored 19,438 from the same HPWL, and the routes parted from
+  there (r35 against r34 parted at the same kind of step). Run alone on the scan-stitched database,
+  `optimize_mirroring` repeated at 4 threads and at 1 thread, so the difference comes from the state
+  of the clock-tree session; not traced further.
+- The flow repairs hold in function mode only. Since `eb580a9` holds the scan inputs constant there,
+  the flow no longer sees their hold paths into each chain's first flop; r38's layout has those
+  buffers already (flat shift hold at FF +4.6 ps in r39's T39b), but a fresh build may leave a
+  shift-mode hold miss for sign-off and flat timing to find.
 - The flow's route, ECO-route and finish sessions read the SDC before their extraction, so at the top
   they print setup about 45 ps worse than the next session that reads it on the wires, as sign-off does
   (r38: -31.5 ps after round 3 on the ECO route's reading, +16.5 ps on round 3's own reading of round
   2's result). Only the ECO stage reads it on the wires.
-- Placement and routing do not repeat from one clean build to the next on this machine at the
-  committed thread counts (r35 against r34: three cells mirrored after detailed placement, another
-  route from there; cause not found), so the figures of a rebuild differ from the README's, and the
-  ECO stage's margins are what keep it inside the limits.
-- The hand-off views were written by `make handoff` in r35 and r36 from layouts that are not signed
-  off; the figures in [doc/handoff.rst](doc/handoff.rst) are r35's.
-- Idle power: 22.56% at TT on r34 (25.31% at SS) against 15%, a target missed after three attempts:
-  the one-hot threshold read (r09), the registered root-gate enables and cloned gates (r12, r14) and
-  r32's RTL gating of the registers that idle does not need (projected to about 19.6%, still a miss).
-  Its cause is measured (r32): the clock tree ahead of the gates and the top's own cells, which idle
-  at 54% of their full load. r32's RTL was kept on a local branch that went with the machine that held
-  it and was never merged; the r32 record describes it. The flow's part (spare flops off ungated
-  leaves, root gates without delay buffers ahead of them) is not made.
-- Flat timing: the check now counts the top's port budgets from the registers that the top's own
-  session chooses (`d41170d`; in a flat session the SDC's own choice fell on pipe registers). On r36
-  5 of 6 runs fail: function setup at SS -88.9 ps inside the pipes (the pipe's own miss), and hold
-  -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top, a boundary
-  that each level's own sign-off passes. On r35 the same check gave 2 of 6, hold at FF into
-  `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift). The boundary misses are a few
-  picoseconds of hold that flat timing sees and the top's sign-off, with the pipe as its Liberty view,
-  does not (the difference inside the view was not traced); the levels need that margin at their
-  ports. In r38 the check, run by `make`, failed all six runs without timing anything: its reference
-  session was not given the top's extraction (fixed in `bf1206c`). Run again by hand with the fix on
-  r38's netlists and SPEF, four runs finished and failed: function at SS -30.2 ps of setup and -1.0 ps
-  of hold across the pipe boundaries, hold -4.0 ps at TT and -5.5 ps at FF, shift at SS -1.0 ps; the
-  shift runs at TT and FF were stopped to free memory. The top's raised hold margin (10 ps) did not
-  close the boundary hold, and the -30.2 ps of setup, which both levels' own sign-off pass, was not
-  traced.
+- Idle power: 22.39% at TT on r38 (25.16% at SS; r34: 22.56%) against 15%, a target missed after
+  three attempts: the one-hot threshold read (r09), the registered root-gate enables and cloned gates
+  (r12, r14) and r32's RTL gating of the registers that idle does not need (projected to about 19.6%,
+  still a miss). Its cause is measured (r32): the clock tree ahead of the gates and the top's own
+  cells, which idle at 54% of their full load. r32's RTL was kept on a local branch that went with the
+  machine that held it and was never merged; the r32 record describes it. The flow's part (spare flops
+  off ungated leaves, root gates without delay buffers ahead of them) is not made.
+- Flat timing fails on the layouts of record (r38, by hand: function at SS -30.2 ps of setup on
+  `scan_in[0]` into `u_pipe0`, hold -5.5 ps at FF out of `u_pipe1` into `u_merge`; r36 and r35 failed
+  too, see their records). Both classes were traced in r39 and are fixed in the top's SDCs by
+  `eb580a9`, shown only on a trial top (one ECO round on r38's top: 6 of 6 runs pass, worst hold +2.7
+  ps at SS). The pipe views' input checks remain scalar: a top that feeds a pipe's pin at a slow slew
+  is read optimistic by its own sign-off (r39: +86.7 ps at the top against -30.2 ps flat on
+  `scan_in[0]`); a limit on the input slew (trial T39) cost 78 ps on a `floor_count` broadcast and was
+  not adopted, so flat timing is the guard.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
   220 um.
