@@ -755,9 +755,10 @@ set hold_setup [expr {[info exists ::env(HOLD_SETUP_MARGIN)] && $::env(HOLD_SETU
   [list -setup_margin $::env(HOLD_SETUP_MARGIN)] : {-allow_setup_violations}}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$hold_setup -max_buffer_percent 50
 
-# Legalize
+# Legalize. Mirroring is left to the routing stage: here, at the end of a long session, optimize_mirroring
+# mirrored 19,445 cells in r40 and 19,438 in r38 from the same database (same HPWL before), and the layouts
+# parted from there; run on a database loaded afresh it gave the same count every time (r40 record).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -4,6 +4,9 @@ source [file dirname [info script]]/platform.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set out_dir $::env(OUT_DIR)
+
+# Mirror cells for wire length on the database as loaded, where the result repeats (flow/cts.tcl)
+optimize_mirroring
 if {![info exists ::env(SETUP_MARGIN)] || $::env(SETUP_MARGIN) eq ""} {
   set ::env(SETUP_MARGIN) 0
 }
