@@ -165,7 +165,7 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst)), written for release 1.0 from r38's layouts (44 files);
-- CI: `.ci/run` passed on a clean clone of `bf1206c` with an empty HOME (14 min 58 s, beside r38's sign-off); the later commits change only documents, which CI's document check reads (run on them before each commit).
+- CI: `.ci/run` passed on a clean clone of `7802ed8` with an empty HOME (9 min 33 s), with the new bad-input case of flat timing among the project's checks.
 
 How the layouts of record were made:
 
@@ -182,13 +182,15 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - One clean `make signoff` with SIGNOFF PASS at every configuration: missed four times (r35, r36,
   r38, r40); `v1.0` ships r38's layouts, which are not one commit's clean run (see Status). The next
   step is `make signoff` from a clean clone of the current commit, early in a session, with nothing
-  else beside it; it will be the first layout built with `eb580a9` and `255aebb`.
+  else beside it; it will be the first clean build with `eb580a9`, `255aebb` and `7ee27c2`.
 - Placement and routing do not repeat from one clean build to the next. r40 against r38: identical
   placed and scan-stitched databases (same MD5), then the clock-tree stage's `optimize_mirroring`
   mirrored 19,445 cells where r38 mirrored 19,438 from the same HPWL, and the routes parted from
   there (r35 against r34 parted at the same kind of step). Run alone on the scan-stitched database,
   `optimize_mirroring` repeated at 4 threads and at 1 thread, so the difference comes from the state
-  of the clock-tree session; not traced further.
+  of the clock-tree session. Since `7ee27c2` the mirroring runs at the start of the routing stage on the
+  database as loaded (two probe runs on r40's tree mirrored 3,082 cells each); no clean build has been
+  made with it, and later steps may part too.
 - The flow repairs hold in function mode only. Since `eb580a9` holds the scan inputs constant there,
   the flow no longer sees their hold paths into each chain's first flop; r38's layout has those
   buffers already (flat shift hold at FF +4.6 ps in r39's T39b), but a fresh build may leave a
