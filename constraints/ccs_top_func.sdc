@@ -91,7 +91,15 @@ set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[48]}]
 
 # The scan inputs carry no data in this mode: with scan_en at 0 every scan flop's multiplexer selects D, and
 # checks/flat_timing.tcl shows in this mode that each scan input reaches only SI pins of scan flops whose SE
-# is at 0. Their paths are timed in shift mode; here they are held at a constant in place of a false path,
-# which would leave the chains' first SI pins unconstrained. The ports lie at the north east and pipe 0 at the
-# west, so in r38 scan_in[0] reached u_pipe0 at 1,350 ps against 1,320 (flat timing at SS).
-set_case_analysis 0 [get_ports {scan_in[*]}]
+# is at 0. Their paths are timed in shift mode; for sign-off they are held at a constant in place of a false
+# path, which would leave the chains' first SI pins unconstrained. The ports lie at the north east and pipe 0
+# at the west, so in r38 scan_in[0] reached u_pipe0 at 1,350 ps against 1,320 (flat timing at SS).
+# The flow's sessions (flow/platform.tcl sets ::flow_session) take only their setup paths out, for the same
+# reason: held at a constant, the ports got no port buffer (buffer_ports skips them) and their nets no slew
+# repair, and r41's top failed sign-off's electrical check on 9 to 13 SI pins (up to 1.156 ns of slew at SS)
+# and its port_buffers item on 40 scan inputs. Hold, which shift mode needs from the same wires, stays timed.
+if {[info exists ::flow_session]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+} else {
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}

@@ -1,6 +1,10 @@
 # ASAP7 views
 set_thread_count $::env(THREADS)
 
+# Marks a flow session for the SDCs, which take the scan inputs out differently for sign-off
+# (constraints/ccs_top_func.sdc)
+set ::flow_session 1
+
 # Quiet the Liberty readers. The FF RVT SIMPLE view has extra XOR arcs (1111), each corner reads
 # the same fakeram view (1140), and the kit's views time some groups from output pins (1212).
 suppress_message STA 1111
