@@ -358,6 +358,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after rounds 1 and 2
      - -
+   * - `r41 <r41_top_rebuild_eb580a9.rst>`_
+     - the top rebuilt by ``make`` at 255aebb (the SDCs of eb580a9) around r38's pipe, from global placement; a trial, not a clean build
+     - top routed with three ECO rounds; sign-off slack passes, electrical (scan inputs unbuffered, fixed in e212606) and clocks (80.1 ps at TT on a spare flop) fail; flat timing 5 of 6 pass, -12.0 ps on the reset into u_pipe3
+     - top +19.8 (sign-off), flat -12.0 at SS
+     - 0.0
+     - top +2.8 (sign-off), flat +2.8
+     - 0
+     - 0 router after its passes and each ECO round
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -85,7 +85,7 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r38: SIGNOFF PASS, 28 checks; r34: SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
 | Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r38: SIGNOFF PASS, 29 checks (drc, lvs, mutants, frozen, equiv among them; setup +17.0 ps, hold +0.7 ps), in a second run on r38's build folder after the first was stopped by the out-of-memory killer (r40 record); 13 spare gates and one spare flop, 29 nets; r34: SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r38 and r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | missed on the layouts of record; both classes traced in r39 and fixed in the top's SDCs (`eb580a9`), shown only on a trial top (r39 T39b, one ECO round on r38's top): 6 of 6 runs pass, worst hold +2.7 ps at SS, setup +16.6 ps at SS. r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r39, r38, r36 and r35, `checks/flat_timing.tcl` |
+| Flat timing across the hierarchy, routed | 0 / 0 | missed on the layouts of record; both classes traced in r39 and fixed in the top's SDCs (`eb580a9`), shown on a trial top (r39 T39b, one ECO round on r38's top): 6 of 6 runs pass, worst hold +2.7 ps at SS, setup +16.6 ps at SS; r41 (the top rebuilt by `make` with it around r38's pipe): 5 of 6, hold met in all, setup -12.0 ps at SS on the reset into `u_pipe3`. r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r41, r39, r38, r36 and r35, `checks/flat_timing.tcl` |
 | One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed four times. r40 (clean clone of `48a54e4`, nothing beside it): stopped in the pipe's third ECO round by a segmentation fault in repair_timing's buffer removal (the recipe retries without it since `255aebb`); its layout had parted from r38's at the tree stage's mirroring. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (SIGNOFF PASS, 29 checks, in a run of its own after r40); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r40, r38, r36, r35, `make -k -j4 signoff` |
 
 ## Status
@@ -114,8 +114,12 @@ Flat timing's misses on r38 were traced (r39, [record](runs/r39_boundary_view_tr
 fast view keeps the longest clock-to-output path, so the top read hold out of the pipes about 12 ps too
 late, and the scan inputs were timed in function mode across the die. `eb580a9` derates the views'
 arcs at the top and holds the scan inputs constant in function mode, with a proof in the check; one
-ECO round on r38's top with it passed all six flat runs and the top's sign-off timing checks. That
-fix comes after `v1.0` and has not yet built a layout by `make`.
+ECO round on r38's top with it passed all six flat runs and the top's sign-off timing checks. The top
+rebuilt by `make` with it around r38's pipe (r41, [record](runs/r41_top_rebuild_eb580a9.rst)) passed
+hold in all six flat runs and sign-off's slack (+19.8 / +2.8 ps), but failed flat setup at SS by 12.0
+ps on the reset into `u_pipe3`, and sign-off's electrical and clocks: the flow had held the scan
+inputs constant too, so they got no port buffers and no slew repair (`e212606` keeps them variable in
+the flow's sessions; not yet run in a build). These come after `v1.0`.
 
 Closed:
 
@@ -182,7 +186,7 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - One clean `make signoff` with SIGNOFF PASS at every configuration: missed four times (r35, r36,
   r38, r40); `v1.0` ships r38's layouts, which are not one commit's clean run (see Status). The next
   step is `make signoff` from a clean clone of the current commit, early in a session, with nothing
-  else beside it; it will be the first clean build with `eb580a9`, `255aebb` and `7ee27c2`.
+  else beside it; it will be the first clean build with `eb580a9`, `255aebb`, `7ee27c2` and `e212606`.
 - Placement and routing do not repeat from one clean build to the next. r40 against r38: identical
   placed and scan-stitched databases (same MD5), then the clock-tree stage's `optimize_mirroring`
   mirrored 19,445 cells where r38 mirrored 19,438 from the same HPWL, and the routes parted from
@@ -191,10 +195,12 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   of the clock-tree session. Since `7ee27c2` the mirroring runs at the start of the routing stage on the
   database as loaded (two probe runs on r40's tree mirrored 3,082 cells each); no clean build has been
   made with it, and later steps may part too.
-- The flow repairs hold in function mode only. Since `eb580a9` holds the scan inputs constant there,
-  the flow no longer sees their hold paths into each chain's first flop; r38's layout has those
-  buffers already (flat shift hold at FF +4.6 ps in r39's T39b), but a fresh build may leave a
-  shift-mode hold miss for sign-off and flat timing to find.
+- The flow's sessions and sign-off read the functional SDC differently for the scan inputs
+  (`e212606`): the flow takes out their setup paths only, so that their ports are buffered and their
+  hold and slew repaired; sign-off holds them at a constant. r41, built before that, failed sign-off's
+  electrical check on the scan inputs' SI pins (1.156 ns of slew) and port buffers; no build has been
+  made since. r41 also failed sign-off's clock slew on 4 pins (80.1 ps at TT on `spare_grid54_flop/CLK`),
+  not traced.
 - The flow's route, ECO-route and finish sessions read the SDC before their extraction, so at the top
   they print setup about 45 ps worse than the next session that reads it on the wires, as sign-off does
   (r38: -31.5 ps after round 3 on the ECO route's reading, +16.5 ps on round 3's own reading of round
@@ -209,8 +215,9 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - Flat timing fails on the layouts of record (r38, by hand: function at SS -30.2 ps of setup on
   `scan_in[0]` into `u_pipe0`, hold -5.5 ps at FF out of `u_pipe1` into `u_merge`; r36 and r35 failed
   too, see their records). Both classes were traced in r39 and are fixed in the top's SDCs by
-  `eb580a9`, shown only on a trial top (one ECO round on r38's top: 6 of 6 runs pass, worst hold +2.7
-  ps at SS). The pipe views' input checks remain scalar: a top that feeds a pipe's pin at a slow slew
+  `eb580a9`, shown on a trial top (one ECO round on r38's top: 6 of 6 runs pass, worst hold +2.7
+  ps at SS); the top rebuilt by `make` with it (r41) passed 5 of 6, all hold, and missed setup at SS
+  by 12.0 ps on `core_rst_n_reg` into `u_pipe3/reset_n_reg`, the same class as below. The pipe views' input checks remain scalar: a top that feeds a pipe's pin at a slow slew
   is read optimistic by its own sign-off (r39: +86.7 ps at the top against -30.2 ps flat on
   `scan_in[0]`); a limit on the input slew (trial T39) cost 78 ps on a `floor_count` broadcast and was
   not adopted, so flat timing is the guard.
