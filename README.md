@@ -9,20 +9,20 @@ software over AXI4-Lite. The block is built in ASAP7 at 1.06 GHz as two levels: 
 once and placed four times, and `ccs_top`, which holds the top band, the two history memories and the
 four pipes.
 
-![ccs_pipe routed, by unit](doc/images/ccs_pipe_units_r34.png)
+![ccs_pipe routed, by unit](doc/images/ccs_pipe_units_r38.png)
 
-The picture shows the routed pipe of r34 (RTL `b4ea994`, built by `make` from an empty build folder
-and signed off), drawn by `flow/unit_picture.py` from its final database: the vote pipeline in blue,
-intake and the threshold array in green (the 128 dark blocks at the south west are the array's
-entries, each a clock gate among its 20 registers), the rings in cyan, the configuration registers in
-purple, the candidate buffer in brown, the FIFO in pink, buffers and the clock tree in grey, spares in
-red, clock gates in orange and the eight macros in dark grey. Input pins are marked green and output
-pins purple outside the die edge. The same layout's signal routing without the supply grid is in
-[doc/images/ccs_pipe_signal_routes_r34.png](doc/images/ccs_pipe_signal_routes_r34.png). The top of
-r34, routed around that pipe and signed off, is drawn by unit in
-[doc/images/ccs_top_units_r34.png](doc/images/ccs_top_units_r34.png) and without its supply routing in
-[doc/images/ccs_top_signal_routes_r34.png](doc/images/ccs_top_signal_routes_r34.png). Earlier
-layouts' pictures (r23, r28, r30, r33) stay in doc/images for their run records.
+The picture shows the routed pipe of release 1.0 (r38's layout, RTL `b4ea994`, signed off), drawn by
+`flow/unit_picture.py` (`make pictures` on r38's build folder) from its final database: the vote
+pipeline in blue, intake and the threshold array in green (the 128 dark blocks at the south west are
+the array's entries, each a clock gate among its 20 registers), the rings in cyan, the configuration
+registers in purple, the candidate buffer in brown, the FIFO in pink, buffers and the clock tree in
+grey, spares in red, clock gates in orange and the eight macros in dark grey. Input pins are marked
+green and output pins purple outside the die edge. The same layout's signal routing without the
+supply grid is in [doc/images/ccs_pipe_signal_routes_r38.png](doc/images/ccs_pipe_signal_routes_r38.png).
+r38's top, routed around that pipe, is drawn by unit in
+[doc/images/ccs_top_units_r38.png](doc/images/ccs_top_units_r38.png) and without its supply routing in
+[doc/images/ccs_top_signal_routes_r38.png](doc/images/ccs_top_signal_routes_r38.png). Earlier
+layouts' pictures (r23, r28, r30, r33, r34) stay in doc/images for their run records.
 
 ## RTL freeze
 
