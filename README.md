@@ -169,7 +169,7 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst)), written for release 1.0 from r38's layouts (44 files);
-- CI: `.ci/run` passed on a clean clone of `7802ed8` with an empty HOME (9 min 33 s), with the new bad-input case of flat timing among the project's checks.
+- CI: `.ci/run` passed on a clean clone of `0c39964` with an empty HOME (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
 
 How the layouts of record were made:
 
