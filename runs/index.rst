@@ -367,6 +367,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after its passes and each ECO round
      - -
+   * - `r42 <r42_release_make_signoff.rst>`_
+     - both revisions of both levels by ``make -k -j4 signoff`` from a clean clone of dc54750, empty build folder, on a replaced machine; then one more ECO round on its top with a clock-leaf split (trial T42, not adopted)
+     - ccs_pipe and ccs_pipe_b SIGNOFF PASS; ccs_top and ccs_top_b SIGNOFF FAIL on clocks alone (104.53 ps at TT on cfg_addr[39]_reg/CLK, a 125 um leaf mostly on M2); flat timing 5 of 6 (-11.9 ps, reset into u_pipe3); power 22.43%; T42 (a fourth ECO round splitting the leaf): 100.82 ps, not adopted; the rerouted leaf lies on M2 (125.7 um)
+     - pipe +3.0, top +15.4 (sign-off), flat -11.9 at SS
+     - 0.0
+     - pipe +7.4, top +8.9 (sign-off)
+     - 0
+     - 0 router after each route and ECO round, both levels
+     - pipe 7,283.6 (sign-off)
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -34,7 +34,8 @@ and in the run record.
 
 The RTL of every figure below is that of `b4ea994`. Release 1.0 is r38's layouts (see Status): the
 rows of routed timing, sign-off and own checks give r38's figures first; the flow of `eb580a9` and
-later (the top's SDCs, the ECO's retry) has not yet built a layout by `make`. Placed figures use ideal clocks and estimated
+later (the top's SDCs, the ECO's retry) built its first layouts by `make` in r42 (clean clone of
+`dc54750`), whose figures the sign-off rows and the last rows give. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
 figures without a run named first are those of r34 ([runs/r34_rebuild_top_eco_repairs.rst](runs/r34_rebuild_top_eco_repairs.rst)): the pipe built by `make views-pipe skew-pipe` from an empty build
 folder, with its third ECO round and finish at `83d9f28`; the top built by `make final-top skew-top`
@@ -79,14 +80,14 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF; r36: 22.50% TT; r38: 22.39% TT, 25.16% SS |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | r38: SIGNOFF PASS, 27 checks (lock not applicable in a clone); r34: SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
-| Sign-off, top | SIGNOFF PASS | r38: SIGNOFF PASS, 28 checks (drc, lvs, mutants, levels, goals among them); r34: SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
+| Sign-off, pipe | SIGNOFF PASS | r42 (clean `make signoff` of `dc54750`): SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +7.4 ps; r38: SIGNOFF PASS, 27 checks (lock not applicable in a clone); r34: SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
+| Sign-off, top | SIGNOFF PASS | r42: SIGNOFF FAIL on clocks alone (one pin at 104.53 ps at TT against 60 ps), 27 checks pass, setup +15.4 ps, hold +8.9 ps; r38: SIGNOFF PASS, 28 checks (drc, lvs, mutants, levels, goals among them); r34: SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
-| Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r38: SIGNOFF PASS, 28 checks; r34: SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
-| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r38: SIGNOFF PASS, 29 checks (drc, lvs, mutants, frozen, equiv among them; setup +17.0 ps, hold +0.7 ps), in a second run on r38's build folder after the first was stopped by the out-of-memory killer (r40 record); 13 spare gates and one spare flop, 29 nets; r34: SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
+| Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r42: SIGNOFF PASS, 28 checks; r38: SIGNOFF PASS, 28 checks; r34: SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
+| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r42: SIGNOFF FAIL on clocks alone (the same pin as A's), 28 checks pass, setup +15.2 ps, hold +6.7 ps; r38: SIGNOFF PASS, 29 checks (drc, lvs, mutants, frozen, equiv among them; setup +17.0 ps, hold +0.7 ps), in a second run on r38's build folder after the first was stopped by the out-of-memory killer (r40 record); 13 spare gates and one spare flop, 29 nets; r34: SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r38 and r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
 | Flat timing across the hierarchy, routed | 0 / 0 | missed on the layouts of record; both classes traced in r39 and fixed in the top's SDCs (`eb580a9`), shown on a trial top (r39 T39b, one ECO round on r38's top): 6 of 6 runs pass, worst hold +2.7 ps at SS, setup +16.6 ps at SS; r41 (the top rebuilt by `make` with it around r38's pipe): 5 of 6, hold met in all, setup -12.0 ps at SS on the reset into `u_pipe3`. r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r41, r39, r38, r36 and r35, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed four times. r40 (clean clone of `48a54e4`, nothing beside it): stopped in the pipe's third ECO round by a segmentation fault in repair_timing's buffer removal (the recipe retries without it since `255aebb`); its layout had parted from r38's at the tree stage's mirroring. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (SIGNOFF PASS, 29 checks, in a run of its own after r40); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r40, r38, r36, r35, `make -k -j4 signoff` |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed five times. r42 (clean clone of `dc54750`): ccs_pipe SIGNOFF PASS (27 checks, setup +3.0 ps, hold +7.4 ps), ccs_pipe_b SIGNOFF PASS (28), ccs_top and ccs_top_b SIGNOFF FAIL on clocks only (one pin, `cfg_addr[39]_reg/CLK`, 104.53 ps at TT against 60 ps; top slack +15.4 / +8.9 ps, revision B +15.2 / +6.7 ps); own checks: fourstate, scan, port skew (18.7 ps), SLVT 10.82%, spares 3.19% pass, power 22.43% and flat timing (-11.9 ps) fail. r40 (clean clone of `48a54e4`, nothing beside it): stopped in the pipe's third ECO round by a segmentation fault in repair_timing's buffer removal (the recipe retries without it since `255aebb`); its layout had parted from r38's at the tree stage's mirroring. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (SIGNOFF PASS, 29 checks, in a run of its own after r40); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r42, r40, r38, r36, r35, `make -k -j4 signoff` |
 
 ## Status
 
@@ -103,7 +104,16 @@ and spares 3.19% pass; idle power (22.39% at TT against 15%) and flat timing fai
 r38's build folder ([doc/handoff.rst](doc/handoff.rst)).
 
 The release bar of one `make signoff` from a clean clone with SIGNOFF PASS everywhere has been missed
-four times (r35, r36, r38, r40). r40 ([record](runs/r40_release_make_signoff.rst)), from a clean clone
+five times (r35, r36, r38, r40, r42). r42 ([record](runs/r42_release_make_signoff.rst)), from a clean
+clone of `dc54750` on a newly replaced machine, is the first clean build with `eb580a9`, `255aebb`,
+`7ee27c2` and `e212606`: `ccs_pipe` **SIGNOFF PASS** (27 checks; setup +3.0 ps at SS, hold +7.4 ps
+at FF) and `ccs_pipe_b` **SIGNOFF PASS** (28); `ccs_top` and `ccs_top_b` **SIGNOFF FAIL** on one clock
+pin each (`cfg_addr[39]_reg/CLK`, 104.53 ps of slew at TT against 60 ps), with every other check
+passing (27 and 28 of them; top setup +15.4 ps, hold +8.9 ps; revision B +15.2 ps, +6.7 ps). The
+scan inputs are now buffered and the top's electrical check passes. The leaf's driver had been sized
+to the largest buffer by the ECO's clock-slew step while most of its 150 um of wire lay on M2.
+r42's own checks: four-state, scan, port skew (18.7 ps), SLVT 10.82% and spares 3.19% pass; power
+22.43% at TT and flat timing (5 of 6 runs, -11.9 ps at SS on the reset into `u_pipe3`) fail. r40 ([record](runs/r40_release_make_signoff.rst)), from a clean clone
 of `48a54e4` with nothing beside it, stopped in the pipe's third ECO round on a segmentation fault in
 `repair_timing`'s buffer removal (the recipe now retries such a round without it, `255aebb`), and its
 layout had already parted from r38's at the clock-tree stage's mirroring, from identical placed
@@ -119,7 +129,9 @@ rebuilt by `make` with it around r38's pipe (r41, [record](runs/r41_top_rebuild_
 hold in all six flat runs and sign-off's slack (+19.8 / +2.8 ps), but failed flat setup at SS by 12.0
 ps on the reset into `u_pipe3`, and sign-off's electrical and clocks: the flow had held the scan
 inputs constant too, so they got no port buffers and no slew repair (`e212606` keeps them variable in
-the flow's sessions; not yet run in a build). These come after `v1.0`.
+the flow's sessions). These come after `v1.0`; r42 is the first clean build with them (above): its
+top's electrical check passes with the scan inputs buffered, and flat timing misses only the reset
+path into `u_pipe3`.
 
 Closed:
 
@@ -169,7 +181,9 @@ Closed:
   two rounds took the pipe from -56.6 ps to +5.6 ps with hold met and 0 violations;
 - revision B's build chain by `make` (r31) and the hand-off folders of both revisions (`make handoff`,
   [doc/handoff.rst](doc/handoff.rst)), written for release 1.0 from r38's layouts (44 files);
-- CI: `.ci/run` passed on a clean clone of `0c39964` with an empty HOME (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
+- the scan inputs in the flow's sessions (`e212606`): in r42 the top's port buffers and slew repair
+  reach them, and its electrical check passes (13 of 13 items; r41: 1.156 ns on an SI pin);
+- CI: `.ci/run` passed on a clean clone of `dc54750` with an empty HOME on the replaced machine (12 min 1 s), and before on `0c39964` (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
 
 How the layouts of record were made:
 
@@ -183,29 +197,31 @@ How the layouts of record were made:
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- One clean `make signoff` with SIGNOFF PASS at every configuration: missed four times (r35, r36,
-  r38, r40); `v1.0` ships r38's layouts, which are not one commit's clean run (see Status). The next
-  step is `make signoff` from a clean clone of the current commit, early in a session, with nothing
-  else beside it; it will be the first clean build with `eb580a9`, `255aebb`, `7ee27c2` and `e212606`.
+- One clean `make signoff` with SIGNOFF PASS at every configuration: missed five times (r35, r36,
+  r38, r40, r42); `v1.0` ships r38's layouts, which are not one commit's clean run (see Status). r42
+  missed it on one clock pin of the top (`cfg_addr[39]_reg/CLK`, 104.53 ps at TT against 60 ps, in
+  both revisions). The pin's leaf spans 125 um of one row of the band; the ECO's clock-slew step had
+  already sized its driver to the largest buffer, and routed again its wire lay mostly on M2
+  (106 of 150 um), so its resistance sets the slew. A fourth ECO round that split the leaf (trial T42
+  in the r42 record) read 100.82 ps: the new net too was routed on M2 (125.7 um), though the flow
+  routes clocks from M5 up. Next: why the ECO's reroute of a clock net leaves the clock layers.
 - Placement and routing do not repeat from one clean build to the next. r40 against r38: identical
   placed and scan-stitched databases (same MD5), then the clock-tree stage's `optimize_mirroring`
   mirrored 19,445 cells where r38 mirrored 19,438 from the same HPWL, and the routes parted from
-  there (r35 against r34 parted at the same kind of step). Run alone on the scan-stitched database,
-  `optimize_mirroring` repeated at 4 threads and at 1 thread, so the difference comes from the state
-  of the clock-tree session. Since `7ee27c2` the mirroring runs at the start of the routing stage on the
-  database as loaded (two probe runs on r40's tree mirrored 3,082 cells each); no clean build has been
-  made with it, and later steps may part too.
-- The flow's sessions and sign-off read the functional SDC differently for the scan inputs
-  (`e212606`): the flow takes out their setup paths only, so that their ports are buffered and their
-  hold and slew repaired; sign-off holds them at a constant. r41, built before that, failed sign-off's
-  electrical check on the scan inputs' SI pins (1.156 ns of slew) and port buffers; no build has been
-  made since. r41 also failed sign-off's clock slew on 4 pins (80.1 ps at TT on `spare_grid54_flop/CLK`),
-  not traced.
+  there (r35 against r34 parted at the same kind of step). Since `7ee27c2` the mirroring runs at the
+  start of the routing stage on the database as loaded; r42, the first clean build with it, mirrored
+  19,445 cells there. Whether the next clean build repeats r42 is not yet known: the r42 record gives
+  the MD5 sums of its placed, scan-stitched and tree databases for that comparison.
+- The pipe's first ECO round makes its intake's slot-select paths worse before the later rounds mend
+  them (r42: -48.7 ps before round 1, -164.7 after it, +3.0 after round 3; r40: -134.8 after round 1).
+  A resized NOR's net and the 52-load net ahead of it, rerouted as neighbours, came back with several
+  times their wire. The pipe reroutes every neighbour's net where the top keeps those of more than 4
+  pins; keeping them at the pipe too is not tried.
 - The flow's route, ECO-route and finish sessions read the SDC before their extraction, so at the top
   they print setup about 45 ps worse than the next session that reads it on the wires, as sign-off does
   (r38: -31.5 ps after round 3 on the ECO route's reading, +16.5 ps on round 3's own reading of round
   2's result). Only the ECO stage reads it on the wires.
-- Idle power: 22.39% at TT on r38 (25.16% at SS; r34: 22.56%) against 15%, a target missed after
+- Idle power: 22.43% at TT on r42 (25.18% at SS, 22.27% at FF; r38: 22.39%; r34: 22.56%) against 15%, a target missed after
   three attempts: the one-hot threshold read (r09), the registered root-gate enables and cloned gates
   (r12, r14) and r32's RTL gating of the registers that idle does not need (projected to about 19.6%,
   still a miss). Its cause is measured (r32): the clock tree ahead of the gates and the top's own
@@ -215,11 +231,13 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 - Flat timing fails on the layouts of record (r38, by hand: function at SS -30.2 ps of setup on
   `scan_in[0]` into `u_pipe0`, hold -5.5 ps at FF out of `u_pipe1` into `u_merge`; r36 and r35 failed
   too, see their records). Both classes were traced in r39 and are fixed in the top's SDCs by
-  `eb580a9`, shown on a trial top (one ECO round on r38's top: 6 of 6 runs pass, worst hold +2.7
-  ps at SS); the top rebuilt by `make` with it (r41) passed 5 of 6, all hold, and missed setup at SS
-  by 12.0 ps on `core_rst_n_reg` into `u_pipe3/reset_n_reg`, the same class as below. The pipe views' input checks remain scalar: a top that feeds a pipe's pin at a slow slew
-  is read optimistic by its own sign-off (r39: +86.7 ps at the top against -30.2 ps flat on
-  `scan_in[0]`); a limit on the input slew (trial T39) cost 78 ps on a `floor_count` broadcast and was
+  `eb580a9`. r42, the first clean build with it, passes 5 of 6 runs and all hold; function at SS
+  misses setup by 11.9 ps on `core_rst_n_reg` into `u_pipe3/reset_n_reg` (r41: 12.0 ps). Traced in
+  r42: the pipe's hold repair put five buffers behind its `rst_n` pin (its minimum input delay is 0),
+  and the first of them takes 99.8 ps at the slow slew of the top's long reset wire, which the pipe
+  view's input check, made at a fixed slew, does not see. Not yet tried: a buffer at each pipe's
+  `rst_n` pin in the top, or the reset's real earliest arrival as the pipe's minimum input delay. A
+  limit on the input slew in the views (trial T39) cost 78 ps on a `floor_count` broadcast and was
   not adopted, so flat timing is the guard.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
   specification were corrected from synthesis; the die is 514.9 x 222.5 um instead of about 395 x
