@@ -165,12 +165,17 @@ the driver behind a BUFx12f at their centre.
   the driver (394.3 um); its new net spans the same 125 um, with 125.7 um of wire on M2 and 15.8 um on
   M3.
 
+A probe of r42's own databases (odb's wire decoder and the nets' guides) then found where the leaf
+left the clock layers: after the route (``8_route.odb``) its wire is 124.0 um on M6 with guides on M6
+(128.2 um); after ECO round 1 (``8_eco.odb``), in which the clock-slew step had resized its driver so
+that the net was routed again, its guides are on M2 (140.2 um) and its wire is 117.7 um on M2. The
+incremental global route of the ECO gave the touched clock net signal layers.
+
 What the trial shows: the ECO's routes of this clock net lie on M2, though the flow routes clocks
 from M5 up (``set_routing_layers -clock M5-M7`` in the ECO's sessions too), and the slew comes from
-that wire. The step was taken back out of ``flow/eco.tcl``. Next, not tried: find why the rerouted
-clock net leaves the clock layers (its guides after ``global_route -start_incremental`` and
-``-end_incremental``), and split a leaf by location (loads on each side of the driver) rather than by
-distance.
+that wire. The step was taken back out of ``flow/eco.tcl``. Next, not tried: keep a touched clock net on the
+clock layers in the ECO's incremental global route (or keep its old guides and route it only in
+detail), and check every clock net's layers after each round.
 
 Recorded figures
 ----------------

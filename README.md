@@ -204,7 +204,9 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   already sized its driver to the largest buffer, and routed again its wire lay mostly on M2
   (106 of 150 um), so its resistance sets the slew. A fourth ECO round that split the leaf (trial T42
   in the r42 record) read 100.82 ps: the new net too was routed on M2 (125.7 um), though the flow
-  routes clocks from M5 up. Next: why the ECO's reroute of a clock net leaves the clock layers.
+  routes clocks from M5 up. A probe found the step: after the route the leaf lay on M6 (124 um);
+  in ECO round 1, which resized its driver, the incremental global route gave it guides on M2, and
+  it stayed there. Next: keep touched clock nets on the clock layers in the ECO's rerouting.
 - Placement and routing do not repeat from one clean build to the next. r40 against r38: identical
   placed and scan-stitched databases (same MD5), then the clock-tree stage's `optimize_mirroring`
   mirrored 19,445 cells where r38 mirrored 19,438 from the same HPWL, and the routes parted from
