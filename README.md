@@ -183,7 +183,7 @@ Closed:
   [doc/handoff.rst](doc/handoff.rst)), written for release 1.0 from r38's layouts (44 files);
 - the scan inputs in the flow's sessions (`e212606`): in r42 the top's port buffers and slew repair
   reach them, and its electrical check passes (13 of 13 items; r41: 1.156 ns on an SI pin);
-- CI: `.ci/run` passed on a clean clone of `dc54750` with an empty HOME on the replaced machine (12 min 1 s), and before on `0c39964` (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
+- CI: `.ci/run` passed on clean clones of `a10e5d8` (10 min 27 s) and `dc54750` (12 min 1 s) with an empty HOME on the replaced machine, and before on `0c39964` (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
 
 How the layouts of record were made:
 
