@@ -76,8 +76,33 @@ if {$previous_round ne "" && [file exists $out_dir/${previous_round}_route_full.
   puts "eco: global routes rebuilt after the full route of the round before"
 }
 
-# Repair with the routed wires kept; only new and resized cells may move
+# Repair with the routed wires kept; only new and resized cells may move.
+# The clock steps below run in an incremental global route of their own, opened with the signal layers from
+# the clock's lowest layer up (CLOCK_MIN_LAYER), so that the clock nets that they change are routed again on
+# the clock layers. The global router keeps on the clock layers (set_routing_layers -clock) only the clock
+# nets that drive no register, and a leaf goes to the signal layers; a net's layers are fixed when the
+# incremental route opens. In r42's top the leaf of cfg_addr[39]_reg (8 registers over 125 um) lay on M6
+# after the route; round 1 sized its driver up, the round's one incremental global route gave the net 140 um
+# of M2 guides, and sign-off read 104.53 ps of slew at TT against 60 ps. In trial T43 on r42's routed top,
+# raising the signal layers after the route had opened left the net on M2 to M4 (292 um of guides); raised
+# before, the net's guides lay on M6 (128 um of 153 um).
+# ECO_CLOCK_LAYERS=1 turns this on; elsewhere the clock steps and the repair share one incremental route, on
+# the signal layers (flow/backend.mk gives each level's reason).
+set clock_layers [expr {[level_setting ECO_CLOCK_LAYERS] eq "1"}]
+set clock_changed {}
+if {$clock_layers} {
+  set_routing_layers -signal $clock_min_layer-$max_layer -clock $clock_min_layer-$max_layer
+}
 global_route -start_incremental
+set clock_pins_before {}
+if {$clock_layers} {
+  foreach inst [$block getInsts] {
+    set term [$inst findITerm CLK]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      dict set clock_pins_before [$inst getName] [$term getNet]
+    }
+  }
+}
 
 # Give each macro clock pin a leaf buffer of its own, 6 um out from the pin and fed from the net above its
 # leaf.
@@ -181,6 +206,75 @@ if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
   }
 }
 
+# Close the clock steps' incremental global route: the cells that they changed are legalized and kept in
+# place through the repair below, and the wires of the nets on them dropped (with a moved port register's
+# former leaf), so that the global route routes those nets again on the clock layers. The repair then opens
+# an incremental global route of its own on the full layer range.
+if {$clock_layers} {
+  set clock_changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      dict set clock_changed $name $inst
+    }
+  }
+  set clock_nets {}
+  foreach name [lsort -unique $::port_registers_moved] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL"} {
+        dict set clock_nets [$net getName] $net
+      }
+      if {[dict exists $clock_pins_before $name]} {
+        set net [dict get $clock_pins_before $name]
+        dict set clock_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name inst} $clock_changed {
+    $inst setPlacementStatus PLACED
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set clock_nets [$net getName] $net
+      }
+    }
+  }
+  if {[dict size $clock_changed]} {
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    dict for {name inst} $clock_changed {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  dict for {name net} $clock_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set clock_level [[[ord::get_db_tech] findLayer $clock_min_layer] getRoutingLevel]
+  set low 0
+  set all 0
+  dict for {name net} $clock_nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {max([$box dx], [$box dy])}]
+      incr all $length
+      if {[[$guide getLayer] getRoutingLevel] < $clock_level} {
+        incr low $length
+      }
+    }
+  }
+  puts [format "eco: %d cells of the clock steps kept in place, %d nets routed globally from %s up, %.1f of their %.1f um of guides below %s" \
+    [dict size $clock_changed] [dict size $clock_nets] $clock_min_layer [expr {$low / double($dbu)}] \
+    [expr {$all / double($dbu)}] $clock_min_layer]
+  set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
+  global_route -start_incremental
+}
+
 # Slew and capacitance first: the routed pipe of r19 had 32 spare flops' SE pins behind one BUFx24 at 636 ps
 # of slew, a net whose routed length the global route's estimate had not shown. DRV_MARGIN (percent) repairs
 # short of the limits: r33's top ended with a placement buffer's 48 loads at 371.7 ps at SS in sign-off, over
@@ -267,7 +361,9 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+    if {![dict exists $clock_changed $name]} {
+      $inst setPlacementStatus PLACED
+    }
     lappend touched $inst
   }
 }
