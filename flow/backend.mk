@@ -97,6 +97,10 @@ PORT_ECO_PS_ccs_pipe :=
 PORT_ECO_PS_ccs_top := 30
 CLOCK_SLEW_SS_PS_ccs_pipe :=
 CLOCK_SLEW_SS_PS_ccs_top := 55
+# and a pin over that slew lying more than CLOCK_FAR_UM (um) from its leaf's driver gets a buffer of its own
+# beside it (flow/eco.tcl gives r42's reason: that leaf's other 7 registers lie within 29 um of its driver)
+CLOCK_FAR_UM_ccs_pipe :=
+CLOCK_FAR_UM_ccs_top := 40
 DRV_MARGIN_ccs_pipe := 20
 DRV_MARGIN_ccs_top := 20
 # 1: the ECO reads the SDC after the extracted wires, so that its port budgets count from the register that
@@ -124,7 +128,7 @@ backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=const
   THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) SMALL_GATE_SPAN_UM=$(SMALL_GATE_SPAN_UM_$*) \
   GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) SETUP_MARGIN=$(SETUP_MARGIN_$*) GRT_RC_CALIBRATED=$(GRT_RC_CALIBRATED) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
   SCAN_END_UNGATED=$(SCAN_END_UNGATED_$*) PORT_SCAN=$(PORT_SCAN_$*) \
-  PORT_ECO_PS=$(PORT_ECO_PS_$*) CLOCK_SLEW_SS_PS=$(CLOCK_SLEW_SS_PS_$*) DRV_MARGIN=$(DRV_MARGIN_$*) ECO_SDC_ON_WIRES=$(ECO_SDC_ON_WIRES_$*) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_$*) \
+  PORT_ECO_PS=$(PORT_ECO_PS_$*) CLOCK_SLEW_SS_PS=$(CLOCK_SLEW_SS_PS_$*) CLOCK_FAR_UM=$(CLOCK_FAR_UM_$*) DRV_MARGIN=$(DRV_MARGIN_$*) ECO_SDC_ON_WIRES=$(ECO_SDC_ON_WIRES_$*) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_$*) \
   STRIP_CLUSTER_SINKS=$(STRIP_CLUSTER_SINKS) STRIP_CLUSTER_UM=$(STRIP_CLUSTER_UM) STRIP_TAP_UM=$(STRIP_TAP_UM) STRIP_SLEW_PS=$(STRIP_SLEW_PS) \
   PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
@@ -156,7 +160,7 @@ INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED) setting:GRT_REPAIR_DRV=$(GRT_RESISTANCE_AWARE)/$(DRV_MARGIN_ccs_pipe)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED) setting:GRT_REPAIR_DRV=$(GRT_RESISTANCE_AWARE)/$(DRV_MARGIN_ccs_top) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top)
 INPUTS_eco_ccs_pipe := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_pipe)/$(ECO_ROUTE_ccs_pipe) setting:ECO_REPAIR=$(DRV_MARGIN_ccs_pipe)/$(GRT_RESISTANCE_AWARE)
-INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl flow/port_leaves.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)/$(HOLD_SETUP_MARGIN_ccs_top) setting:ECO_REPAIR=$(PORT_ECO_PS_ccs_top)/$(CLOCK_SLEW_SS_PS_ccs_top)/$(DRV_MARGIN_ccs_top)/$(ECO_SDC_ON_WIRES_ccs_top)/$(GRT_RESISTANCE_AWARE) setting:ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_ccs_top)
+INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl flow/port_leaves.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)/$(HOLD_SETUP_MARGIN_ccs_top) setting:ECO_REPAIR=$(PORT_ECO_PS_ccs_top)/$(CLOCK_SLEW_SS_PS_ccs_top)/$(DRV_MARGIN_ccs_top)/$(ECO_SDC_ON_WIRES_ccs_top)/$(GRT_RESISTANCE_AWARE) setting:ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_ccs_top)/$(CLOCK_FAR_UM_ccs_top)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl

@@ -158,12 +158,20 @@ if {[level_setting PORT_ECO_PS] ne ""} {
 # top had 9 pins of its band's tree at 68.6 ps at TT. Where the wire gives most of the slew, SS reads barely
 # more than TT: r35's top passed this step at 70 ps and failed sign-off on a leaf at 64.7 ps at SS and 61.3 ps
 # at TT, so the top's threshold (flow/backend.mk) lies under the TT limit.
+# A leaf whose pins over the limit lie more than CLOCK_FAR_UM (um) from its driver, while other pins of it
+# lie nearer, gives each such pin a buffer of its own, placed beside it and fed from the leaf, instead of a
+# larger driver: the slew then comes from the far branch's wire, which a larger driver does not mend. In
+# r42's top cfg_addr[39]_reg lay 96 um from its leaf's driver, the leaf's 7 other registers within 29 um;
+# with the net kept on M6 and its driver sized up, round 1 of trial T43 read 72.0 ps at SS on that pin and
+# at most 37.6 ps on the 7.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
   set limit [level_setting CLOCK_SLEW_SS_PS]
   set seen {}
   set resized 0
   set largest {}
+  set far_buffers 0
+  set far_um [level_setting CLOCK_FAR_UM]
   foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} {
       continue
@@ -182,13 +190,37 @@ if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
       continue
     }
     set worst 0.0
+    set loads 0
+    set far {}
+    lassign [[$driver getInst] getLocation] driver_x driver_y
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} {
+        incr loads
         set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        lassign [[$load getInst] getLocation] load_x load_y
+        set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+        if {$far_um ne "" && $slew > $limit && $distance > $far_um} {
+          lappend far [list $pin $load $load_x $load_y $distance $slew]
+        }
       }
     }
     if {$worst <= $limit} {
+      continue
+    }
+    # Registers far from their leaf's driver, while others stay near it, get a buffer of their own
+    if {[llength $far] && [llength $far] < $loads} {
+      foreach entry $far {
+        lassign $entry pin load load_x load_y distance slew
+        incr far_buffers
+        insert_buffer -buffer_cell [lindex $clock_sizes 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]] \
+          -buffer_name eco_clock_far_${stage}_$far_buffers -net_name eco_clock_far_net_${stage}_$far_buffers
+        [$load getNet] setSigType CLOCK
+        puts [format "eco: clock pin %s at %.1f ps at SS, %.1f um from its leaf's driver %s, given a buffer of its own" \
+          [get_full_name $pin] $slew $distance [[$driver getInst] getName]]
+      }
       continue
     }
     if {$size == [llength $clock_sizes] - 1} {
@@ -200,7 +232,7 @@ if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
       [[$driver getInst] getName]]
     incr resized
   }
-  puts "eco: $resized clock leaf drivers sized up for slew over $limit ps at SS, [llength $largest] already the largest"
+  puts "eco: $resized clock leaf drivers sized up for slew over $limit ps at SS, [llength $largest] already the largest, $far_buffers far clock pins given buffers"
   foreach entry [lrange $largest 0 9] {
     puts "eco: clock leaf driver at the largest size: $entry ps"
   }
