@@ -193,8 +193,12 @@ if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
     set loads 0
     set far {}
     lassign [[$driver getInst] getLocation] driver_x driver_y
+    # Only the registers' and clock gates' clock pins count, as in sign-off: a buffer that this step put
+    # beside a far pin has the far wire's slew at its input, and counted, each round would chain another
+    # buffer ahead of it (a first version did so in round 2 of trial T43)
     foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
+          && [regexp {^(SDFH|DFF|ICG)} [[[$load getInst] getMaster] getName]]} {
         incr loads
         set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
         set slew [get_property $pin slew_max]
