@@ -376,6 +376,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after each route and ECO round, both levels
      - pipe 7,283.6 (sign-off)
+   * - `r43 <r43_top_clock_leaf_trials.rst>`_
+     - the top's three ECO rounds again on r42's routed top (trial T43, scratch folder, ``make``'s ECO recipe), with the clock steps' nets routed on the clock layers (``a1f9d51``) and far clock pins given buffers of their own (``3ceabed``, ``7003a36``)
+     - clock layers alone: the leaf on M6, its far pin 72.1 ps at SS after round 1 (stopped); with the far-pin buffers: two pins buffered, three rounds with 0 violations; partial sign-off (slack, electrical, clocks, corners, parasitics) passes, worst clock-pin slew 37.6 ps at TT (r42: 104.53)
+     - top +15.2 (sign-off, partial)
+     - 0.0
+     - top +8.7 (sign-off, partial)
+     - 0
+     - 0 router after each ECO round
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -183,7 +183,7 @@ Closed:
   [doc/handoff.rst](doc/handoff.rst)), written for release 1.0 from r38's layouts (44 files);
 - the scan inputs in the flow's sessions (`e212606`): in r42 the top's port buffers and slew repair
   reach them, and its electrical check passes (13 of 13 items; r41: 1.156 ns on an SI pin);
-- CI: `.ci/run` passed on clean clones of `a10e5d8` (10 min 27 s) and `dc54750` (12 min 1 s) with an empty HOME on the replaced machine, and before on `0c39964` (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
+- CI: `.ci/run` passed on a clean clone of `7003a36` (11 min 51 s) with an empty HOME, and on `a10e5d8` (10 min 27 s) and `dc54750` (12 min 1 s) on the replaced machine, and before on `0c39964` (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
 
 How the layouts of record were made:
 
@@ -206,7 +206,12 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   in the r42 record) read 100.82 ps: the new net too was routed on M2 (125.7 um), though the flow
   routes clocks from M5 up. A probe found the step: after the route the leaf lay on M6 (124 um);
   in ECO round 1, which resized its driver, the incremental global route gave it guides on M2, and
-  it stayed there. Next: keep touched clock nets on the clock layers in the ECO's rerouting.
+  it stayed there. Fixed in the top's ECO (`a1f9d51`, `3ceabed`, `7003a36`): the clock steps' nets are
+  routed globally on the clock layers in an incremental route of their own, and a clock pin far from its
+  leaf's driver (`cfg_addr[39]_reg`, 97 um away, the leaf's other 7 registers within 29 um) gets a
+  buffer of its own. On r42's routed top (trial T43, [record](runs/r43_top_clock_leaf_trials.rst))
+  the three rounds then pass sign-off's slack, electrical and clocks (worst clock-pin slew 37.6 ps at
+  TT); a clean `make signoff` with them (r44) was started at `7003a36`.
 - Placement and routing do not repeat from one clean build to the next. r40 against r38: identical
   placed and scan-stitched databases (same MD5), then the clock-tree stage's `optimize_mirroring`
   mirrored 19,445 cells where r38 mirrored 19,438 from the same HPWL, and the routes parted from
