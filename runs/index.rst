@@ -385,6 +385,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after each ECO round
      - -
+   * - `r45 <r45_reset_pin_buffer_trial.rst>`_
+     - a fourth ECO round on trial T43's top with a BUFx4 at each pipe's ``rst_n`` pin (trial T45, scratch folder, not committed); flat timing on T43's top before and after
+     - T43's top: flat timing 5 of 6 (-2.5 ps at SS on the reset into ``u_pipe3``); with the buffers: 6 of 6 pass (worst +6.4 ps), partial sign-off (slack, electrical, clocks, corners, parasitics) passes
+     - top +16.1 (sign-off, partial), flat +6.4 at SS
+     - 0.0
+     - top +8.0 (sign-off, partial), flat +8.0
+     - 0
+     - 0 router after the round
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -242,8 +242,11 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   misses setup by 11.9 ps on `core_rst_n_reg` into `u_pipe3/reset_n_reg` (r41: 12.0 ps). Traced in
   r42: the pipe's hold repair put five buffers behind its `rst_n` pin (its minimum input delay is 0),
   and the first of them takes 99.8 ps at the slow slew of the top's long reset wire, which the pipe
-  view's input check, made at a fixed slew, does not see. Not yet tried: a buffer at each pipe's
-  `rst_n` pin in the top, or the reset's real earliest arrival as the pipe's minimum input delay. A
+  view's input check, made at a fixed slew, does not see. On trial T43's top (r43) the miss is
+  -2.5 ps; a fourth ECO round there that gives each pipe's `rst_n` pin a BUFx4 beside it, the drive
+  that the pipe's SDC assumes (trial T45, [record](runs/r45_reset_pin_buffer_trial.rst)), passes all
+  six flat runs (worst +6.4 ps) and the top's partial sign-off. The step is not yet in the flow: it
+  goes into the top's ECO and a clean build next. A
   limit on the input slew in the views (trial T39) cost 78 ps on a `floor_count` broadcast and was
   not adopted, so flat timing is the guard.
 - The design is 1.8 times the customer's estimate of 104,000 cells. The planned sizes in the
