@@ -394,6 +394,15 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after the round
      - -
+   * - `r44 <r44_release_make_signoff.rst>`_
+     - both revisions of both levels by ``make -k -j4 signoff`` from a clean clone of 7003a36, empty build folder; the same databases as r42 up to the top's ECO, and as T43's after it
+     - ccs_pipe, ccs_pipe_b and ccs_top SIGNOFF PASS, ccs_top_b SIGNOFF PASS (29 checks, +16.3 / +6.2 ps); own checks pass but power (22.43%) and flat timing (5 of 6, -2.5 ps at SS)
+     - pipe +3.0, top +15.2 (sign-off), flat -2.5 at SS
+     - 0.0
+     - pipe +7.4, top +8.7 (sign-off)
+     - 0
+     - 0 router after each route and ECO round, both levels
+     - pipe 7,283.6, top 4,006.1 (sign-off)
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

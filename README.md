@@ -32,10 +32,12 @@ and in the run record.
 
 ## Targets and results
 
-The RTL of every figure below is that of `b4ea994`. Release 1.0 is r38's layouts (see Status): the
-rows of routed timing, sign-off and own checks give r38's figures first; the flow of `eb580a9` and
-later (the top's SDCs, the ECO's retry) built its first layouts by `make` in r42 (clean clone of
-`dc54750`), whose figures the sign-off rows and the last rows give. Placed figures use ideal clocks and estimated
+The RTL of every figure below is that of `b4ea994`. The sign-off rows and the last rows give first
+the figures of r44 ([record](runs/r44_release_make_signoff.rst)): one `make -k -j4 SIGNOFF_CORES=6
+signoff` from a clean clone of `7003a36` with an empty build folder, which built and judged both
+revisions of both levels; commits after `7003a36` change only documents and run records, no input of
+a stage. Release 1.0 (`v1.0`) is r38's layouts (see Status); other rows of routed timing give r38's
+or r34's figures as they say. Placed figures use ideal clocks and estimated
 parasitics, with hold before any hold repair. Clock-tree figures use estimated parasitics. Routed
 figures without a run named first are those of r34 ([runs/r34_rebuild_top_eco_repairs.rst](runs/r34_rebuild_top_eco_repairs.rst)): the pipe built by `make views-pipe skew-pipe` from an empty build
 folder, with its third ECO round and finish at `83d9f28`; the top built by `make final-top skew-top`
@@ -78,18 +80,33 @@ earlier were not measured again on r34; r33's databases went with the machine th
 | SLVT share of cells | at most 35% | placed pipe 8.4%, top 13.8%; routed pair 10.62% in r38 (r34: 11.71%, r33: 11.11%) | r12, r13; r38, r34, `checks/slvt.py` |
 | Spare cells, share of cell area | at least 3% | placed pipe 3.48%, top 3.50%; routed pair 3.19% in r38 (CHECK PASS; r34: 3.20%; r28's top: 2.92%, a miss) | `check-floorplan`; r38, r34, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16 (r23): the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
-| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r35: 22.48% TT, 25.24% SS, 22.30% FF; r36: 22.50% TT; r38: 22.39% TT, 25.16% SS |
+| Idle standard-cell power against full load | at most 15% | missed: whole block, routed netlists with their SPEF, over a 65,536-cycle sweep period: 22.56% at TT (a pipe alone 19.27%, the top's own cells 54.24%), 25.31% at SS, 22.40% at FF; r28: 21.64% at TT | r34, `checks/power_ratio.py`; r44 and r42: 22.43% TT, 25.18% SS, 22.27% FF; r35: 22.48% TT, 25.24% SS, 22.30% FF; r36: 22.50% TT; r38: 22.39% TT, 25.16% SS |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,309 at synthesis (pipe 43,263, top 18,257), K = 8 | r12 |
-| Sign-off, pipe | SIGNOFF PASS | r42 (clean `make signoff` of `dc54750`): SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +7.4 ps; r38: SIGNOFF PASS, 27 checks (lock not applicable in a clone); r34: SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
-| Sign-off, top | SIGNOFF PASS | r42: SIGNOFF FAIL on clocks alone (one pin at 104.53 ps at TT against 60 ps), 27 checks pass, setup +15.4 ps, hold +8.9 ps; r38: SIGNOFF PASS, 28 checks (drc, lvs, mutants, levels, goals among them); r34: SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
+| Sign-off, pipe | SIGNOFF PASS | r44 (clean `make signoff` of `7003a36`): SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +7.4 ps (the same databases as r42's); r42 (clean `make signoff` of `dc54750`): SIGNOFF PASS, 27 checks, setup +3.0 ps, hold +7.4 ps; r38: SIGNOFF PASS, 27 checks (lock not applicable in a clone); r34: SIGNOFF PASS: 28 checks pass (slack, clocks, electrical, drc, lvs, routing, equiv, rtl, gatesim, bench, coverage, mutants, ir, goals among them); not applicable: frozen, antenna, rebuilt, levels, faults, record; no row of signoff/pending names the pipe | r34, `signoff run signoff/ccs_pipe.toml --record -j 6` |
+| Sign-off, top | SIGNOFF PASS | r44: SIGNOFF PASS, 28 checks (slack, clocks, electrical, drc, lvs, routing, ir, equiv, mutants, levels, goals among them), setup +15.2 ps, hold +8.7 ps; worst clock-pin slew 37.6 ps at TT; r42: SIGNOFF FAIL on clocks alone (one pin at 104.53 ps at TT against 60 ps), 27 checks pass, setup +15.4 ps, hold +8.9 ps; r38: SIGNOFF PASS, 28 checks (drc, lvs, mutants, levels, goals among them); r34: SIGNOFF PASS: 29 checks pass (slack, clocks, electrical, drc, lvs, routing, ir, equiv, rtl, gatesim, bench, coverage, mutants, levels, goals among them); not applicable: frozen, antenna, rebuilt, faults, record; r33: SIGNOFF FAIL on electrical, clocks open | r34, `signoff run signoff/ccs_top.toml --record -j 8` |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2 (signoff goals), top 114,565 um2 (514.9 x 222.5 um) | r23 |
-| Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r42: SIGNOFF PASS, 28 checks; r38: SIGNOFF PASS, 28 checks; r34: SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
-| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r42: SIGNOFF FAIL on clocks alone (the same pin as A's), 28 checks pass, setup +15.2 ps, hold +6.7 ps; r38: SIGNOFF PASS, 29 checks (drc, lvs, mutants, frozen, equiv among them; setup +17.0 ps, hold +0.7 ps), in a second run on r38's build folder after the first was stopped by the out-of-memory killer (r40 record); 13 spare gates and one spare flop, 29 nets; r34: SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
+| Revision B of the pipe, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r44: SIGNOFF PASS, 28 checks; r42: SIGNOFF PASS, 28 checks; r38: SIGNOFF PASS, 28 checks; r34: SIGNOFF PASS: 29 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, goals among them); 0 cells added, removed, resized or moved, 6 nets rerouted (one of them for pin access after DRT-1231), setup +8.6 ps, hold +9.5 ps | r34, `signoff run signoff/ccs_pipe_b.toml --record -j 6` |
+| Revision B of the top, metal-only | SIGNOFF PASS; equivalent to revision B's RTL, nothing added, moved or resized | r44: SIGNOFF PASS, 29 checks (frozen, equiv, slack, clocks, electrical, drc, lvs among them), setup +16.3 ps, hold +6.2 ps; r42: SIGNOFF FAIL on clocks alone (the same pin as A's), 28 checks pass, setup +15.2 ps, hold +6.7 ps; r38: SIGNOFF PASS, 29 checks (drc, lvs, mutants, frozen, equiv among them; setup +17.0 ps, hold +0.7 ps), in a second run on r38's build folder after the first was stopped by the out-of-memory killer (r40 record); 13 spare gates and one spare flop, 29 nets; r34: SIGNOFF PASS: 30 checks pass (equiv, rtl, frozen, slack, clocks, electrical, drc, lvs, levels, goals among them); 12 spare gates and one spare flop rewired, 0 cells added, removed, resized or moved, 29 nets rerouted, setup +10.2 ps, hold +4.5 ps; the first run failed only on r31's stale pending rows (removed) | r34, `signoff run signoff/ccs_top_b.toml --record -j 7` |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains pass, top 9 of 9 chains pass (SCAN PASS at both); four-state reset simulation FOURSTATE PASS | r38 and r34, `tests/scan/run.py`, `tests/fourstate/run.py` |
-| Flat timing across the hierarchy, routed | 0 / 0 | missed on the layouts of record; both classes traced in r39 and fixed in the top's SDCs (`eb580a9`), shown on a trial top (r39 T39b, one ECO round on r38's top): 6 of 6 runs pass, worst hold +2.7 ps at SS, setup +16.6 ps at SS; r41 (the top rebuilt by `make` with it around r38's pipe): 5 of 6, hold met in all, setup -12.0 ps at SS on the reset into `u_pipe3`. r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r41, r39, r38, r36 and r35, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | missed five times. r42 (clean clone of `dc54750`): ccs_pipe SIGNOFF PASS (27 checks, setup +3.0 ps, hold +7.4 ps), ccs_pipe_b SIGNOFF PASS (28), ccs_top and ccs_top_b SIGNOFF FAIL on clocks only (one pin, `cfg_addr[39]_reg/CLK`, 104.53 ps at TT against 60 ps; top slack +15.4 / +8.9 ps, revision B +15.2 / +6.7 ps); own checks: fourstate, scan, port skew (18.7 ps), SLVT 10.82%, spares 3.19% pass, power 22.43% and flat timing (-11.9 ps) fail. r40 (clean clone of `48a54e4`, nothing beside it): stopped in the pipe's third ECO round by a segmentation fault in repair_timing's buffer removal (the recipe retries without it since `255aebb`); its layout had parted from r38's at the tree stage's mirroring. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (SIGNOFF PASS, 29 checks, in a run of its own after r40); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r42, r40, r38, r36, r35, `make -k -j4 signoff` |
+| Flat timing across the hierarchy, routed | 0 / 0 | r44: 5 of 6 runs pass, function at SS -2.5 ps on the reset into `u_pipe3`; a BUFx4 at each pipe's `rst_n` pin (trial T45 on the same top, r45) passes all six (worst +6.4 ps), not yet in the flow. Missed on the layouts of record; both classes traced in r39 and fixed in the top's SDCs (`eb580a9`), shown on a trial top (r39 T39b, one ECO round on r38's top): 6 of 6 runs pass, worst hold +2.7 ps at SS, setup +16.6 ps at SS; r41 (the top rebuilt by `make` with it around r38's pipe): 5 of 6, hold met in all, setup -12.0 ps at SS on the reset into `u_pipe3`. r38 (by hand with `bf1206c`): 4 of 4 finished runs fail, function at SS -30.2 ps setup and -1.0 ps hold across the pipe boundaries, hold -4.0 ps at TT, -5.5 ps at FF; with the port budgets counted from the top's own reference registers (`d41170d`), r36: 5 of 6 runs fail, function setup at SS -88.9 ps inside the pipes (the pipe's own I1 miss), hold -2.4 ps at TT and -3.5 ps at FF in both modes on paths out of `u_pipe1` into the top; r35: 2 of 6, hold at FF into `u_pipe0`'s descriptor inputs (-5.0 ps function, -9.6 ps shift); r35 with the SDC's own reference (`0b59d9e`): 2 of 6, -6.4 ps at SS on time_base[11] and -2.6 ps at FF | r44, r45, r41, r39, r38, r36 and r35, `checks/flat_timing.tcl` |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 (clean clone of `7003a36`): ccs_pipe SIGNOFF PASS (27 checks, setup +3.0 ps, hold +7.4 ps), ccs_pipe_b SIGNOFF PASS (28), ccs_top SIGNOFF PASS (28, +15.2 / +8.7 ps), ccs_top_b SIGNOFF PASS (29 checks, +16.3 / +6.2 ps); own checks: fourstate, scan, port skew (16.5 ps), SLVT 11.23%, spares 3.19% and the hand-off (44 files) pass, power 22.43% and flat timing (-2.5 ps) fail on their pending rows. Missed five times before: r42 (clean clone of `dc54750`): ccs_pipe SIGNOFF PASS (27 checks, setup +3.0 ps, hold +7.4 ps), ccs_pipe_b SIGNOFF PASS (28), ccs_top and ccs_top_b SIGNOFF FAIL on clocks only (one pin, `cfg_addr[39]_reg/CLK`, 104.53 ps at TT against 60 ps; top slack +15.4 / +8.9 ps, revision B +15.2 / +6.7 ps); own checks: fourstate, scan, port skew (18.7 ps), SLVT 10.82%, spares 3.19% pass, power 22.43% and flat timing (-11.9 ps) fail. r40 (clean clone of `48a54e4`, nothing beside it): stopped in the pipe's third ECO round by a segmentation fault in repair_timing's buffer removal (the recipe retries without it since `255aebb`); its layout had parted from r38's at the tree stage's mirroring. r38 (clean clone of `9a8fbcc`, the top's ECO script replaced by `95481bd`'s during the run): ccs_pipe SIGNOFF PASS (27 checks, setup +13.2 ps, hold +7.6 ps), ccs_pipe_b SIGNOFF PASS (28 checks), ccs_top SIGNOFF PASS (28 checks, setup +17.1 ps, hold +8.6 ps), ccs_top_b killed by the out-of-memory killer after 22 checks had passed (SIGNOFF PASS, 29 checks, in a run of its own after r40); own checks: fourstate, port skew (top 19.8 ps), scan, SLVT 10.62%, spares 3.19% pass, power 22.39% and flat timing fail. r36 (`45c3651`): ccs_pipe FAIL (slack: setup -92.0 ps at SS on the I1 compare; electrical: 3 pins at 322.3 ps at FF), ccs_top FAIL (electrical: 2 pins at 330.8 ps at SS, listed by the ECO's own report after round 1 and not mended by round 2; levels), ccs_pipe_b FAIL (the pipe's slack and electrical), ccs_top_b FAIL (slack: hold -2.0 ps at FF from `request_wdata[1]_reg` into the flag's spare flop, a path that revision B adds; the top's electrical; levels); the top's clocks (the 55 ps leaf threshold) and slack (+13.5 / +2.8 ps) pass; own checks: fourstate, port skew (top 9.1 ps), scan, SLVT 11.79%, spares 3.19% pass, power 22.50% and flat timing fail on their pending rows. r35 (`9fb6579`): all four FAIL (pipe electrical, top clocks, revision B's top slack -0.3 ps) | r44, r42, r40, r38, r36, r35, `make -k -j4 signoff` |
 
 ## Status
+
+**r44 is signed off by one clean build.** `make -k -j4 SIGNOFF_CORES=6 signoff` from a clean clone
+of `7003a36` with an empty build folder ([record](runs/r44_release_make_signoff.rst), 01:55 UTC on)
+gives **SIGNOFF PASS** at all four configurations: `ccs_pipe` (27 checks; setup +3.0 ps at SS, hold
++7.4 ps at FF), `ccs_pipe_b` (28), `ccs_top` (28; +15.2 ps, +8.7 ps) and `ccs_top_b` (SIGNOFF PASS (29 checks, +16.3 / +6.2 ps)). The
+same run wrote all 44 hand-off files of both revisions (`make handoff`). Its own checks: four-state,
+scan shift (pipe 10 chains, top 9), port skew (top 16.5 ps), SLVT 11.23% and spares 3.19% pass; idle
+power (22.43% at TT against 15%) and flat timing (5 of 6 runs; -2.5 ps at SS on the reset into
+`u_pipe3`) fail, each on its row in [signoff/pending](signoff/pending): the block passes `signoff`,
+and these two of the project's own targets stay open. r42's clock miss was mended in the top's ECO:
+the nets of its clock steps are routed on the clock layers, and a clock pin far from its leaf's driver
+gets a buffer of its own (`a1f9d51`, `3ceabed`, `7003a36`; trial T43,
+[record](runs/r43_top_clock_leaf_trials.rst)). On this machine r44 repeated r42 byte for byte up to
+the top's ECO, and its top's ECO gave T43's databases. Release 1.1 is tagged `v1.1` on the commit that
+records r44; its flow is that of `7003a36`.
 
 Release 1.0 is tagged `v1.0` on `95481bd`, the flow that built r38's layouts, and it ships those
 layouts. It is **not signed off as one run of one commit**: r38 ([record](runs/r38_release_make_signoff.rst))
@@ -103,8 +120,8 @@ and spares 3.19% pass; idle power (22.39% at TT against 15%) and flat timing fai
 [signoff/pending](signoff/pending). `make handoff` wrote all 44 hand-off files of both revisions from
 r38's build folder ([doc/handoff.rst](doc/handoff.rst)).
 
-The release bar of one `make signoff` from a clean clone with SIGNOFF PASS everywhere has been missed
-five times (r35, r36, r38, r40, r42). r42 ([record](runs/r42_release_make_signoff.rst)), from a clean
+Before r44 the release bar of one `make signoff` from a clean clone with SIGNOFF PASS everywhere was
+missed five times (r35, r36, r38, r40, r42). r42 ([record](runs/r42_release_make_signoff.rst)), from a clean
 clone of `dc54750` on a newly replaced machine, is the first clean build with `eb580a9`, `255aebb`,
 `7ee27c2` and `e212606`: `ccs_pipe` **SIGNOFF PASS** (27 checks; setup +3.0 ps at SS, hold +7.4 ps
 at FF) and `ccs_pipe_b` **SIGNOFF PASS** (28); `ccs_top` and `ccs_top_b` **SIGNOFF FAIL** on one clock
@@ -183,6 +200,11 @@ Closed:
   [doc/handoff.rst](doc/handoff.rst)), written for release 1.0 from r38's layouts (44 files);
 - the scan inputs in the flow's sessions (`e212606`): in r42 the top's port buffers and slew repair
   reach them, and its electrical check passes (13 of 13 items; r41: 1.156 ns on an SI pin);
+- one clean `make signoff` with SIGNOFF PASS at all four configurations (r44, `7003a36`), after
+  five misses (r35, r36, r38, r40, r42). r42 missed it on one clock pin of the top
+  (`cfg_addr[39]_reg/CLK`, 104.53 ps at TT): the pin lay 97 um from its leaf's driver, and after the
+  ECO had sized the driver up, its incremental global route moved the net from M6 to M2, since the
+  router keeps only non-leaf clock nets on the clock layers (r43);
 - CI: `.ci/run` passed on a clean clone of `7003a36` (11 min 51 s) with an empty HOME, and on `a10e5d8` (10 min 27 s) and `dc54750` (12 min 1 s) on the replaced machine, and before on `0c39964` (9 min 17 s), with the new bad-input case of flat timing among the project's checks; the later commit adds pictures and README text only.
 
 How the layouts of record were made:
@@ -197,28 +219,14 @@ How the layouts of record were made:
 
 Open (each is a row in [signoff/pending](signoff/pending) or listed here):
 
-- One clean `make signoff` with SIGNOFF PASS at every configuration: missed five times (r35, r36,
-  r38, r40, r42); `v1.0` ships r38's layouts, which are not one commit's clean run (see Status). r42
-  missed it on one clock pin of the top (`cfg_addr[39]_reg/CLK`, 104.53 ps at TT against 60 ps, in
-  both revisions). The pin's leaf spans 125 um of one row of the band; the ECO's clock-slew step had
-  already sized its driver to the largest buffer, and routed again its wire lay mostly on M2
-  (106 of 150 um), so its resistance sets the slew. A fourth ECO round that split the leaf (trial T42
-  in the r42 record) read 100.82 ps: the new net too was routed on M2 (125.7 um), though the flow
-  routes clocks from M5 up. A probe found the step: after the route the leaf lay on M6 (124 um);
-  in ECO round 1, which resized its driver, the incremental global route gave it guides on M2, and
-  it stayed there. Fixed in the top's ECO (`a1f9d51`, `3ceabed`, `7003a36`): the clock steps' nets are
-  routed globally on the clock layers in an incremental route of their own, and a clock pin far from its
-  leaf's driver (`cfg_addr[39]_reg`, 97 um away, the leaf's other 7 registers within 29 um) gets a
-  buffer of its own. On r42's routed top (trial T43, [record](runs/r43_top_clock_leaf_trials.rst))
-  the three rounds then pass sign-off's slack, electrical and clocks (worst clock-pin slew 37.6 ps at
-  TT); a clean `make signoff` with them (r44) was started at `7003a36`.
-- Placement and routing do not repeat from one clean build to the next. r40 against r38: identical
+- Repeatability between machines. On this machine r44 repeated r42 byte for byte (placed, stitched,
+  tree, routed and final pipe; placed and routed top; the top's ECO rounds as trial T43's), with the
+  committed thread counts and `7ee27c2`'s mirroring. Earlier, on other machines, r40 against r38: identical
   placed and scan-stitched databases (same MD5), then the clock-tree stage's `optimize_mirroring`
   mirrored 19,445 cells where r38 mirrored 19,438 from the same HPWL, and the routes parted from
   there (r35 against r34 parted at the same kind of step). Since `7ee27c2` the mirroring runs at the
   start of the routing stage on the database as loaded; r42, the first clean build with it, mirrored
-  19,445 cells there. Whether the next clean build repeats r42 is not yet known: the r42 record gives
-  the MD5 sums of its placed, scan-stitched and tree databases for that comparison.
+  19,445 cells there. r44 repeats r42 (r44 record); whether a replaced machine does is not known.
 - The pipe's first ECO round makes its intake's slot-select paths worse before the later rounds mend
   them (r42: -48.7 ps before round 1, -164.7 after it, +3.0 after round 3; r40: -134.8 after round 1).
   A resized NOR's net and the 52-load net ahead of it, rerouted as neighbours, came back with several
@@ -228,7 +236,7 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   they print setup about 45 ps worse than the next session that reads it on the wires, as sign-off does
   (r38: -31.5 ps after round 3 on the ECO route's reading, +16.5 ps on round 3's own reading of round
   2's result). Only the ECO stage reads it on the wires.
-- Idle power: 22.43% at TT on r42 (25.18% at SS, 22.27% at FF; r38: 22.39%; r34: 22.56%) against 15%, a target missed after
+- Idle power: 22.43% at TT on r44 and r42 (25.18% at SS, 22.27% at FF; r38: 22.39%; r34: 22.56%) against 15%, a target missed after
   three attempts: the one-hot threshold read (r09), the registered root-gate enables and cloned gates
   (r12, r14) and r32's RTL gating of the registers that idle does not need (projected to about 19.6%,
   still a miss). Its cause is measured (r32): the clock tree ahead of the gates and the top's own
@@ -239,7 +247,7 @@ Open (each is a row in [signoff/pending](signoff/pending) or listed here):
   `scan_in[0]` into `u_pipe0`, hold -5.5 ps at FF out of `u_pipe1` into `u_merge`; r36 and r35 failed
   too, see their records). Both classes were traced in r39 and are fixed in the top's SDCs by
   `eb580a9`. r42, the first clean build with it, passes 5 of 6 runs and all hold; function at SS
-  misses setup by 11.9 ps on `core_rst_n_reg` into `u_pipe3/reset_n_reg` (r41: 12.0 ps). Traced in
+  misses setup by 11.9 ps on `core_rst_n_reg` into `u_pipe3/reset_n_reg` (r41: 12.0 ps; r44: 2.5 ps). Traced in
   r42: the pipe's hold repair put five buffers behind its `rst_n` pin (its minimum input delay is 0),
   and the first of them takes 99.8 ps at the slow slew of the top's long reset wire, which the pipe
   view's input check, made at a fixed slew, does not see. On trial T43's top (r43) the miss is
