@@ -96,7 +96,7 @@ earlier were not measured again on r34; r33's databases went with the machine th
 **r44 is signed off by one clean build.** `make -k -j4 SIGNOFF_CORES=6 signoff` from a clean clone
 of `7003a36` with an empty build folder ([record](runs/r44_release_make_signoff.rst), 01:55 UTC on)
 gives **SIGNOFF PASS** at all four configurations: `ccs_pipe` (27 checks; setup +3.0 ps at SS, hold
-+7.4 ps at FF), `ccs_pipe_b` (28), `ccs_top` (28; +15.2 ps, +8.7 ps) and `ccs_top_b` (SIGNOFF PASS (29 checks, +16.3 / +6.2 ps)). The
++7.4 ps at FF), `ccs_pipe_b` (28), `ccs_top` (28; +15.2 ps, +8.7 ps) and `ccs_top_b` (29; +16.3 ps, +6.2 ps). The
 same run wrote all 44 hand-off files of both revisions (`make handoff`). Its own checks: four-state,
 scan shift (pipe 10 chains, top 9), port skew (top 16.5 ps), SLVT 11.23% and spares 3.19% pass; idle
 power (22.43% at TT against 15%) and flat timing (5 of 6 runs; -2.5 ps at SS on the reset into
