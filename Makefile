@@ -33,6 +33,10 @@ ARRAY_GATES_ccs_top :=
 ARRAY_GATE_CELL := ICGx4_ASAP7_75t_L
 ARRAY_BLOCK := 3x8
 
+# Registers placed beside the block pin that each drives (flow/gplace.tcl): the top's per-pipe resets
+PIN_REGISTERS_ccs_pipe :=
+PIN_REGISTERS_ccs_top := pipe_rst_n*_reg
+
 export FLOW_HOME THREADS UTILIZATION PLACE_DENSITY
 export BUILD_DIR := $(BUILD)
 
@@ -45,6 +49,7 @@ CORNER_fast := ff
 
 stage = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=constraints/$*_func.sdc \
   ARRAY_GATES="$(ARRAY_GATES_$*)" ARRAY_GATE_CELL=$(ARRAY_GATE_CELL) ARRAY_BLOCK=$(ARRAY_BLOCK) \
+  PIN_REGISTERS="$(PIN_REGISTERS_$*)" \
   SPARE_FINAL_SHARE=$(SPARE_FINAL_SHARE_$*) SPARE_GROWTH=$(SPARE_GROWTH_$*) \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
 
@@ -54,8 +59,8 @@ INPUTS_synth_ccs_pipe := $(PIPE_RTL) flow/synth.tcl flow/clock_gate_map.v
 INPUTS_synth_ccs_top := $(TOP_RTL) flow/synth.tcl flow/clock_gate_map.v
 INPUTS_floorplan := flow/floorplan.py flow/scan.py flow/platform.tcl
 INPUTS_pdn := flow/pdn.tcl flow/platform.tcl
-INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_pipe)/$(ARRAY_GATE_CELL)/$(ARRAY_BLOCK)
-INPUTS_gplace_ccs_top := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_top)
+INPUTS_gplace_ccs_pipe := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_pipe)/$(ARRAY_GATE_CELL)/$(ARRAY_BLOCK) setting:PIN_REGISTERS=$(PIN_REGISTERS_ccs_pipe)
+INPUTS_gplace_ccs_top := flow/gplace.tcl flow/array_place.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:ARRAY=$(ARRAY_GATES_ccs_top) setting:PIN_REGISTERS=$(PIN_REGISTERS_ccs_top)
 INPUTS_place_ccs_pipe := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/unit_picture.py flow/picture_png.py constraints/ccs_pipe_func.sdc
 INPUTS_place_ccs_top := flow/place.py flow/spares.py flow/report.tcl flow/platform.tcl flow/unit_picture.py flow/picture_png.py constraints/ccs_top_func.sdc setting:SPARES=$(SPARE_FINAL_SHARE_ccs_top)/$(SPARE_GROWTH_ccs_top)
 INPUTS_abstract := flow/abstract_lef.tcl flow/timing_model.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc

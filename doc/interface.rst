@@ -475,8 +475,10 @@ flops. The pipe answers every access, read or write, with exactly one
 ``cfg_rvalid`` pulse of one cycle from a flop, with ``cfg_rdata`` (0 for a
 write). The top issues the next access to that pipe only after the answer, so
 each pipe has at most one access outstanding. Ordinary registers answer a
-fixed few cycles after ``cfg_valid``. A ``RING_SELECT`` or ``VOTE_SELECT``
-write is answered once its data is staged. A read of an unmapped address
+fixed few cycles after ``cfg_valid``. A ``RING_SELECT`` write is answered
+once its data is staged. A ``VOTE_SELECT`` write is answered 7 ``clk`` cycles
+after ``cfg_valid``, or 8 when an update uses its bank, whatever the traffic.
+A read of an unmapped address
 returns 0, and a write to one is ignored and still answered.
 
 
@@ -650,8 +652,12 @@ Where requests meet
        sees the other's result.
    * - ``VOTE_SELECT`` read and updates or sweep
      - The read takes the free-bank slot ahead of the sweep and returns the
-       entry as an update in that slot would see it. It waits while updates
-       use its bank in every cycle, and during the clear.
+       entry as an update in that slot would see it. Its request holds the
+       vote pipeline's next sample in the FIFO for one cycle, so its bank is
+       free of updates within two cycles. At full sampling each such read
+       costs one FIFO entry until sampling slows, as a ring read does. A read
+       that arrives during the clear after ``rst_n`` waits until the clear
+       ends.
    * - candidate for an index already waiting in the buffer
      - replaces it in place, keeping its position
    * - candidate for the index leaving in the grant cycle

@@ -149,7 +149,8 @@ Sample FIFO and rings
 A sample (key, length, queue and the 10-bit time stamp of its decision cycle)
 is pushed into an 8-entry FIFO. The FIFO has two read pointers, one for the
 ring writer and one for the vote pipeline, and an entry is freed when both
-have taken it. The vote pipeline takes one sample per cycle and never waits.
+have taken it. The vote pipeline takes one sample per cycle, except in the
+cycle in which a ``VOTE_SELECT`` read starts.
 A sample that finds the FIFO full is dropped and counted.
 
 Each queue keeps its last four samples in a ring of four slots. A 128-bit ring
@@ -167,7 +168,11 @@ push is refused when the FIFO is full at the start of its cycle, before that
 cycle's reads. Eight entries therefore give six ring reads of headroom at full
 sampling, one whole queue (four slots) with two to spare. The rule you work to
 is that at full sampling every ring read costs one entry until sampling
-slows, and a seventh ring read without a sampling gap drops a sample.
+slows, and a seventh ring read without a sampling gap drops a sample. A
+``VOTE_SELECT`` read holds the vote pipeline for one cycle in the same way and
+costs the vote pipeline's read pointer one entry. The FIFO is full when either
+reader is a whole lap behind, so ring reads and ``VOTE_SELECT`` reads do not
+add up: each kind has six reads of headroom.
 
 Vote table
 ~~~~~~~~~~
@@ -230,7 +235,9 @@ one entry of a bank that the update of that cycle does not use, with a pointer
 per bank and round robin over the free banks, so it never delays an update.
 It has the same read to write-back distance as an update and shares the
 forwarding. A ``VOTE_SELECT`` read uses the same free-bank slot, ahead of the
-sweep.
+sweep. Its request holds the FIFO's next sample for one cycle, which reaches V1
+two cycles later as a cycle with no update, so the read issues one or two
+cycles after its request.
 
 The sweep progresses in a bank only in cycles in which that bank is free of
 updates. While one flow is sampled in every cycle its bank is never free, so

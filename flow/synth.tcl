@@ -44,6 +44,15 @@ hierarchy -check -top $design
 # keep the vote nets that the revision B change is made on
 setattr -set keep 1 w:*vote_stale w:*vote_replace
 
+# Keep the registers that the RTL copies for fanout, so that each can be placed by its loads: the per-pipe
+# resets and the core reset stage beside them, each unit's own reset register, and the counters' event
+# register, which has the same D and clock as the units' reset registers and would otherwise absorb them.
+# With equal D and clock and no enable, synthesis keeps one register of each such group.
+yosys proc
+foreach wire {pipe_rst_n_q core_stage_q reset_n_q count_event} {
+  setattr -set keep 1 w:*$wire %ci1 c:* %i
+}
+
 # map the clock gate wrapper to an ICG with its test enable on scan_en
 techmap -map [file dirname [info script]]/clock_gate_map.v t:ccs_clock_gate
 
@@ -88,6 +97,18 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Each register kept above is still a register of its own
+set kept_registers(ccs_top) {core_rst_n_reg pipe_rst_n[0]_reg pipe_rst_n[1]_reg pipe_rst_n[2]_reg pipe_rst_n[3]_reg}
+set kept_registers(ccs_pipe) {u_vote.reset_n_q_reg u_cand.reset_n_q_reg u_regs.count_event[10]_reg}
+yosys cd $design
+foreach name $kept_registers($design) {
+  set found [tee -q -s result.string select -list t:DFF* n:[string map {[ \[ ] \]} $name] %i]
+  if {[llength $found] != 1} {
+    error "synth: register $name is not in the netlist (merged with an equal register?)"
+  }
+}
+yosys cd
 
 # report and write
 tee -o $out_dir/synth_check.rpt check -mapped

@@ -29,9 +29,11 @@ module ccs_reset_ctrl (
     core_stage_q <= {core_stage_q[1:0], rst_n};
   end
 
-  // copy the core reset once per pipe
-  always_ff @(posedge clk) begin
-    pipe_rst_n_q <= {4{core_stage_q[1]}};
+  // copy the core reset once per pipe, each copy a register of its own
+  for (genvar p = 0; p < 4; p++) begin : g_pipe_reset
+    always_ff @(posedge clk) begin
+      pipe_rst_n_q[p] <= core_stage_q[1];
+    end
   end
 
   // zero both sides' toggles for two clk cycles before the core leaves reset

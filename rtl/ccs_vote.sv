@@ -91,7 +91,9 @@ module ccs_vote (
   logic [13:0]  v0_length;
   logic [6:0]   v0_queue;
 
-  assign sample_ready = reset_n_q & ~clear_busy_q;
+  // A peek request holds the next sample in the FIFO for one cycle, so that
+  // the update two cycles later leaves every bank free for the peek
+  assign sample_ready = reset_n_q & ~clear_busy_q & ~peek_request;
   assign sample_take = sample_valid & sample_ready;
 
   always_ff @(posedge clk) begin
@@ -152,7 +154,9 @@ module ccs_vote (
     end
   end
 
-  // Side slot: a peek, else a sweep, in a bank that the update leaves free
+  // Side slot: a peek, else a sweep, in a bank that the update leaves free.
+  // The peek issues one or two cycles after its request: the cycle that the
+  // request holds the FIFO reaches V1 as a cycle with no update.
   logic       side_allowed;
   logic [3:0] update_bank_busy;
   logic       peek_pending;
