@@ -663,6 +663,8 @@ module ccs_tb;
   longint      ar_edge = 0;
   longint      aw_edge = 0;
   longint      b_edge = 0;
+  longint      request_edge = 0;
+  longint      answer_edge = 0;
   int          axi_timeout = 6000;
   bit          axi_aborted = 1'b0;
 
@@ -802,8 +804,10 @@ module ccs_tb;
         axi_aborted = 0;
         answer_resp = 2'b11;
         answer_data = 32'h0;
+        request_edge = cycle;
         if (request_write) serve_write();
         else serve_read();
+        answer_edge = cycle;
         if (request_track && request_write && answer_resp == RESP_OKAY) begin
           if (request_addr[15:12] == 4'h5)
             for (int p = 0; p < 4; p++) sb_pipe_write(p, request_addr[11:0], request_data);

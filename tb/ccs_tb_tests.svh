@@ -526,6 +526,203 @@
     checkpoint("core state kept");
   endtask
 
+  // Access while a flow runs. An access that is not answered in time is a miss, and the flow then
+  // stops so that the access can complete and the run can go on.
+  longint load_access_limit = 400;
+
+  task automatic load_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input string label,
+                             output logic [31:0] rdata);
+    logic [1:0] resp;
+    bit         done;
+    longint     waited;
+    traffic_mode = T_FLOW;
+    done = 0;
+    fork
+      begin
+        axi_access(write, addr, data, 4'hF, 0, rdata, resp);
+        done = 1;
+      end
+      begin
+        waited = 0;
+        while (!done && waited < load_access_limit) begin
+          @(clk_post);
+          waited++;
+        end
+        if (!done) begin
+          mismatch($sformatf("%s not answered in %0d clk cycles of traffic", label, load_access_limit));
+          traffic_mode = T_OFF;
+          waited = 0;
+          while (!done) begin
+            @(clk_post);
+            waited++;
+          end
+          $display("%s: %s answered %0d clk cycles after the flow stopped", test_name, label, waited);
+        end
+      end
+    join
+    if (resp != RESP_OKAY) mismatch($sformatf("%s answered %0d", label, resp));
+  endtask
+
+  // Compare a latency under load with the same access with no traffic. The pipe answers a
+  // VOTE_SELECT one clk cycle later when an update uses its bank, which the slave may pass on one
+  // axi_clk cycle later, so two clk edges are allowed. Top registers get the same allowance.
+  task automatic check_load_latency(input string label, input longint seen, input longint quiet);
+    $display("%s: %s answered after %0d clk edges under load, %0d with no traffic, bound %0d", test_name, label, seen,
+             quiet, quiet + 2);
+    if (seen > quiet + 2) mismatch($sformatf("%s answered after %0d clk edges under load, bound %0d", label, seen, quiet + 2));
+  endtask
+
+  // Peek one entry while a flow runs
+  task automatic load_peek(input int p, input logic [8:0] index, input longint quiet, input string label,
+                           output logic [31:0] tag, output logic [27:0] count, output logic [3:0] age);
+    logic [31:0] word;
+    load_access(1, pipe_addr(p, P_VOTE_SELECT), 32'(index), {label, " VOTE_SELECT"}, word);
+    check_load_latency({label, " VOTE_SELECT"}, b_edge - aw_edge, quiet);
+    load_access(0, pipe_addr(p, P_VOTE_DATA0), 32'h0, {label, " VOTE_DATA0"}, tag);
+    load_access(0, pipe_addr(p, P_VOTE_DATA1), 32'h0, {label, " VOTE_DATA1"}, word);
+    count = word[31:4];
+    age = word[3:0];
+  endtask
+
+  // VOTE_SELECT reads while one flow updates its bank in every cycle, with EPOCH_DONE and irq set.
+  // Each peek costs the vote pipeline one FIFO entry at full sampling, and three stay within the
+  // six of headroom, so nothing may be dropped.
+  task automatic peek_under_load();
+    int           pipe;
+    logic [103:0] key;
+    logic [103:0] neighbour;
+    logic [8:0]   own_index;
+    logic [8:0]   other_index;
+    logic [8:0]   candidate;
+    longint       quiet_peek [2];
+    longint       quiet_read;
+    longint       quiet_clear;
+    longint       flow_start;
+    longint       flow_cycles;
+    longint       fell;
+    logic [31:0]  tag;
+    logic [27:0]  count;
+    logic [3:0]   age;
+    logic [27:0]  first_count;
+    logic [31:0]  data;
+
+    // Reset, then congest every queue and sample every descriptor
+    pipe = 0;
+    irq_check = 0;
+    core_reset(12);
+    wait_ready();
+    irq_settle();
+    congest_queues(0, 127);
+    all_rates(16'hFFFF);
+
+    // Create the flow's entry and a second entry in the same bank
+    key = group_key(9, 2);
+    own_index = index_of(key);
+    neighbour = '0;
+    other_index = own_index;
+    for (int i = 0; i < span(64); i++) begin
+      candidate = index_of(key_table[i][103:0]);
+      if (other_index == own_index && candidate[8:7] == own_index[8:7] && candidate != own_index) begin
+        neighbour = key_table[i][103:0];
+        other_index = candidate;
+      end
+    end
+    if (other_index == own_index) begin
+      mismatch("no case key shares the flow's bank");
+      finish_run();
+    end
+    sparse_send(pipe, key, 1, 5);
+    sparse_send(pipe, neighbour, 300, 6);
+
+    // Measure each access with no traffic
+    check_vote(pipe, own_index, "flow's entry with no traffic");
+    quiet_peek[0] = b_edge - aw_edge;
+    check_vote(pipe, other_index, "second entry with no traffic");
+    quiet_peek[1] = b_edge - aw_edge;
+    check_read(A_STATUS, 32'h0, "STATUS with no traffic");
+    quiet_read = answer_edge - request_edge;
+    reg_write(A_STATUS, 32'h1);
+    quiet_clear = answer_edge - request_edge;
+    $display("%s: with no traffic, VOTE_SELECT answered %0d and %0d clk edges after the handshake", test_name, quiet_peek[0],
+             quiet_peek[1]);
+    $display("%s: with no traffic, STATUS read %0d and STATUS clear %0d clk edges after VALID", test_name, quiet_read,
+             quiet_clear);
+
+    // End one epoch with the interrupt enabled
+    set_irq_enable(1);
+    reg_write(A_EPOCH_LENGTH, 32'(epoch_step));
+    epochs_on = 1;
+    jump_time(epoch_step);
+    void'(model_epoch());
+    wait_epoch(hm_sequence, "epoch before the flow");
+    irq_settle();
+    check_read(A_STATUS, 32'h1, "STATUS after the epoch");
+    if (irq !== 1'b1) mismatch("irq low with EPOCH_DONE and IRQ_ENABLE set");
+    checkpoint("EPOCH_DONE and irq set");
+
+    // Start the flow at cycle t and peek its own entry at t + 20
+    sb_cand_exact[pipe] = 0;
+    flow_key[pipe] = key;
+    flow_length[pipe] = 1;
+    flow_queue[pipe] = 5;
+    flow_every[pipe] = 1;
+    flow_phase[pipe] = 0;
+    traffic_pipes = 4'(1 << pipe);
+    traffic_mode = T_FLOW;
+    @(stepped);
+    flow_start = cycle;
+    steps(19);
+    $display("%s: one flow on pipe %0d from cycle %0d, index %03h and index %03h in bank %0d", test_name, pipe, flow_start,
+             own_index, other_index, own_index[8:7]);
+    load_peek(pipe, own_index, quiet_peek[0], "flow's index at t + 20", tag, count, age);
+    $display("%s: first VOTE_SELECT taken at t + %0d, count %0d", test_name, aw_edge - flow_start, count);
+    if (tag !== tag_of(key) || count < 28'd1 || count > sb_count[pipe][own_index] || age != 0)
+      mismatch($sformatf("flow's entry under load: tag %08h count %0d age %0d, expected tag %08h count 1..%0d age 0", tag,
+                         count, age, tag_of(key), sb_count[pipe][own_index]));
+    first_count = count;
+
+    // Read STATUS and clear EPOCH_DONE behind it, still under load
+    load_access(0, A_STATUS, 32'h0, "STATUS read", data);
+    check_load_latency("STATUS read", answer_edge - request_edge, quiet_read);
+    expect_equal("STATUS under load", 64'(data), 64'h1);
+    irq_check = 0;
+    load_access(1, A_STATUS, 32'h1, "STATUS clear", data);
+    check_load_latency("STATUS clear", answer_edge - request_edge, quiet_clear);
+    epoch_done_model = 0;
+    fell = 0;
+    while (irq !== 1'b0 && fell < 12) begin
+      @(clk_post);
+      fell++;
+    end
+    $display("%s: irq low %0d clk cycles after the clear was answered", test_name, fell);
+    if (irq !== 1'b0) mismatch("irq still high 12 clk cycles after the clear was answered");
+    irq_check = 1;
+
+    // Peek the other index in the bank, then the flow's index again
+    load_peek(pipe, other_index, quiet_peek[1], "second index in the bank", tag, count, age);
+    if (tag !== sb_tag[pipe][other_index] || count !== sb_count[pipe][other_index] || age !== sb_age[pipe][other_index])
+      mismatch($sformatf("second entry under load: tag %08h count %0d age %0d, expected tag %08h count %0d age %0d", tag,
+                         count, age, sb_tag[pipe][other_index], sb_count[pipe][other_index], sb_age[pipe][other_index]));
+    load_peek(pipe, own_index, quiet_peek[0], "flow's index again", tag, count, age);
+    if (tag !== tag_of(key) || count <= first_count || count > sb_count[pipe][own_index] || age != 0)
+      mismatch($sformatf("flow's entry under load again: tag %08h count %0d age %0d, expected tag %08h count %0d..%0d age 0",
+                         tag, count, age, tag_of(key), first_count + 1, sb_count[pipe][own_index]));
+    checkpoint("peeks under load");
+
+    // Stop the flow and compare the pipe with the scoreboard
+    flow_cycles = cycle - flow_start;
+    drain();
+    traffic_pipes = 4'hF;
+    check_counters("peeks under load");
+    $display("%s: pipe %0d sampled %0d and dropped %0d samples in all, with three peeks in %0d cycles of the flow", test_name,
+             pipe, seen_counter[pipe][C_SAMP], seen_counter[pipe][C_DROP], flow_cycles);
+    if (seen_counter[pipe][C_DROP] != 0) mismatch($sformatf("three peeks under load dropped %0d samples", seen_counter[pipe][C_DROP]));
+    check_vote(pipe, own_index, "flow's entry after the peeks");
+    check_vote(pipe, other_index, "second entry after the peeks");
+    check_read(A_STATUS, 32'h0, "STATUS after the clear");
+    checkpoint("VOTE_SELECT under one flow");
+  endtask
+
   // Register map and decode
   task automatic test_registers();
     logic [31:0] data;
@@ -691,6 +888,9 @@
     check_counters("latency");
     check_vote(1, index_of(flow_key[1]), "flow under peeks");
     checkpoint("response latency");
+
+    // Peek while one flow fills its bank
+    peek_under_load();
   endtask
 
   // Sampler decisions
