@@ -51,7 +51,7 @@ proc place_by_block_pins {pattern} {
   set core [$block getCoreArea]
   set held {}
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+    if {![string match $pattern [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
       continue
     }
     set pin NULL
