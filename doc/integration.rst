@@ -103,7 +103,8 @@ Resets
 ``rst_n`` (on ``clk``) and ``axi_rst_n`` (on ``axi_clk``) are synchronous and
 active low, and each is registered where it enters. Drive both from registers
 in the chip's reset controller. ``rst_n`` must stay low for at least 8 ``clk``
-cycles. At power-up, assert both with both clocks running, and release them in
+cycles, and ``axi_rst_n`` must stay low for at least 2 ``axi_clk`` cycles. At
+power-up, assert both with both clocks running, and release them in
 either order.
 
 .. list-table::

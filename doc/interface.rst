@@ -39,7 +39,7 @@ Ports of ccs_top
      - in
      - 1
      - ``axi_clk``
-     - AXI reset
+     - AXI reset, at least 2 ``axi_clk`` cycles low
    * - ``descP_valid``
      - in
      - 1
@@ -203,8 +203,11 @@ The slave serves one access at a time. It takes a write only when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises
 ``s_axi_awready`` and ``s_axi_wready`` together in one cycle. A write address
 without its data, or data without its address, waits. When a complete write
-and a read are both waiting, the write is taken first. The next access is
-taken only after the response of the last one has been accepted on B or R.
+and a read are both waiting, the write is taken first. The slave picks the
+next access at an ``axi_clk`` edge from the VALIDs it sees there and raises
+READY after that edge, so a write that becomes complete while
+``s_axi_arready`` is already high waits for the next access. The next access
+is taken only after the response of the last one has been accepted on B or R.
 READY is never raised before its VALID, and the number of cycles from VALID to
 READY and from the handshake to the response is not fixed.
 
@@ -216,7 +219,7 @@ READY and from the handshake to the response is not fixed.
    * - write with ``s_axi_wstrb`` other than ``4'hF``
      - SLVERR, nothing written
    * - address with bits [1:0] not 00
-     - SLVERR
+     - SLVERR, nothing written
    * - address outside the maps below
      - SLVERR
    * - write to a read-only top register
@@ -228,7 +231,8 @@ READY and from the handshake to the response is not fixed.
    * - any other access
      - OKAY
 
-A read answered with SLVERR returns ``s_axi_rdata`` = 0. Addresses inside a
+A read answered with SLVERR returns ``s_axi_rdata`` = 0. Bits outside a
+register's fields read 0, and writes to them are ignored. Addresses inside a
 pipe window that the pipe does not map are answered OKAY, read as 0 and
 ignore writes.
 
@@ -373,8 +377,9 @@ each pipe window.
    * - 0x084
      - ``RING_INFO``
      - RO
-     - [4:2] fill count (0 to 4), [1:0] write pointer of the selected queue,
-       captured with the ring read
+     - [4:2] fill count (0 to 4), [1:0] write pointer, the slot that the
+       queue's next sample is written to. Both belong to the selected queue
+       and are captured with the ring read.
      - 0
    * - 0x090 to 0x09C
      - ``RING_DATA0`` to ``RING_DATA3``
@@ -459,11 +464,13 @@ each pipe window.
      - free-running ``clk`` cycle counter
      - 0
 
-Every counter is 32 bits wide, wraps, and counts from the end of ``rst_n``.
-Only the copies can be read. Vote updates per cycle are ``HITS`` plus
-``MISSES`` over ``CYCLES``. A threshold write to a queue applies to
-descriptors whose I1 cycle follows it, and boundary and rate writes to those
-whose I2 cycle follows it.
+Every counter is 32 bits wide and wraps. With ``clk`` edges counted as in
+Resets at the ports, ``CYCLES`` is 0 after edge 4 and counts every ``clk``
+edge from edge 5. The first descriptor counted is the one captured at edge
+133, and those captured up to edge 132 are ignored. Only the copies can be
+read. Vote updates per cycle are ``HITS`` plus ``MISSES`` over ``CYCLES``. A
+threshold write to a queue applies to descriptors whose I1 cycle follows it,
+and boundary and rate writes to those whose I2 cycle follows it.
 
 
 Configuration bus
@@ -510,7 +517,8 @@ Ring sample
    * - [23:10]
      - length
    * - [9:0]
-     - time stamp, the registered ``time_base[9:0]`` in the I4 decision cycle
+     - time stamp, ``time_base[9:0]`` as sampled at the pins two ``clk``
+       edges after the edge that captures the descriptor
 
 The low macro of a pair holds bits [63:0] and the high macro [127:64]. Queues
 0 to 63 use pair 0 and queues 64 to 127 pair 1, at macro address
@@ -615,8 +623,9 @@ History row
 The low macro holds bits [127:0] and the high macro [255:128]. Rank r of the
 epoch in history slot n is written at row n x K + r, with slots 0 to
 floor(256 / K) - 1 used in a ring. Every rank is written, and a rank with no
-entry has valid 0 and zero entry fields. The first epoch written after reset
-has sequence number 1.
+entry has valid 0 and zero entry fields. The first epoch after ``rst_n`` is
+written to slot 0 with sequence number 1. The sequence number wraps from
+0xFFFF to 0.
 
 Epochs
 ~~~~~~
@@ -686,13 +695,18 @@ Where requests meet
    * - ``SEED_HI`` load and a draw in one cycle
      - The load wins. That cycle's draw uses the old state, the advance is
        dropped, and the next draw is bits [29:0] of the loaded state.
-   * - ``SWEEP_PERIOD`` write during a pass
-     - The pass finishes. The timer compares with the new period at once, and
-       0 stops new passes.
+   * - ``SWEEP_PERIOD`` write
+     - The write does not stop a running pass. A new period is compared at
+       once with the cycles since the last start fell due, during a pass or
+       between passes. A start that fell due during a running pass is kept
+       unless the new period is 0, which stops new passes. After a nonzero
+       period is written to a stopped sweep (period 0 and no pass running),
+       the first pass starts one period later.
    * - threshold, boundary or rate write and descriptors in flight
      - order free, as software cannot align a write with traffic
    * - complete write and read waiting at the slave in one cycle
-     - the write is taken first
+     - the write is taken first, unless ``s_axi_arready`` is already high
+       (see AXI4-Lite slave)
    * - a second access before the first is answered
      - not taken until the first response is accepted
 
@@ -706,9 +720,10 @@ Resets at the ports
    * - Case
      - Outcome
    * - ``rst_n`` low while no access is open
-     - READY outputs low from the first ``axi_clk`` edge that sees ``rst_n``
-       low until the end of the vote-table clear (see below). Descriptors
-       are ignored and not counted until the pipes' 128-cycle clear ends.
+     - READY falls after the first ``axi_clk`` edge that samples ``rst_n``
+       low, so a handshake can still take place at that edge. It stays low
+       until the end of the vote-table clear (see below). Descriptors are
+       ignored and not counted until the pipes' 128-cycle clear ends.
    * - ``rst_n`` low while an accepted access waits for ``clk``
      - answered SLVERR with read data 0. A write cut this way may not take
        effect, and the register it addressed is reset anyway.
@@ -720,12 +735,19 @@ Resets at the ports
    * - first access after ``rst_n``
      - accepted in the first cycle that READY is high, and served normally
    * - ``axi_rst_n`` low in mid-transaction
-     - the slave drops the access with no response. Work already passed to
-       ``clk`` completes (a write takes effect), and its response is
-       discarded. Sampling and every core register go on unchanged.
+     - the slave drops the access with no response. An access that the
+       slave accepted up to the first ``axi_clk`` edge that samples
+       ``axi_rst_n`` low takes effect (a write is written), and its response
+       is discarded. The exceptions are a write refused for its strobes and
+       an access that still waits behind ``clk`` work left by an earlier
+       ``axi_rst_n``, which is dropped. Sampling and every core register go
+       on unchanged.
    * - first access after ``axi_rst_n``
      - accepted as usual, and served after any ``clk`` work left from the cut
-       access
+       access. A second ``axi_rst_n`` before it is served drops it.
+   * - ``irq`` after ``axi_rst_n``
+     - ``irq`` returns after the second ``axi_clk`` edge that samples
+       ``axi_rst_n`` high, if ``EPOCH_DONE`` and ``IRQ_ENABLE`` are still set
    * - ``rst_n`` at a pipe in mid-access
      - the pipe drops the access, and the top, in reset at the same time,
        answers it SLVERR

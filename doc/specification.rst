@@ -243,6 +243,13 @@ The sweep progresses in a bank only in cycles in which that bank is free of
 updates. While one flow is sampled in every cycle its bank is never free, so
 the pass stalls there and ages in that bank stop until sampling pauses.
 
+A new ``SWEEP_PERIOD`` is compared at once with the cycles since the last
+start fell due, during a pass or between passes. A start that fell due during
+a running pass is kept unless the new period is 0, which stops new passes.
+The write does not stop a running pass. After a nonzero period is written to a
+stopped sweep (period 0 and no pass running), the first pass starts one
+period later.
+
 After ``rst_n`` the clear engine writes zeros to all four banks in parallel in
 128 cycles. Descriptors are ignored, and not counted, during the reset and the
 clear.
@@ -408,7 +415,7 @@ is in reset.
 ``rst_n`` alone:
 
 * It is registered into both domains. The AXI slave drops ``AWREADY``,
-  ``WREADY`` and ``ARREADY`` at the first ``axi_clk`` edge at which it sees
+  ``WREADY`` and ``ARREADY`` after the first ``axi_clk`` edge that samples
   ``rst_n`` low, and the ``clk`` domain enters reset at least two ``clk``
   cycles after ``rst_n`` is registered, so no access is accepted into logic in
   reset.
@@ -438,12 +445,14 @@ pipe's input, so a pipe alone behaves as the ``clk`` domain above.
 * The AXI slave resets. Its READY and VALID outputs and ``irq`` go low, and an
   access held in the slave is dropped without a response.
 * ``axi_rst_n``, registered into ``clk``, clears the register file's side of
-  the handshake so that no stale response survives. An access already passed
-  to ``clk`` still completes there (a write takes effect), and its response is
-  discarded.
+  the handshake so that no stale response survives. An access that the slave
+  accepted up to the first ``axi_clk`` edge that samples ``axi_rst_n`` low
+  takes effect in ``clk``, and its response is discarded. The exceptions are a
+  write refused for its strobes and an access that still waits behind ``clk``
+  work left by an earlier ``axi_rst_n``, which is dropped.
 * Sampling goes on, and every core register keeps its value. ``irq`` returns
-  at the first ``axi_clk`` edge after the reset ends if ``EPOCH_DONE`` and
-  ``IRQ_ENABLE`` are still set.
+  after the second ``axi_clk`` edge that samples ``axi_rst_n`` high if
+  ``EPOCH_DONE`` and ``IRQ_ENABLE`` are still set.
 
 
 Clock gating and idle
