@@ -123,11 +123,11 @@ either order.
    * - ``axi_rst_n``
      - The AXI slave resets, drops an access that it holds without a response
        and drives ``irq`` low. Sampling goes on and the core registers keep
-       their values. ``irq`` returns after the reset if ``EPOCH_DONE`` and
-       ``IRQ_ENABLE`` are still set.
+       their values. ``irq`` returns after the second ``axi_clk`` edge that samples
+       ``axi_rst_n`` high if ``EPOCH_DONE`` and ``IRQ_ENABLE`` are still set.
 
-The pipes' ``rst_n`` comes from a top register and is registered again in
-each pipe, so you never drive a pipe's reset yourself. Vyatka-CCS
+Each pipe's ``rst_n`` comes from a top register of its own, placed beside the
+pipe's ``rst_n`` pin, and is registered again in the pipe, so you never drive a pipe's reset yourself. Vyatka-CCS
 specification (section Resets) gives the full behaviour of each reset.
 
 

@@ -437,8 +437,8 @@ is in reset.
   keeps its READY outputs low until 160 ``clk`` cycles after the top's reset
   ends. The first access after that is accepted as usual.
 
-The pipes' ``rst_n`` comes from a top flop and is registered again at the
-pipe's input, so a pipe alone behaves as the ``clk`` domain above.
+Each pipe's ``rst_n`` comes from a top flop of its own and is registered again
+at the pipe's input, so a pipe alone behaves as the ``clk`` domain above.
 
 ``axi_rst_n`` alone:
 
