@@ -282,8 +282,12 @@ hold checks 38 to 42 ps larger, than the model written without it.
 Results
 -------
 
-Release 1.0's views are those of r38's layouts (all four configurations signed off, the last in a
-run of its own; r38 and r40 records). r38's ``make signoff`` did not reach ``make handoff`` (revision
+Release 1.1's views are those of r44's layouts, written by ``make handoff`` as the last step of r44's
+``make signoff`` (all 44 files). Release 1.0's views are those of r38's layouts (SIGNOFF PASS at all four
+configurations, the last in a run of its own; r38 and r40 records). Neither release is signed off: in
+both runs the project's own idle power and flat timing checks failed, and the RTL of both has the
+two faults mended at ``ae5ad3a`` (a ``VOTE_SELECT`` read that waits without bound under load, and the
+per-pipe reset registers merged in synthesis). r38's ``make signoff`` did not reach ``make handoff`` (revision
 B's top's sign-off was stopped by the out-of-memory killer), so ``make handoff`` was run on r38's build
 folder after r40, from 17:05 UTC, with every layout stage's output marked up to date (``make -o``) so
 that nothing was rebuilt. It wrote all 44 files (exit 0); every header check passed and each pipe view

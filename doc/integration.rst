@@ -228,12 +228,13 @@ fakeram_256x128.
      - 1.107% (r35)
 
 The drops are static, from ``signoff run`` on the routed levels of r35 with ideal supplies at the
-pins (the ``ir`` check passed at every configuration of r35, though the runs failed on other checks).
+pins. On r44, the layouts of record, the ``ir`` check passed at all four configurations, but its
+figures were not recorded.
 Revision B's grid, cells and places are revision A's (its ``frozen`` check passes on base layers and
 placement), so its drops equal revision A's.
 
 The target for idle standard-cell power (15% of full sampling load) is not
-met. The whole block reads 22.48% at TT over one sweep period (r35; r34: 22.56%).
+met. The whole block reads 22.43% at TT over one sweep period (r44), 25.18% at SS and 22.27% at FF.
 
 
 Scan
@@ -285,9 +286,12 @@ Revision B).
 Status
 ------
 
-Revision A and revision B were signed off on the layouts of r34 (SIGNOFF PASS at ``ccs_pipe``,
-``ccs_top``, ``ccs_pipe_b`` and ``ccs_top_b``). The first ``make signoff`` from a clean checkout (r35)
-built another layout, on which no configuration passed: the pipe missed the slew limit on 8 pins at
-FF, the top the clock slew limit on 3 pins at TT, and revision B's top also missed setup by 0.3 ps.
-The flow has been changed for the first two; the release views will be those of the first clean
-``make signoff`` that passes, and the views that r35 wrote are not signed off.
+The block is not signed off. The layouts of record are r44's, built by one ``make signoff`` from a
+clean checkout of the earlier RTL (``b4ea994``) with the flow of ``7003a36``, and shipped as
+release 1.1. ``signoff`` gives SIGNOFF PASS at ``ccs_pipe``, ``ccs_top``, ``ccs_pipe_b`` and
+``ccs_top_b`` on them, but two of the project's own checks fail: idle standard-cell power is 22.43%
+of full load at TT (25.18% at SS, 22.27% at FF) against 15%, and flat timing misses setup by 2.5 ps
+at SS on the reset path into ``u_pipe3``. That RTL also has two faults mended at ``ae5ad3a``: a
+``VOTE_SELECT`` read under a load of one flow in every cycle is never answered, and every later
+access waits behind it, and the four pipes share one reset register. No layout of the mended RTL has
+been through sign-off yet, so the views of r44 describe a block with both faults.
