@@ -251,14 +251,18 @@ Pipe. The RTL edit is one OR. Because ``count_within`` is used only inside
 ``vote_replace``, revision B equals revision A with ``count_within`` replaced
 by ``count_within | vote_stale``. The netlist edit is one OR2 (or two NOR2)
 on the node that forms ``count_within``, with every load of that node moved
-to it. The named net ``vote_replace`` is the wrong place. In the pipe
-synthesized by the flow, it has 9 loads and its unbuffered driver 8 more,
-while the decrement is decoded by a separate AND3 from the hit term and the
-two terms of ``~count_within``, and that AND3 drives the tag select and the
-candidate flag. There ``~count_within`` is the AND of an OR2 and an OR4, each
-with exactly two loads (the AOI21 before ``vote_replace`` and that AND3). One
-workable edit is two spare NOR2 that form ``OR2 output & ~vote_stale`` and
-drive both loads.
+to it. The named net ``vote_replace`` is the wrong place, because synthesis
+builds other gates on ``count_within`` besides it. In the pipe synthesized
+from the RTL of ``ae5ad3a``, ``vote_replace`` is an AND2 of the miss term and
+``count_within``, the decrement is a NOR2 of the hit term and
+``count_within``, and the ``REPLACEMENTS`` counter's AND3 also takes
+``count_within``. The edit moves these three loads to
+NAND2(~``count_within``, age term), with a second spare NAND2 as the
+inverter. The age term is the complement of resident & age 15, which
+``vote_stale``'s NOR2 already takes. ``flow/eco_b_pipe.tcl`` finds the gates
+by structure from the two kept nets, since their names and shapes change with
+the RTL (the netlist of ``b4ea994`` formed ``~count_within`` as the AND of an
+OR2 and an OR4 in an AOI21 and an AND3).
 
 This was checked on ``ccs_vote`` synthesized alone with ``flow/synth.tcl`` and
 simulated with the vote bench, using cell models written by Yosys from the

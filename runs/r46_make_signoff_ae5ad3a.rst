@@ -1,0 +1,136 @@
+r46: make signoff of the RTL with the two faults mended
+========================================================
+
+r46 is the first ``make signoff`` of the RTL of ``ae5ad3a``, from a clean clone of ``ae5ad3a`` with an
+empty build folder on a newly replaced machine (every earlier database was gone)::
+
+    git clone /work/main src && cd src && ln -s <empty folder> build
+    make -k -j4 SIGNOFF_CORES=6 signoff        # from 16:28 UTC
+
+The RTL changes of ``ae5ad3a`` answer two failing cases. A ``VOTE_SELECT`` write to a pipe that gets
+one flow in every cycle had no B response while the descriptors lasted, and the ``STATUS`` read and
+the interrupt clear behind it waited too, because the table read issued only in a cycle in which the
+update left its bank free. The read's request now holds the vote pipeline's next sample in the FIFO for
+one cycle. Synthesis had merged the four per-pipe reset registers with the core reset stage into
+``core_rst_n_reg``, which drove the top's reset tree and all four pipes' ``rst_n`` pins along the
+515 um row and was the start of flat timing's miss in r44. Each copy is now a register of its own,
+kept by ``flow/synth.tcl`` and placed beside its pipe's pin by the top's global placement.
+
+Two fixes went into the running clone. The top's global placement step of ``ae5ad3a`` looked for the
+reset registers among DFF cells, but the floorplan's scan swap had made them SDFH, so the step would
+have stopped the top's global placement. A scratch build (the pipe to placement, its placed abstract
+as the top's views, the top to placement) showed this at 17:06, and ``c496273`` fixes it. The running
+clone was fast-forwarded to ``c496273`` at 17:10, while the pipe was being routed and before any stage
+of the top after synthesis had started. The pipe's global placement had run with ``ae5ad3a``'s file,
+whose new step is not used at the pipe. The same pull brought the bench's new case (``832b19c``) into
+the clone before any sign-off run, but revision B's patched copy of the RTL and bench had been made at
+16:28 from ``ae5ad3a``'s bench. So r46 is not one run of one commit.
+
+Synthesis
+---------
+
+``ccs_pipe`` 43,214 cells, ``ccs_top`` 18,032, 190,888 for four pipes and the top (r44's RTL:
+43,263 and 18,257). ``flow/synth.tcl`` now checks that each kept register is still a register of its
+own. With its keep lines removed, the check stops synthesis at both levels::
+
+    ERROR: ... synth: register pipe_rst_n[0]_reg is not in the netlist (merged with an equal register?)
+    ERROR: ... synth: register u_vote.reset_n_q_reg is not in the netlist (merged with an equal register?)
+
+A synthesis of each level with yosys' debug messages on (``yosys -g``) lists the registers that
+``opt_merge`` removes. Without the keep, the pipe's ``u_vote.reset_n_q`` merged into
+``u_cand.reset_n_q`` and that into ``u_regs.count_event[10]``, and the four per-pipe resets were folded
+into one bit by ``wreduce`` and then merged with ``core_stage_q[2]``. With the keep, no register of the
+pipe is merged, and at the top only ``u_snapshot.row_base[0]`` and ``[2]``, which equal ``row_base[1]``
+by arithmetic (each step adds K = 8), not copies for fanout.
+
+Placement of the reset registers
+--------------------------------
+
+On the scratch top (placed around the placed pipe's abstract), the global placement printed::
+
+    gplace: pipe_rst_n\[0\]_reg placed at (67.305, 181.360) um beside u_pipe0/rst_n
+    gplace: pipe_rst_n\[3\]_reg placed at (440.553, 181.360) um beside u_pipe3/rst_n
+
+and after detailed placement each register's origin lay within 0.7 um in x and 1.3 um in y of its pin. With estimated wires and ideal clocks at
+SS, the path from ``pipe_rst_n[3]_reg`` to ``u_pipe3/rst_n`` is the register, one INVx1 and 23.3 ps of
+slew at the pin, +782.9 ps of slack, and the long wire now lies between two of the top's registers
+(``core_stage_q[1]`` to ``pipe_rst_n[3]_reg``, +432.3 ps).
+
+Pipe
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's figures)
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - clock tree, after repair
+     - -47.3
+     - +7.3
+   * - global route, after repair
+     - -19.1
+     - +6.8
+   * - ECO round 1: 244 cells, 581 nets and 8,225 neighbours
+     - -38.5
+     - -40.9
+   * - ECO round 2: 109 cells, 213 nets and 3,935 neighbours (first incremental try stopped on
+       DRT-1231 at ``u_vote.r2_sweep_entry[6]_reg/SE``, the second routed with that net)
+     - +22.8
+     - +6.3
+   * - ECO round 3: 11 cells, 24 nets and 558 neighbours (one DRT-1231 retry)
+     - +24.5
+     - +6.2
+
+0 violations after every route. Round 1 made hold at FF worse, from -3.4 to -40.9 ps, and round 2
+mended it; the paths were not read. Each incremental try of rounds 2 and 3 took up to 23 minutes, so
+the pipe's ECO stage ran from 17:43 to 20:00, and the pipe was final at 20:04, 3 h 36 min after the start (r44: 1 h 35 min).
+
+``signoff run signoff/ccs_pipe.toml``: **SIGNOFF PASS**, 27 checks (slack 36 of 36, clocks 10 of 10,
+electrical 13 of 13, drc, lvs, equiv, gatesim, bench 13 of 13 with the new case, coverage, mutants 29
+of 30 and 20 of 20, ir, power and goals among them)::
+
+    SIGNOFF PASS ccs_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup +24.5 ps at SS, hold +2.7 ps at FF (the flow read +6.2 ps), cell area 7,270.3 um2. The pipe's
+own checks that ran: scan shift (10 chains) and port skew pass; the four-state simulation passes.
+
+Revision B of the pipe
+----------------------
+
+Revision B's pipe ECO stopped at its first step on the new netlist::
+
+    Error: eco_b_pipe.tcl, 45 eco_b: _44284_ is not a AND3* in this netlist
+
+The script named two synthesized cells of the earlier netlist. On ``ae5ad3a``'s netlist
+``vote_replace`` is an AND2 of the miss term and ``count_within``, the decrement a NOR2 of the hit
+term and ``count_within``, and the ``REPLACEMENTS`` counter's AND3 takes ``count_within`` too.
+``2c335f8`` finds the gates by structure from the kept nets and moves every load of
+``count_within`` to NAND2(~``count_within``, age term). Its edit step, run by hand on r46's final
+pipe at 20:58, printed::
+
+    eco_b: count_within _15290_ with 3 loads, replace _69697_, decrement _44975_, age term _38694_, hit term _14943_
+    eco_b: spares spare_grid148_nand2x1 at 2.2 um and spare_v4_34_nand2x1 at 3.1 um
+    eco_b: 6 nets routed again globally
+
+Its detailed route was started by hand in r46's build folder (the recipe's commands, since ``make``
+in that folder would have redone the pipe's stages for the commits pulled in); REV_B_ROUTE. Its
+finish and ``signoff run signoff/ccs_pipe_b.toml`` were not run.
+
+Top
+---
+
+Synthesis, floorplan, global placement (the reset registers at the same places as on the scratch
+top), placement, scan and the clock tree ran; after the tree's repair the flow read setup -8.0 ps at
+SS and hold +8.8 ps at FF. The detailed route was running when the session ended and the run was
+stopped, so the top's ECO, finish, the top's and revision B's sign-off, the hand-off and the own
+checks that need the routed top (port skew of the top, SLVT, spares, idle power, flat timing, the
+top's scan) were not reached.
+
+What was not run
+----------------
+
+Sign-off of ``ccs_pipe_b``, ``ccs_top`` and ``ccs_top_b`` on the current RTL, flat timing with the
+per-pipe reset registers, idle power, and ``make handoff``. The clk to axi_clk slack report
+(``flow/clock_pair_slack.tcl``) was run only on the scratch placed top, to check its commands; its
+figures there (ideal clocks, no tree) mean nothing.
