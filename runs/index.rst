@@ -405,10 +405,10 @@ produce the figure. The record of each run is in the file named in the first col
      - pipe 7,283.6, top 4,006.1 (sign-off)
    * - `r46 <r46_make_signoff_ae5ad3a.rst>`_
      - both levels by ``make -k -j4 signoff`` from a clean clone of ae5ad3a (the RTL with the two faults mended), empty build folder on a replaced machine; the clone pulled to c496273 before the top's stages; revision B's pipe edit by hand with 2c335f8
-     - ccs_pipe SIGNOFF PASS (27 checks); revision B's pipe ECO stopped on the new netlist (script mended, edit step run); the top's clock tree done, its detailed route stopped with the session
-     - pipe +24.5 (sign-off); top -8.0 after the tree (flow)
+     - ccs_pipe SIGNOFF PASS (27 checks); revision B's pipe ECO stopped on the new netlist (script mended; edit and detailed route by hand, 0 violations); the top globally routed without overflow, its detailed route stopped with the session
+     - pipe +24.5 (sign-off); top -15.3 after the global route's repair (flow)
      - 0.0
-     - pipe +2.7 (sign-off); top +8.8 after the tree (flow)
+     - pipe +2.7 (sign-off); top +7.3 after the global route's repair (flow)
      - 0
      - 0 router after each pipe route and ECO round
      - pipe 7,270.3 (sign-off)

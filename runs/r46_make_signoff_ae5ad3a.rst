@@ -114,16 +114,19 @@ pipe at 20:58, printed::
     eco_b: 6 nets routed again globally
 
 Its detailed route was started by hand in r46's build folder (the recipe's commands, since ``make``
-in that folder would have redone the pipe's stages for the commits pulled in); REV_B_ROUTE. Its
-finish and ``signoff run signoff/ccs_pipe_b.toml`` were not run.
+in that folder would have redone the pipe's stages for the commits pulled in). Its first try routed with 0
+violations (``eco_b: detailed route left 0 violations``, 21:27). Its finish and ``signoff run
+signoff/ccs_pipe_b.toml`` were not run, so whether the edit is equal to revision B's RTL is not
+known yet.
 
 Top
 ---
 
 Synthesis, floorplan, global placement (the reset registers at the same places as on the scratch
 top), placement, scan and the clock tree ran; after the tree's repair the flow read setup -8.0 ps at
-SS and hold +8.8 ps at FF. The detailed route was running when the session ended and the run was
-stopped, so the top's ECO, finish, the top's and revision B's sign-off, the hand-off and the own
+SS and hold +8.8 ps at FF. The global route had no overflow, and after its repair the flow read
+setup -15.3 ps at SS and hold +7.3 ps at FF. The detailed route was still running at 21:30, when the
+run was stopped with the session, so the top's ECO, finish, the top's and revision B's sign-off, the hand-off and the own
 checks that need the routed top (port skew of the top, SLVT, spares, idle power, flat timing, the
 top's scan) were not reached.
 

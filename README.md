@@ -115,7 +115,8 @@ holds the figures that r44's four sign-off runs recorded.
 - Revision B's RTL and bench as patches (`eco/`), its metal-only ECO scripts at both levels and their
   sign-off configurations.
 - The two faults of the earlier RTL (`ae5ad3a`, above), with the bench case that shows the first.
-- CI: `.ci/run` passed on a clean clone of `dd9764e` with an empty HOME (15 min 54 s, beside r46).
+- CI: `.ci/run` passed on clean clones of `c06f1d0` (22 min 14 s) and `dd9764e` (15 min 54 s) with an
+  empty HOME, beside r46; later commits change only the README and the r46 record.
 
 ## Open
 
@@ -123,8 +124,8 @@ Each is a row in [signoff/pending](signoff/pending) or listed here.
 
 - A layout of the current RTL through sign-off at all four configurations. r46 passed at
   `ccs_pipe` and was stopped while the top was being routed; revision B's pipe ECO, mended at
-  `2c335f8` after it stopped on r46's netlist, has run its edit step on r46's pipe but not its
-  route, finish or sign-off. The next `make signoff` from a clean clone is the next step.
+  `2c335f8` after it stopped on r46's netlist, has run its edit and detailed route (0 violations)
+  on r46's pipe but not its finish or sign-off. The next `make signoff` from a clean clone is the next step.
 - Idle power: 22.43% at TT on r44 against 15%, missed after three attempts (the one-hot threshold
   read in r09, registered root-gate enables and cloned gates in r12 and r14, and r32's RTL gating of
   the registers that idle does not need, projected to about 19.6%). The cause is measured (r32): the
