@@ -222,7 +222,9 @@ if {$link_ready eq "NULL"} {
 puts "eco_b: write strobe [$write_strobe getName], STATUS word [$status_word getName], start [$start getName],\
 top space [$top_space getName], link ready [$link_ready getName], reset [$reset_inverted getName]"
 
-# Find response_rdata[1]'s next state, an AOI21 whose B is link_clear and whose A1 holds the bit
+# Find response_rdata[1]'s next state, an AOI21 whose B is link_clear and one of whose A inputs holds the
+# bit: the gate that drives it reads the bit's own register. Synthesis puts the hold on A1 or on A2 (A1, an
+# OAI21 of the bit inverted, up to r44; A2, an AO21 of its QN, on ae5ad3a's netlist), so the pin is found.
 set read_gate [driver [pin_net $read_bit D]]
 if {$read_gate eq "NULL" || ![string match AOI21* [[$read_gate getMaster] getName]]} {
   error "eco_b: response_rdata\[1\]'s next state is not an AOI21"
@@ -232,13 +234,26 @@ if {$clear_driver eq "NULL" || ![string match INV* [[$clear_driver getMaster] ge
     [pin_net $clear_driver A] ne $link_ready} {
   error "eco_b: [$read_gate getName]/B is not link_clear"
 }
-set hold_term [pin_net $read_gate A1]
-set hold_gate [driver $hold_term]
-if {$hold_gate eq "NULL" || ![string match OAI21* [[$hold_gate getMaster] getName]]} {
-  error "eco_b: [$read_gate getName]/A1 is not an OAI21"
+set hold_pins {}
+foreach pin {A1 A2} {
+  set gate_in [driver [pin_net $read_gate $pin]]
+  if {$gate_in eq "NULL"} {
+    continue
+  }
+  foreach term [$gate_in getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" &&
+        [lindex [source_of [$term getNet]] 0] eq {response_rdata[1]_reg}} {
+      lappend hold_pins $pin
+      break
+    }
+  }
 }
-expect_source [pin_net $hold_gate B] {response_rdata[1]_reg} 1
-puts "eco_b: read bit's next state [$read_gate getName], hold term [$hold_term getName]"
+if {[llength $hold_pins] != 1} {
+  error "eco_b: [$read_gate getName] has no single A input that holds response_rdata\[1\] ($hold_pins)"
+}
+set hold_pin [lindex $hold_pins 0]
+set hold_term [pin_net $read_gate $hold_pin]
+puts "eco_b: read bit's next state [$read_gate getName], hold term [$hold_term getName] on $hold_pin"
 
 # Take a spare flop that hangs on the clk port through buffers only
 proc on_clock_port {flop} {
@@ -377,11 +392,12 @@ set read_word_n [gate NAND2x1 eco_b_read_word_n [list A $status_word B $read_fla
 set read_n [gate OR2x2 eco_b_read_n [list A $read_reset_n B $read_word_n]]
 
 # Gate the hold term with it
-# An AOI21 with link_clear on B gives ~link_clear & ~(A1 & A2), so ANDing ~read into A1 ORs
-# read & ~link_clear into the bit's next state, which revision A sets to 0 on a STATUS read. A1 is the
-# early input. Revision A's A2 arrives at about 1.40 ns at SS on the placed top of r23 and is left alone.
+# An AOI21 with link_clear on B gives ~link_clear & ~(A1 & A2), so ANDing ~read into either A input ORs
+# read & ~link_clear into the bit's next state, which revision A sets to 0 on a STATUS read. The hold term
+# is the early input; the other carries the read data mux (about 1.40 ns at SS on the placed top of r23)
+# and is left alone.
 set hold_gated [gate AO22x1 eco_b_hold_gated [list A1 $hold_term A2 $read_n] $read_gate]
-set term [$read_gate findITerm A1]
+set term [$read_gate findITerm $hold_pin]
 $term disconnect
 $term connect $hold_gated
 
