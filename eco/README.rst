@@ -330,7 +330,7 @@ is an AND2.
      - ``eco_b_read_reset_n | eco_b_read_word_n``
    * - ``eco_b_hold_gated``
      - AO22
-     - ``hold term & eco_b_read_n``, to A1 of the read bit's AOI21
+     - ``hold term & eco_b_read_n``, to the read bit's AOI21 input that holds the bit
 
 The ``STATUS`` write strobe is not a net of the netlist. ``flow/eco_b_top.tcl``
 finds its two terms at revision A's ``EPOCH_DONE`` clear instead: the
@@ -345,10 +345,12 @@ shapes differs.
 
 On a read, ``response_rdata[1]``'s next state is revision A's AOI21 with
 ``link_clear`` on B, which gives ``~link_clear & ~(A1 & A2)``. ANDing the
-inverted read term into A1 ORs ``read & ~link_clear`` into the bit, and
-revision A sets the bit to 0 in exactly those cycles. A1 holds the bit and
-arrives early, while A2 carries the late read data, so the edit leaves A2
-alone. The read term carries ``core_rst_n``, because while the core is in
+inverted read term into either A input ORs ``read & ~link_clear`` into the
+bit, and revision A sets the bit to 0 in exactly those cycles. The term goes
+to the input that holds the bit, which arrives early, and the input with the
+late read data is left alone. Synthesis puts the hold on either input (an
+OAI21 on A1 up to r44, an AO21 of the bit's QN on A2 for ``ae5ad3a``), so
+the script takes the A input whose gate reads ``response_rdata[1]_reg``. The read term carries ``core_rst_n``, because while the core is in
 reset the bit takes its reset branch and not the read data.
 
 The spare flop must hang on the ``clk`` port through buffers only. The script

@@ -404,14 +404,23 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after each route and ECO round, both levels
      - pipe 7,283.6, top 4,006.1 (sign-off)
    * - `r46 <r46_make_signoff_ae5ad3a.rst>`_
-     - both levels by ``make -k -j4 signoff`` from a clean clone of ae5ad3a (the RTL with the two faults mended), empty build folder on a replaced machine; the clone pulled to c496273 before the top's stages; revision B's pipe edit by hand with 2c335f8
-     - ccs_pipe SIGNOFF PASS (27 checks); revision B's pipe ECO stopped on the new netlist (script mended; edit and detailed route by hand, 0 violations); the top globally routed without overflow, its detailed route stopped with the session
-     - pipe +24.5 (sign-off); top -15.3 after the global route's repair (flow)
+     - both levels by ``make -k -j4 signoff`` from a clean clone of ae5ad3a (the RTL with the two faults mended), empty build folder on a replaced machine; the clone pulled to c496273 before the top's stages; revision B's pipe edit by hand with 2c335f8; continued in its build folder at 871cf36 from the top's route, and rounds 2 and 3 of the top's ECO run again with an uncommitted clock-slew step (trial)
+     - ccs_pipe SIGNOFF PASS (27 checks), ccs_pipe_b SIGNOFF PASS (28 checks); the top routed with 0 violations, its three ECO rounds did not converge (resized clock buffers, one ahead of 1,997 sinks, and slower rerouted clock cells); the trial did not converge either; ccs_top, ccs_top_b, flat timing, power and hand-off not run
+     - pipe +24.5 (sign-off); top +3.8 routed, -40.4 after ECO round 3 (flow)
+     - 0.0; top -1,765.4 after round 3 (flow)
+     - pipe +2.7 (sign-off); top -12.3 routed, -38.6 after round 3 (flow)
+     - 0
+     - 0 router after each route and ECO round, both levels
+     - pipe 7,270.3 (sign-off)
+   * - `r47 <r47_make_signoff_871cf36.rst>`_
+     - both levels by ``make -k -j4 signoff`` from a clean clone of 871cf36, empty build folder, at nice 10 beside r46
+     - the pipe repeated r46's byte for byte (netlists and DEF); stopped during the top's placement, since its top would repeat r46's
+     - pipe +24.5 after the ECO (flow)
      - 0.0
-     - pipe +2.7 (sign-off); top +7.3 after the global route's repair (flow)
+     - pipe +6.2 after the ECO (flow)
      - 0
      - 0 router after each pipe route and ECO round
-     - pipe 7,270.3 (sign-off)
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -137,3 +137,60 @@ Sign-off of ``ccs_pipe_b``, ``ccs_top`` and ``ccs_top_b`` on the current RTL, fl
 per-pipe reset registers, idle power, and ``make handoff``. The clk to axi_clk slack report
 (``flow/clock_pair_slack.tcl``) was run only on the scratch placed top, to check its commands; its
 figures there (ideal clocks, no tree) mean nothing.
+
+Continued at 871cf36
+--------------------
+
+The next session found r46's build folder intact and continued it in place at ``871cf36``, which adds
+revision B's script fixes (``2c335f8`` for the pipe, ``871cf36`` for the top) to the clone's
+``c496273``. Between ``ae5ad3a`` and ``871cf36`` the content stamps of five stages differ. Three are
+stages not yet run or run by hand with the current script (revision B's ECO at both levels, the
+patched copy of revision B's RTL and bench). The other two are the global placements: the top's ran
+after the pull with ``c496273``'s ``flow/gplace.tcl``, and the pipe's with ``ae5ad3a``'s, whose only
+difference is the master match of the reset-register step that the pipe does not use. So the stamps
+were rewritten from the current files and the outputs of finished stages dated after them, and
+``make -k -j4 SIGNOFF_CORES=6 signoff`` went on from the top's route (from 22:38 UTC). Revision B's
+copy of the RTL and bench was made again with the bench case of ``832b19c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration or check
+     - Result
+   * - ``ccs_pipe`` (again, on the bench of ``871cf36``)
+     - SIGNOFF PASS, 27 checks, setup +24.5 ps at SS, hold +2.7 ps at FF
+   * - ``ccs_pipe_b`` (revision B's pipe edit of ``2c335f8``, finished by ``make``)
+     - SIGNOFF PASS, 28 checks, equivalence, frozen and lvs among them; setup +24.5 ps, hold +2.6 ps
+   * - scan shift and port skew of the pipe, four-state simulation of the top
+     - pass (10 chains; 316.2 ps; no control output unknown)
+   * - revision B's top edit (``871cf36``), logic only, on the top with its tree
+     - proved equal to revision B's synthesis (11,702 points); the swapped control fails (2 unproven)
+
+The top's detailed route ended with 0 violations, and the flow read setup +3.8 ps at SS and hold
+-12.3 ps at FF on it. Its three ECO rounds did not converge::
+
+    eco: after the ECO, setup WNS 2.2 ps, TNS 0.0 ps at SS; hold WNS -9.9 ps at FF, -15.4 ps at SS     (round 1)
+    eco: after the ECO, setup WNS 18.2 ps, TNS 0.0 ps at SS; hold WNS -17.1 ps at FF, -17.8 ps at SS   (round 2)
+    eco: after the ECO, setup WNS -40.4 ps, TNS -1765.4 ps at SS; hold WNS -38.6 ps at FF, -4.0 ps at SS (round 3)
+
+Round 3 met 1,502 endpoints with hold violations (-17.2 ps, TNS -4,284 ps) and added 517 hold buffers
+among 2,357 changed cells, so its route took 15,469 nets again. The finished top's worst setup path starts
+at ``u_snapshot.snapshot_taken_reg``, whose leaf driver ``clkbuf_leaf_3_clk_regs`` had 76.9 ps of
+delay at SS after round 1 and 136.2 ps after round 3. The make run was stopped there, because the top,
+revision B's top and the top's own checks would only have measured this layout. The top's scan shift
+(9 chains), SLVT share (9.57%) and spares (3.11%) passed on it before the stop, and port skew failed
+(``u_pipe0`` 37.6 ps from the top's clk registers at SS).
+
+Two causes are in the logs. First, the clock-slew step of rounds 2 and 3 sized up ``clkbuf_1_0_1_clk``
+for one clock gate's pin, but that buffer drives 271 clock buffers and 1,997 sinks, so each size moved
+a whole subtree against the rest. Second, clock cells that the step resized or whose nets it rerouted
+got slower, not faster: ``strip_cluster_44`` (six port registers of ``time_base``) went from 69.1 ps
+at SS to 96.4 ps at FF when sized from BUFx4 to BUFx8, and its registers then missed hold against
+their input ports by 21 ps.
+
+As a trial, the clock-slew step was changed in the run's clone (not committed) to give every pin over
+the limit on a net that also drives clock buffers a buffer of its own, in place of a larger driver.
+Rounds 2 and 3 were run again from round 1's database with it, using ``make``'s recipes.
+Round 2 then buffered the clock gate's pin, but also two pins of a leaf that carried round 1's far-pin
+buffers, and it ended at setup +22.3 ps and hold -21.0 ps at FF (``time_base_q[8]_reg`` behind
+``strip_cluster_44``). Round 3 met 2,145 changed cells.

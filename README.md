@@ -39,13 +39,15 @@ a reason from a report, a review or a failing test, named in the commit and in t
 ## Status
 
 **Not signed off.** The customer's definition needs one `make signoff` that gives SIGNOFF PASS at
-every level with the project's own scripts passing, on the RTL of record. No layout of the current
-RTL (`ae5ad3a`) has been through sign-off yet: r46, the first `make signoff` of it
-([record](runs/r46_make_signoff_ae5ad3a.rst)), gave **SIGNOFF PASS** at `ccs_pipe` (27 checks;
-setup +24.5 ps at SS, hold +2.7 ps at FF) and was stopped with this session while the top was being
-routed. Revision B's pipe ECO had stopped on the new netlist, and its script was mended
-(`2c335f8`); `ccs_pipe_b`, `ccs_top`, `ccs_top_b` and the own checks that need the top were not
-judged on the current RTL.
+every level with the project's own scripts passing, on the RTL of record. No top of the current RTL
+(`ae5ad3a`) has passed sign-off. r46 ([record](runs/r46_make_signoff_ae5ad3a.rst)), a `make signoff`
+of it that was continued in its build folder at `871cf36`, gave **SIGNOFF PASS** at `ccs_pipe` (27
+checks; setup +24.5 ps at SS, hold +2.7 ps at FF) and at `ccs_pipe_b` (28 checks, revision B's edit
+proved equal to its RTL). The top routed with 0 violations, but its three ECO rounds did not converge
+(setup -40.4 ps at SS and hold -38.6 ps at FF after round 3), so `ccs_top`, `ccs_top_b`, flat timing,
+idle power and the hand-off were not judged. r47, a clean `make signoff` of `871cf36`, repeated
+r46's pipe byte for byte and was stopped during the top's placement
+([record](runs/r47_make_signoff_871cf36.rst)).
 
 The layouts of the earlier RTL (`b4ea994`) are not signed off either, and they have the two faults
 above. On r44 ([record](runs/r44_release_make_signoff.rst)), one `make -k -j4 SIGNOFF_CORES=6
@@ -77,26 +79,26 @@ holds the figures that r44's four sign-off runs recorded.
 | `VOTE_SELECT` answer under a one-flow load | fixed bound | 16 `clk` edges from the AW handshake to B (14 without traffic) | bench `test=registers` on `832b19c` |
 | Placed setup WNS at SS, pipe / top | -47 ps or better | +18.1 ps (r12) / -24.3 ps, one AXI read crossing (r13) | r12, r13 |
 | Setup and hold after routing, pipe (SS / FF) | 0 / 0 | +24.5 ps / +2.7 ps (r44: +3.0 / +7.4 ps) | r46, signoff slack |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | +15.2 ps / +8.7 ps | r44, signoff slack |
-| Detailed-route violations | 0 | 0 after every route and ECO round at both levels | r44 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | missed on the current RTL: -40.4 ps / -38.6 ps after ECO round 3 (flow's figures, no sign-off run); r44 on the earlier RTL: +15.2 / +8.7 ps (sign-off) | r46, r44 |
+| Detailed-route violations | 0 | 0 after every route and ECO round at both levels | r46 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock slew at TT, routed | 60 ps | met (signoff clocks) | r44 |
 | Top clock slew at TT, routed | 60 ps | met, worst clock pin 37.6 ps | r44, signoff clocks |
-| Pipes' registers against the top's clk registers, routed | within 30 ps | 16.5 ps | r44, `checks/port_skew.tcl` |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | missed on r46's unconverged top: `u_pipe0` 37.6 ps at SS; r44: 16.5 ps | r46, r44, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF | r28, `checks/port_skew.tcl` |
 | Partition starting utilization | 54% | 53.9% | r12, `make check-floorplan` |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | r13, `make check-floorplan` |
-| SLVT share of cells | at most 35% | 11.23% | r44, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | 3.19% | r44, `checks/spares.py` |
+| SLVT share of cells | at most 35% | 9.57% (r46's unconverged top with its pipes) | r46, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | 3.11% (r46's unconverged top with its pipes) | r46, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16: the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | missed: 22.43% at TT, 25.18% at SS, 22.27% at FF | r44, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 190,888 at synthesis (pipe 43,214, top 18,032), K = 8 | r46 |
-| Sign-off, pipe / top | SIGNOFF PASS | pipe SIGNOFF PASS, 27 checks (r46 and r44); top SIGNOFF PASS, 28 checks (r44) | r46, r44 |
-| Revision B of the pipe / top, metal-only | SIGNOFF PASS, equivalent to revision B's RTL, nothing added, moved or resized | SIGNOFF PASS, 28 and 29 checks | r44 |
+| Sign-off, pipe / top | SIGNOFF PASS | pipe SIGNOFF PASS, 27 checks (r46); top not run on the current RTL (r44, earlier RTL: SIGNOFF PASS, 28 checks) | r46, r44 |
+| Revision B of the pipe / top, metal-only | SIGNOFF PASS, equivalent to revision B's RTL, nothing added, moved or resized | pipe SIGNOFF PASS, 28 checks (r46); top not run on the current RTL, its edit proved equal to revision B's synthesis on r46's top with its tree (r44, earlier RTL: 29 checks) | r46, r44 |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2, top 114,565 um2 (514.9 x 222.5 um) | r23 |
-| Scan shift through every chain, routed netlists | pass | pipe 10 chains, top 9 chains pass; four-state reset simulation passes | r44 |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains, top 9 chains pass (top on r46's unconverged layout); four-state reset simulation passes | r46 |
 | Flat timing across the hierarchy, routed | 0 / 0 | missed: 5 of 6 runs pass, function at SS -2.5 ps from the merged reset register into `u_pipe3` | r44, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; r46 (current RTL): `ccs_pipe` SIGNOFF PASS, the rest not reached | r44, r46 |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL: `ccs_pipe` and `ccs_pipe_b` SIGNOFF PASS (r46, continued at `871cf36`), the top's ECO did not converge | r44, r46 |
 
 ## Closed
 
@@ -116,30 +118,46 @@ holds the figures that r44's four sign-off runs recorded.
   sign-off configurations.
 - The two faults of the earlier RTL (`ae5ad3a`, above), with the bench case that shows the first.
 - CI: `.ci/run` passed on clean clones of `c06f1d0` (22 min 14 s) and `dd9764e` (15 min 54 s) with an
-  empty HOME, beside r46; later commits change only the README and the r46 record.
+  empty HOME, beside r46.
 
 ## Open
 
 Each is a row in [signoff/pending](signoff/pending) or listed here.
 
-- A layout of the current RTL through sign-off at all four configurations. r46 passed at
-  `ccs_pipe` and was stopped while the top was being routed; revision B's pipe ECO, mended at
-  `2c335f8` after it stopped on r46's netlist, has run its edit and detailed route (0 violations)
-  on r46's pipe but not its finish or sign-off. The next `make signoff` from a clean clone is the next step.
+- A layout of the current RTL through sign-off at all four configurations. `ccs_pipe` and
+  `ccs_pipe_b` pass (r46). The top routes with 0 violations and setup +3.8 ps at SS, but its ECO
+  rounds do not converge: each round's clock-slew step resized clock buffers, one of them
+  (`clkbuf_1_0_1_clk`) ahead of 1,997 sinks, and the resized or rerouted clock cells got slower, so
+  hold and then setup grew worse from round to round (r46's record). A trial that buffers the pins of
+  such nets instead of resizing their driver did not converge either. The clock-slew step's effect on
+  the tree is the next work, then one clean `make signoff` of the result.
 - Idle power: 22.43% at TT on r44 against 15%, missed after three attempts (the one-hot threshold
   read in r09, registered root-gate enables and cloned gates in r12 and r14, and r32's RTL gating of
   the registers that idle does not need, projected to about 19.6%). The cause is measured (r32): the
   clock tree ahead of the gates and the top's own cells, which idle at 54% of their full load.
 - Flat timing: r44 missed by 2.5 ps on the merged reset register's path into `u_pipe3`, which the
-  per-pipe reset registers of `ae5ad3a` replace; not yet measured on a layout with them.
-- The skew allowed between the `clk` and `axi_clk` pins is not yet given in the integration notes: it
+  per-pipe reset registers of `ae5ad3a` replace; not yet measured on a converged layout with them.
+- The skew allowed between the `clk` and `axi_clk` pins is not yet given in the integration notes. It
   is to be taken from the worst setup and hold slack between the two clocks on a signed-off top
-  (`flow/clock_pair_slack.tcl`), and no routed top of the current RTL exists yet.
+  (`flow/clock_pair_slack.tcl`). On r46's top after ECO round 1 (routed, not signed off) the script
+  read: clk to axi_clk setup +224.7 ps at SS and hold +53.9 ps at FF, axi_clk to clk setup +32.4 ps at
+  SS and hold +0.9 ps at FF (`request_wdata[21]_reg` to `cfg_wdata[21]_reg`). On that layout
+  `axi_clk` could arrive up to 32.4 ps after `clk` but not earlier than it, so the hold margin of the
+  request path is the figure to watch.
 - Mutants that survive the bench: at the top four of 30 and one control mutant of 20, at the pipe one
-  of 30 (CI on `dd9764e` lists them: the reset term of the vote pipeline's `sample_ready` and of the
-  candidate buffer's gate enable, a clock gate's scan-enable term, a RAM clock inversion, the bank-read
-  decode of the vote's side slot and the register file's request toggle). Both bars pass, and none
-  has a better test yet.
+  of 30 (both bars pass). The survivors are the reset term of the vote pipeline's `sample_ready`, a
+  clock gate's scan-enable term, an inverted write clock of a vote bank, the bank-read decode of the
+  vote's side slot and the register file's request toggle (top), and the reset term of the candidate
+  buffer's gate enable (pipe). Each was traced from its changed line to the ports, and no better test
+  was written, because none of them changes a port of `ccs_top` under a legal input in functional
+  mode: the first four and the toggle change only state that no output reads in that cycle (a FIFO
+  take with no sample valid, a bank written half a cycle early whose word is forwarded, a bank read
+  that nothing uses, a flag cleared before the register file leaves reset), and the scan-enable term
+  acts only while `scan_en` is 1. The pipe's survivor leaves the candidate fields at their old values
+  after `rst_n` while `cand_valid` is low, which the interface does not define and the merge ignores.
+  This rests on reasoning over the RTL and on random lockstep simulations of each mutant against the
+  RTL (up to 4,000,000 cycles a seed, none differing at a port), which are not proofs; signoff's own
+  proofs gave no verdict for four of them.
 - Repeatability between machines: on one machine r44 repeated r42 byte for byte at the committed
   thread counts; whether a replaced machine does is not known.
 - The pipe's first ECO round makes its intake's slot-select paths worse before the later rounds mend
