@@ -88,7 +88,7 @@ ECO_ROUTE_ccs_pipe := incremental
 ECO_ROUTE_ccs_top := incremental
 
 # The ECO stage's own repairs after the route, on the extracted wires (flow/eco.tcl): port registers further
-# than PORT_ECO_PS (ps) from the mean moved to a leaf nearer it, clock leaves over CLOCK_SLEW_SS_PS (ps at SS)
+# than PORT_ECO_PS (ps) from the mean moved to a leaf nearer it, clock leaves over CLOCK_SLEW_SS_PS (ps at SS, round 1 only)
 # driven by a larger buffer, and design rules repaired with DRV_MARGIN (percent). Empty: not done. The pipe
 # passed sign-off without them (r33), the top did not. The pipe's slew was marginal without DRV_MARGIN: 318.1 ps
 # at SS against 320 in r34's sign-off, and 8 pins at up to 326.4 ps at FF in r35's, where repair_design without

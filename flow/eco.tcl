@@ -164,8 +164,13 @@ if {[level_setting PORT_ECO_PS] ne ""} {
 # r42's top cfg_addr[39]_reg lay 96 um from its leaf's driver, the leaf's 7 other registers within 29 um;
 # with the net kept on M6 and its driver sized up, round 1 of trial T43 read 72.0 ps at SS on that pin and
 # at most 37.6 ps on the 7.
+# Only the first round does this. Each resized cell's nets are routed again with far more resistance than the
+# tree's own routes (r46's top: the strip trunk drop_2_net went from 2,839 to 5,630 ohm in round 1), so
+# with the step in every round the clock cells grew slower, hold and then setup failed more from round to
+# round, and round 3 ended at -40.4 ps of setup and -38.6 ps of hold. Without it in rounds 2 and 3 they
+# changed 77 and 4 cells and setup held at +19 ps.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-if {[level_setting CLOCK_SLEW_SS_PS] ne ""} {
+if {[level_setting CLOCK_SLEW_SS_PS] ne "" && $stage eq "8_eco"} {
   set limit [level_setting CLOCK_SLEW_SS_PS]
   set seen {}
   set resized 0
