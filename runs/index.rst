@@ -404,11 +404,11 @@ produce the figure. The record of each run is in the file named in the first col
      - 0 router after each route and ECO round, both levels
      - pipe 7,283.6, top 4,006.1 (sign-off)
    * - `r46 <r46_make_signoff_ae5ad3a.rst>`_
-     - both levels by ``make -k -j4 signoff`` from a clean clone of ae5ad3a (the RTL with the two faults mended), empty build folder on a replaced machine; the clone pulled to c496273 before the top's stages; revision B's pipe edit by hand with 2c335f8; continued in its build folder at 871cf36 from the top's route, and rounds 2 and 3 of the top's ECO run again with an uncommitted clock-slew step (trial)
-     - ccs_pipe SIGNOFF PASS (27 checks), ccs_pipe_b SIGNOFF PASS (28 checks); the top routed with 0 violations, its three ECO rounds did not converge (resized clock buffers, one ahead of 1,997 sinks, and slower rerouted clock cells); the trial did not converge either; ccs_top, ccs_top_b, flat timing, power and hand-off not run
-     - pipe +24.5 (sign-off); top +3.8 routed, -40.4 after ECO round 3 (flow)
-     - 0.0; top -1,765.4 after round 3 (flow)
-     - pipe +2.7 (sign-off); top -12.3 routed, -38.6 after round 3 (flow)
+     - both levels by ``make -k -j4 signoff`` from a clean clone of ae5ad3a (the RTL with the two faults mended), empty build folder on a replaced machine; the clone pulled to c496273 before the top's stages; revision B's pipe edit by hand with 2c335f8; continued in its build folder at 871cf36 from the top's route; rounds 2 and 3 of the top's ECO run again twice as trials (pins of trunk nets buffered; then the clock-slew step in round 1 only, adopted in 70af724)
+     - ccs_pipe SIGNOFF PASS (27 checks), ccs_pipe_b SIGNOFF PASS (28 checks); the top routed with 0 violations, its three ECO rounds did not converge (resized clock buffers, one ahead of 1,997 sinks, and slower rerouted clock cells); the first trial did not converge either; the second held setup at +19.3 ps and its partial sign-off failed on one port register's hold (-24.9 ps at SS) and on clock slew left by round 1 (78.4 ps at TT, 473 ps at SS on two drops); full ccs_top and ccs_top_b, flat timing, power and hand-off not run
+     - pipe +24.5 (sign-off); top +3.8 routed, -40.4 after ECO round 3 (flow), second trial +19.3 (partial sign-off)
+     - 0.0; top -1,765.4 after round 3 (flow), second trial 0.0
+     - pipe +2.7 (sign-off); top -12.3 routed, -38.6 after round 3 (flow), second trial -24.9 at SS on one endpoint (partial sign-off)
      - 0
      - 0 router after each route and ECO round, both levels
      - pipe 7,270.3 (sign-off)

@@ -193,4 +193,73 @@ the limit on a net that also drives clock buffers a buffer of its own, in place 
 Rounds 2 and 3 were run again from round 1's database with it, using ``make``'s recipes.
 Round 2 then buffered the clock gate's pin, but also two pins of a leaf that carried round 1's far-pin
 buffers, and it ended at setup +22.3 ps and hold -21.0 ps at FF (``time_base_q[8]_reg`` behind
-``strip_cluster_44``). Round 3 met 2,145 changed cells.
+``strip_cluster_44``). Its round 3 met 2,145 changed cells and was stopped in its detailed route.
+
+The extracted wires show why the resized clock cells got slower. Each resized cell's nets are routed
+again (globally from M5 up, then by the incremental detailed route), and the new routes carry far more
+resistance than the clock tree's own. From the SPEF of the routed top to that of round 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Routed (8_route)
+     - After round 1
+   * - ``drop_2_net`` (strip trunk, input of the resized ``strip_cluster_45``)
+     - 34.0 fF, 2,839 ohm
+     - 50.3 fF, 5,630 ohm
+   * - ``strip_cluster_44_net``
+     - 10.6 fF, 1,430 ohm
+     - 13.2 fF, 3,106 ohm
+
+In the first try's round 3, ``clknet_3_2_0_clk_regs`` (ahead of ``clkbuf_leaf_3_clk_regs``) went from
+29.4 fF and 3,217 ohm after round 1 to 43.1 fF and 4,758 ohm.
+
+Second trial: the clock-slew step in round 1 only
+-------------------------------------------------
+
+Rounds 2 and 3 were run once more from round 1's database, with ``make``'s recipes and the committed
+``flow/eco.tcl`` but ``CLOCK_SLEW_SS_PS`` empty, so that only round 1 resized clock cells. This is the
+behaviour that ``70af724`` then made the flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells changed
+     - Setup at SS after the route (ps)
+     - Hold at FF after the route (ps, flow)
+   * - 1 (as before)
+     - 265
+     - +2.2
+     - -9.9
+   * - 2
+     - 77
+     - +19.5
+     - -12.6
+   * - 3
+     - 4
+     - +19.3
+     - -19.8
+
+The flow's hold figures after the route come from a session that reads the SDC before its wires.
+``signoff run signoff/ccs_top.toml --only slack,electrical,clocks,corners,parasitics`` on the finished
+top read setup +19.3 ps and three misses, all on clock nets that round 1 had routed again::
+
+    fail hold/func/SS: -0.024876 ns (at least 0), time_base[6] to time_base_q[6]_reg/D; 1 of 11683 endpoints miss
+    fail slew/func/TT: 78.426 ps (at most 60), time_base_q[6]_reg/CLK; 5 of 5334 pins over
+    fail slew/func/SS: 4 pins over; worst drop_6/A 0.4735 ns (at most 0.32), drop_7/A 0.4675 ns (at most 0.32)
+
+The five clock pins are the ``time_base`` port registers behind ``strip_cluster_44``, on the strip trunk
+whose resistance round 1 doubled, and ``drop_6`` and ``drop_7`` are drops of the ``cfg_addr`` clock
+gate's tree, beside a far-pin buffer of round 1. So round 1's own clock edits are what remains: the next
+step is to make the clock-slew step keep the tree's routes (or not resize at all) and to measure it on
+this database. ``flow/clock_pair_slack.tcl`` on this top read clk to axi_clk setup +221.5 ps at SS and
+hold +58.8 ps at FF, axi_clk to clk setup +46.0 ps at SS and hold +9.4 ps at FF (``request_wdata[25]_reg``
+to ``cfg_wdata[25]_reg``).
+
+Not run on any top of this record: the full sign-off of ``ccs_top`` and ``ccs_top_b``, revision B's
+top ECO with its route, flat timing, idle power and the hand-off.
+
+The pictures of this top (``doc/images/ccs_top_units_r46.png`` and ``ccs_top_signal_routes_r46.png``)
+were drawn from its finished database by ``make pictures`` in the run's build folder.

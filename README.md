@@ -18,10 +18,11 @@ gate among its 20 registers), the rings in cyan, the configuration registers in 
 buffer in brown, the FIFO in pink, buffers and the clock tree in grey, spares in red, clock gates in
 orange and the eight macros in dark grey. Input pins are marked green and output pins purple outside
 the die edge. The same layout's signal routing without the supply grid is in
-[doc/images/ccs_pipe_signal_routes_r46.png](doc/images/ccs_pipe_signal_routes_r46.png). The top of the
-layouts of record (r44) was not drawn; r38's top, built on the same floorplan, is in
-[doc/images/ccs_top_units_r38.png](doc/images/ccs_top_units_r38.png) and
-[doc/images/ccs_top_signal_routes_r38.png](doc/images/ccs_top_signal_routes_r38.png). Earlier layouts'
+[doc/images/ccs_pipe_signal_routes_r46.png](doc/images/ccs_pipe_signal_routes_r46.png). r46's finished top of the second trial (not signed off: partial sign-off failed on one port
+register's hold and on clock slew) is drawn in the same way in
+[doc/images/ccs_top_units_r46.png](doc/images/ccs_top_units_r46.png) and
+[doc/images/ccs_top_signal_routes_r46.png](doc/images/ccs_top_signal_routes_r46.png): the top band
+along the north edge, the two history memories at the west and the four pipes. Earlier layouts'
 pictures stay in doc/images for their run records.
 
 ## RTL
@@ -44,8 +45,10 @@ every level with the project's own scripts passing, on the RTL of record. No top
 of it that was continued in its build folder at `871cf36`, gave **SIGNOFF PASS** at `ccs_pipe` (27
 checks; setup +24.5 ps at SS, hold +2.7 ps at FF) and at `ccs_pipe_b` (28 checks, revision B's edit
 proved equal to its RTL). The top routed with 0 violations, but its three ECO rounds did not converge
-(setup -40.4 ps at SS and hold -38.6 ps at FF after round 3), so `ccs_top`, `ccs_top_b`, flat timing,
-idle power and the hand-off were not judged. r47, a clean `make signoff` of `871cf36`, repeated
+(setup -40.4 ps at SS and hold -38.6 ps at FF after round 3). With the ECO's clock-slew step in round 1
+only (`70af724`), rounds 2 and 3 held setup at +19.3 ps, and a partial sign-off of that top failed on
+hold at one port register and on clock slew left by round 1. `ccs_top` and `ccs_top_b` in full, flat
+timing, idle power and the hand-off were not run. r47, a clean `make signoff` of `871cf36`, repeated
 r46's pipe byte for byte and was stopped during the top's placement
 ([record](runs/r47_make_signoff_871cf36.rst)).
 
@@ -69,17 +72,17 @@ holds the figures that r44's four sign-off runs recorded.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sample decisions per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `dd9764e` |
-| Vote updates per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `dd9764e` |
-| Samples dropped in the sustained window | 0 | 0 | bench `test=workload`, CI on `dd9764e` |
-| Bench runs on RTL, each level | all pass | 10 of 10 runs (pipe 13 of 13 items, top 14 of 14) | `signoff --only bench`, CI on `dd9764e` |
-| Line and branch coverage of the bench, each level | 90% / 90% | 100% / 100% at both levels | `signoff --only coverage`, CI on `dd9764e` |
-| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, pipe 29 of 30 / 20 of 20 | `signoff --only mutants`, CI on `dd9764e` |
-| Constraints, early run on each level | pass | sdc, constrained, exceptions pass | `signoff --early`, CI on `dd9764e` |
+| Sample decisions per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `70af724` |
+| Vote updates per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `70af724` |
+| Samples dropped in the sustained window | 0 | 0 | bench `test=workload`, CI on `70af724` |
+| Bench runs on RTL, each level | all pass | 10 of 10 runs (pipe 13 of 13 items, top 14 of 14) | `signoff --only bench`, CI on `70af724` |
+| Line and branch coverage of the bench, each level | 90% / 90% | 100% / 100% at both levels | `signoff --only coverage`, CI on `70af724` |
+| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, pipe 29 of 30 / 20 of 20 | `signoff --only mutants` at `871cf36` (same RTL and bench), passing in CI on `70af724` |
+| Constraints, early run on each level | pass | sdc, constrained, exceptions pass | `signoff --early`, CI on `70af724` |
 | `VOTE_SELECT` answer under a one-flow load | fixed bound | 16 `clk` edges from the AW handshake to B (14 without traffic) | bench `test=registers` on `832b19c` |
 | Placed setup WNS at SS, pipe / top | -47 ps or better | +18.1 ps (r12) / -24.3 ps, one AXI read crossing (r13) | r12, r13 |
 | Setup and hold after routing, pipe (SS / FF) | 0 / 0 | +24.5 ps / +2.7 ps (r44: +3.0 / +7.4 ps) | r46, signoff slack |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | missed on the current RTL: -40.4 ps / -38.6 ps after ECO round 3 (flow's figures, no sign-off run); r44 on the earlier RTL: +15.2 / +8.7 ps (sign-off) | r46, r44 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | missed on the current RTL: +19.3 ps / -24.9 ps at SS on one port register (partial sign-off of r46's second trial, clock-slew step in round 1 only); r44 on the earlier RTL: +15.2 / +8.7 ps | r46, r44 |
 | Detailed-route violations | 0 | 0 after every route and ECO round at both levels | r46 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock slew at TT, routed | 60 ps | met (signoff clocks) | r44 |
@@ -98,7 +101,7 @@ holds the figures that r44's four sign-off runs recorded.
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2, top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains, top 9 chains pass (top on r46's unconverged layout); four-state reset simulation passes | r46 |
 | Flat timing across the hierarchy, routed | 0 / 0 | missed: 5 of 6 runs pass, function at SS -2.5 ps from the merged reset register into `u_pipe3` | r44, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL: `ccs_pipe` and `ccs_pipe_b` SIGNOFF PASS (r46, continued at `871cf36`), the top's ECO did not converge | r44, r46 |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL: `ccs_pipe` and `ccs_pipe_b` SIGNOFF PASS (r46, continued at `871cf36`), the top not signed off | r44, r46 |
 
 ## Closed
 
@@ -117,20 +120,23 @@ holds the figures that r44's four sign-off runs recorded.
 - Revision B's RTL and bench as patches (`eco/`), its metal-only ECO scripts at both levels and their
   sign-off configurations.
 - The two faults of the earlier RTL (`ae5ad3a`, above), with the bench case that shows the first.
-- CI: `.ci/run` passed on clean clones of `c06f1d0` (22 min 14 s) and `dd9764e` (15 min 54 s) with an
-  empty HOME, beside r46.
+- CI: `.ci/run` passed on clean clones of `82f11f2` (15 min 31 s) and `70af724` (16 min 11 s) with an
+  empty HOME, beside r46's continuation; the last commit changes only the README and the run records.
 
 ## Open
 
 Each is a row in [signoff/pending](signoff/pending) or listed here.
 
 - A layout of the current RTL through sign-off at all four configurations. `ccs_pipe` and
-  `ccs_pipe_b` pass (r46). The top routes with 0 violations and setup +3.8 ps at SS, but its ECO
-  rounds do not converge: each round's clock-slew step resized clock buffers, one of them
-  (`clkbuf_1_0_1_clk`) ahead of 1,997 sinks, and the resized or rerouted clock cells got slower, so
-  hold and then setup grew worse from round to round (r46's record). A trial that buffers the pins of
-  such nets instead of resizing their driver did not converge either. The clock-slew step's effect on
-  the tree is the next work, then one clean `make signoff` of the result.
+  `ccs_pipe_b` pass (r46). The top routes with 0 violations and setup +3.8 ps at SS, but with the
+  ECO's clock-slew step in every round its rounds did not converge (-40.4 ps setup, -38.6 ps hold
+  after round 3): each resized clock cell's nets were routed again with about twice the resistance,
+  so the tree grew slower from round to round (r46's record). Since `70af724` the step runs in round
+  1 only. On r46's top that gave setup +19.3 ps at SS, and a partial sign-off (slack, electrical,
+  clocks, corners, parasitics) still failed on round 1's own clock edits: hold -24.9 ps at SS on
+  `time_base_q[6]_reg`, 78.4 ps of clock slew at TT on five `time_base` port registers, and 473 ps
+  of slew at SS on two drops of the `cfg_addr` clock gate's tree. Making the step keep the tree's
+  routes is the next work, then one clean `make signoff` of the result.
 - Idle power: 22.43% at TT on r44 against 15%, missed after three attempts (the one-hot threshold
   read in r09, registered root-gate enables and cloned gates in r12 and r14, and r32's RTL gating of
   the registers that idle does not need, projected to about 19.6%). The cause is measured (r32): the
@@ -139,11 +145,10 @@ Each is a row in [signoff/pending](signoff/pending) or listed here.
   per-pipe reset registers of `ae5ad3a` replace; not yet measured on a converged layout with them.
 - The skew allowed between the `clk` and `axi_clk` pins is not yet given in the integration notes. It
   is to be taken from the worst setup and hold slack between the two clocks on a signed-off top
-  (`flow/clock_pair_slack.tcl`). On r46's top after ECO round 1 (routed, not signed off) the script
-  read: clk to axi_clk setup +224.7 ps at SS and hold +53.9 ps at FF, axi_clk to clk setup +32.4 ps at
-  SS and hold +0.9 ps at FF (`request_wdata[21]_reg` to `cfg_wdata[21]_reg`). On that layout
-  `axi_clk` could arrive up to 32.4 ps after `clk` but not earlier than it, so the hold margin of the
-  request path is the figure to watch.
+  (`flow/clock_pair_slack.tcl`). On r46's finished top of the second trial (routed, not signed off)
+  the script read clk to axi_clk setup +221.5 ps at SS and hold +58.8 ps at FF, and axi_clk to clk
+  setup +46.0 ps at SS and hold +9.4 ps at FF (`request_wdata[25]_reg` to `cfg_wdata[25]_reg`). On
+  that layout `axi_clk` could arrive up to 46.0 ps after `clk` and up to 9.4 ps before it.
 - Mutants that survive the bench: at the top four of 30 and one control mutant of 20, at the pipe one
   of 30 (both bars pass). The survivors are the reset term of the vote pipeline's `sample_ready`, a
   clock gate's scan-enable term, an inverted write clock of a vote bank, the bank-read decode of the
