@@ -120,8 +120,8 @@ holds the figures that r44's four sign-off runs recorded.
 - Revision B's RTL and bench as patches (`eco/`), its metal-only ECO scripts at both levels and their
   sign-off configurations.
 - The two faults of the earlier RTL (`ae5ad3a`, above), with the bench case that shows the first.
-- CI: `.ci/run` passed on clean clones of `82f11f2` (15 min 31 s) and `70af724` (16 min 11 s) with an
-  empty HOME, beside r46's continuation; the last commit changes only the README and the run records.
+- CI: `.ci/run` passed on clean clones of `82f11f2` (15 min 31 s), `70af724` (16 min 11 s) and
+  `7947714` (14 min 20 s) with an empty HOME; the last commit changes only this line.
 
 ## Open
 
