@@ -108,10 +108,12 @@ if {$clock_layers} {
 # leaf.
 # The vote banks' 25 fF clock pins shared a leaf with spare flops, whose clock slew then read 96.3 ps at TT
 # against 60 ps (r23 after its ECO).
+# ECO_MACRO_LEAVES=0 leaves this out (the top: flow/backend.mk gives r46's reason).
 source [file dirname [info script]]/clock_util.tcl
 set dbu [$block getDbUnitsPerMicron]
 set macro_leaves 0
-foreach entry [macro_clock_pins] {
+set macro_entries [expr {[level_setting ECO_MACRO_LEAVES] eq "0" ? {} : [macro_clock_pins]}]
+foreach entry $macro_entries {
   lassign $entry inst pin net
   if {[$net getSigType] ni {CLOCK SIGNAL} || [llength [$net getITerms]] <= 2} {
     continue
@@ -152,33 +154,68 @@ if {[level_setting PORT_ECO_PS] ne ""} {
   }
 }
 
-# Clock leaves whose register pins see more than CLOCK_SLEW_SS_PS of slew at SS are driven by the next larger
-# buffer. Sign-off's limit is 60 ps at TT; the buffers' output slew at SS is 1.45 times that at TT (BUFx12f,
-# LVT tables) and a wire's share of it the same at both, so the limit at SS lies between 60 and 87 ps. r33's
-# top had 9 pins of its band's tree at 68.6 ps at TT. Where the wire gives most of the slew, SS reads barely
-# more than TT: r35's top passed this step at 70 ps and failed sign-off on a leaf at 64.7 ps at SS and 61.3 ps
-# at TT, so the top's threshold (flow/backend.mk) lies under the TT limit.
+# Clock leaves whose register pins see more than CLOCK_SLEW_TT_PS of slew at TT, sign-off's corner for the
+# 60 ps clock slew limit, read in a session of its own (flow/clock_slew_tt.tcl) on this round's extraction.
+# Until r46 the step read SS against a threshold under the TT limit (55 ps): the ratio of SS to TT runs from
+# about 1.05, where the wire gives most of the slew (r35: 64.7 ps at SS, 61.3 ps at TT), to 1.44, where the
+# driver does (r46's strip_cluster_45_net: 65.5 ps at SS, 45.4 ps at TT), so that on r46's routed top it
+# changed 8 clock nets where sign-off listed 3 pins over the limit (list_valid[7]_reg 68.6 ps, spare_grid122
+# and slave_rst_n_reg 61.3 and 61.2 ps at TT), and the flow's TT figures equal sign-off's (68.6 ps).
+# Only registers' clock pins count, as in sign-off, whose clock slew item did not list the clock gates
+# u_merge.u_list_gate and u_snapshot.u_read_gate at 83.2 and 82.4 ps on that top.
+# A net that also drives clock buffers or gates is a trunk and is left as routed: every edit of a net routes
+# it again, and the new routes carry far more resistance than the tree's own (r46's top: round 1 sized up
+# strip_cluster_45, its input trunk drop_2_net went from 2,839 to 5,630 ohm; a buffer for a clock gate's pin
+# on clkbuf_1_0_1_clk's net moved 1,997 sinks).
 # A leaf whose pins over the limit lie more than CLOCK_FAR_UM (um) from its driver, while other pins of it
 # lie nearer, gives each such pin a buffer of its own, placed beside it and fed from the leaf, instead of a
 # larger driver: the slew then comes from the far branch's wire, which a larger driver does not mend. In
 # r42's top cfg_addr[39]_reg lay 96 um from its leaf's driver, the leaf's 7 other registers within 29 um;
 # with the net kept on M6 and its driver sized up, round 1 of trial T43 read 72.0 ps at SS on that pin and
-# at most 37.6 ps on the 7.
-# Only the first round does this. Each resized cell's nets are routed again with far more resistance than the
-# tree's own routes (r46's top: the strip trunk drop_2_net went from 2,839 to 5,630 ohm in round 1), so
-# with the step in every round the clock cells grew slower, hold and then setup failed more from round to
-# round, and round 3 ended at -40.4 ps of setup and -38.6 ps of hold. Without it in rounds 2 and 3 they
-# changed 77 and 4 cells and setup held at +19 ps.
+# at most 37.6 ps on the 7. Any other leaf over the limit gets the next larger driver.
+# Only the first round does this: with the step in every round on r46's top the clock cells grew slower,
+# hold and then setup failed more from round to round, and round 3 ended at -40.4 ps of setup and -38.6 ps
+# of hold; without it in rounds 2 and 3 they changed 77 and 4 cells and setup held at +19 ps.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-if {[level_setting CLOCK_SLEW_SS_PS] ne "" && $stage eq "8_eco"} {
-  set limit [level_setting CLOCK_SLEW_SS_PS]
+if {[level_setting CLOCK_SLEW_TT_PS] ne "" && $stage eq "8_eco"} {
+  set limit [level_setting CLOCK_SLEW_TT_PS]
+  set slew_file $out_dir/${stage}_clock_slew_tt.txt
+  set saved_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
+  set ::env(CORNERS) tt
+  set ::env(SPEF_FILE) $start_spef
+  set ::env(SLEW_FILE) $slew_file
+  exec openroad -exit -no_splash -threads $::env(THREADS) [file dirname [info script]]/clock_slew_tt.tcl \
+    > $out_dir/${stage}_clock_slew_tt.log 2>@1
+  unset ::env(SPEF_FILE) ::env(SLEW_FILE)
+  if {$saved_corners eq ""} {
+    unset ::env(CORNERS)
+  } else {
+    set ::env(CORNERS) $saved_corners
+  }
+  set tt_slew {}
+  set file [open $slew_file]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    # Split at the space, not as a Tcl list: names hold escaped brackets
+    if {![regexp {^(\S+) (\S+)$} $line -> name slew] || ![string is double -strict $slew]} {
+      error "eco: unparsed line in $slew_file: $line"
+    }
+    dict set tt_slew $name $slew
+  }
+  close $file
   set seen {}
   set resized 0
   set largest {}
+  set trunks 0
   set far_buffers 0
   set far_um [level_setting CLOCK_FAR_UM]
+  # The registers' clock nets as routed, listed before any edit: a far pin's new net is not judged again
+  # on the slew that its register had before the buffer
+  set leaf_nets {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -186,65 +223,124 @@ if {[level_setting CLOCK_SLEW_SS_PS] ne "" && $stage eq "8_eco"} {
       continue
     }
     dict set seen [$net getName] 1
+    lappend leaf_nets $net
+  }
+  foreach net $leaf_nets {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       continue
     }
-    set size [lsearch $clock_sizes [[[$driver getInst] getMaster] getName]]
-    if {$size < 0} {
-      continue
-    }
     set worst 0.0
+    set worst_pin ""
     set loads 0
+    set others 0
     set far {}
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    # Only the registers' and clock gates' clock pins count, as in sign-off: a buffer that this step put
-    # beside a far pin has the far wire's slew at its input, and counted, each round would chain another
-    # buffer ahead of it (a first version did so in round 2 of trial T43)
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"
-          && [regexp {^(SDFH|DFF|ICG)} [[[$load getInst] getMaster] getName]]} {
-        incr loads
-        set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
-        set slew [get_property $pin slew_max]
-        set worst [expr {max($worst, $slew)}]
-        lassign [[$load getInst] getLocation] load_x load_y
-        set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
-        if {$far_um ne "" && $slew > $limit && $distance > $far_um} {
-          lappend far [list $pin $load $load_x $load_y $distance $slew]
-        }
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [[$load getInst] getName]
+      if {[[$load getMTerm] getName] ne "CLK" || ![regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
+        incr others
+        continue
+      }
+      if {![dict exists $tt_slew $name]} {
+        error "eco: $slew_file has no slew for $name/CLK"
+      }
+      incr loads
+      set slew [dict get $tt_slew $name]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name/CLK
+      }
+      lassign [[$load getInst] getLocation] load_x load_y
+      set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+      if {$far_um ne "" && $slew > $limit && $distance > $far_um} {
+        lappend far [list $load $load_x $load_y $distance $slew]
       }
     }
     if {$worst <= $limit} {
       continue
     }
+    if {$others} {
+      incr trunks
+      puts [format "eco: clock net %s drives %d clock cells besides %d registers, left as routed (%s at %.1f ps at TT)" \
+        [$net getName] $others $loads $worst_pin $worst]
+      continue
+    }
     # Registers far from their leaf's driver, while others stay near it, get a buffer of their own
     if {[llength $far] && [llength $far] < $loads} {
       foreach entry $far {
-        lassign $entry pin load load_x load_y distance slew
+        lassign $entry load load_x load_y distance slew
+        set pin [sta::get_port_pin_error pin [[$load getInst] getName]/CLK]
         incr far_buffers
         insert_buffer -buffer_cell [lindex $clock_sizes 0] -net [get_nets -of_objects $pin] -load_pins $pin \
           -location [list [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]] \
           -buffer_name eco_clock_far_${stage}_$far_buffers -net_name eco_clock_far_net_${stage}_$far_buffers
         [$load getNet] setSigType CLOCK
-        puts [format "eco: clock pin %s at %.1f ps at SS, %.1f um from its leaf's driver %s, given a buffer of its own" \
+        puts [format "eco: clock pin %s at %.1f ps at TT, %.1f um from its leaf's driver %s, given a buffer of its own" \
           [get_full_name $pin] $slew $distance [[$driver getInst] getName]]
       }
       continue
     }
-    if {$size == [llength $clock_sizes] - 1} {
+    set size [lsearch $clock_sizes [[[$driver getInst] getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
       lappend largest [format "%s %.1f" [[$driver getInst] getName] $worst]
       continue
     }
     replace_cell [[$driver getInst] getName] [lindex $clock_sizes [expr {$size + 1}]]
-    puts [format "eco: clock leaf %s at %.1f ps at SS, its driver %s sized up" [$net getName] $worst \
+    puts [format "eco: clock leaf %s at %.1f ps at TT, its driver %s sized up" [$net getName] $worst \
       [[$driver getInst] getName]]
     incr resized
   }
-  puts "eco: $resized clock leaf drivers sized up for slew over $limit ps at SS, [llength $largest] already the largest, $far_buffers far clock pins given buffers"
+  puts "eco: [dict size $tt_slew] register clock pins read at TT; $resized clock leaf drivers sized up for slew over $limit ps at TT, [llength $largest] not sized (largest or not a clock buffer), $far_buffers far clock pins given buffers, $trunks trunk nets left as routed"
   foreach entry [lrange $largest 0 9] {
-    puts "eco: clock leaf driver at the largest size: $entry ps"
+    puts "eco: clock leaf driver not sized up: $entry ps"
   }
+}
+
+# Clock gates whose output's loads see more than CLOCK_GATE_SLEW_PS of slew at SS (sign-off's electrical
+# limit of 320 ps less the repair's margin) get the next larger gate of their threshold voltage, until they
+# are under it, on the extracted wires of their nets. repair_design leaves clock nets alone, and on r46's
+# routed top the ICGx1 of the cfg_addr registers' gate drove drop_6 and drop_7 over 124 um of M6 at 473.7 ps
+# at SS in sign-off.
+if {[level_setting CLOCK_GATE_SLEW_PS] ne "" && $stage eq "8_eco"} {
+  set gate_limit [level_setting CLOCK_GATE_SLEW_PS]
+  set gates_sized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set first $drive
+    while {1} {
+      set worst 0.0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $gate_limit || $drive >= 5} {
+        break
+      }
+      incr drive
+      replace_cell [$inst getName] ICGx${drive}_$flavour
+    }
+    if {$drive != $first} {
+      incr gates_sized
+      puts [format "eco: clock gate %s sized from ICGx%d to ICGx%d, its output's loads at %.1f ps at SS" \
+        [$inst getName] $first $drive $worst]
+    }
+    if {$worst > $gate_limit} {
+      puts [format "eco: clock gate %s at ICGx%d still drives %.1f ps at SS" [$inst getName] $drive $worst]
+    }
+  }
+  puts "eco: $gates_sized clock gates sized up for slew over $gate_limit ps at SS"
 }
 
 # Close the clock steps' incremental global route: the cells that they changed are legalized and kept in
@@ -408,8 +504,12 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
-# Registers moved to another leaf keep their master: their nets are routed again too
-foreach name [lsort -unique $::port_registers_moved] {
+# Registers moved to another leaf keep their master: their nets are routed again too, unless the clock
+# steps' own route has done so. Placed again here, r46's moved port registers had their clock leaves
+# routed once more on the signal layers (strip_cluster_44_net: 60 um on M6 and M7 before, 63 of its 77 um on
+# M2 to M4 after round 1, from 1,430 to 3,106 ohm).
+set moved_here [expr {$clock_layers ? {} : [lsort -unique $::port_registers_moved]}]
+foreach name $moved_here {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [lsearch -exact $touched $inst] < 0} {
     $inst setPlacementStatus PLACED
