@@ -88,9 +88,9 @@ ECO_ROUTE_ccs_pipe := incremental
 ECO_ROUTE_ccs_top := incremental
 
 # The ECO stage's own repairs after the route, on the extracted wires (flow/eco.tcl): port registers further
-# than PORT_ECO_PS (ps) from the mean moved to a leaf nearer it, clock leaves over CLOCK_SLEW_TT_PS (ps at TT, round 1 only)
-# given far-pin buffers or a larger driver, clock gates whose loads see more than CLOCK_GATE_SLEW_PS (ps at SS,
-# round 1 only) sized up, and design rules repaired with DRV_MARGIN (percent). Empty: not done. The pipe
+# than PORT_ECO_PS (ps) from the mean moved to a leaf nearer it, clock leaves over CLOCK_SLEW_TT_PS (ps at TT)
+# given buffers for the pins over it or a larger driver, clock gates whose loads see more than CLOCK_GATE_SLEW_PS
+# (ps at SS) sized up, and design rules repaired with DRV_MARGIN (percent). Empty: not done. The pipe
 # passed sign-off without them (r33), the top did not. The pipe's slew was marginal without DRV_MARGIN: 318.1 ps
 # at SS against 320 in r34's sign-off, and 8 pins at up to 326.4 ps at FF in r35's, where repair_design without
 # a margin had left them, so the pipe repairs with the top's 20% too.
@@ -113,10 +113,6 @@ CLOCK_GATE_SLEW_PS_ccs_top := 256
 # pin of those leaves.
 ECO_MACRO_LEAVES_ccs_pipe :=
 ECO_MACRO_LEAVES_ccs_top := 0
-# and a pin over that slew lying more than CLOCK_FAR_UM (um) from its leaf's driver gets a buffer of its own
-# beside it (flow/eco.tcl gives r42's reason: that leaf's other 7 registers lie within 29 um of its driver)
-CLOCK_FAR_UM_ccs_pipe :=
-CLOCK_FAR_UM_ccs_top := 40
 DRV_MARGIN_ccs_pipe := 20
 DRV_MARGIN_ccs_top := 20
 # 1: the ECO reads the SDC after the extracted wires, so that its port budgets count from the register that
@@ -144,7 +140,7 @@ backend = DESIGN=$* OUT_DIR=$(BUILD)/$* MAX_LAYER=$(MAX_LAYER_$*) SDC_FILE=const
   THREADS=$(BACKEND_THREADS) HOLD_MARGIN=$(HOLD_MARGIN_$*) HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_$*) SETUP_STOP=$(SETUP_STOP) MAX_WIRE_UM=$(MAX_WIRE_UM_$*) SMALL_GATE_SINKS=$(SMALL_GATE_SINKS_$*) SMALL_GATE_SPAN_UM=$(SMALL_GATE_SPAN_UM_$*) \
   GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) GRT_LAYER_ADJUSTMENTS="$(GRT_LAYER_ADJUSTMENTS_$*)" GRT_REPAIR=$(GRT_REPAIR) GRT_RESISTANCE_AWARE=$(GRT_RESISTANCE_AWARE) SETUP_MARGIN=$(SETUP_MARGIN_$*) GRT_RC_CALIBRATED=$(GRT_RC_CALIBRATED) CLOCK_MIN_LAYER=$(CLOCK_MIN_LAYER_$*) CLOCK_LOCAL_UM=$(CLOCK_LOCAL_UM_$*) \
   SCAN_END_UNGATED=$(SCAN_END_UNGATED_$*) PORT_SCAN=$(PORT_SCAN_$*) \
-  PORT_ECO_PS=$(PORT_ECO_PS_$*) CLOCK_SLEW_TT_PS=$(CLOCK_SLEW_TT_PS_$*) CLOCK_GATE_SLEW_PS=$(CLOCK_GATE_SLEW_PS_$*) ECO_MACRO_LEAVES=$(ECO_MACRO_LEAVES_$*) CLOCK_FAR_UM=$(CLOCK_FAR_UM_$*) DRV_MARGIN=$(DRV_MARGIN_$*) ECO_SDC_ON_WIRES=$(ECO_SDC_ON_WIRES_$*) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_$*) \
+  PORT_ECO_PS=$(PORT_ECO_PS_$*) CLOCK_SLEW_TT_PS=$(CLOCK_SLEW_TT_PS_$*) CLOCK_GATE_SLEW_PS=$(CLOCK_GATE_SLEW_PS_$*) ECO_MACRO_LEAVES=$(ECO_MACRO_LEAVES_$*) DRV_MARGIN=$(DRV_MARGIN_$*) ECO_SDC_ON_WIRES=$(ECO_SDC_ON_WIRES_$*) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_$*) \
   STRIP_CLUSTER_SINKS=$(STRIP_CLUSTER_SINKS) STRIP_CLUSTER_UM=$(STRIP_CLUSTER_UM) STRIP_TAP_UM=$(STRIP_TAP_UM) STRIP_SLEW_PS=$(STRIP_SLEW_PS) \
   PIPE_LATENCY=$(PIPE_LATENCY) PIPE_LEF=$(PIPE_HANDOFF)/ccs_pipe.lef PIPE_GDS=$(PIPE)/6_final.gds \
   $(if $(filter ccs_top,$*),BUILD_DIR=$(TOP_VIEW_ROOT))
@@ -176,7 +172,7 @@ INPUTS_cts_ccs_top := flow/cts.tcl flow/port_leaves.tcl flow/clock_util.tcl flow
 INPUTS_route_ccs_pipe := flow/route.tcl flow/platform.tcl constraints/ccs_pipe_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_pipe)/$(CLOCK_MIN_LAYER_ccs_pipe)/$(CLOCK_LOCAL_UM_ccs_pipe)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_pipe)/$(GRT_RC_CALIBRATED) setting:GRT_REPAIR_DRV=$(GRT_RESISTANCE_AWARE)/$(DRV_MARGIN_ccs_pipe)
 INPUTS_route_ccs_top := flow/route.tcl flow/platform.tcl constraints/ccs_top_func.sdc setting:GRT=$(GRT_ADJUSTMENT)/$(GRT_LAYER_ADJUSTMENTS_ccs_top)/$(CLOCK_MIN_LAYER_ccs_top)/$(CLOCK_LOCAL_UM_ccs_top)/$(GRT_REPAIR)/$(SETUP_STOP)/$(ROUTE_THREADS)/$(DRT_END_ITER)/$(SETUP_MARGIN_ccs_top)/$(GRT_RC_CALIBRATED) setting:GRT_REPAIR_DRV=$(GRT_RESISTANCE_AWARE)/$(DRV_MARGIN_ccs_top) setting:HOLD_SETUP_MARGIN=$(HOLD_SETUP_MARGIN_ccs_top)
 INPUTS_eco_ccs_pipe := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_pipe)/$(ECO_ROUTE_ccs_pipe) setting:ECO_REPAIR=$(DRV_MARGIN_ccs_pipe)/$(GRT_RESISTANCE_AWARE)
-INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl flow/port_leaves.tcl flow/clock_slew_tt.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)/$(HOLD_SETUP_MARGIN_ccs_top) setting:ECO_REPAIR=$(PORT_ECO_PS_ccs_top)/$(CLOCK_SLEW_TT_PS_ccs_top)/$(CLOCK_GATE_SLEW_PS_ccs_top)/$(ECO_MACRO_LEAVES_ccs_top)/$(DRV_MARGIN_ccs_top)/$(ECO_SDC_ON_WIRES_ccs_top)/$(GRT_RESISTANCE_AWARE) setting:ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_ccs_top)/$(CLOCK_FAR_UM_ccs_top)
+INPUTS_eco_ccs_top := flow/eco.tcl flow/eco_route.tcl flow/access_nets.tcl flow/platform.tcl flow/clock_util.tcl flow/port_leaves.tcl flow/clock_slew_tt.tcl setting:ECO=$(ROUTE_THREADS)/$(DRT_END_ITER)/$(ECO_SETUP_MARGIN_ccs_top)/$(ECO_ROUTE_ccs_top)/$(HOLD_SETUP_MARGIN_ccs_top) setting:ECO_REPAIR=$(PORT_ECO_PS_ccs_top)/$(CLOCK_SLEW_TT_PS_ccs_top)/$(CLOCK_GATE_SLEW_PS_ccs_top)/$(ECO_MACRO_LEAVES_ccs_top)/$(DRV_MARGIN_ccs_top)/$(ECO_SDC_ON_WIRES_ccs_top)/$(GRT_RESISTANCE_AWARE) setting:ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS_ccs_top)
 INPUTS_final_ccs_pipe = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_pipe)
 INPUTS_final_ccs_top = flow/finish.tcl flow/route_picture.py flow/platform.tcl setting:FINISH_FROM=$(FINISH_FROM_ccs_top)
 INPUTS_skew := flow/skew.tcl flow/clock_util.tcl flow/platform.tcl

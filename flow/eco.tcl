@@ -167,17 +167,19 @@ if {[level_setting PORT_ECO_PS] ne ""} {
 # it again, and the new routes carry far more resistance than the tree's own (r46's top: round 1 sized up
 # strip_cluster_45, its input trunk drop_2_net went from 2,839 to 5,630 ohm; a buffer for a clock gate's pin
 # on clkbuf_1_0_1_clk's net moved 1,997 sinks).
-# A leaf whose pins over the limit lie more than CLOCK_FAR_UM (um) from its driver, while other pins of it
-# lie nearer, gives each such pin a buffer of its own, placed beside it and fed from the leaf, instead of a
-# larger driver: the slew then comes from the far branch's wire, which a larger driver does not mend. In
-# r42's top cfg_addr[39]_reg lay 96 um from its leaf's driver, the leaf's 7 other registers within 29 um;
-# with the net kept on M6 and its driver sized up, round 1 of trial T43 read 72.0 ps at SS on that pin and
-# at most 37.6 ps on the 7. Any other leaf over the limit gets the next larger driver.
-# Only the first round does this: with the step in every round on r46's top the clock cells grew slower,
-# hold and then setup failed more from round to round, and round 3 ended at -40.4 ps of setup and -38.6 ps
-# of hold; without it in rounds 2 and 3 they changed 77 and 4 cells and setup held at +19 ps.
+# Each pin over the limit on a leaf that also has pins under it gets a buffer of its own, placed beside it and
+# fed from the leaf, instead of a larger driver: the slew comes from the branch's wire, which a larger driver
+# does not mend, and a larger driver's input net, a trunk, would be routed again. In r42's top
+# cfg_addr[39]_reg lay 96 um from its leaf's driver, the leaf's 7 other registers within 29 um; with the net
+# kept on M6 and its driver sized up, round 1 of trial T43 read 72.0 ps at SS on that pin and at most 37.6 ps
+# on the 7. Only a leaf whose every pin is over the limit gets the next larger driver.
+# Every round does this. With r46's step, which sized drivers up (a strip cluster's, and clkbuf_1_0_1_clk
+# ahead of 1,997 sinks), in every round the clock cells grew slower from round to round and round 3 ended
+# at -40.4 ps of setup and -38.6 ps of hold, so 70af724 kept it to round 1. With round 1 alone on r46's
+# routed top (r48), a register that stayed on a leaf given a buffer, u_merge.compare_valid_reg, went from
+# 55.4 to 61.4 ps at TT when the leaf was routed again, and no later round looked at it.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-if {[level_setting CLOCK_SLEW_TT_PS] ne "" && $stage eq "8_eco"} {
+if {[level_setting CLOCK_SLEW_TT_PS] ne ""} {
   set limit [level_setting CLOCK_SLEW_TT_PS]
   set slew_file $out_dir/${stage}_clock_slew_tt.txt
   set saved_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : ""}]
@@ -210,7 +212,6 @@ if {[level_setting CLOCK_SLEW_TT_PS] ne "" && $stage eq "8_eco"} {
   set largest {}
   set trunks 0
   set far_buffers 0
-  set far_um [level_setting CLOCK_FAR_UM]
   # The registers' clock nets as routed, listed before any edit: a far pin's new net is not judged again
   # on the slew that its register had before the buffer
   set leaf_nets {}
@@ -256,7 +257,7 @@ if {[level_setting CLOCK_SLEW_TT_PS] ne "" && $stage eq "8_eco"} {
       }
       lassign [[$load getInst] getLocation] load_x load_y
       set distance [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
-      if {$far_um ne "" && $slew > $limit && $distance > $far_um} {
+      if {$slew > $limit} {
         lappend far [list $load $load_x $load_y $distance $slew]
       }
     }
@@ -269,7 +270,7 @@ if {[level_setting CLOCK_SLEW_TT_PS] ne "" && $stage eq "8_eco"} {
         [$net getName] $others $loads $worst_pin $worst]
       continue
     }
-    # Registers far from their leaf's driver, while others stay near it, get a buffer of their own
+    # Registers over the limit, while others of the leaf are under it, get a buffer of their own
     if {[llength $far] && [llength $far] < $loads} {
       foreach entry $far {
         lassign $entry load load_x load_y distance slew
@@ -305,7 +306,7 @@ if {[level_setting CLOCK_SLEW_TT_PS] ne "" && $stage eq "8_eco"} {
 # are under it, on the extracted wires of their nets. repair_design leaves clock nets alone, and on r46's
 # routed top the ICGx1 of the cfg_addr registers' gate drove drop_6 and drop_7 over 124 um of M6 at 473.7 ps
 # at SS in sign-off.
-if {[level_setting CLOCK_GATE_SLEW_PS] ne "" && $stage eq "8_eco"} {
+if {[level_setting CLOCK_GATE_SLEW_PS] ne ""} {
   set gate_limit [level_setting CLOCK_GATE_SLEW_PS]
   set gates_sized 0
   foreach inst [$block getInsts] {
