@@ -179,6 +179,24 @@ if {[level_setting PORT_ECO_PS] ne ""} {
 # routed top (r48), a register that stayed on a leaf given a buffer, u_merge.compare_valid_reg, went from
 # 55.4 to 61.4 ps at TT when the leaf was routed again, and no later round looked at it.
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# True for a buffer whose output drives the clock pin of one register and nothing else
+proc single_register_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    return 0
+  }
+  set loads {}
+  foreach term [[$out getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "CLK"
+    && [regexp {^(SDFH|DFF)} [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+}
 if {[level_setting CLOCK_SLEW_TT_PS] ne ""} {
   set limit [level_setting CLOCK_SLEW_TT_PS]
   set slew_file $out_dir/${stage}_clock_slew_tt.txt
@@ -243,7 +261,12 @@ if {[level_setting CLOCK_SLEW_TT_PS] ne ""} {
       }
       set name [[$load getInst] getName]
       if {[[$load getMTerm] getName] ne "CLK" || ![regexp {^(SDFH|DFF)} [[[$load getInst] getMaster] getName]]} {
-        incr others
+        # A buffer that drives one register, as this step gives a pin over the limit, belongs to the leaf.
+        # Counted as a trunk's load, round 1's buffer for list_valid[7]_reg on r48's top kept round 2 from
+        # looking at u_merge.compare_valid_reg (61.4 ps at TT) on the same leaf.
+        if {![single_register_buffer [$load getInst]]} {
+          incr others
+        }
         continue
       }
       if {![dict exists $tt_slew $name]} {
