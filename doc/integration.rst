@@ -86,9 +86,18 @@ You must deliver ``axi_clk`` at the block's pin as ``clk`` divided by two,
 with its rising edges aligned to those of ``clk`` at the pins. The block
 times every transfer between the two as a synchronous single-period path and
 has no synchronizer, so the two clocks must never be treated as asynchronous
-at the chip level, and any skew between the two pins comes out of the block's
-margins. Both clocks must run while either reset is low, because every reset
-is synchronous.
+at the chip level. Skew between the two pins is allowed within the slack
+between the two clocks. On the top of r48 (``flow/clock_pair_slack.tcl`` on
+its finished database and SPEF, SS and FF), whose sign-off passed its timing
+checks but failed two others (the README's open list), so that these figures
+are provisional until a signed-off top gives them again, ``axi_clk`` may
+arrive at its pin up to 34.2 ps after ``clk`` (the setup slack from ``axi_clk`` to ``clk`` at SS,
+``request_addr[7]_reg`` to ``response_rdata[9]_reg``) and up to 10.2 ps
+before it (the hold slack from ``axi_clk`` to ``clk`` at FF,
+``request_wdata[23]_reg`` to ``cfg_wdata[23]_reg``). From ``clk`` to
+``axi_clk`` the slacks are larger: setup 224.6 ps at SS, hold 55.3 ps at FF.
+The typical corner was not measured. Both clocks must run while either reset
+is low, because every reset is synchronous.
 
 Inside the block the ``axi_clk`` tree is balanced to the top's ``clk``
 registers (12.1 ps ahead at SS and 19.9 ps at FF on r28), and the top's tree

@@ -421,6 +421,24 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - 0 router after each pipe route and ECO round
      - -
+   * - `r48 <r48_top_clock_steps.rst>`_
+     - r46's routed top (ae5ad3a) judged by signoff before any ECO; the ECO's clock steps changed (8f548b6, 2083932, 4dc7c60) and round 1 tried by hand; r46's build folder carried on from the top's ECO, rounds 2 and 3 and the finish by hand with make's recipes, sign-off under make with -o on the top's databases
+     - the top's ECO converged (round 3 changed nothing, 0 route violations); ccs_pipe and ccs_pipe_b SIGNOFF PASS again at 2083932; ccs_top's sign-off passed slack and clocks and failed rtl (u_snapshot.port_addr[7:1] in synthesis) and electrical (321 ps at FF on one scan-enable pin); own checks of the top pass (scan, port skew 17.2 ps, SLVT 10.46%, spares 3.20%)
+     - top +11.1 after ECO round 3 (flow), met in sign-off (slack 36 of 36)
+     - 0.0
+     - top +5.6 after round 3 (flow), met in sign-off
+     - 0
+     - 0 router after each ECO round
+     - -
+   * - `r49 <r49_make_signoff_4dc7c60.rst>`_
+     - both levels by ``make -k -j4 signoff`` from a clean clone of 8f548b6, brought to 4dc7c60 before its ECO stages, at nice 10 beside r48
+     - the pipe repeated r46's route and first ECO round byte for byte; stopped with the session in the pipe's second ECO round
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

@@ -18,10 +18,9 @@ gate among its 20 registers), the rings in cyan, the configuration registers in 
 buffer in brown, the FIFO in pink, buffers and the clock tree in grey, spares in red, clock gates in
 orange and the eight macros in dark grey. Input pins are marked green and output pins purple outside
 the die edge. The same layout's signal routing without the supply grid is in
-[doc/images/ccs_pipe_signal_routes_r46.png](doc/images/ccs_pipe_signal_routes_r46.png). r46's finished top of the second trial (not signed off: partial sign-off failed on one port
-register's hold and on clock slew) is drawn in the same way in
-[doc/images/ccs_top_units_r46.png](doc/images/ccs_top_units_r46.png) and
-[doc/images/ccs_top_signal_routes_r46.png](doc/images/ccs_top_signal_routes_r46.png): the top band
+[doc/images/ccs_pipe_signal_routes_r46.png](doc/images/ccs_pipe_signal_routes_r46.png). r48's finished top is drawn in the same way (`make pictures` on r48's build folder) in
+[doc/images/ccs_top_units_r48.png](doc/images/ccs_top_units_r48.png) and
+[doc/images/ccs_top_signal_routes_r48.png](doc/images/ccs_top_signal_routes_r48.png): the top band
 along the north edge, the two history memories at the west and the four pipes. Earlier layouts'
 pictures stay in doc/images for their run records.
 
@@ -40,17 +39,20 @@ a reason from a report, a review or a failing test, named in the commit and in t
 ## Status
 
 **Not signed off.** The customer's definition needs one `make signoff` that gives SIGNOFF PASS at
-every level with the project's own scripts passing, on the RTL of record. No top of the current RTL
-(`ae5ad3a`) has passed sign-off. r46 ([record](runs/r46_make_signoff_ae5ad3a.rst)), a `make signoff`
-of it that was continued in its build folder at `871cf36`, gave **SIGNOFF PASS** at `ccs_pipe` (27
-checks; setup +24.5 ps at SS, hold +2.7 ps at FF) and at `ccs_pipe_b` (28 checks, revision B's edit
-proved equal to its RTL). The top routed with 0 violations, but its three ECO rounds did not converge
-(setup -40.4 ps at SS and hold -38.6 ps at FF after round 3). With the ECO's clock-slew step in round 1
-only (`70af724`), rounds 2 and 3 held setup at +19.3 ps, and a partial sign-off of that top failed on
-hold at one port register and on clock slew left by round 1. `ccs_top` and `ccs_top_b` in full, flat
-timing, idle power and the hand-off were not run. r47, a clean `make signoff` of `871cf36`, repeated
-r46's pipe byte for byte and was stopped during the top's placement
-([record](runs/r47_make_signoff_871cf36.rst)).
+every level with the project's own scripts passing, on the RTL of record. No single run of one
+commit has done that on the current RTL (`ae5ad3a`). r48 ([record](runs/r48_top_clock_steps.rst))
+carried r46's build folder on at `2083932` and `4dc7c60`: `ccs_pipe` (27 checks) and `ccs_pipe_b`
+(28 checks) gave **SIGNOFF PASS** again, and the top's ECO, with its clock steps now judged on
+sign-off's terms, converged in three rounds with 0 route violations (flow: setup +11.1 ps at SS, hold
++5.6 ps at FF; round 3 changed nothing). Its full `signoff` of `ccs_top` passed slack (36 of 36 items), clocks,
+corners, equiv, gatesim, bench and the others that had finished at the stop, and failed two: `rtl`
+(the next states of `u_snapshot.port_addr[7:1]`, 7 of 5,267 registers, differ from the RTL in the
+synthesized netlist, which `equiv` proves equal to the final one) and `electrical` (one pin,
+`u_snapshot.u_shadow_gate.u_icg/SE`, at 321 ps at FF against 320 ps). Revision B's top edit routed
+with 0 violations; its sign-off had not ended at the stop. The top's own checks passed: scan shift (9
+chains), port skew (pipes 17.2 ps from the top's registers), SLVT 10.46%, spares 3.20%. r49, a clean `make signoff`
+([record](runs/r49_make_signoff_4dc7c60.rst)), was started to be the run of record and stopped with
+the session in the pipe's ECO stage.
 
 The layouts of the earlier RTL (`b4ea994`) are not signed off either, and they have the two faults
 above. On r44 ([record](runs/r44_release_make_signoff.rst)), one `make -k -j4 SIGNOFF_CORES=6
@@ -64,8 +66,8 @@ are therefore not signed off.
 
 ## Targets and results
 
-Figures name the run that made them. r44's were made on the RTL of `b4ea994`, r46's on that of
-`ae5ad3a`; rows that name older runs were not measured again since. Placed figures use ideal clocks
+Figures name the run that made them. r44's were made on the RTL of `b4ea994`, r46's and r48's on
+that of `ae5ad3a`; rows that name older runs were not measured again since. Placed figures use ideal clocks
 and estimated parasitics, with hold before any hold repair; clock-tree figures use estimated
 parasitics; routed figures use each level's extracted wires. [runs/signoff.csv](runs/signoff.csv)
 holds the figures that r44's four sign-off runs recorded.
@@ -82,26 +84,26 @@ holds the figures that r44's four sign-off runs recorded.
 | `VOTE_SELECT` answer under a one-flow load | fixed bound | 16 `clk` edges from the AW handshake to B (14 without traffic) | bench `test=registers` on `832b19c` |
 | Placed setup WNS at SS, pipe / top | -47 ps or better | +18.1 ps (r12) / -24.3 ps, one AXI read crossing (r13) | r12, r13 |
 | Setup and hold after routing, pipe (SS / FF) | 0 / 0 | +24.5 ps / +2.7 ps (r44: +3.0 / +7.4 ps) | r46, signoff slack |
-| Setup and hold after routing, top (SS / FF) | 0 / 0 | missed on the current RTL: +19.3 ps / -24.9 ps at SS on one port register (partial sign-off of r46's second trial, clock-slew step in round 1 only); r44 on the earlier RTL: +15.2 / +8.7 ps | r46, r44 |
+| Setup and hold after routing, top (SS / FF) | 0 / 0 | met in r48's sign-off slack check (36 of 36 items), flow +11.1 / +5.6 ps; r44 on the earlier RTL: +15.2 / +8.7 ps | r48, r44 |
 | Detailed-route violations | 0 | 0 after every route and ECO round at both levels | r46 |
 | V4 result register setup slack at SS, placed | 80 ps | 192.7 ps | r12 |
 | Pipe clock slew at TT, routed | 60 ps | met (signoff clocks) | r44 |
-| Top clock slew at TT, routed | 60 ps | met, worst clock pin 37.6 ps | r44, signoff clocks |
-| Pipes' registers against the top's clk registers, routed | within 30 ps | missed on r46's unconverged top: `u_pipe0` 37.6 ps at SS; r44: 16.5 ps | r46, r44, `checks/port_skew.tcl` |
+| Top clock slew at TT, routed | 60 ps | met (signoff clocks, 16 of 16 items) | r48 |
+| Pipes' registers against the top's clk registers, routed | within 30 ps | 17.2 ps | r48, `checks/port_skew.tcl` |
 | axi_clk against clk registers at the top, routed | within 30 ps | 12.1 ps ahead at SS, 19.9 ps at FF | r28, `checks/port_skew.tcl` |
 | Partition starting utilization | 54% | 53.9% | r12, `make check-floorplan` |
 | Channels between partitions | at most 12 um | 11.23 um (10.06 um beside the history column) | r13, `make check-floorplan` |
-| SLVT share of cells | at most 35% | 9.57% (r46's unconverged top with its pipes) | r46, `checks/slvt.py` |
-| Spare cells, share of cell area | at least 3% | 3.11% (r46's unconverged top with its pipes) | r46, `checks/spares.py` |
+| SLVT share of cells | at most 35% | 10.46% | r48, `checks/slvt.py` |
+| Spare cells, share of cell area | at least 3% | 3.20% | r48, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16: the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | missed: 22.43% at TT, 25.18% at SS, 22.27% at FF | r44, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 190,888 at synthesis (pipe 43,214, top 18,032), K = 8 | r46 |
-| Sign-off, pipe / top | SIGNOFF PASS | pipe SIGNOFF PASS, 27 checks (r46); top not run on the current RTL (r44, earlier RTL: SIGNOFF PASS, 28 checks) | r46, r44 |
+| Sign-off, pipe / top | SIGNOFF PASS | pipe SIGNOFF PASS, 27 checks (r46, r48); top not signed off on the current RTL: r48 failed `rtl` and `electrical` (r44, earlier RTL: SIGNOFF PASS, 28 checks) | r48, r44 |
 | Revision B of the pipe / top, metal-only | SIGNOFF PASS, equivalent to revision B's RTL, nothing added, moved or resized | pipe SIGNOFF PASS, 28 checks (r46); top not run on the current RTL, its edit proved equal to revision B's synthesis on r46's top with its tree (r44, earlier RTL: 29 checks) | r46, r44 |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2, top 114,565 um2 (514.9 x 222.5 um) | r23 |
-| Scan shift through every chain, routed netlists | pass | pipe 10 chains, top 9 chains pass (top on r46's unconverged layout); four-state reset simulation passes | r46 |
+| Scan shift through every chain, routed netlists | pass | pipe 10 chains (r46, r48), top 9 chains (r48) pass; four-state reset simulation passes | r46, r48 |
 | Flat timing across the hierarchy, routed | 0 / 0 | missed: 5 of 6 runs pass, function at SS -2.5 ps from the merged reset register into `u_pipe3` | r44, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL: `ccs_pipe` and `ccs_pipe_b` SIGNOFF PASS (r46, continued at `871cf36`), the top not signed off | r44, r46 |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL: `ccs_pipe` and `ccs_pipe_b` SIGNOFF PASS (r46, r48, neither a clean run of one commit), the top not signed off; r49 started | r44, r46, r48 |
 
 ## Closed
 
@@ -128,27 +130,27 @@ holds the figures that r44's four sign-off runs recorded.
 Each is a row in [signoff/pending](signoff/pending) or listed here.
 
 - A layout of the current RTL through sign-off at all four configurations. `ccs_pipe` and
-  `ccs_pipe_b` pass (r46). The top routes with 0 violations and setup +3.8 ps at SS, but with the
-  ECO's clock-slew step in every round its rounds did not converge (-40.4 ps setup, -38.6 ps hold
-  after round 3): each resized clock cell's nets were routed again with about twice the resistance,
-  so the tree grew slower from round to round (r46's record). Since `70af724` the step runs in round
-  1 only. On r46's top that gave setup +19.3 ps at SS, and a partial sign-off (slack, electrical,
-  clocks, corners, parasitics) still failed on round 1's own clock edits: hold -24.9 ps at SS on
-  `time_base_q[6]_reg`, 78.4 ps of clock slew at TT on five `time_base` port registers, and 473 ps
-  of slew at SS on two drops of the `cfg_addr` clock gate's tree. Making the step keep the tree's
-  routes is the next work, then one clean `make signoff` of the result.
+  `ccs_pipe_b` pass (r46, and again at `2083932` in r48). r48's top converged with the ECO's clock
+  steps on sign-off's terms (clock slew read at TT, trunks left as routed, clock gates sized for their
+  loads) and passed every timing check of `signoff`, but failed `rtl` on `u_snapshot.port_addr[7:1]`
+  and `electrical` by 1 ps at FF on a clock gate's scan-enable pin. The `rtl` miss is in synthesis:
+  the snapshot's RTL is unchanged since `b4ea994`, whose top passed `rtl` in r44, and `ae5ad3a`
+  changed `flow/synth.tcl` (the kept reset registers); its cause was not found in this session, and
+  the bench passes on the final netlist (`gatesim`). The scan-enable pin's net was within the limit
+  after round 1 (partial sign-off of round 1, r48). `ccs_top_b`, flat timing and idle power of r48's
+  layout had not ended at the stop. Then one clean `make signoff` (r49, started) is the run of record.
 - Idle power: 22.43% at TT on r44 against 15%, missed after three attempts (the one-hot threshold
   read in r09, registered root-gate enables and cloned gates in r12 and r14, and r32's RTL gating of
   the registers that idle does not need, projected to about 19.6%). The cause is measured (r32): the
   clock tree ahead of the gates and the top's own cells, which idle at 54% of their full load.
 - Flat timing: r44 missed by 2.5 ps on the merged reset register's path into `u_pipe3`, which the
   per-pipe reset registers of `ae5ad3a` replace; not yet measured on a converged layout with them.
-- The skew allowed between the `clk` and `axi_clk` pins is not yet given in the integration notes. It
-  is to be taken from the worst setup and hold slack between the two clocks on a signed-off top
-  (`flow/clock_pair_slack.tcl`). On r46's finished top of the second trial (routed, not signed off)
-  the script read clk to axi_clk setup +221.5 ps at SS and hold +58.8 ps at FF, and axi_clk to clk
-  setup +46.0 ps at SS and hold +9.4 ps at FF (`request_wdata[25]_reg` to `cfg_wdata[25]_reg`). On
-  that layout `axi_clk` could arrive up to 46.0 ps after `clk` and up to 9.4 ps before it.
+- The skew allowed between the `clk` and `axi_clk` pins: the integration notes (Clocks) now give it
+  from r48's top, provisional because that top is not signed off: `axi_clk` may arrive up to 34.2 ps
+  after `clk` (setup from `axi_clk` to `clk` at SS, `request_addr[7]_reg` to `response_rdata[9]_reg`)
+  and up to 10.2 ps before it (hold from `axi_clk` to `clk` at FF, `request_wdata[23]_reg` to
+  `cfg_wdata[23]_reg`), by `flow/clock_pair_slack.tcl` at SS and FF. To be taken again from the
+  signed-off top.
 - Mutants that survive the bench: at the top four of 30 and one control mutant of 20, at the pipe one
   of 30 (both bars pass). The survivors are the reset term of the vote pipeline's `sample_ready`, a
   clock gate's scan-enable term, an inverted write clock of a vote bank, the bank-read decode of the
