@@ -423,7 +423,7 @@ produce the figure. The record of each run is in the file named in the first col
      - -
    * - `r48 <r48_top_clock_steps.rst>`_
      - r46's routed top (ae5ad3a) judged by signoff before any ECO; the ECO's clock steps changed (8f548b6, 2083932, 4dc7c60) and round 1 tried by hand; r46's build folder carried on from the top's ECO, rounds 2 and 3 and the finish by hand with make's recipes, sign-off under make with -o on the top's databases
-     - the top's ECO converged (round 3 changed nothing, 0 route violations); ccs_pipe and ccs_pipe_b SIGNOFF PASS again at 2083932; ccs_top's sign-off passed slack and clocks and failed rtl (u_snapshot.port_addr[7:1] in synthesis) and electrical (321 ps at FF on one scan-enable pin); own checks of the top pass (scan, port skew 17.2 ps, SLVT 10.46%, spares 3.20%)
+     - the top's ECO converged (round 3 changed nothing, 0 route violations); ccs_pipe and ccs_pipe_b SIGNOFF PASS again at 2083932; ccs_top's sign-off passed slack and clocks and failed rtl (u_snapshot.port_addr[7:1] in synthesis) and electrical (321 ps at FF on one scan-enable pin); own checks of the top pass (scan, port skew 17.2 ps, SLVT 10.46%, spares 3.20%), and flat timing passes 6 of 6 runs (+11.1 ps setup, +6.2 ps hold)
      - top +11.1 after ECO round 3 (flow), met in sign-off (slack 36 of 36)
      - 0.0
      - top +5.6 after round 3 (flow), met in sign-off

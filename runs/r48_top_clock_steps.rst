@@ -157,11 +157,26 @@ corners, power, macros, exceptions, constrained, sdc, ir and routing passed as w
 the final netlist equal to the synthesized one, so the ``rtl`` difference lies between the RTL and
 synthesis. ``u_snapshot``'s RTL is the same as at ``b4ea994``, whose top passed ``rtl`` in r44;
 ``ae5ad3a`` changed ``flow/synth.tcl`` to keep the per-pipe reset registers. The check's own files
-name the registers but hold no counterexample, and the cause was not found in this session. The
-scan-enable pin was within the limit after round 1 (the partial sign-off above).
+name the registers but hold no counterexample. The cause was found on a scratch copy. ``row_base`` counts in steps of K = 8 from a reset value whose low bits are 0,
+so its bits 1 and 2 are always 0, and the synthesized netlist has no register for them
+(``u_snapshot.row_base[0]_reg`` and ``[3]`` to ``[7]`` remain). From free start states the RTL's
+``row_base[2:1]`` can be 1, and ``port_addr <= row_base + rank`` then differs in bits 1 to 7 only, as
+the check reports: a difference in states that reset cannot reach. With the RTL changed in that copy
+to store only ``row_base[7:3]`` (the low bits tied to 0, the same function after reset),
+``signoff run signoff/ccs_top.toml --only rtl`` on the same final netlist passed (6 of 6 items, 92 s).
+That change was not made in the project: it is an RTL change after layout, and whether to make it or
+to list the check as the tool's limit is open. The
+scan-enable pin is one of 64 loads of ``net6225``, driven by the repair buffer ``wire6227``
+(BUFx24); the net is the same in round 1's database, whose partial sign-off passed electrical, so the
+1 ps came from the later rounds' routes beside it, which the flow's repair with its 20% margin did not
+see.
 
 The top's own checks under ``make``: scan shift through the 9 chains, port skew 17.2 ps (pipes'
 registers against the top's ``clk`` registers), SLVT 10.46%, spares 3.20%, four-state reset
-simulation: all pass. Revision B's top edit routed with 0 violations. ``flow/clock_pair_slack.tcl`` on
+simulation: all pass. Flat timing across the hierarchy (``checks/flat_timing.tcl``, both netlists
+and their SPEF) passed all six runs: function at SS setup +11.1 ps and hold +21.9 ps, at FF hold +6.2
+ps (inside the pipes), shift hold +6.2 ps at FF. r44 had missed it by 2.5 ps on the merged reset
+register, which ``ae5ad3a`` replaced by one register a pipe, so its row left ``signoff/pending``.
+Revision B's top edit routed with 0 violations. ``flow/clock_pair_slack.tcl`` on
 the finished top read ``clk`` to ``axi_clk`` setup +224.6 ps at SS and hold +55.3 ps at FF, and
 ``axi_clk`` to ``clk`` setup +34.2 ps at SS and hold +10.2 ps at FF (+28.9 ps at SS).

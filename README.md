@@ -46,11 +46,12 @@ carried r46's build folder on at `2083932` and `4dc7c60`: `ccs_pipe` (27 checks)
 sign-off's terms, converged in three rounds with 0 route violations (flow: setup +11.1 ps at SS, hold
 +5.6 ps at FF; round 3 changed nothing). Its full `signoff` of `ccs_top` passed slack (36 of 36 items), clocks,
 corners, equiv, gatesim, bench and the others that had finished at the stop, and failed two: `rtl`
-(the next states of `u_snapshot.port_addr[7:1]`, 7 of 5,267 registers, differ from the RTL in the
-synthesized netlist, which `equiv` proves equal to the final one) and `electrical` (one pin,
+(the next states of `u_snapshot.port_addr[7:1]`, 7 of 5,267 registers, differ from the RTL, in
+states that reset cannot reach; see Open) and `electrical` (one pin,
 `u_snapshot.u_shadow_gate.u_icg/SE`, at 321 ps at FF against 320 ps). Revision B's top edit routed
 with 0 violations; its sign-off had not ended at the stop. The top's own checks passed: scan shift (9
-chains), port skew (pipes 17.2 ps from the top's registers), SLVT 10.46%, spares 3.20%. r49, a clean `make signoff`
+chains), port skew (pipes 17.2 ps from the top's registers), SLVT 10.46%, spares 3.20%, and flat timing across the hierarchy (6 of 6 runs; function at SS +11.1 ps,
+hold +6.2 ps at FF), which r44 had missed on the merged reset register. r49, a clean `make signoff`
 ([record](runs/r49_make_signoff_4dc7c60.rst)), was started to be the run of record and stopped with
 the session in the pipe's ECO stage.
 
@@ -102,7 +103,7 @@ holds the figures that r44's four sign-off runs recorded.
 | Revision B of the pipe / top, metal-only | SIGNOFF PASS, equivalent to revision B's RTL, nothing added, moved or resized | pipe SIGNOFF PASS, 28 checks (r46); top not run on the current RTL, its edit proved equal to revision B's synthesis on r46's top with its tree (r44, earlier RTL: 29 checks) | r46, r44 |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2, top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains (r46, r48), top 9 chains (r48) pass; four-state reset simulation passes | r46, r48 |
-| Flat timing across the hierarchy, routed | 0 / 0 | missed: 5 of 6 runs pass, function at SS -2.5 ps from the merged reset register into `u_pipe3` | r44, `checks/flat_timing.tcl` |
+| Flat timing across the hierarchy, routed | 0 / 0 | met, 6 of 6 runs: function at SS setup +11.1 ps, worst hold +6.2 ps at FF (r44 on the earlier RTL: -2.5 ps from the merged reset register) | r48, `checks/flat_timing.tcl` |
 | One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL: `ccs_pipe` and `ccs_pipe_b` SIGNOFF PASS (r46, r48, neither a clean run of one commit), the top not signed off; r49 started | r44, r46, r48 |
 
 ## Closed
@@ -122,8 +123,9 @@ holds the figures that r44's four sign-off runs recorded.
 - Revision B's RTL and bench as patches (`eco/`), its metal-only ECO scripts at both levels and their
   sign-off configurations.
 - The two faults of the earlier RTL (`ae5ad3a`, above), with the bench case that shows the first.
-- CI: `.ci/run` passed on clean clones of `82f11f2` (15 min 31 s), `70af724` (16 min 11 s) and
-  `7947714` (14 min 20 s) with an empty HOME; the last commit changes only this line.
+- CI: `.ci/run` passed on clean clones of `70af724` (16 min 11 s), `7947714` (14 min 20 s) and
+  `2363a02` (18 min 58 s, beside r48's sign-off) with an empty HOME; later commits change only
+  documents (the document check passes on them).
 
 ## Open
 
@@ -133,18 +135,17 @@ Each is a row in [signoff/pending](signoff/pending) or listed here.
   `ccs_pipe_b` pass (r46, and again at `2083932` in r48). r48's top converged with the ECO's clock
   steps on sign-off's terms (clock slew read at TT, trunks left as routed, clock gates sized for their
   loads) and passed every timing check of `signoff`, but failed `rtl` on `u_snapshot.port_addr[7:1]`
-  and `electrical` by 1 ps at FF on a clock gate's scan-enable pin. The `rtl` miss is in synthesis:
-  the snapshot's RTL is unchanged since `b4ea994`, whose top passed `rtl` in r44, and `ae5ad3a`
-  changed `flow/synth.tcl` (the kept reset registers); its cause was not found in this session, and
-  the bench passes on the final netlist (`gatesim`). The scan-enable pin's net was within the limit
-  after round 1 (partial sign-off of round 1, r48). `ccs_top_b`, flat timing and idle power of r48's
-  layout had not ended at the stop. Then one clean `make signoff` (r49, started) is the run of record.
+  and `electrical` by 1 ps at FF on a clock gate's scan-enable pin. The `rtl` miss lies in states that reset cannot reach:
+  `row_base` counts in steps of K = 8 from 0, synthesis drops its bits 1 and 2, which are always 0,
+  and from free start states the RTL's can be 1. With the RTL storing only `row_base[7:3]`, `signoff
+  --only rtl` passed on the same netlist (scratch copy, r48's record); that RTL change, or a `tool:`
+  row, is still to be decided. The `electrical` pin is a load of a 64-load scan-enable net that round
+  1 left within the limit. `ccs_top_b` and idle power of r48's layout had not
+  ended at the stop. Then one clean `make signoff` (r49, started) is the run of record.
 - Idle power: 22.43% at TT on r44 against 15%, missed after three attempts (the one-hot threshold
   read in r09, registered root-gate enables and cloned gates in r12 and r14, and r32's RTL gating of
   the registers that idle does not need, projected to about 19.6%). The cause is measured (r32): the
   clock tree ahead of the gates and the top's own cells, which idle at 54% of their full load.
-- Flat timing: r44 missed by 2.5 ps on the merged reset register's path into `u_pipe3`, which the
-  per-pipe reset registers of `ae5ad3a` replace; not yet measured on a converged layout with them.
 - The skew allowed between the `clk` and `axi_clk` pins: the integration notes (Clocks) now give it
   from r48's top, provisional because that top is not signed off: `axi_clk` may arrive up to 34.2 ps
   after `clk` (setup from `axi_clk` to `clk` at SS, `request_addr[7]_reg` to `response_rdata[9]_reg`)
