@@ -177,6 +177,7 @@ simulation: all pass. Flat timing across the hierarchy (``checks/flat_timing.tcl
 and their SPEF) passed all six runs: function at SS setup +11.1 ps and hold +21.9 ps, at FF hold +6.2
 ps (inside the pipes), shift hold +6.2 ps at FF. r44 had missed it by 2.5 ps on the merged reset
 register, which ``ae5ad3a`` replaced by one register a pipe, so its row left ``signoff/pending``.
-Revision B's top edit routed with 0 violations. ``flow/clock_pair_slack.tcl`` on
+Idle power (``checks/power_ratio.py``) read 22.81% of full load at TT (a pipe alone 19.48%), against
+15%, and stays on its pending row. Revision B's top edit routed with 0 violations. ``flow/clock_pair_slack.tcl`` on
 the finished top read ``clk`` to ``axi_clk`` setup +224.6 ps at SS and hold +55.3 ps at FF, and
 ``axi_clk`` to ``clk`` setup +34.2 ps at SS and hold +10.2 ps at FF (+28.9 ps at SS).

@@ -51,7 +51,8 @@ states that reset cannot reach; see Open) and `electrical` (one pin,
 `u_snapshot.u_shadow_gate.u_icg/SE`, at 321 ps at FF against 320 ps). Revision B's top edit routed
 with 0 violations; its sign-off had not ended at the stop. The top's own checks passed: scan shift (9
 chains), port skew (pipes 17.2 ps from the top's registers), SLVT 10.46%, spares 3.20%, and flat timing across the hierarchy (6 of 6 runs; function at SS +11.1 ps,
-hold +6.2 ps at FF), which r44 had missed on the merged reset register. r49, a clean `make signoff`
+hold +6.2 ps at FF), which r44 had missed on the merged reset register; idle power missed again (22.81% at TT against
+15%). r49, a clean `make signoff`
 ([record](runs/r49_make_signoff_4dc7c60.rst)), was started to be the run of record and stopped with
 the session in the pipe's ECO stage.
 
@@ -97,7 +98,7 @@ holds the figures that r44's four sign-off runs recorded.
 | SLVT share of cells | at most 35% | 10.46% | r48, `checks/slvt.py` |
 | Spare cells, share of cell area | at least 3% | 3.20% | r48, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16: the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
-| Idle standard-cell power against full load | at most 15% | missed: 22.43% at TT, 25.18% at SS, 22.27% at FF | r44, `checks/power_ratio.py` |
+| Idle standard-cell power against full load | at most 15% | missed: 22.81% at TT on r48's layout (a pipe alone 19.48%); r44: 22.43% at TT, 25.18% at SS, 22.27% at FF | r48, r44, `checks/power_ratio.py` |
 | Cells, four pipes and the top | about 104,000 (customer's estimate) | 190,888 at synthesis (pipe 43,214, top 18,032), K = 8 | r46 |
 | Sign-off, pipe / top | SIGNOFF PASS | pipe SIGNOFF PASS, 27 checks (r46, r48); top not signed off on the current RTL: r48 failed `rtl` and `electrical` (r44, earlier RTL: SIGNOFF PASS, 28 checks) | r48, r44 |
 | Revision B of the pipe / top, metal-only | SIGNOFF PASS, equivalent to revision B's RTL, nothing added, moved or resized | pipe SIGNOFF PASS, 28 checks (r46); top not run on the current RTL, its edit proved equal to revision B's synthesis on r46's top with its tree (r44, earlier RTL: 29 checks) | r46, r44 |
@@ -140,9 +141,8 @@ Each is a row in [signoff/pending](signoff/pending) or listed here.
   and from free start states the RTL's can be 1. With the RTL storing only `row_base[7:3]`, `signoff
   --only rtl` passed on the same netlist (scratch copy, r48's record); that RTL change, or a `tool:`
   row, is still to be decided. The `electrical` pin is a load of a 64-load scan-enable net that round
-  1 left within the limit. `ccs_top_b` and idle power of r48's layout had not
-  ended at the stop. Then one clean `make signoff` (r49, started) is the run of record.
-- Idle power: 22.43% at TT on r44 against 15%, missed after three attempts (the one-hot threshold
+  1 left within the limit. `ccs_top_b`'s sign-off had not ended at the stop. Then one clean `make signoff` (r49, started) is the run of record.
+- Idle power: 22.81% at TT on r48's layout (22.43% on r44's) against 15%, missed after three attempts (the one-hot threshold
   read in r09, registered root-gate enables and cloned gates in r12 and r14, and r32's RTL gating of
   the registers that idle does not need, projected to about 19.6%). The cause is measured (r32): the
   clock tree ahead of the gates and the top's own cells, which idle at 54% of their full load.
