@@ -153,7 +153,8 @@ sign-off folders). ``signoff run signoff/ccs_top.toml --record -j 6`` on the fin
             fail registers: 7 of 5267 registers' next states differ from the RTL: u_snapshot.port_addr[1], ... [7]
 
 design, size, structure, bench, coverage, equiv, placement, crossings, grid, gatesim, parasitics,
-corners, power, macros, exceptions, constrained, sdc, ir and routing passed as well. ``equiv`` proves
+corners, power, macros, exceptions, constrained, sdc, ir, lvs, routing and mutants passed as well; drc
+had not ended when the session stopped. ``equiv`` proves
 the final netlist equal to the synthesized one, so the ``rtl`` difference lies between the RTL and
 synthesis. ``u_snapshot``'s RTL is the same as at ``b4ea994``, whose top passed ``rtl`` in r44;
 ``ae5ad3a`` changed ``flow/synth.tcl`` to keep the per-pipe reset registers. The check's own files
@@ -178,6 +179,7 @@ and their SPEF) passed all six runs: function at SS setup +11.1 ps and hold +21.
 ps (inside the pipes), shift hold +6.2 ps at FF. r44 had missed it by 2.5 ps on the merged reset
 register, which ``ae5ad3a`` replaced by one register a pipe, so its row left ``signoff/pending``.
 Idle power (``checks/power_ratio.py``) read 22.81% of full load at TT (a pipe alone 19.48%), against
-15%, and stays on its pending row. Revision B's top edit routed with 0 violations. ``flow/clock_pair_slack.tcl`` on
+15%, and stays on its pending row. Revision B's top edit routed with 0 violations; ``ccs_top_b``'s sign-off had passed design, size,
+structure, crossings, bench, equiv, coverage and frozen, and had not ended at the stop. ``flow/clock_pair_slack.tcl`` on
 the finished top read ``clk`` to ``axi_clk`` setup +224.6 ps at SS and hold +55.3 ps at FF, and
 ``axi_clk`` to ``clk`` setup +34.2 ps at SS and hold +10.2 ps at FF (+28.9 ps at SS).

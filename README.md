@@ -45,11 +45,13 @@ carried r46's build folder on at `2083932` and `4dc7c60`: `ccs_pipe` (27 checks)
 (28 checks) gave **SIGNOFF PASS** again, and the top's ECO, with its clock steps now judged on
 sign-off's terms, converged in three rounds with 0 route violations (flow: setup +11.1 ps at SS, hold
 +5.6 ps at FF; round 3 changed nothing). Its full `signoff` of `ccs_top` passed slack (36 of 36 items), clocks,
-corners, equiv, gatesim, bench and the others that had finished at the stop, and failed two: `rtl`
+corners, equiv, gatesim, bench, mutants, lvs and the others that had finished at the stop (drc had
+not), and failed two: `rtl`
 (the next states of `u_snapshot.port_addr[7:1]`, 7 of 5,267 registers, differ from the RTL, in
 states that reset cannot reach; see Open) and `electrical` (one pin,
 `u_snapshot.u_shadow_gate.u_icg/SE`, at 321 ps at FF against 320 ps). Revision B's top edit routed
-with 0 violations; its sign-off had not ended at the stop. The top's own checks passed: scan shift (9
+with 0 violations; its sign-off had passed design, size, structure, crossings, bench, equiv,
+coverage and frozen, and had not ended at the stop. The top's own checks passed: scan shift (9
 chains), port skew (pipes 17.2 ps from the top's registers), SLVT 10.46%, spares 3.20%, and flat timing across the hierarchy (6 of 6 runs; function at SS +11.1 ps,
 hold +6.2 ps at FF), which r44 had missed on the merged reset register; idle power missed again (22.81% at TT against
 15%). r49, a clean `make signoff`
