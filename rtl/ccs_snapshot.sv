@@ -30,6 +30,7 @@ module ccs_snapshot #(
   localparam int Epochs = 256 / K;
   localparam logic [7:0] LastSlot = 8'(Epochs - 1);
   localparam logic [7:0] LastBase = 8'((Epochs - 1) * K);
+  localparam int RankBits = $clog2(K);
 
   // Time the epoch
 
@@ -91,23 +92,28 @@ module ccs_snapshot #(
   // Count epochs and history slots
 
   // Reset to the last slot so that the first epoch is written to slot 0.
+  // The row base steps by K from 0, so its bits below the rank's are always
+  // 0 and only the bits above them are stored.
   logic [15:0] row_sequence;
   logic [7:0]  row_slot;
+  logic [7-RankBits:0] row_base_high;
   logic [7:0]  row_base;
+
+  assign row_base = {row_base_high, RankBits'(0)};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_sequence <= '0;
       row_slot <= LastSlot;
-      row_base <= LastBase;
+      row_base_high <= LastBase[7:RankBits];
     end else if (snapshot_taken) begin
       row_sequence <= row_sequence + 16'd1;
       if (row_slot == LastSlot) begin
         row_slot <= '0;
-        row_base <= '0;
+        row_base_high <= '0;
       end else begin
         row_slot <= row_slot + 8'd1;
-        row_base <= row_base + 8'(K);
+        row_base_high <= row_base_high + 1'b1;
       end
     end
   end
