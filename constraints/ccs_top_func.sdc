@@ -32,14 +32,15 @@ if {[llength [get_lib_cells -quiet */ccs_pipe]]} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */ccs_pipe]
 }
 
-# Scan enable held low so that the scan flops capture D and the clock gates follow their enables.
-# The flow's sessions (flow/platform.tcl sets ::flow_session) leave it free and take its paths out instead:
-# repair_design leaves a net held at a constant by case analysis unrepaired, while sign-off's electrical
-# check reads its slew. r48's top missed on one scan-enable load, u_snapshot.u_shadow_gate.u_icg/SE at
-# 321 ps at FF against 320, on a 64-load net that no ECO round changed. Sign-off holds it at 0 here and at 1
-# in shift mode, so no path from it is timed there; the flow's false path changes only what the flow repairs.
+# Scan enable held low so that the scan flops capture D and the clock gates follow their enables. The flow's
+# sessions (flow/platform.tcl sets ::flow_session) leave it free and take its setup paths out: repair_design
+# leaves a net held at a constant by case analysis unrepaired, while sign-off's electrical check reads its
+# slew. r48's top missed on one scan-enable load, u_snapshot.u_shadow_gate.u_icg/SE at 321 ps at FF against
+# 320, on a 64-load net that no ECO round changed. Sign-off holds it at 0 here and at 1 in shift mode, so no
+# path from it is timed there; the flow's false path changes only what the flow repairs. Hold from it stays
+# timed in the flow, so that its SE pins stay constrained endpoints (flow/gplace.tcl's check_setup).
 if {[info exists ::flow_session]} {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports scan_en]
 }
