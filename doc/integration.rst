@@ -302,5 +302,7 @@ release 1.1. ``signoff`` gives SIGNOFF PASS at ``ccs_pipe``, ``ccs_top``, ``ccs_
 of full load at TT (25.18% at SS, 22.27% at FF) against 15%, and flat timing misses setup by 2.5 ps
 at SS on the reset path into ``u_pipe3``. That RTL also has two faults mended at ``ae5ad3a``: a
 ``VOTE_SELECT`` read under a load of one flow in every cycle is never answered, and every later
-access waits behind it, and the four pipes share one reset register. No layout of the mended RTL has
-been through sign-off yet, so the views of r44 describe a block with both faults.
+access waits behind it, and the four pipes share one reset register. The RTL of record is now that
+of ``52ce8e2`` (``ae5ad3a`` with the history row base stored without its always-zero low bits), with
+the flow of ``8d48df9``. No layout of it has been finished or signed off yet, so the views of r44
+describe a block with both faults.

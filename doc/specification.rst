@@ -1117,8 +1117,8 @@ floor(256 / 8) = 32 epochs.
 
 The planned sizes are corrected to these counts: about 43,000 cells a pipe and
 about 18,000 for the top's own logic at K = 8, about 190,000 in all. The
-RTL of ``ae5ad3a`` synthesizes to 43,214 cells a pipe and 18,032 for the top,
-190,888 in all (r46). The design
+RTL of ``52ce8e2`` synthesizes to 43,214 cells a pipe and 18,348 for the top,
+191,204 in all (r51). The design
 is about 1.8 times the customer's estimate of 104,000 cells. No function was
 cut and no logic was added to come closer to the estimate. Most of the
 difference is in each pipe:

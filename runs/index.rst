@@ -439,6 +439,24 @@ produce the figure. The record of each run is in the file named in the first col
      - 0
      - -
      - -
+   * - `r50 <r50_make_signoff_eb06c1c.rst>`_
+     - both levels by ``make -k -j4 signoff`` from a clean clone of eb06c1c (RTL 52ce8e2: row base without its always-zero bits; scan_en free in the flow's sessions with every path from it false), empty build folder on a replaced machine
+     - stopped at the pipe's global placement on its own constraint check (9,113 SE pins unconstrained); a test net showed that repair_design leaves a case-analysis constant net unrepaired while report_check_types lists its slew
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r51 <r51_make_signoff_8d48df9.rst>`_
+     - both levels by ``make -k -j4 signoff`` from a clean clone of 8d48df9 (scan_en's setup paths false in the flow, hold timed), empty build folder
+     - the pipe routed with 0 violations; its ECO now buffers the scan-enable nets (99 SE pins over 320 ps on the routed pipe in the flow's reading); round 1 left 181 route violations; in round 2 at the stop, nothing signed off
+     - pipe -77.2 routed, -87.0 after ECO round 1 (flow)
+     - pipe -227.4 routed, -203.5 after round 1 (flow)
+     - pipe +3.8 routed, -18.8 after round 1 (flow)
+     - 0
+     - pipe 0 after the route, 181 after ECO round 1
+     - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,
 and the routes of the frozen RTL in `r13 <r13_routes_b4ea994.rst>`_. The back-end trials are recorded in `r11 <r11_backend_trials.rst>`_: after the clock tree and repair the

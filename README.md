@@ -26,40 +26,40 @@ pictures stay in doc/images for their run records.
 
 ## RTL
 
-The RTL was frozen at `b4ea994` (r12). It has been changed once since, at `ae5ad3a`, for two failing
-cases. A `VOTE_SELECT` write under a load of one flow in every cycle was never answered, and every
+The RTL was frozen at `b4ea994` (r12). It has been changed twice since. At `ae5ad3a`, for two failing
+cases: a `VOTE_SELECT` write under a load of one flow in every cycle was never answered, and every
 later access waited behind it: the table read now holds the vote pipeline's next sample for one
 cycle, and the pipe answers 7 or 8 `clk` cycles after `cfg_valid` whatever the traffic (bench
 `test=registers`, which fails on the earlier RTL). Synthesis had merged the four per-pipe reset
 registers into one register that drove the top's reset tree and all four pipes: each is now a
 register of its own, kept by synthesis and placed beside its pipe's `rst_n` pin, and so are the
-pipe units' own reset registers (`flow/synth.tcl` stops if one is missing). Further RTL changes need
-a reason from a report, a review or a failing test, named in the commit and in the run record.
+pipe units' own reset registers (`flow/synth.tcl` stops if one is missing). At `52ce8e2`, because
+`signoff`'s `rtl` check failed on r48's top: `ccs_snapshot` now stores only the bits of `row_base`
+above the rank's, whose low bits are always 0 after reset and which synthesis dropped (the same
+function after reset). Further RTL changes need a reason from a report, a review or a
+failing test, named in the commit and in the run record.
 
 ## Status
 
 **Not signed off.** The customer's definition needs one `make signoff` that gives SIGNOFF PASS at
-every level with the project's own scripts passing, on the RTL of record. No single run of one
-commit has done that on the current RTL (`ae5ad3a`). r48 ([record](runs/r48_top_clock_steps.rst))
-carried r46's build folder on at `2083932` and `4dc7c60`: `ccs_pipe` (27 checks) and `ccs_pipe_b`
-(28 checks) gave **SIGNOFF PASS** again, and the top's ECO, with its clock steps now judged on
-sign-off's terms, converged in three rounds with 0 route violations (flow: setup +11.1 ps at SS, hold
-+5.6 ps at FF; round 3 changed nothing). Its full `signoff` of `ccs_top` passed slack (36 of 36 items), clocks,
-corners, equiv, gatesim, bench, mutants, lvs and the others that had finished at the stop (drc had
-not), and failed two: `rtl`
-(the next states of `u_snapshot.port_addr[7:1]`, 7 of 5,267 registers, differ from the RTL, in
-states that reset cannot reach; see Open) and `electrical` (one pin,
-`u_snapshot.u_shadow_gate.u_icg/SE`, at 321 ps at FF against 320 ps). Revision B's top edit routed
-with 0 violations; its sign-off had passed design, size, structure, crossings, bench, equiv,
-coverage and frozen, and had not ended at the stop. The top's own checks passed: scan shift (9
-chains), port skew (pipes 17.2 ps from the top's registers), SLVT 10.46%, spares 3.20%, and flat timing across the hierarchy (6 of 6 runs; function at SS +11.1 ps,
-hold +6.2 ps at FF), which r44 had missed on the merged reset register; idle power missed again (22.81% at TT against
-15%). r49, a clean `make signoff`
-([record](runs/r49_make_signoff_4dc7c60.rst)), was started to be the run of record and stopped with
-the session in the pipe's ECO stage.
+every level with the project's own scripts passing, on the RTL of record. No run of one commit has
+done that on the current RTL (`52ce8e2`) and flow (`8d48df9`). r48 ([record](runs/r48_top_clock_steps.rst)),
+r46's build folder carried on at `2083932` and `4dc7c60` (RTL `ae5ad3a`), gave SIGNOFF PASS for
+`ccs_pipe` (27 checks) and `ccs_pipe_b` (28 checks); its `ccs_top` passed slack (36 of 36 items),
+clocks and the other checks that ended, and failed `rtl` (`u_snapshot.port_addr[7:1]`) and
+`electrical` (`u_snapshot.u_shadow_gate.u_icg/SE`, 321 ps at FF against 320 ps). Both were mended
+at their cause: `52ce8e2` stores only the bits of `row_base` that can be 1 after reset (RTL section),
+and `8d48df9` leaves `scan_en` free in the flow's sessions, since `repair_design` leaves a net held
+constant by case analysis unrepaired while sign-off reads its slew (shown on a test net in
+[r50's record](runs/r50_make_signoff_eb06c1c.rst)). r51
+([record](runs/r51_make_signoff_8d48df9.rst)), one clean `make signoff` of `8d48df9`, was in the
+pipe's second ECO round when the session stopped: the pipe's ECO now also buffers the scan-enable
+nets (99 SE pins over 320 ps on its routed pipe in the flow's own reading), and its rounds route for
+about an hour each. Nothing of r51 was signed off, and no layout of the current RTL has been finished.
 
-The layouts of the earlier RTL (`b4ea994`) are not signed off either, and they have the two faults
-above. On r44 ([record](runs/r44_release_make_signoff.rst)), one `make -k -j4 SIGNOFF_CORES=6
+The last finished layouts are r44's, of the earlier RTL (`b4ea994`) and the flow of `7003a36`. They
+are not signed off either, and they have both faults mended at `ae5ad3a` (the `VOTE_SELECT` hang
+and the merged per-pipe reset registers). On r44 ([record](runs/r44_release_make_signoff.rst)), one `make -k -j4 SIGNOFF_CORES=6
 signoff` from a clean clone of `7003a36`, `signoff` gave SIGNOFF PASS at all four configurations
 (`ccs_pipe` 27 checks, setup +3.0 ps at SS, hold +7.4 ps at FF; `ccs_pipe_b` 28; `ccs_top` 28, +15.2
 / +8.7 ps; `ccs_top_b` 29, +16.3 / +6.2 ps) and the hand-off wrote its 44 files, but two of the
@@ -78,13 +78,13 @@ holds the figures that r44's four sign-off runs recorded.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sample decisions per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `70af724` |
-| Vote updates per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `70af724` |
-| Samples dropped in the sustained window | 0 | 0 | bench `test=workload`, CI on `70af724` |
-| Bench runs on RTL, each level | all pass | 10 of 10 runs (pipe 13 of 13 items, top 14 of 14) | `signoff --only bench`, CI on `70af724` |
-| Line and branch coverage of the bench, each level | 90% / 90% | 100% / 100% at both levels | `signoff --only coverage`, CI on `70af724` |
-| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, pipe 29 of 30 / 20 of 20 | `signoff --only mutants` at `871cf36` (same RTL and bench), passing in CI on `70af724` |
-| Constraints, early run on each level | pass | sdc, constrained, exceptions pass | `signoff --early`, CI on `70af724` |
+| Sample decisions per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `8d48df9` |
+| Vote updates per cycle x 1000, lowest pipe, sustained | 1000 | 1000 | bench `test=workload`, CI on `8d48df9` |
+| Samples dropped in the sustained window | 0 | 0 | bench `test=workload`, CI on `8d48df9` |
+| Bench runs on RTL, each level | all pass | 10 of 10 runs (pipe 13 of 13 items, top 14 of 14) | `signoff --only bench`, CI on `8d48df9` |
+| Line and branch coverage of the bench, each level | 90% / 90% | 100% / 100% at both levels | `signoff --only coverage`, CI on `8d48df9` |
+| Mutants caught, all / control | 85% / 70% | top 26 of 30 / 19 of 20, pipe 29 of 30 / 20 of 20 | `signoff --only mutants`, CI on `8d48df9` |
+| Constraints, early run on each level | pass | sdc, constrained, exceptions pass | `signoff --early`, CI on `8d48df9` |
 | `VOTE_SELECT` answer under a one-flow load | fixed bound | 16 `clk` edges from the AW handshake to B (14 without traffic) | bench `test=registers` on `832b19c` |
 | Placed setup WNS at SS, pipe / top | -47 ps or better | +18.1 ps (r12) / -24.3 ps, one AXI read crossing (r13) | r12, r13 |
 | Setup and hold after routing, pipe (SS / FF) | 0 / 0 | +24.5 ps / +2.7 ps (r44: +3.0 / +7.4 ps) | r46, signoff slack |
@@ -101,13 +101,13 @@ holds the figures that r44's four sign-off runs recorded.
 | Spare cells, share of cell area | at least 3% | 3.20% | r48, `checks/spares.py` |
 | Spare gates within 10 um of the gates that revision B changes in the pipe | at least 30 | 16: the ECO cluster stood at the cells of `vote_stale`, since `vote_replace` was gone from the placed pipe (design review RB2) | r23, r24 |
 | Idle standard-cell power against full load | at most 15% | missed: 22.81% at TT on r48's layout (a pipe alone 19.48%); r44: 22.43% at TT, 25.18% at SS, 22.27% at FF | r48, r44, `checks/power_ratio.py` |
-| Cells, four pipes and the top | about 104,000 (customer's estimate) | 190,888 at synthesis (pipe 43,214, top 18,032), K = 8 | r46 |
-| Sign-off, pipe / top | SIGNOFF PASS | pipe SIGNOFF PASS, 27 checks (r46, r48); top not signed off on the current RTL: r48 failed `rtl` and `electrical` (r44, earlier RTL: SIGNOFF PASS, 28 checks) | r48, r44 |
+| Cells, four pipes and the top | about 104,000 (customer's estimate) | 191,204 at synthesis (pipe 43,214, top 18,348), K = 8 | r51 |
+| Sign-off, pipe / top | SIGNOFF PASS | pipe SIGNOFF PASS, 27 checks (r46, r48, RTL `ae5ad3a`); top not signed off on the current RTL: r48 failed `rtl` and `electrical`, both mended (`52ce8e2`, `8d48df9`) and not yet judged on a layout (r44, earlier RTL: SIGNOFF PASS, 28 checks) | r48, r44, r51 |
 | Revision B of the pipe / top, metal-only | SIGNOFF PASS, equivalent to revision B's RTL, nothing added, moved or resized | pipe SIGNOFF PASS, 28 checks (r46); top not run on the current RTL, its edit proved equal to revision B's synthesis on r46's top with its tree (r44, earlier RTL: 29 checks) | r46, r44 |
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2, top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains (r46, r48), top 9 chains (r48) pass; four-state reset simulation passes | r46, r48 |
 | Flat timing across the hierarchy, routed | 0 / 0 | met, 6 of 6 runs: function at SS setup +11.1 ps, worst hold +6.2 ps at FF (r44 on the earlier RTL: -2.5 ps from the merged reset register) | r48, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL: `ccs_pipe` and `ccs_pipe_b` SIGNOFF PASS (r46, r48, neither a clean run of one commit), the top not signed off; r49 started | r44, r46, r48 |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL and flow (`8d48df9`): r51 was in the pipe's second ECO round at the stop, nothing signed off (r50 stopped on the pipe's constraint check at `eb06c1c`) | r44, r50, r51 |
 
 ## Closed
 
@@ -126,24 +126,25 @@ holds the figures that r44's four sign-off runs recorded.
 - Revision B's RTL and bench as patches (`eco/`), its metal-only ECO scripts at both levels and their
   sign-off configurations.
 - The two faults of the earlier RTL (`ae5ad3a`, above), with the bench case that shows the first.
-- CI: `.ci/run` passed on clean clones of `70af724` (16 min 11 s), `7947714` (14 min 20 s) and
-  `2363a02` (18 min 58 s, beside r48's sign-off) with an empty HOME; later commits change only
-  documents (the document check passes on them).
+- CI: `.ci/run` passed on clean clones of `2363a02` (18 min 58 s, beside r48's sign-off) and
+  `8d48df9` (9 min 2 s, beside r51) with an empty HOME; later commits change only documents (the
+  document check passes on them).
 
 ## Open
 
 Each is a row in [signoff/pending](signoff/pending) or listed here.
 
-- A layout of the current RTL through sign-off at all four configurations. `ccs_pipe` and
-  `ccs_pipe_b` pass (r46, and again at `2083932` in r48). r48's top converged with the ECO's clock
-  steps on sign-off's terms (clock slew read at TT, trunks left as routed, clock gates sized for their
-  loads) and passed every timing check of `signoff`, but failed `rtl` on `u_snapshot.port_addr[7:1]`
-  and `electrical` by 1 ps at FF on a clock gate's scan-enable pin. The `rtl` miss lies in states that reset cannot reach:
-  `row_base` counts in steps of K = 8 from 0, synthesis drops its bits 1 and 2, which are always 0,
-  and from free start states the RTL's can be 1. With the RTL storing only `row_base[7:3]`, `signoff
-  --only rtl` passed on the same netlist (scratch copy, r48's record); that RTL change, or a `tool:`
-  row, is still to be decided. The `electrical` pin is a load of a 64-load scan-enable net that round
-  1 left within the limit. `ccs_top_b`'s sign-off had not ended at the stop. Then one clean `make signoff` (r49, started) is the run of record.
+- A layout of the current RTL (`52ce8e2`) and flow (`8d48df9`) through sign-off at all four
+  configurations, from one clean `make signoff`, with the hand-off of both revisions from it. r48's
+  top (RTL `ae5ad3a`) failed `rtl` and `electrical`; both causes are mended (Status) but neither
+  mend has been judged by `signoff` on a finished layout. r51 was in the pipe's ECO at the stop: its
+  rounds left 181 route violations after round 1 and ran about an hour each, since the ECO now also
+  buffers the scan-enable nets. From an empty build folder the run takes longer than one session.
+  `ccs_top_b` has not been signed off on any layout of the current RTL.
+- Scripts and patches of ECOs: none became unneeded with the current RTL. Revision B's edits
+  (`flow/eco_b_pipe.tcl`, `flow/eco_b_top.tcl`) find their gates by structure and run in `make
+  signoff`; revision B's RTL patch applies to the current RTL (`make rev-b-function` passed at
+  `8d48df9`).
 - Idle power: 22.81% at TT on r48's layout (22.43% on r44's) against 15%, missed after three attempts (the one-hot threshold
   read in r09, registered root-gate enables and cloned gates in r12 and r14, and r32's RTL gating of
   the registers that idle does not need, projected to about 19.6%). The cause is measured (r32): the
