@@ -450,12 +450,12 @@ produce the figure. The record of each run is in the file named in the first col
      - -
    * - `r51 <r51_make_signoff_8d48df9.rst>`_
      - both levels by ``make -k -j4 signoff`` from a clean clone of 8d48df9 (scan_en's setup paths false in the flow, hold timed), empty build folder
-     - the pipe routed with 0 violations; its ECO now buffers the scan-enable nets (99 SE pins over 320 ps on the routed pipe in the flow's reading); round 1 left 181 route violations; in round 2 at the stop, nothing signed off
+     - the pipe routed with 0 violations; its ECO now buffers the scan-enable nets (99 SE pins over 320 ps on the routed pipe in the flow's reading) and round 1 left 181 route violations, all in one 22 x 20 um region of the intake where it had put BUFx16f scan-enable drivers; round 2's route stood at 1,060 after 13 of 20 passes and the run was stopped; nothing signed off
      - pipe -77.2 routed, -87.0 after ECO round 1 (flow)
      - pipe -227.4 routed, -203.5 after round 1 (flow)
      - pipe +3.8 routed, -18.8 after round 1 (flow)
      - 0
-     - pipe 0 after the route, 181 after ECO round 1
+     - pipe 0 after the route, 181 after ECO round 1, 1,060 in round 2 (stopped)
      - -
 
 The registered gate enables and the stock clock tree are recorded in `r12 <r12_registered_gate_enables.rst>`_,

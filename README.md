@@ -52,10 +52,13 @@ at their cause: `52ce8e2` stores only the bits of `row_base` that can be 1 after
 and `8d48df9` leaves `scan_en` free in the flow's sessions, since `repair_design` leaves a net held
 constant by case analysis unrepaired while sign-off reads its slew (shown on a test net in
 [r50's record](runs/r50_make_signoff_eb06c1c.rst)). r51
-([record](runs/r51_make_signoff_8d48df9.rst)), one clean `make signoff` of `8d48df9`, was in the
-pipe's second ECO round when the session stopped: the pipe's ECO now also buffers the scan-enable
-nets (99 SE pins over 320 ps on its routed pipe in the flow's own reading), and its rounds route for
-about an hour each. Nothing of r51 was signed off, and no layout of the current RTL has been finished.
+([record](runs/r51_make_signoff_8d48df9.rst)), one clean `make signoff` of `8d48df9`, was stopped in
+the pipe's ECO because its routes did not converge: with the scan-enable nets now seen, the routed
+pipe read 99 SE pins over 320 ps, the ECO's first round buffered them with BUFx16f drivers in the
+densest part of the intake and left 181 route violations in one 22 x 20 um region, and the second
+round's route stood at 1,060 after 13 of 20 passes. The scan-enable nets must be repaired before
+detailed routing (or only the few pins over the limit by the last ECO round); that is the next flow
+change. Nothing of r51 was signed off, and no layout of the current RTL has been finished.
 
 The last finished layouts are r44's, of the earlier RTL (`b4ea994`) and the flow of `7003a36`. They
 are not signed off either, and they have both faults mended at `ae5ad3a` (the `VOTE_SELECT` hang
@@ -107,7 +110,7 @@ holds the figures that r44's four sign-off runs recorded.
 | Die area (outline goals) | pipe at most 20,000 um2, top at most 115,500 um2 | pipe 19,924.9 um2, top 114,565 um2 (514.9 x 222.5 um) | r23 |
 | Scan shift through every chain, routed netlists | pass | pipe 10 chains (r46, r48), top 9 chains (r48) pass; four-state reset simulation passes | r46, r48 |
 | Flat timing across the hierarchy, routed | 0 / 0 | met, 6 of 6 runs: function at SS setup +11.1 ps, worst hold +6.2 ps at FF (r44 on the earlier RTL: -2.5 ps from the merged reset register) | r48, `checks/flat_timing.tcl` |
-| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL and flow (`8d48df9`): r51 was in the pipe's second ECO round at the stop, nothing signed off (r50 stopped on the pipe's constraint check at `eb06c1c`) | r44, r50, r51 |
+| One `make signoff` from a clean clone, every configuration | SIGNOFF PASS | met in r44 on the earlier RTL; current RTL and flow (`8d48df9`): not met, r51 stopped in the pipe's ECO (routes not converging), nothing signed off; r50 stopped on the pipe's constraint check at `eb06c1c` | r44, r50, r51 |
 
 ## Closed
 
@@ -137,10 +140,14 @@ Each is a row in [signoff/pending](signoff/pending) or listed here.
 - A layout of the current RTL (`52ce8e2`) and flow (`8d48df9`) through sign-off at all four
   configurations, from one clean `make signoff`, with the hand-off of both revisions from it. r48's
   top (RTL `ae5ad3a`) failed `rtl` and `electrical`; both causes are mended (Status) but neither
-  mend has been judged by `signoff` on a finished layout. r51 was in the pipe's ECO at the stop: its
-  rounds left 181 route violations after round 1 and ran about an hour each, since the ECO now also
-  buffers the scan-enable nets. From an empty build folder the run takes longer than one session.
-  `ccs_top_b` has not been signed off on any layout of the current RTL.
+  mend has been judged by `signoff` on a finished layout. The electrical mend makes the flow see the
+  scan-enable nets, and in r51 the pipe's ECO then repaired them on the routed pipe and its routes
+  did not converge (181 violations after round 1, all in one region of the intake; round 2 worse), so
+  r51 was stopped. Next: repair those nets before detailed routing with a margin for their routed
+  length, or keep them constant in the flow and give the last ECO round a step for the few pins over
+  the limit, judged at the route stage before another clean run. From an empty build folder a clean
+  run takes longer than one session (r51's pipe had not ended after 4 h 19 min). `ccs_top_b` has
+  not been signed off on any layout of the current RTL.
 - Scripts and patches of ECOs: none became unneeded with the current RTL. Revision B's edits
   (`flow/eco_b_pipe.tcl`, `flow/eco_b_top.tcl`) find their gates by structure and run in `make
   signoff`; revision B's RTL patch applies to the current RTL (`make rev-b-function` passed at
